@@ -227,8 +227,11 @@ k = N - 1.
    * - checksum accumulate, unit flags
      - k + 4
      - N + 3
-   * - flag snapshot, checksum fold and compare
+   * - flag snapshot (words k <= N - 6 only)
      - k + 5
+     -
+   * - checksum fold and compare
+     -
      - N + 4
    * - verdict rule applied
      -
@@ -683,9 +686,10 @@ UCODE_CMD or CONN_CMD returns 0. Writing any other value to them is ignored.
 The microcode and the connection table are not cleared by reset.
 
 STATUS.IDLE is set when no frame is in the chain or in the output FIFOs.
-LINK_UP bit p is set while the monitor of port p sees rx_clkp running.
-FRAME_WAITING bit p is set while port p has a complete frame that has not been
-read.
+LINK_UP bit p is set while the monitor of port p sees rx_clkp running. It is
+0 after reset until the monitor has seen the clock and the port has finished
+its restart. FRAME_WAITING bit p is set while port p has a complete frame,
+good or bad, whose reading or skipping has not started.
 
 Counters
 ~~~~~~~~
@@ -700,8 +704,9 @@ Clocks, resets and link loss
 ----------------------------
 
 rst_n resets all six domains together. Each domain leaves reset at its own
-clock's second edge after rst_n rises. A port whose clock is stopped stays in
-reset until its clock runs. While the clk_core or clk_cfg domain is in reset,
+clock's second edge after rst_n rises, except the gated clk_core logic, which
+leaves it one clk_core edge later through its regional retiming flops. A
+port whose clock is stopped stays in reset until its clock runs. While the clk_core or clk_cfg domain is in reset,
 every s_axil ready and valid output is low, and while clk_core is in reset,
 m_axis_pl_tvalid and m_axis_desc_tvalid are low.
 

@@ -1,0 +1,186 @@
+Naos-PPE design review
+======================
+
+Before design work, the plan was reviewed against the requirements alone.
+Each finding below was shown with a concrete failing case worked through the
+plan, and the plan was corrected as listed. No target was relaxed. R1 to R10
+come from the first review, which covered ordinary operation, limits and mode
+changes, and the budgets. Q1 to Q5 come from a second review of the corrected
+plan. Runs named in the last column are testbench runs unless stated
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 12 35 8 25 15
+
+   * - ID
+     - Found by
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - working the case through the plan
+     - Line rate was taken ten times too fast. A 64-byte frame with preamble
+       and gap is 84 byte times (6.72 us), so four ports give one frame every
+       1.68 us, not every 168 ns. The gated tree then runs about 13% of the
+       time, and with about 150 free-running flops in the west channels,
+       ungated front ends and an ungated clk_cfg tree, idle came to an
+       estimated 30 to 45% of full load against 20%.
+     - high
+     - Figures corrected. About 100 free-running flops, all beside the clock
+       root. port_rx gates its word, CRC and counter registers outside a
+       frame. The clk_cfg gate opens only for AXI4-Lite traffic.
+     - idle-power script at placement and on the final netlist, on the
+       idle and full-load windows of ``workload``
+   * - R2
+     - working the case through the plan
+     - Neither clk_cfg nor its phase reached the boundary. A clk_core master
+       that divides by two itself can start on the other phase after reset.
+       Its inputs then arrive 8.695 + 7.0 = 15.7 ns after the block's edge,
+       leaving 1.17 ns instead of 9.87 ns, and RVALID and RDATA can be
+       sampled a cycle apart.
+     - high
+     - Output s_axil_phase, high in the clk_core cycle that ends with a
+       clk_cfg edge. The s_axil ports are constrained against clk_cfg.
+     - ``registers`` and ``resets`` (the master issues only on s_axil_phase
+       and checks the phase after each reset), sign-off timing of s_axil_*
+       in ``func``
+   * - R3
+     - working the case through the plan
+     - A port stayed in reset for 64 edges after its clock restarted. After a
+       1 us stop with the next frame one gap later, the start delimiter
+       arrives at rx edge 40 while the port leaves reset at about edge 66,
+       so the frame is lost. Release also waited for the read side to drain,
+       which backpressure can delay without limit.
+     - high
+     - The port clear keeps the write pointer, status FIFO, overflow count
+       and clock toggle, ends as soon as the monitor sees the clock again,
+       and the port then waits for rx_dv low.
+     - ``stop_restart`` (next frame one minimum gap after the restart, and a
+       stop while the payload stream is held off)
+   * - R4
+     - working the case through the plan
+     - A verdict decided by the program missed N + 8. Checksum flag at N + 4,
+       next PC at N + 5, control word at N + 6, verdict at N + 7, descriptor
+       at N + 8 and output register at N + 9.
+     - high
+     - The program arms a verdict rule before the last word, and desc_build
+       applies it in fixed logic. The descriptor register is the output
+       register, loaded at N + 6.
+     - ``workload`` (verdict_latency_cycles, back-to-back 64-byte frames),
+       ``mixed`` with a last branch on late flags
+   * - R5
+     - working the case through the plan
+     - Eight fixed field offsets could not serve tagged and untagged frames of
+       one connection. The tuple moves by 4 bytes in a tagged frame, which
+       hashes the wrong bytes and misses, and the next untagged frame meets a
+       stale expected sequence.
+     - high
+     - Each field has an after-VLAN bit that adds 4 bytes when bytes 12 and
+       13 hold 0x8100.
+     - ``mixed`` (tagged and untagged frames of one connection, hit and
+       in-order flags checked)
+   * - R6
+     - working the case through the plan
+     - The status FIFO could overflow unseen. With the payload stream held
+       off, port 0 receives 64-byte frames. The ninth fits the ring (135 of
+       1024 words) and overwrites frame 0's unread entry, which then streams
+       with frame 8's length.
+     - high
+     - The read pointer returns to rx_clkN in Gray code, each entry holds its
+       start address for the free space, and a frame that ends with eight
+       entries in use or without room is dropped and counted.
+     - ``overflow`` (24 minimum frames on port 0 with the stream held, then
+       released, counters and every delivered frame checked)
+   * - R7
+     - working the case through the plan
+     - Descriptor backpressure lost descriptors. With m_axis_desc_tready low
+       and m_axis_pl_tready high, payload credits kept frames streaming until
+       a descriptor had no slot, and payloads and descriptors paired wrongly.
+     - high
+     - read_ctrl starts a frame only when a descriptor entry is free for it.
+     - ``backpressure`` (each stream held alone and both, at random and for
+       long spans)
+   * - R8
+     - working the case through the plan
+     - Link loss cleared the overflow count while the core sampled it. After
+       5 drops (Gray 0111) a forced 0000 is read as 11 further drops.
+     - medium
+     - The overflow count is cleared by rst_n only.
+     - ``stop_restart`` with overflow drops before the stop, counters
+       checked
+   * - R9
+     - working the case through the plan
+     - clk_cfg from a divider flop could not meet 2.7 ns. The flop is a
+       balanced clk_core sink at 1.7 to 2.3 ns, and its clock-to-output, the
+       test multiplexer and the clk_cfg tree bring it to about 3.5 ns.
+       Tapping the divider early breaks the 0.6 ns skew of clk_core.
+     - high
+     - clk_cfg comes from a second clock gate on the trunk, enabled on
+       alternate cycles, with a generated clock (edges 1, 2, 5) on its
+       output and its test enable open in ``shift``.
+     - insertion and skew script on the clock tree and the routed database
+   * - R10
+     - working the case through the plan
+     - The 52% utilization left out scan. (1.448 + 0.62) / 0.52 = 3.98 mm2,
+       but scan flops go in before placement, which then starts at 54.5%.
+     - low
+     - The core is sized from the scan-replaced cells, about 4.17 mm2 with a
+       1.5:1 die.
+     - CI floorplan check
+   * - Q1
+     - reading the plan and the requirements
+     - Ring space was freed when a status entry was read, so a stalled frame
+       could be overwritten. Port 0 holds frame A of 380 words. The reader
+       takes A's entry and the payload sink stalls after 10 words. Frame B is
+       written, and frame C is accepted over the unread words of A.
+     - high
+     - The release pointer that the front end sees advances only after the
+       frame's last word has been read, or after a skip.
+     - ``review`` (a stalled reader, later frames dropped and not
+       overwriting)
+   * - Q2
+     - reading the plan and the requirements
+     - Backpressure changed which flags a branch saw. A flag reached the
+       branch unit a fixed number of clocks after its word, so a bubble
+       between words 3 and 5 let the decision for word 5 see the EtherType
+       flag.
+     - high
+     - Flags are aligned by word. The program counter of word k is chosen
+       from the flags through word k - 5, whatever bubbles occur.
+     - ``backpressure`` (outputs equal to the expectation without stalls),
+       assertion in branch_unit
+   * - Q3
+     - reading the plan and the requirements
+     - Host windows shared the single-port SRAMs with live traffic. The
+       microcode is read for every word, leaving the host no cycle. A lookup
+       read, a host write and the lookup's write-back lost the host's write.
+       A 64-bit entry written as two 32-bit writes could be seen half old.
+     - high
+     - read_ctrl inserts one bubble for each microcode access. The host is
+       held off between a lookup's read and its write-back. 64-bit staging
+       registers are written to the SRAM whole by a command.
+     - ``registers`` (collisions while frames stream)
+   * - Q4
+     - reading the plan and the requirements
+     - An asynchronous link-loss reset could corrupt the pointers and ring
+       words that it must keep, when the clock restarts just as the 16-cycle
+       timeout asserts the reset.
+     - high
+     - Link loss is synchronized into rx_clkN and clears the receive state
+       synchronously. A commit waits three rx_clkN edges and is cancelled by
+       link loss. The monitor holds link loss until it is acknowledged.
+       rst_n is the only asynchronous reset.
+     - ``stop_restart`` (stops at several phases), ``resets``
+   * - Q5
+     - reading the plan and the requirements
+     - An AXI4-Lite transfer could complete at the port while the clk_cfg
+       gate was closed. awready was high while idle, and a valid that
+       arrived after the enable register had sampled found no clk_cfg edge.
+     - high
+     - Ready outputs are registers that rise only after the slave has sampled
+       the valid at a clocked edge, and the gate stays open until the
+       response is accepted. cfg_request_seen loads only at clk_cfg edges.
+     - ``registers`` (request while the gate is closed), sign-off timing of
+       s_axil_* in ``func``

@@ -1,0 +1,732 @@
+Naos-PPE plan
+=============
+
+Naos-PPE is the receive protocol engine of a four-port industrial Ethernet
+controller, built as one flat level, ``naos_ppe``, on IHP SG13G2. Four MII
+front ends, each on its own PHY receive clock, write complete frames into a
+ring per port. One core pipeline at 115 MHz (8.695 ns at the slow corner,
+1.08 V and 125 C) reads each frame one 32-bit word per cycle and passes it
+through a chain of register-configured header units, while a branch unit picks
+one microcode control word for every word. Each frame leaves as payload words
+on one AXI4-Stream and as a 64-bit descriptor on another. An AXI4-Lite slave
+at half the core clock carries configuration, status and the per-port
+counters.
+
+This plan describes how the block is built. You find what is visible at the
+ports in Naos-PPE interface: the signals under Ports, the word and descriptor
+formats under Words in the ring and on the payload stream and under
+Descriptor, the register map under Registers, the microcode and table formats
+under Branch unit and microcode and under Connection table, and the outcome of
+colliding requests under Where requests meet. This plan does not repeat
+them.
+
+Units
+-----
+
+Synthesis keeps the hierarchy, so placement groups and reports follow the
+units below. SRAMs, clock gates and synchronizers are used only through their
+wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Reset
+     - Function
+   * - port_rx (4)
+     - rx_clkN
+     - rst_rx_n[N]
+     - MII nibbles to bytes and words, preamble and start delimiter match,
+       CRC-32 check, FCS strip, length check, ring write, status FIFO, ring
+       and FIFO space check, overflow count, clock toggle for the monitor
+   * - ring_ram (4)
+     - rx_clkN write, clk_gated read
+     - none
+     - two RM_IHPSG13_2P_512x32 as one 1024-word ring, address bit 9 selects
+       the macro
+   * - port_read (4)
+     - clk_gated, clk_free
+     - rst_core_n[0] or [1], rst_free_n
+     - DOUT capture register of each macro, head and release pointers,
+       wake-up synchronizer of the write pointer, overflow count to counter
+       increments
+   * - port_monitor (4)
+     - clk_free
+     - rst_free_n
+     - receive clock watch, link loss and its handshake, pending link drop
+   * - read_ctrl
+     - clk_gated
+     - rst_core_n[2]
+     - port arbitration, frame skip, word reads under credits, gap cycles,
+       microcode bubbles, port select register, counter events
+   * - field_extract
+     - clk_gated
+     - rst_core_n[2]
+     - chain input register (s0), eight field registers, VLAN tag, header
+       flags
+   * - mac_match
+     - clk_gated
+     - rst_core_n[2]
+     - MATCH_ENTRIES masked entries (16 in this build), priority encoder,
+       broadcast and multicast flags
+   * - csum_check
+     - clk_gated
+     - rst_core_n[2]
+     - IPv4 header sum, TCP and UDP sums, IP flags, TCP segment length
+   * - branch_unit
+     - clk_gated
+     - rst_core_n[2]
+     - program counter, 16-entry branch table, flag snapshot FIFO, control
+       word register, host access to the microcode
+   * - ucode_ram
+     - clk_gated
+     - none
+     - RM_IHPSG13_1P_256x64 inside branch_unit
+   * - conn_lookup
+     - clk_gated
+     - rst_core_n[3]
+     - hash and tag, one read per frame, hit and in-order compare, write-back,
+       host access to the table
+   * - conn_ram
+     - clk_gated
+     - none
+     - RM_IHPSG13_1P_512x64 inside conn_lookup
+   * - desc_build
+     - clk_gated
+     - rst_core_n[3]
+     - payload FIFO, per-frame program state, verdict rule, descriptor FIFO,
+       output registers, credit returns, SEQUENCE counter
+   * - axil_slave
+     - clk_cfg
+     - rst_cfg_n, rst_core_n[3]
+     - AXI4-Lite protocol, one read and one write outstanding, handoff to
+       reg_file
+   * - reg_file
+     - clk_gated
+     - rst_core_n[3]
+     - configuration, status, twenty counters, staging registers and
+       commands of the two SRAM windows
+   * - clock_reset
+     - clk_free
+     - rst_free_n
+     - both trunk gates and their enables, s_axil_phase, cfg_request_seen,
+       reset synchronizers, regional reset flops
+   * - sync_2ff
+     - destination clock
+     - destination reset
+     - two-flop synchronizer for one bit
+   * - reset_sync
+     - its domain clock
+     - rst_n
+     - asynchronous assertion, release at the second edge, bypassed by rst_n
+       in ``shift``
+   * - clock_gate
+     - trunk
+     - none
+     - sg13g2_slgcp_1 with its test enable on test_mode
+
+Front end
+~~~~~~~~~
+
+Each port_rx assembles nibbles into bytes and bytes into little-endian words.
+The FCS is checked over every byte and stripped through a four-byte delay, so
+the ring holds only the stored bytes. Every completed frame, good or bad, is
+committed as one entry in an eight-entry status FIFO held in flops. An entry
+holds the start word address (bits 9:0), the stored byte count B (bits 20:10),
+fcs_ok (bit 21) and length_error (bit 22). The write pointer is a 4-bit Gray
+count (three index bits and a wrap bit).
+
+The word, CRC and counter registers have enables that are off outside a
+frame, so synthesis gates them and only the input registers, the start
+delimiter search and rx_toggle run while the link is idle.
+
+Ring space
+~~~~~~~~~~
+
+The read side keeps two pointers into each status FIFO. The head pointer moves
+when read_ctrl takes an entry. The release pointer moves only after the last
+word of that frame has been read from the ring, or when the frame has been
+skipped, and only the release pointer goes back to the front end (Gray coded,
+through sync_2ff). The front end takes its free space from the start address
+of the entry at the synchronized release pointer, and the whole ring except
+the open frame is free when no entry is unreleased. A word is written only
+where it cannot reach the oldest unreleased frame. A frame that finds no free
+word, or that ends while eight entries are unreleased, writes no more words,
+is not committed, and advances the 4-bit Gray overflow count, which only rst_n
+clears.
+
+Note that the 2P macro has no collision handling. A read and a write of one
+word can never meet, because the release pointer lags every read.
+
+Read side
+~~~~~~~~~
+
+read_ctrl serves the ports with a waiting frame in round-robin order, starting
+after the port served last. It starts a frame only while RUN is set and a
+descriptor entry is free. A head entry with a bad FCS or a length error is
+skipped in one cycle (head and release pointers advance together, and the
+error is counted). A good frame is read one word per cycle while a payload
+credit is free, then four gap cycles follow in which the next frame is chosen.
+
+The payload FIFO holds eight words (the output register included) and the
+descriptor FIFO holds four descriptors. desc_build returns one credit pulse per
+handshake on each stream. Eight payload credits cover the eight cycles from the
+issue of a word to the return of its credit, so the ring streams one word every
+cycle while tready stays high. Missing credits make bubbles at the ring, and no
+stage ever stalls.
+
+Chain, flags and branches
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+field_extract owns the chain input register s0, which carries the word, its
+markers and its control word. The header units read s0 and register their
+flags and partial results one edge later. Every unit advances only on a cycle
+that carries a word or on a gap cycle.
+
+The branch unit selects the program counter of each word. Word 0 of a frame
+starts at START_PC. For word k > 0 the next program counter is computed in one
+cycle from the program counter of word k - 1, the branch table and the flag
+snapshot of word k - 5. It is loaded into the PC register and into the
+microcode address at the same edge, and the microcode output is registered at
+its pins as the control word, which meets the word at the port select stage.
+The branch loop therefore ends at the address pins of the SRAM, and its access
+time lies outside the loop.
+
+The unit flags of word j are registered at edge j + 4. A snapshot of them is
+pushed into a small FIFO at edge j + 5 and is popped by the decision for word
+j + 5, so the flag delay is five words, not five clock cycles (FLAG_DELAY in
+naos_pkg). A bubble at the ring therefore cannot change which flags a decision
+sees. The FIFO is empty at the end of every frame. Assertions in branch_unit
+check the alignment and the empty FIFO.
+
+Connection lookup and output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+conn_lookup hashes fields 0 to 2 when the first CONN_REQ word reaches s0 and
+reads the table at the next edge, or one edge later when a host access is in
+progress. The SRAM output is registered at its pins, and hit and in-order are
+registered by edge N + 4 at the latest. A hit on a tracked entry is written
+back after the checksum unit has given the segment length.
+
+desc_build collects the rule, class, queue and PROGRAM flag from the control
+words, applies the armed verdict rule to the end-of-frame flags at edge N + 5
+and loads the descriptor at N + 6. The program arms the rule before the last
+word, so no branch decision lies on the end-of-frame path.
+
+Host access to the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The microcode and connection SRAMs are single-port and are shared with live
+traffic. A host command (UCODE_CMD or CONN_CMD) moves one whole 64-bit word
+between the staging registers and the SRAM, so no entry is ever seen half old.
+For the microcode, read_ctrl leaves one bubble at the ring for each access, and
+branch_unit uses the decision cycle of that bubble. For the connection table,
+the lookup has priority and the host is held off from a lookup's read until its
+write-back. reg_file acknowledges the AXI4-Lite write of a command only after
+the access has completed, so its B response follows the access. The outcomes
+that you can observe are listed in Naos-PPE interface, Where requests meet.
+
+Pipeline and cycle budgets
+--------------------------
+
+Edge k is the clk_core edge that loads a register for word k, and edge 0 is
+the edge at which the SRAM samples the address of word 0 (the first buffer
+read). No stage stalls, so each offset in the table holds for every word under
+backpressure too, counted from the edge at which that word was read. Only the
+two output registers can wait for their FIFOs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge for word k
+     - Last word
+     - Stage
+   * - k - 1
+     -
+     - ring address and read enable (read_ctrl)
+   * - k
+     - N - 1
+     - address sampled by the 2P SRAM
+   * - k + 1
+     - N
+     - DOUT capture at the SRAM pins (port_read), PC and microcode address
+       (branch_unit)
+   * - k + 2
+     - N + 1
+     - port select register (read_ctrl), control word at the microcode pins
+   * - k + 3
+     - N + 2
+     - chain input s0 and field registers (field_extract)
+   * - k + 4
+     - N + 3
+     - unit flags, match hit vector, checksum accumulate, payload FIFO write
+   * - k + 5
+     - N + 4
+     - flag snapshot (words up to N - 6), match priority encoder, checksum
+       fold and compare, payload output register
+   * -
+     - N + 5
+     - verdict rule applied (desc_build)
+   * -
+     - N + 6
+     - descriptor output register
+
+The budgets that follow from the table are these:
+
+* A frame of N words takes N + 4 cycles at the ring, N reads and four gap
+  cycles. The next frame's word 0 is read at edge N + 4 at the earliest. A
+  skipped frame takes one cycle.
+* The first payload word is loaded into m_axis_pl at a fixed offset of 5 from
+  the first buffer read. An RTL assertion holds this offset, so the testbench
+  can measure latency from the ports.
+* The descriptor is loaded at N + 6, two cycles inside the required N + 8.
+  The last branch of a frame uses flags registered by N + 3.
+* A 64-byte frame (B = 60) is 15 words and takes 19 cycles (165.2 ns). For
+  1518-byte frames the engine runs about nine times the combined line rate of
+  the four ports.
+
+The workload run reports ``frame_overhead_cycles`` (expected 4, limit 4) and
+``verdict_latency_cycles`` (expected 6, limit 8).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Loads
+   * - clk_free
+     - trunk of the port clk_core
+     - 8.695 ns
+     - both trunk gates, clock_reset, port_monitor, the wake-up synchronizers
+   * - clk_gated
+     - root gate on the trunk
+     - 8.695 ns
+     - every core unit, ring read ports, ucode_ram, conn_ram
+   * - clk_cfg
+     - second gate on the trunk, ahead of the root gate
+     - 17.39 ns
+     - axil_slave
+   * - rx_clkN
+     - port rx_clkN
+     - 39.996 ns (25 MHz + 100 ppm)
+     - port_rx, write port of ring_ram
+
+clk_free and clk_gated are the same SDC clock, clk_core, propagated through the
+root gate. clk_cfg is a generated clock on the output of its gate, with edges
+1, 2 and 5 of clk_core.
+
+Root gate
+~~~~~~~~~
+
+The root gate is a clock_gate (sg13g2_slgcp_1) on the free-running trunk. Its
+GATE input is driven by root_enable, one flop on clk_free placed beside the
+gate, and its test enable is test_mode. root_enable is set while any reset is
+active (the regional flops included), while any port has a frame waiting or a
+pending link drop, while cfg_request_seen is set, and while any of the busy
+flags (read, descriptor, connection, register file, AXI4-Lite slave) is set.
+A new frame wakes a stopped tree through the write-pointer synchronizer in
+port_read, which runs on clk_free.
+
+The busy flags are launched deep in the gated tree and captured beside the
+root, so this path loses most of the 3.0 ns insertion delay and has about
+5.4 ns left. Every busy flag is therefore a register output, and root_enable
+is an OR of registers.
+
+clk_cfg gate and s_axil_phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+clk_cfg is made by a second clock_gate on the trunk and not by a divider flop,
+so that no balanced clk_core sink lies in its path and both trees start from
+the same trunk. A toggle flop on clk_free drives s_axil_phase, which is high
+in the clk_core cycle that ends with a clk_cfg edge. The enable register of
+the gate is set only for such a cycle, and only while the clk_cfg domain is in
+reset, cfg_request_seen is set or the slave is busy. With no AXI4-Lite traffic
+the gate stays closed.
+
+cfg_request_seen is a clk_free register that loads the OR of s_axil_awvalid,
+s_axil_wvalid and s_axil_arvalid only in a cycle in which s_axil_phase is
+high, and holds otherwise. A master changes its inputs only just after a
+clk_cfg edge, so the path from these ports to the register has two clk_core
+cycles, and the SDC gives it a multicycle of 2 for setup and 1 for hold. The
+testbench asserts that the register never changes at any other edge.
+
+A request on a closed gate is handled in this order:
+
+#. cfg_request_seen loads the valid at a clk_cfg edge.
+#. The enable register opens the gate for the next clk_cfg edge, at which
+   axil_slave samples the valid.
+#. The ready output, a register, rises after that edge, and the handshake
+   takes place at the following edge.
+#. The slave stays busy, and the gate open, until the response has been
+   accepted.
+
+No ready output is ever high while the slave is idle, so no transfer can
+complete at the port while the gate is closed.
+
+Resets
+------
+
+rst_n is the only reset input and the only source of asynchronous reset. It
+asserts in every domain at once and is released through a reset_sync in each
+of six domains (clk_core, clk_cfg and the four rx_clkN), each at its own
+clock. The
+core reset leaves the root synchronizer (rst_free_n) through four retiming
+flops on clk_gated, one in each region, so that no reset net spans the die.
+Each flop is cleared asynchronously by rst_free_n and loads rst_free_n, so the
+gated logic leaves reset one clk_core edge after the free-running logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Released
+     - Clears
+     - At the ports while asserted
+   * - rst_free_n
+     - second clk_core edge after rst_n rises
+     - clock_reset, port_monitor, wake-up synchronizers
+     - as for rst_core_n, which it holds in reset
+   * - rst_core_n[0] to [3]
+     - one clk_core edge after rst_free_n
+     - the gated core, by region
+     - m_axis tvalid low, s_axil ready and valid low
+   * - rst_cfg_n
+     - second clk_cfg edge after rst_n rises
+     - axil_slave
+     - s_axil ready and valid low
+   * - rst_rx_n[N]
+     - second rx_clkN edge after rst_n rises
+     - all of port_rx N, its pointers, entries, overflow count and toggle
+     - MII inputs of port N ignored
+
+Region 0 is the read side of ports 0 and 1, region 1 that of ports 2 and 3,
+region 2 the chain (read_ctrl, field_extract, mac_match, csum_check and
+branch_unit), and region 3 the lookup and output (conn_lookup, desc_build,
+reg_file and the core reset input of axil_slave). The clk_cfg gate runs on
+alternate cycles while rst_cfg_n is asserted, so its synchronizer sees edges.
+
+The SRAM contents (rings, microcode, connection table) are not cleared. A
+domain is in reset alone only while the releases are staggered, and when a
+receive clock is stopped as rst_n rises. Such a port stays in reset until its
+clock runs. Meanwhile its monitor reports the link as lost, and the other ports
+and the core run normally. After release a port waits for rx_dv low before it
+looks for a preamble.
+
+Port clear on link loss
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A lost receive clock clears the receive state of that port synchronously, and
+keeps everything that has been committed. It is never an asynchronous reset,
+because a reset that asserts just as the clock restarts could upset the
+pointers and ring words that must survive. The sequence is:
+
+#. port_monitor sees no change of the synchronized rx_toggle for 16 clk_core
+   cycles. It asserts link_loss, clears LINK_UP, and raises a pending link
+   drop if the synchronized frame_open was set. reg_file counts the drop in
+   LINK_DROPS when it takes it.
+#. While the clock is stopped the port does nothing, and its committed frames
+   are still streamed.
+#. When the clock runs again, link_loss reaches port_rx through sync_2ff at
+   the second rx_clkN edge. While it is high, the port clears its byte, word,
+   CRC and delimiter state, writes and commits nothing, and returns the open
+   frame's write address to the end of the last committed frame. loss_ack
+   follows the synchronized value.
+#. port_monitor deasserts link_loss only after it has seen the clock again
+   and the synchronized loss_ack. This handshake makes sure that port_rx sees
+   every loss, however short the restart.
+#. After the synchronized value falls, port_rx waits for rx_dv low and then
+   receives normally.
+
+The write pointer, the status entries, the overflow count and rx_toggle are
+kept. A frame end is committed no earlier than three rx_clkN edges after the
+edge that sampled rx_dv low, and the commit is cancelled if the synchronized
+link_loss is high in that window. The synchronizer needs two edges after a
+restart, so this delay keeps a frame that was open before the stop from being
+committed after it.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+     - Clock gates
+     - Resets
+   * - ``func``
+     - 0
+     - 0
+     - as in Clocks
+     - enabled by their enable registers
+     - through the synchronizers
+   * - ``shift``
+     - 1
+     - 1
+     - every clock at 40 ns (25 MHz)
+     - open through their test enable, so clk_cfg is clk_core
+     - synchronizers and regional flops bypassed by rst_n
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+     - Size (um)
+     - Read access, slow corner
+     - Left at the DOUT register
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 8
+     - rings, two per port
+     - 685.5 x 219.8
+     - 6.56 ns
+     - 1.55 ns
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1
+     - microcode
+     - 784.5 x 118.8
+     - 5.15 ns
+     - 3.03 ns
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 1
+     - connection table
+     - 784.5 x 191.3
+     - 6.42 ns
+     - 1.69 ns
+
+The access times are those of the slow-corner Liberty views with a light load
+on DOUT. A ring read leaves 8.695 - 0.261 - 6.56 x 1.05 = 1.55 ns for wire and
+setup (period, less the setup uncertainty, less the access time with 5% OCV).
+Every DOUT therefore goes straight into a register placed under the macro's
+pins, with no logic between. A_DLY and B_DLY are tied to 1, as the macros
+require. The BIST inputs are tied inactive (BIST_EN at 0) and the byte masks
+are all ones. Only the addressed ring macro gets a read enable.
+
+Size and floorplan
+------------------
+
+Size is the logic cell count of the synthesized netlist. The estimate before
+synthesis is about 31,500 cells, with mac_match the largest unit at about 480
+cells per entry. MATCH_ENTRIES (12 to 20 are accepted) is set after the first
+synthesis to come nearest to 32,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells, estimate
+   * - four ports (port_rx 900, port_read and port_monitor 500 each)
+     - 5,600
+   * - read_ctrl, field_extract, csum_check
+     - 4,000
+   * - mac_match, 16 entries
+     - 7,700
+   * - branch_unit
+     - 2,400
+   * - conn_lookup, desc_build and FIFOs
+     - 4,000
+   * - axil_slave, reg_file, counters, readback
+     - 7,500
+   * - clock_reset
+     - 300
+
+Die size
+~~~~~~~~
+
+The core is sized so that the macros and the scan-replaced cells fill 52% of
+it at the start of placement, with a width to height ratio of 1.5. With A_M
+the macro area and A_C the standard-cell area of the scan-replaced netlist,
+
+* core area = (A_M + A_C) / 0.52
+* height = sqrt(core area / 1.5), width = 1.5 x height
+
+A_M is 1.448 mm2 (eight ring macros of 0.1507 mm2 each, the microcode macro
+of 0.0932 mm2 and the connection macro of 0.1501 mm2). A_C comes from the
+synthesized netlist after scan replacement, and you refresh the core from it
+whenever the netlist changes. Until the first
+synthesis the plan uses an estimate of about 0.72 mm2 (about 7,000 flops give
+about 0.62 mm2, and scan replacement adds about 0.1 mm2). With this estimate
+the core is about 4.17 mm2, about 2,500 x 1,670 um.
+
+Regions
+~~~~~~~
+
+The rings fill the west side in two columns, one row of two macros per port.
+Macro pins are on the bottom edge in R0. The macros of ports 0 and 2 are
+placed R0 and those of ports 1 and 3 MX, so that each pair of ports faces one
+channel, which holds its front ends and read sides. The engine fills the east
+side. The table is for the estimated core. When the core height changes, the
+macro rows keep their size and channels A and B take the difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (core coordinates, um)
+     - Contents
+   * - x 0 to 1400, y 1450 to 1670
+     - port 0 macros, R0, pins facing south
+   * - x 0 to 1400, y 1130 to 1450
+     - channel A, port_rx and port_read of ports 0 and 1
+   * - x 0 to 1400, y 910 to 1130
+     - port 1 macros, MX, pins facing north
+   * - x 0 to 1400, y 760 to 910
+     - routing channel between the macro backs
+   * - x 0 to 1400, y 540 to 760
+     - port 2 macros, R0, pins facing south
+   * - x 0 to 1400, y 220 to 540
+     - channel B, ports 2 and 3
+   * - x 0 to 1400, y 0 to 220
+     - port 3 macros, MX, pins facing north
+   * - x 1400 to 1440, north end
+     - clock root, both trunk gates, root_enable and every free-running flop
+   * - x 1440 to 2500
+     - engine, with ucode_ram flush north (R0) and branch_unit under its
+       pins, conn_ram flush south (MX) and conn_lookup over its pins,
+       read_ctrl on the west side at mid height, the chain in the middle,
+       desc_build, axil_slave and reg_file at the east edge
+
+Each regional reset flop is placed in its own region (channel A, channel B,
+the chain, and the lookup and output). The CI floorplan check holds the placed
+design to the 52% utilization, the pin sides and the macro orientations given
+here.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - rx_clkN and miiN_*, north to south in port order, each port beside its
+       channel
+   * - east
+     - m_axis_pl_*, m_axis_desc_*, s_axil_*, s_axil_phase
+   * - north
+     - clk_core, rst_n, test_mode, scan_en, above the clock root
+   * - south
+     - scan_in, scan_out
+
+Power grid
+----------
+
+The standard cells are fed by Metal1 rails. Metal5 stripes run across the
+whole core and across every SRAM, where they cross the macros' upright Metal4
+supply pins. TopMetal1 and TopMetal2 straps carry the supply over the block,
+and the block's supply pins are on TopMetal2. VDDARRAY of each macro joins
+VDD. Signals are routed on Metal2 to Metal5. Static IR drop must stay within
+3% of the supply on each rail.
+
+Idle power
+----------
+
+Standard-cell power with the links up and no traffic must be at most 20% of
+the power at full load (four ports at line rate with 64-byte frames). Let A be
+the idle power and T the power that traffic adds. A <= 0.2 (A + T) gives
+A <= T / 4, so the always-on logic must stay below a quarter of what traffic
+adds.
+
+At full load traffic is sparse. A 64-byte frame with preamble and gap is 84
+byte times, 6.72 us on one port, so the four ports deliver one frame every
+1.68 us, or 193 core cycles. The engine streams for 19 of them, and with drain
+and wake-up the gated tree runs about 13% of the time. Full-load power is
+therefore dominated by logic that also runs at idle, and the design keeps
+that logic small:
+
+* About 100 flops run on clk_free (clock_reset, the monitors and the wake-up
+  synchronizers), all placed beside the clock root, so the free-running tree
+  is short.
+* port_rx gates its word, CRC and counter registers outside a frame.
+* The root gate is closed whenever no frame, link drop, register access or
+  busy unit is pending.
+* The clk_cfg gate stays closed until an AXI4-Lite valid or a pending response
+  opens it.
+
+The idle-power script takes the idle and full-load windows of the workload
+run. It estimates the ratio at the first placement and measures it on the
+final netlist.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - clocks in ``func``
+     - clk_core 8.695 ns, clk_cfg 17.39 ns (edges 1, 2, 5), rx_clkN 39.996 ns
+   * - clocks in ``shift``
+     - every clock 40 ns
+   * - MII inputs
+     - 10 ns min, 20 ns max after the rx_clkN pin edge
+   * - m_axis outputs and tready inputs
+     - 4.3 ns output delay, 3.9 ns input delay, against the mean clk_core
+       arrival
+   * - s_axil ports
+     - 7.0 ns each way, against the mean clk_cfg arrival
+   * - every port in ``shift``
+     - 40% of the period each way
+   * - drivers and loads, both modes
+     - inputs driven by sg13g2_buf_4, outputs loaded with 20 fF
+   * - uncertainty
+     - setup 3% of each period (0.261, 0.522 and 1.2 ns), hold 50 ps
+   * - on-chip variation
+     - 5%
+   * - insertion delay
+     - 3.0 ns for clk_core through the root gate, 2.7 ns for every other tree
+   * - skew
+     - 0.6 ns within each domain
+   * - reset pins
+     - recovery and removal met at every reset pin, at both corners
+
+The 3.0 ns insertion delay of the gated tree matches the DMA engine that
+receives the streams, which is why the stream budgets are taken against the
+mean clk_core arrival. The stream registers sit at the east edge and have
+4.13 ns (outputs) and 4.53 ns (inputs) left inside the block. The s_axil ports
+have 9.87 ns.
+
+The gated core reset must meet recovery at several thousand flops within one
+period. Each regional flop drives only its own region, which keeps every reset
+net short.
+
+Crossings
+~~~~~~~~~
+
+Every crossing between rx_clkN and clk_core goes through sync_2ff, either as
+a single bit (link_loss, loss_ack, rx_toggle, frame_open) or as a Gray pointer
+(the status write pointer into clk_free, the release pointer into rx_clkN, the
+overflow count into clk_gated). Status entries cross as qualified data. An
+entry is read only after the write pointer that covers it has been
+synchronized, so it is stable when it is used.
+
+Each crossing is bounded by set_max_delay -ignore_clock_latency of one
+clk_core period, with set_false_path -hold. The bound keeps the bits of a Gray
+pointer, and an entry and its pointer, within one sampling period of each
+other. Clock groups are never used. Paths between clk_core and clk_cfg are
+synchronous and are timed as they are, except for the cfg_request_seen
+multicycle described under Clocks.
+
+Scan
+----
+
+Scan is full scan in sixteen chains, each within one clock domain. Four chains
+serve the rx_clkN domains, one serves clk_cfg and eleven serve clk_core. The
+chains are stitched by placement, and the two stages of every synchronizer are
+kept adjacent in placement and in the chain so that stitching adds no wire
+between them. In ``shift`` every clock gate is open through its test enable and
+every reset synchronizer is bypassed by rst_n. The clock gates other than the
+two on the trunk are inferred in synthesis from register groups with a write
+enable (tables, counters, FIFOs and the front-end registers).

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Landing checks
+set -u -o pipefail
+
+cd "$(dirname "$0")/.."
+passed=0
+failed=0
+failures=()
+
+# run one step and count it
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED in $((SECONDS - started)) s"
+  fi
+}
+
+# require a verdict line from signoff
+signoff_step() {
+  local log=build/ci/$1.log
+  shift
+  mkdir -p build/ci
+  signoff "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' && [ "$status" -eq 0 ]
+}
+
+step "reference model tests" python3 -m pytest -q model
+step "test cases are current" make check-cases
+step "signoff lock, design, bench, mutants" signoff_step function run signoff/naos_ppe.toml --only lock,design,bench,mutants
+step "flow through global placement" make ci-flow
+step "signoff early on the placed database" signoff_step early run signoff/naos_ppe.toml --early build/flow/3_3_place_gp.odb
+step "floorplan and scan targets" make check-floorplan
+step "floorplan check fails on a bad input" make check-floorplan-selftest
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
