@@ -178,7 +178,7 @@ The FCS is stripped, and the stored byte count is B = min(L - 4, 1520), or
 
 A frame is dropped at the front end and counted as an overflow drop when,
 at its end, the status FIFO holds eight entries, or when at any word the ring
-has no free word for it. A dropped frame leaves no trace in the ring.
+has no free word for it. At most 1023 of the 1024 ring words are in use. A dropped frame leaves no trace in the ring.
 
 Words in the ring and on the payload stream
 -------------------------------------------
@@ -565,7 +565,7 @@ entry is written back after the frame's last word with EXPECTED_SEQ = field 3
 data offset x 4) for a TCP frame, and 0 for any other frame. The lookup uses
 the field registers as they are after the word that carries CONN_REQ. A
 request on word k > N - 3 is ignored, and so is every request after the first
-in a frame. Lookups and write-backs are done in frame order, so a frame
+in a frame. The write-back uses field 3 as it was for the lookup. Lookups and write-backs are done in frame order, so a frame
 always sees the write-back of the frame before it.
 
 Registers
@@ -716,8 +716,11 @@ committed frames, its status FIFO, its ring pointers and its overflow count
 are kept, and its committed frames are still streamed. When the clock runs
 again, the port clears its receive state within six of its own clock cycles,
 waits for rx_dv low, and then receives normally. No other port is disturbed.
-A stop shorter than 16 clk_core cycles is not a loss, and the frame in progress
-continues.
+A stop of 200 ns or more is always a loss, and one of 80 ns or less never is.
+A short stop leaves the frame in progress to continue. A frame is open from its
+start delimiter, so a loss during a preamble drops nothing. A frame is
+committed only when its clock runs for at least four edges after rx_dv falls,
+so a frame that ends within three edges of a stop is lost to it.
 
 When a port's receive side restarts, a frame whose end falls within its
 first three clock cycles is never committed, so that no frame that was open
