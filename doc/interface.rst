@@ -251,7 +251,9 @@ holds the payload offset of 5.
 
 A frame of N words takes N + 4 cycles at the ring: N word reads and four gap
 cycles, during which the next frame is chosen. A frame that is skipped takes
-one cycle. The figures that the testbench reports are
+at most one cycle. Skipped frames count as served for the round robin, port 0
+is served first after reset, and nothing is started, skipped or counted while
+RUN is 0. The figures that the testbench reports are
 ``frame_overhead_cycles``, the largest count of cycles between the first
 payload words of two frames of a burst, minus the first frame's N, and
 ``verdict_latency_cycles``, the largest count of cycles from edge 0 to the
@@ -349,7 +351,8 @@ start, the first byte most significant, in bits 8 LEN - 1 to 0, and zeros
 above. A byte is captured only when the control word of the word that holds it
 has the field's FIELD_EN bit set. The field register is cleared at the start of
 each frame, so bytes that were not captured, or that lie beyond the frame,
-read as zero.
+read as zero. In a tagged frame an after-VLAN field captures no byte that
+lies before byte 12, so use the bit only for offsets of 8 or more.
 
 Match unit
 ~~~~~~~~~~
@@ -360,7 +363,8 @@ when it is enabled and every masked bit equals the frame's: the destination
 address (bytes 0 to 5), the VLAN ID and the effective EtherType. A mask bit of
 1 compares that bit. The lowest entry that hits gives MATCH_INDEX. Each entry
 is compared once for each frame, in the cycle after word 4 reaches the chain
-input, with the entry as it is in that cycle.
+input, with the entry as it is in that cycle. MATCH_HIT and MATCH_INDEX
+therefore count as flags of word 4, for tagged and untagged frames alike.
 
 Checksum unit
 ~~~~~~~~~~~~~
@@ -562,7 +566,7 @@ The lookup hits when VALID is set and TAG equals the tag. CONN_IN_ORDER is
 set on a hit when field 3 equals EXPECTED_SEQ. On a hit with TRACK set, the
 entry is written back after the frame's last word with EXPECTED_SEQ = field 3
 + S modulo 2^32, where S is the TCP segment length (total length - IHL x 4 -
-data offset x 4) for a TCP frame, and 0 for any other frame. The lookup uses
+data offset x 4, modulo 2^16) for a TCP frame, and 0 for any other frame. The lookup uses
 the field registers as they are after the word that carries CONN_REQ. A
 request on word k > N - 3 is ignored, and so is every request after the first
 in a frame. The write-back uses field 3 as it was for the lookup. Lookups and write-backs are done in frame order, so a frame
@@ -571,9 +575,9 @@ always sees the write-back of the frame before it.
 Registers
 ---------
 
-All registers are 32 bits wide at 32-bit aligned addresses. A write must have
-all four strobes set. A write with any strobe clear is ignored and answered
-with SLVERR. An access to an address outside the map is answered with DECERR
+All registers are 32 bits wide at 32-bit aligned addresses, and address bits
+1:0 are ignored. A write must have all four strobes set. A write with any
+strobe clear is ignored and answered with SLVERR, whatever its address. An access to an address outside the map is answered with DECERR
 and reads as zero. A write to a read-only register is ignored and answered
 with OKAY. Reserved bits read as zero.
 
