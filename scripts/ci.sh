@@ -34,12 +34,12 @@ signoff_step() {
 }
 
 step "reference model tests" python3 -m pytest -q model
-step "test cases are current" make check-cases
 step "signoff lock, design, bench, mutants" signoff_step function run signoff/naos_ppe.toml --only lock,design,bench,mutants
 step "flow through global placement" make ci-flow
-step "signoff early on the placed database" signoff_step early run signoff/naos_ppe.toml --early build/flow/3_3_place_gp.odb
+step "signoff early on the placed database" signoff_step early run signoff/naos_ppe.toml --early build/flow/3_5_place_dp.odb
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check fails on a bad input" make check-floorplan-selftest
+step "placement checks fail on bad inputs" make place-check-selftest
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

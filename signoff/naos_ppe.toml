@@ -30,3 +30,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the flow connects every clock gate's test enable to scan_en"
+
+# Scan ports in func: the chains exist in the layout, so the ports keep the
+# shift budget rather than being left without one
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]

@@ -1,0 +1,111 @@
+# Naos-PPE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_CORES ?= 8
+VARIANT ?= base
+RTL_DIR ?= rtl
+ORFS_WORK := build/orfs
+FLOW_DIR ?= build/flow
+SYNTH_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/naos_ppe/$(VARIANT)
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(VARIANT) RTL_DIR=$(RTL_DIR) NUM_CORES=$(NUM_CORES)
+
+export NUM_THREADS := $(NUM_CORES)
+export FLOW_DIR
+export SDC_FUNC := constraints/naos_ppe_func.sdc
+export SYNTH_ODB := $(SYNTH_RESULTS)/1_synth.odb
+
+.PHONY: all synth floorplan scan-replace macro-place pin-place power-grid global-place \
+  scan-stitch detail-place place ci-flow place-check-selftest clean-flow
+
+all: place
+
+# Timing views, taken from the synthesis settings
+$(FLOW_DIR)/views.sh: flow/config.mk
+	@mkdir -p $(FLOW_DIR)
+	@$(ORFS) print-PLATFORM_DIR print-SLOW_LIB_FILES print-FAST_LIB_FILES \
+	  | sed -n -e 's/^PLATFORM_DIR: \(.*\)/export PLATFORM_PATH="\1"/p' \
+	    -e 's/^SLOW_LIB_FILES: \(.*\)/export SLOW_LIBS="\1"/p' \
+	    -e 's/^FAST_LIB_FILES: \(.*\)/export FAST_LIBS="\1"/p' > $@
+
+# Synthesis
+RTL_FILES := $(wildcard $(RTL_DIR)/*.sv)
+
+$(SYNTH_ODB): $(RTL_FILES) flow/config.mk flow/synth.tcl
+	@mkdir -p $(FLOW_DIR)
+	@echo "=== synth"
+	@start=$$(date +%s); \
+	$(ORFS) synth; \
+	printf "synth\t%d s\n" $$(( $$(date +%s) - start )) | tee -a $(FLOW_DIR)/runtimes.txt
+	@python3 flow/scripts/synth_report.py $(SYNTH_RESULTS)/1_2_yosys.v | tee $(FLOW_DIR)/synth_units.txt
+
+synth: $(SYNTH_ODB)
+
+# Physical stages, each from the database of the one before
+define stage
+$(FLOW_DIR)/$(1).odb: $(2) flow/scripts/$(3).tcl flow/scripts/load.tcl $(FLOW_DIR)/views.sh
+	@echo "=== $(3)"
+	@. $(FLOW_DIR)/views.sh; \
+	start=$$$$(date +%s); \
+	openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/$(3).tcl 2>&1 \
+	  | tee $(FLOW_DIR)/$(3).log; \
+	printf "%s\t%d s\n" $(3) $$$$(( $$$$(date +%s) - start )) | tee -a $(FLOW_DIR)/runtimes.txt
+	@test -f $$@
+endef
+
+$(eval $(call stage,2_1_floorplan,$(SYNTH_ODB),floorplan))
+$(eval $(call stage,2_2_scan_replace,$(FLOW_DIR)/2_1_floorplan.odb,scan_replace))
+$(eval $(call stage,2_3_macro_place,$(FLOW_DIR)/2_2_scan_replace.odb,macro_place))
+$(eval $(call stage,2_4_pin_place,$(FLOW_DIR)/2_3_macro_place.odb,pin_place))
+$(eval $(call stage,2_5_power_grid,$(FLOW_DIR)/2_4_pin_place.odb,power_grid))
+$(eval $(call stage,3_3_place_gp,$(FLOW_DIR)/2_5_power_grid.odb $(SDC_FUNC),global_place))
+$(eval $(call stage,3_4_scan_stitch,$(FLOW_DIR)/3_3_place_gp.odb $(SDC_FUNC),scan_stitch))
+$(eval $(call stage,3_5_place_dp,$(FLOW_DIR)/3_4_scan_stitch.odb $(SDC_FUNC),detail_place))
+
+floorplan: $(FLOW_DIR)/2_1_floorplan.odb
+scan-replace: $(FLOW_DIR)/2_2_scan_replace.odb
+macro-place: $(FLOW_DIR)/2_3_macro_place.odb
+pin-place: $(FLOW_DIR)/2_4_pin_place.odb
+power-grid: $(FLOW_DIR)/2_5_power_grid.odb
+global-place: $(FLOW_DIR)/3_3_place_gp.odb
+scan-stitch: $(FLOW_DIR)/3_4_scan_stitch.odb
+detail-place: $(FLOW_DIR)/3_5_place_dp.odb
+place: detail-place
+
+# Continuous integration runs the flow through detailed placement
+ci-flow: place
+
+# Break the placed database four ways and require each to fail its check
+place-check-selftest: $(FLOW_DIR)/3_5_place_dp.odb $(FLOW_DIR)/views.sh
+	@. $(FLOW_DIR)/views.sh; \
+	for fault in unmatched_name unconstrained_endpoint illegal_macro open_supply; do \
+	  FAULT=$$fault openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/check_selftest.tcl \
+	    > $(FLOW_DIR)/reports/selftest_$$fault.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/reports/selftest_$$fault.log; exit 1; }; \
+	  grep "^Self-test $$fault: detected" $(FLOW_DIR)/reports/selftest_$$fault.log; \
+	done
+
+# Floorplan and scan targets, and the check's own bad-input test
+OPENROAD_PY := openroad -python -exit -threads $(NUM_CORES)
+
+check-floorplan: $(FLOW_DIR)/2_5_power_grid.odb $(FLOW_DIR)/3_5_place_dp.odb
+	$(OPENROAD_PY) scripts/check_floorplan.py -- $^ 2>&1 | grep -v '^\[WARNING ORD-0039\]'
+
+check-floorplan-selftest: $(FLOW_DIR)/2_5_power_grid.odb $(FLOW_DIR)/3_5_place_dp.odb
+	$(OPENROAD_PY) scripts/check_floorplan_selftest.py -- $^ build/ci 2>&1 | grep -v '^\[WARNING ORD-0039\]'
+
+# Picture of the placed layout
+runs/layout_placed.png: $(FLOW_DIR)/3_5_place_dp.odb scripts/plot_layout.py
+	$(OPENROAD_PY) scripts/plot_layout.py -- $< $@ 900 2>&1 | grep -v '^\[WARNING ORD-0039\]'
+
+# Landing checks
+ci:
+	bash scripts/ci.sh
+
+.PHONY: check-floorplan check-floorplan-selftest ci
+
+clean-flow:
+	rm -rf $(FLOW_DIR) $(ORFS_WORK)/*/ihp-sg13g2/naos_ppe/$(VARIANT)

@@ -1,0 +1,160 @@
+# Naos-PPE stage setup
+
+set_thread_count $::env(NUM_THREADS)
+set flow_dir $::env(FLOW_DIR)
+file mkdir $flow_dir/reports
+
+# Flip-flops and their scan twins
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+proc read_views {} {
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc load_stage {name} {
+  read_views
+  puts "Reading $::flow_dir/$name.odb"
+  read_db $::flow_dir/$name.odb
+}
+
+proc save_stage {name} {
+  puts "Writing $::flow_dir/$name.odb"
+  write_db $::flow_dir/$name.odb
+}
+
+# Read the functional SDC, and stop on any name that matches nothing
+proc read_constraints {} {
+  tee -variable messages [list read_sdc $::env(SDC_FUNC)]
+  set warnings [regexp -all -inline -line {^.*WARNING.*$} $messages]
+  if {[llength $warnings]} {
+    error "the SDC does not apply cleanly:\n[join $warnings \n]"
+  }
+  source $::env(PLATFORM_PATH)/setRC.tcl
+  puts "Constraints read from $::env(SDC_FUNC)"
+}
+
+# Find the ring SRAMs of each port, in bank order
+proc ring_srams {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} continue
+    if {![regexp {g_port\\?\[(\d)} [$inst getName] -> port]} {
+      error "ring SRAM [$inst getName] names no port"
+    }
+    dict lappend found $port $inst
+  }
+  foreach port {0 1 2 3} {
+    if {![dict exists $found $port] || [llength [dict get $found $port]] != 2} {
+      error "port $port does not have two ring SRAMs"
+    }
+    dict set found $port [lsort -command compare_names [dict get $found $port]]
+  }
+  return $found
+}
+
+proc compare_names {a b} {
+  string compare [$a getName] [$b getName]
+}
+
+proc single_instance {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master_name, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+# Check the database: supplies, macros, cell legality and timing constraints
+proc check_database {{legal 1}} {
+  set block [ord::get_db_block]
+  set failures {}
+
+  # Count unconnected supply pins
+  set open_supplies 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} {
+        incr open_supplies
+      }
+    }
+  }
+  puts "Unconnected supply pins: $open_supplies"
+  if {$open_supplies} {
+    lappend failures "$open_supplies supply pins unconnected"
+  }
+  # Before legalization only the grid itself is checked, since cells are not on their rails yet
+  set grid_scope [expr {$legal ? {} : {-floorplanning}}]
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net {*}$grid_scope} message]} {
+      lappend failures "power grid $net: $message"
+    }
+  }
+
+  # Check the macros against the core, the grid and each other
+  set core [$block getCoreArea]
+  set grid [[$block getTech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend failures "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax]
+        || [$box yMax] > [$core yMax]} {
+      lappend failures "$name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend failures "$name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend failures "$name overlaps [$other getName]"
+      }
+    }
+    lappend macros $inst
+  }
+  puts "Macros checked: [llength $macros]"
+
+  # Check the standard cells once they are legalized
+  if {$legal && [catch {check_placement -verbose} message]} {
+    lappend failures "placement: $message"
+  }
+
+  # Check the timing constraints
+  set report $::flow_dir/reports/check_setup.rpt
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \
+    -generated_clocks > $report
+  set stream [open $report]
+  set text [string trim [read $stream]]
+  close $stream
+  if {$text ne ""} {
+    lappend failures "check_setup:\n$text"
+  }
+
+  if {[llength $failures]} {
+    error "database check failed:\n[join $failures \n]"
+  }
+  puts "Database check passed"
+}

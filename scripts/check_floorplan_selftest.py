@@ -1,0 +1,72 @@
+# Bad-input test of the floorplan check
+#
+# Run with: openroad -python -exit scripts/check_floorplan_selftest.py -- START.odb PLACED.odb OUT_FOLDER
+# Writes a copy of PLACED with a port 1 ring SRAM turned to R0, one MII pin moved
+# to the east edge and one scan chain cut, and requires the floorplan check to
+# fail on exactly those three faults.
+
+import os
+import subprocess
+import sys
+
+import odb
+
+args = [arg for arg in sys.argv[1:] if arg != "--"]
+if len(args) != 3:
+    raise SystemExit("usage: check_floorplan_selftest.py START.odb PLACED.odb OUT_FOLDER")
+start, placed, folder = args
+os.makedirs(folder, exist_ok=True)
+bad = os.path.join(folder, "bad_floorplan.odb")
+
+# Read the good database
+db = odb.dbDatabase.create()
+if odb.read_db(db, placed) is None:
+    raise SystemExit(f"selftest: cannot read {placed}")
+block = db.getChip().getBlock()
+
+# Turn a port 1 ring SRAM the wrong way
+turned = None
+for inst in block.getInsts():
+    if inst.getMaster().isBlock() and "g_port\\[1\\].u_ring_ram" in inst.getName():
+        inst.setPlacementStatus("PLACED")
+        inst.setOrient("R0")
+        inst.setPlacementStatus("FIRM")
+        turned = inst.getName()
+        break
+
+# Move mii2_rx_dv to the east edge
+die = block.getDieArea()
+moved = block.findBTerm("mii2_rx_dv")
+for pin in moved.getBPins():
+    boxes = list(pin.getBoxes())
+    layer = boxes[0].getTechLayer()
+    width = boxes[0].xMax() - boxes[0].xMin()
+    height = boxes[0].yMax() - boxes[0].yMin()
+    odb.dbBox.destroy(boxes[0])
+    odb.dbBox_create(pin, layer, die.xMax() - width, die.yMin() + die.dy() // 2, die.xMax(), die.yMin() + die.dy() // 2 + height)
+
+# Cut chain 7 at its input
+cut = block.findBTerm("scan_in[7]")
+cut.getNet().getITerms()
+for iterm in list(cut.getNet().getITerms()):
+    iterm.disconnect()
+
+odb.write_db(db, bad)
+print(f"selftest: wrote {bad} ({turned} turned to R0, mii2_rx_dv moved east, scan_in[7] cut)")
+
+# Run the check on the bad copy
+command = ["openroad", "-python", "-exit", "scripts/check_floorplan.py", "--", start, bad]
+result = subprocess.run(command, capture_output=True, text=True)
+output = result.stdout + result.stderr
+expected = ["is R0, MX expected", "every signal pin on its edge (1 wrong)", "scan_in[7] drives one scan input"]
+missing = [text for text in expected if f"FAIL: " not in output or text not in output]
+for line in output.splitlines():
+    if "FAIL" in line:
+        print(f"  seen: {line.strip()}")
+if result.returncode == 0:
+    print("selftest: FAIL, the check passed a bad floorplan")
+    sys.exit(1)
+if missing:
+    print(f"selftest: FAIL, the check missed {missing}")
+    sys.exit(1)
+print("selftest: PASS, the check failed on each planted fault")
