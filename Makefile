@@ -101,6 +101,18 @@ check-floorplan-selftest: $(FLOW_DIR)/2_5_power_grid.odb $(FLOW_DIR)/3_5_place_d
 runs/layout_placed.png: $(FLOW_DIR)/3_5_place_dp.odb scripts/plot_layout.py
 	$(OPENROAD_PY) scripts/plot_layout.py -- $< $@ 900 2>&1 | grep -v '^\[WARNING ORD-0039\]'
 
+# Idle to full-load power ratio from the workload's two windows
+power-ratio:
+	python3 scripts/power_ratio.py --odb $(FLOW_DIR)/3_5_place_dp.odb
+
+power-ratio-synth:
+	python3 scripts/power_ratio.py
+
+power-ratio-selftest:
+	python3 scripts/power_ratio.py --selftest
+
+.PHONY: power-ratio power-ratio-synth power-ratio-selftest
+
 # Landing checks
 ci:
 	bash scripts/ci.sh
