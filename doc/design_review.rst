@@ -6,7 +6,8 @@ Each finding below was shown with a concrete failing case worked through the
 plan, and the plan was corrected as listed. No target was relaxed. R1 to R10
 come from the first review, which covered ordinary operation, limits and mode
 changes, and the budgets. Q1 to Q5 come from a second review of the corrected
-plan. Runs named in the last column are testbench runs unless stated
+plan. R11 was found by the first power estimate, and the change it caused to
+the clock structure was reviewed in the same way. Runs named in the last column are testbench runs unless stated
 otherwise.
 
 .. list-table::
@@ -169,9 +170,10 @@ otherwise.
        timeout asserts the reset.
      - high
      - Link loss is synchronized into rx_clkN and clears the receive state
-       synchronously. A commit waits three rx_clkN edges and is cancelled by
-       link loss. The monitor holds link loss until it is acknowledged.
-       rst_n is the only asynchronous reset.
+       synchronously. A commit waits at least four rx_clkN edges and is
+       cancelled by link loss. The monitor holds link loss until it is acknowledged, and
+       echoes each frame's open flag so that a frame is either committed or
+       counted as a link drop. rst_n is the only asynchronous reset.
      - ``stop_restart`` (stops at several phases), ``resets``
    * - Q5
      - reading the plan and the requirements
@@ -184,3 +186,16 @@ otherwise.
        response is accepted. cfg_request_seen loads only at clk_cfg edges.
      - ``registers`` (request while the gate is closed), sign-off timing of
        s_axil_* in ``func``
+   * - R11
+     - the idle-power script at the first placement
+     - Idle power was 0.41 of full load (0.85 mW against 2.06 mW). About
+       340 clock pins kept running while idle: the port monitors and the
+       write-pointer synchronizers at 115 MHz, and port_rx registers that
+       Yosys grouped under enables that stay on outside a frame.
+     - high
+     - A third trunk gate makes clk_slow, every fourth clk_core pulse, for
+       the port monitors and the wake-up synchronizers. Each port exports
+       one registered frames_stored bit as the wake source. port_rx keeps its
+       frame registers behind one gate open from the preamble to the frame's
+       release. Eight flops stay on the free-running clock.
+     - idle-power script at placement and on the final netlist

@@ -178,7 +178,7 @@ The FCS is stripped, and the stored byte count is B = min(L - 4, 1520), or
 
 A frame is dropped at the front end and counted as an overflow drop when,
 at its end, the status FIFO holds eight entries, or when at any word the ring
-has no free word for it. At most 1023 of the 1024 ring words are in use. A dropped frame leaves no trace in the ring.
+has no free word for it. All 1024 ring words can be in use. A dropped frame leaves no trace in the ring.
 
 Words in the ring and on the payload stream
 -------------------------------------------
@@ -709,26 +709,27 @@ Clocks, resets and link loss
 
 rst_n resets all six domains together. Each domain leaves reset at its own
 clock's second edge after rst_n rises, except the gated clk_core logic, which
-leaves it one clk_core edge later through its regional retiming flops. A
-port whose clock is stopped stays in reset until its clock runs. While the clk_core or clk_cfg domain is in reset,
-every s_axil ready and valid output is low, and while clk_core is in reset,
-m_axis_pl_tvalid and m_axis_desc_tvalid are low.
+leaves it one clk_core edge later through its regional retiming flops. A port
+whose clock is stopped stays in reset until its clock runs. While the clk_core
+or clk_cfg domain is in reset, every s_axil ready and valid output is low, and
+while clk_core is in reset, m_axis_pl_tvalid and m_axis_desc_tvalid are low.
 
-A port's clock that has shown no edge for 16 clk_core cycles is lost. The port
-then drops its open frame, if it had one, and counts it in LINK_DROPS. Its
-committed frames, its status FIFO, its ring pointers and its overflow count
-are kept, and its committed frames are still streamed. When the clock runs
-again, the port clears its receive state within six of its own clock cycles,
-waits for rx_dv low, and then receives normally. No other port is disturbed.
-A stop of 200 ns or more is always a loss, and one of 80 ns or less never is.
-A short stop leaves the frame in progress to continue. A frame is open from its
-start delimiter, so a loss during a preamble drops nothing. A frame is
-committed only when its clock runs for at least four edges after rx_dv falls,
-so a frame that ends within three edges of a stop is lost to it.
+A port's clock that has shown no edge for 16 to 19 clk_core cycles is lost,
+because the monitor counts at a quarter of the clk_core rate. A stop of 200 ns
+or more is therefore always a loss, and one of 80 ns or less never is. The
+port then drops its open frame, if it had one, and counts it in LINK_DROPS.
+Its committed frames, its status FIFO, its ring pointers and its overflow
+count are kept, and its committed frames are still streamed. No other port is
+disturbed. When the clock runs again, the port clears its receive state within
+six of its own clock cycles, and within 1 us it waits for rx_dv low and then
+receives normally. A short stop leaves the frame in progress to continue.
 
-When a port's receive side restarts, a frame whose end falls within its
-first three clock cycles is never committed, so that no frame that was open
-before the stop can be committed after it.
+A frame is open from its start delimiter, so a loss during a preamble drops
+nothing. A frame is committed only after its clock has run for four to seven
+edges after rx_dv falls, so a frame that ends within seven edges of a stop can
+be lost to it, and is then counted in LINK_DROPS. Every frame is either
+streamed or counted once, and no frame that was open before a stop is
+committed after it.
 
 Where requests meet
 -------------------

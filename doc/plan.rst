@@ -302,7 +302,11 @@ Clocks
    * - clk_free
      - trunk of the port clk_core
      - 8.695 ns
-     - both trunk gates, clock_reset, port_monitor, the wake-up synchronizers
+     - the three trunk gates and eight flops of clock_reset
+   * - clk_slow
+     - third gate on the trunk, passing every fourth pulse
+     - 8.695 ns in the SDC, pulses every 34.78 ns
+     - port_monitor, including the wake-up synchronizers
    * - clk_gated
      - root gate on the trunk
      - 8.695 ns
@@ -316,9 +320,12 @@ Clocks
      - 39.996 ns (25 MHz + 100 ppm)
      - port_rx, write port of ring_ram
 
-clk_free and clk_gated are the same SDC clock, clk_core, propagated through the
-root gate. clk_cfg is a generated clock on the output of its gate, with edges
-1, 2 and 5 of clk_core.
+clk_free, clk_slow and clk_gated are the same SDC clock, clk_core, propagated
+through their gates, so paths between them are timed in one clk_core cycle.
+clk_cfg is a generated clock on the output of its gate, with edges 1, 2 and 5
+of clk_core. clk_slow carries no clock of its own in the SDC. Its registers
+change only at every fourth clk_core edge, so timing them at the clk_core
+period is safe.
 
 Root gate
 ~~~~~~~~~
@@ -329,8 +336,9 @@ gate, and its test enable is test_mode. root_enable is set while any reset is
 active (the regional flops included), while any port has a frame waiting or a
 pending link drop, while cfg_request_seen is set, and while any of the busy
 flags (read, descriptor, connection, register file, AXI4-Lite slave) is set.
-A new frame wakes a stopped tree through the write-pointer synchronizer in
-port_read, which runs on clk_free.
+A new frame wakes a stopped tree through frames_stored, a registered bit of
+each port_rx that is set while the port holds a committed frame that has not
+been released. port_monitor synchronizes it on clk_slow.
 
 The busy flags are launched deep in the gated tree and captured beside the
 root, so this path loses most of the 3.0 ns insertion delay and has about
@@ -426,7 +434,8 @@ because a reset that asserts just as the clock restarts could upset the
 pointers and ring words that must survive. The sequence is:
 
 #. port_monitor sees no change of the synchronized rx_toggle for 16 clk_core
-   cycles. It asserts link_loss, clears LINK_UP, and raises a pending link
+   cycles, counted at its quarter rate, so a stop of 16 to 19 cycles can go
+   either way. It asserts link_loss, clears LINK_UP, and raises a pending link
    drop if the synchronized frame_open was set. reg_file counts the drop in
    LINK_DROPS when it takes it.
 #. While the clock is stopped the port does nothing, and its committed frames
@@ -443,11 +452,24 @@ pointers and ring words that must survive. The sequence is:
    receives normally.
 
 The write pointer, the status entries, the overflow count and rx_toggle are
-kept. A frame end is committed no earlier than three rx_clkN edges after the
-edge that sampled rx_dv low, and the commit is cancelled if the synchronized
-link_loss is high in that window. The synchronizer needs two edges after a
-restart, so this delay keeps a frame that was open before the stop from being
-committed after it.
+kept. A frame end is committed no earlier than four rx_clkN edges after the
+edge that sampled rx_dv low. port_rx raises an open flag at the start
+delimiter and waits for port_monitor to echo it back closed before it commits,
+and the monitor freezes the echo when it declares a loss. A frame is therefore
+either committed or counted as a link drop, never both, even when the clock
+restarts a few nanoseconds before the timeout fires.
+
+Known limitations of the port clear:
+
+* A frame whose start delimiter arrives in the first two or three rx_clkN
+  cycles after a restart, while the loss is still being declared, is dropped
+  without a count.
+* A frame stopped before its start delimiter was never open and is not
+  counted.
+* While one finished frame waits for its echo, a second may finish and wait
+  behind it. A third start delimiter in that window is refused, and that frame
+  is lost without a count. This takes runts sent with a gap and preamble of a
+  few nibbles, far below the standard's minimum.
 
 Modes
 -----
@@ -645,10 +667,12 @@ and wake-up the gated tree runs about 13% of the time. Full-load power is
 therefore dominated by logic that also runs at idle, and the design keeps
 that logic small:
 
-* About 100 flops run on clk_free (clock_reset, the monitors and the wake-up
-  synchronizers), all placed beside the clock root, so the free-running tree
-  is short.
-* port_rx gates its word, CRC and counter registers outside a frame.
+* Eight flops run on clk_free, all in clock_reset beside the clock root. The
+  port monitors, with the wake-up synchronizers, run on clk_slow, which passes
+  every fourth clk_core pulse, so their 64 flops toggle at a quarter rate.
+* port_rx keeps its frame registers behind one clock gate that is open only
+  from the preamble until the frame is released, and loads its input
+  registers only while rx_dv is high.
 * The root gate is closed whenever no frame, link drop, register access or
   busy unit is pending.
 * The clk_cfg gate stays closed until an AXI4-Lite valid or a pending response
