@@ -168,7 +168,9 @@ nibble first, while rx_dv is high. A frame ends when rx_dv falls. A nibble
 left over after the last whole byte is discarded. A frame in which rx_er is
 high for any nibble after the start delimiter is received with a bad FCS.
 After a reset of the port, the port waits for rx_dv low before it looks for
-a preamble.
+a preamble. When rx_dv rises with a nibble other than 0x5, or a nibble other
+than 0x5 or 0xD comes before the start delimiter, the port ignores the rest of
+that rx_dv pulse, and nothing is received or counted.
 
 The frame length L counts the bytes from the destination address through the
 FCS. The FCS is good when the CRC-32 of IEEE 802.3 over all L bytes leaves
