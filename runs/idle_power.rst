@@ -1,0 +1,62 @@
+Idle power at the first placement
+=================================
+
+``scripts/power_ratio.py`` simulates the testbench's workload run on a
+gate-level netlist, cuts the full-load window (four ports at line rate with
+64-byte frames) and the idle window (links up, no traffic) from the dump, and
+reports standard-cell power at the typical corner for each. The SRAM macros
+are left out of both figures. The limit is 0.20.
+
+First run
+---------
+
+On the first placed database (commit 0883a99, ``3_4_scan_stitch.odb``,
+parasitics estimated from placement, ideal clocks) and on its synthesized
+netlist the script reported::
+
+    window       cells mW
+    full_load      2.059
+    idle           0.849
+    idle / full-load standard-cell power = 0.4124 (limit 0.20)
+    FAIL
+
+In the idle window 336 cells still had a running clock pin: 220 in port_rx at
+25 MHz, and 68 in port_monitor, 32 in port_read and 16 in clock_reset at
+115 MHz. The monitors alone took 0.49 mW. Each flop on the free-running clock
+costs about 7 uW at 115 MHz, while the traffic itself adds only about 1.2 mW
+at full load, so the always-on logic was twice what the budget allows.
+
+Fix
+---
+
+Commit 260c023 moves the monitors and the wake-up synchronizers to clk_slow,
+a third gate on the trunk that passes every fourth clk_core pulse, replaces
+the four-bit write-pointer synchronizers by one registered frames_stored bit
+a port, and puts the frame registers of port_rx behind one clock gate that is
+open only from the preamble until the frame is released. Eight flops remain
+on the free-running clock. The design review lists the change as R11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Full load (mW)
+     - Idle (mW)
+     - Ratio
+   * - synthesized, commit 0883a99
+     - 2.297
+     - 1.063
+     - 0.463
+   * - placed, commit 0883a99
+     - 2.059
+     - 0.849
+     - 0.412
+   * - synthesized, commit 260c023
+     - 1.865
+     - 0.282
+     - 0.151
+
+The last figure is from the synthesized netlist, with wire-load estimates and
+no clock tree. The clock tree buffers of the receive clocks, which toggle at
+idle up to the port_rx gates, are not in it yet. The ratio must be measured
+again on the final routed netlist.
