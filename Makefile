@@ -113,6 +113,52 @@ power-ratio-selftest:
 
 .PHONY: power-ratio power-ratio-synth power-ratio-selftest
 
+# Scan shift, unknown outputs after reset and clock tree, each with its bad-input test
+# The databases are not prerequisites, so these targets never start a flow stage.
+OWN_CHECKS := build/own_checks
+OWN_TIMEOUT ?= 1800
+SCAN_ODB ?= $(or $(wildcard $(FLOW_DIR)/final.odb),$(FLOW_DIR)/3_5_place_dp.odb)
+SCAN_CHAINS ?= $(FLOW_DIR)/reports/scan_chains.tsv
+CLOCK_TREE_ODB ?= $(or $(wildcard $(FLOW_DIR)/final.odb),$(FLOW_DIR)/4_1_cts.odb)
+CLOCK_PARASITICS ?= placement
+
+scan-shift:
+	python3 scripts/scan_shift.py --odb $(SCAN_ODB) --chains $(SCAN_CHAINS) --work $(OWN_CHECKS)/scan \
+	  --timeout $(OWN_TIMEOUT)
+
+scan-shift-selftest:
+	python3 scripts/scan_shift.py --selftest --odb $(SCAN_ODB) --chains $(SCAN_CHAINS) \
+	  --work $(OWN_CHECKS)/scan_selftest --timeout $(OWN_TIMEOUT)
+
+xcheck:
+	python3 scripts/xcheck.py --rtl-dir $(RTL_DIR) --work $(OWN_CHECKS)/xcheck
+
+xcheck-selftest:
+	python3 scripts/xcheck.py --selftest --rtl-dir $(RTL_DIR) --work $(OWN_CHECKS)/xcheck_selftest
+
+clock-tree-report: $(FLOW_DIR)/views.sh
+	@mkdir -p $(OWN_CHECKS)/clock_tree
+	@. $(FLOW_DIR)/views.sh; \
+	export CLOCK_TREE_ODB=$(CLOCK_TREE_ODB) CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
+	  CLOCK_REPORT_DIR=$(OWN_CHECKS)/clock_tree; \
+	status=0; \
+	timeout $(OWN_TIMEOUT) openroad -no_init -no_splash -exit -threads 2 scripts/clock_tree_report.tcl 2>&1 \
+	  | tee $(OWN_CHECKS)/clock_tree/report.log || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "clock tree: FAIL, no result after $(OWN_TIMEOUT) s"; fi; \
+	exit $$status
+
+clock-tree-selftest: $(FLOW_DIR)/views.sh
+	@. $(FLOW_DIR)/views.sh; \
+	openroad -python -exit -threads 2 scripts/clock_tree_selftest.py -- $(CLOCK_TREE_ODB) \
+	  $(OWN_CHECKS)/clock_tree_selftest 2>&1 | grep -v '^\[WARNING ORD-0039\]'
+
+own-checks: scan-shift xcheck clock-tree-report
+
+own-checks-selftest: scan-shift-selftest xcheck-selftest clock-tree-selftest
+
+.PHONY: scan-shift scan-shift-selftest xcheck xcheck-selftest clock-tree-report clock-tree-selftest \
+  own-checks own-checks-selftest
+
 # Landing checks
 ci:
 	bash scripts/ci.sh
