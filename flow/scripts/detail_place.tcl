@@ -8,20 +8,20 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 set block [ord::get_db_block]
 
-# Hold the two trunk gates of clock_reset as the RTL has them
-set trunk_gates {}
+# Hold the clock gates that the RTL instantiates through clock_gate
+set rtl_gates {}
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm SCE] getNet]
-  if {$net ne "NULL" && "test_mode" in [lmap port [$net getBTerms] {$port getName}]} {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]] && [string match */u_cell [$inst getName]]} {
     $inst setDoNotTouch 1
-    lappend trunk_gates [$inst getName]
+    lappend rtl_gates [$inst getName]
   }
 }
-if {[llength $trunk_gates] != 2} {
-  error "expected the two trunk gates, found: $trunk_gates"
+foreach gate {u_root_gate u_cfg_gate u_slow_gate} {
+  if {"u_clock_reset/$gate/u_cell" ni $rtl_gates} {
+    error "trunk gate u_clock_reset/$gate is missing, found: $rtl_gates"
+  }
 }
-puts "Trunk gates held: $trunk_gates"
+puts "RTL clock gates held: [llength $rtl_gates]"
 
 # Repair slew, capacitance and fanout, then setup
 estimate_parasitics -placement
