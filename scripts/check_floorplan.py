@@ -242,6 +242,34 @@ def clock_root(iterm, seen=0):
     return None
 
 
+# Output ports that a net reaches, through repair buffers
+def port_loads(net, depth=0):
+    found = set()
+    if net is None or depth > 8:
+        return found
+    found.update(bterm.getName() for bterm in net.getBTerms())
+    for load in net.getITerms():
+        if not load.isOutputSignal() and load.getInst().getMaster().getName().startswith(("sg13g2_buf", "sg13g2_dlygate")):
+            found |= port_loads(load.getInst().findITerm("X").getNet(), depth + 1)
+    return found
+
+
+# Scan inputs that a net reaches, through repair buffers
+def scan_loads(net, depth=0):
+    found = []
+    if net is None or depth > 8:
+        return found
+    for load in net.getITerms():
+        if load.isOutputSignal():
+            continue
+        master = load.getInst().getMaster().getName()
+        if load.getMTerm().getName() == "SCD":
+            found.append(load)
+        elif master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
+            found += scan_loads(load.getInst().findITerm("X").getNet(), depth + 1)
+    return found
+
+
 def check_chains(block):
     print("scan chains")
     scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")]
@@ -249,12 +277,8 @@ def check_chains(block):
     check(not plain_flops, f"every flip-flop is a scan flip-flop ({len(plain_flops)} plain)")
     next_of = {}
     for inst in scan_flops:
-        net = inst.findITerm("Q").getNet()
-        if net is None:
-            continue
-        for load in net.getITerms():
-            if load.getMTerm().getName() == "SCD":
-                next_of[inst.getName()] = load.getInst().getName()
+        for load in scan_loads(inst.findITerm("Q").getNet()):
+            next_of[inst.getName()] = load.getInst().getName()
     visited = set()
     chains = 0
     domains = {}
@@ -263,7 +287,7 @@ def check_chains(block):
         if bterm is None or bterm.getNet() is None:
             check(False, f"scan_in[{index}] is connected")
             continue
-        first = [it.getInst().getName() for it in bterm.getNet().getITerms() if it.getMTerm().getName() == "SCD"]
+        first = [it.getInst().getName() for it in scan_loads(bterm.getNet())]
         if len(first) != 1:
             check(False, f"scan_in[{index}] drives one scan input ({len(first)})")
             continue
@@ -271,8 +295,7 @@ def check_chains(block):
         while chain[-1] in next_of and next_of[chain[-1]] not in visited and len(chain) < 100000:
             chain.append(next_of[chain[-1]])
         visited.update(chain)
-        last = block.findInst(chain[-1]).findITerm("Q").getNet()
-        ends = last is not None and any(b.getName() == f"scan_out[{index}]" for b in last.getBTerms())
+        ends = f"scan_out[{index}]" in port_loads(block.findInst(chain[-1]).findITerm("Q").getNet())
         check(ends, f"chain {index} ({len(chain)} flops) ends at scan_out[{index}]")
         roots = {clock_root(block.findInst(name).findITerm("CLK")) for name in chain}
         check(len(roots) == 1, f"chain {index} has one clock domain ({sorted(str(root) for root in roots)})")

@@ -11,6 +11,8 @@ is implemented flat, as one level `naos_ppe`, on IHP SG13G2, with about
 
 ![Placed layout](runs/layout_placed.png)
 
+Placed layout at commit 7914360, cells coloured by unit, macros in grey.
+
 The design is **not signed off**. The table gives each target of the
 specification against the latest measurement, with the run that made it.
 
@@ -19,9 +21,9 @@ specification against the latest measurement, with the run that made it.
 | Size (logic cells) | about 32,000 | 32,052 | synthesis at 260c023, runs/synthesis_size.rst |
 | Frame overhead (cycles) | 4 | 4 | testbench `workload` at fce4367 |
 | Verdict latency (cycles) | 8 | 6 | testbench `workload` at fce4367 |
-| Placed setup slack, clk_core, slow corner | -0.43 ns or better | +0.218 ns | placement at 0883a99 |
-| Utilization at the start of placement | 52% | 52.0% | floorplan at 0883a99 |
-| Die aspect | 1.5:1 | 1.499:1 (2537.76 x 1693.44 um) | floorplan at 0883a99 |
+| Placed setup slack, clk_core, slow corner | -0.43 ns or better | +0.207 ns | placement at 7914360 (CI clone) |
+| Utilization at the start of placement | 52% | 52.0% | floorplan at 7914360 |
+| Die aspect | 1.5:1 | 1.500:1 (2539.68 x 1693.44 um die, 2519.52 x 1670.76 um core) | floorplan at 7914360 |
 | Idle to full-load standard-cell power | 0.20 | 0.151 (synthesized netlist, estimate) | runs/idle_power.rst at 260c023 |
 | Stop/restart test | under 50,000 cycles, no loss | passes in about 45,000 cycles | testbench `stop_restart` at fce4367 |
 
