@@ -6,9 +6,8 @@ Each finding below was shown with a concrete failing case worked through the
 plan, and the plan was corrected as listed. No target was relaxed. R1 to R10
 come from the first review, which covered ordinary operation, limits and mode
 changes, and the budgets. Q1 to Q5 come from a second review of the corrected
-plan. R11 was found by the first power estimate, and the change it caused to
-the clock structure was reviewed in the same way. Runs named in the last column are testbench runs unless stated
-otherwise.
+plan. R11 was found by the first power estimate. Runs named in the last
+column are testbench runs unless stated otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +69,7 @@ otherwise.
        applies it in fixed logic. The descriptor register is the output
        register, loaded at N + 6.
      - ``workload`` (verdict_latency_cycles, back-to-back 64-byte frames),
-       ``mixed`` with a last branch on late flags
+       ``late_flags`` (a last branch on a flag set five words earlier)
    * - R5
      - working the case through the plan
      - Eight fixed field offsets could not serve tagged and untagged frames of
@@ -139,8 +138,8 @@ otherwise.
      - high
      - The release pointer that the front end sees advances only after the
        frame's last word has been read, or after a skip.
-     - ``review`` (a stalled reader, later frames dropped and not
-       overwriting)
+     - ``ring_hold`` (a stalled reader on every port, later frames dropped
+       and not overwriting)
    * - Q2
      - reading the plan and the requirements
      - Backpressure changed which flags a branch saw. A flag reached the

@@ -55,8 +55,12 @@ on the free-running clock. The design review lists the change as R11.
      - 1.865
      - 0.282
      - 0.151
+   * - placed, commit 7914360
+     - 1.838
+     - 0.278
+     - 0.151
 
-The last figure is from the synthesized netlist, with wire-load estimates and
-no clock tree. The clock tree buffers of the receive clocks, which toggle at
+The last two figures have no clock tree. The placed one uses parasitics
+estimated from placement and ideal clocks. The clock tree buffers of the receive clocks, which toggle at
 idle up to the port_rx gates, are not in it yet. The ratio must be measured
 again on the final routed netlist.

@@ -24,7 +24,7 @@ specification against the latest measurement, with the run that made it.
 | Placed setup slack, clk_core, slow corner | -0.43 ns or better | +0.207 ns | placement at 7914360 (CI clone) |
 | Utilization at the start of placement | 52% | 52.0% | floorplan at 7914360 |
 | Die aspect | 1.5:1 | 1.500:1 (2539.68 x 1693.44 um die, 2519.52 x 1670.76 um core) | floorplan at 7914360 |
-| Idle to full-load standard-cell power | 0.20 | 0.151 (synthesized netlist, estimate) | runs/idle_power.rst at 260c023 |
+| Idle to full-load standard-cell power | 0.20 | 0.151 (placed, no clock tree, estimate) | runs/idle_power.rst at 7914360 |
 | Stop/restart test | under 50,000 cycles, no loss | passes in about 45,000 cycles | testbench `stop_restart` at fce4367 |
 
 Open items are listed in `tb/pending` and `signoff/pending`, and the runs
