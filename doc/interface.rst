@@ -170,7 +170,10 @@ high for any nibble after the start delimiter is received with a bad FCS.
 After a reset of the port, the port waits for rx_dv low before it looks for
 a preamble. When rx_dv rises with a nibble other than 0x5, or a nibble other
 than 0x5 or 0xD comes before the start delimiter, the port ignores the rest of
-that rx_dv pulse, and nothing is received or counted.
+that rx_dv pulse, and nothing is received or counted. The port receives every
+frame when rx_dv stays low for at least 16 rx_clk cycles between frames, the
+least that a standard link delivers. With shorter gaps a frame can be lost
+without a count.
 
 The frame length L counts the bytes from the destination address through the
 FCS. The FCS is good when the CRC-32 of IEEE 802.3 over all L bytes leaves

@@ -89,6 +89,25 @@ def test_receive_dribble_error_and_length():
     assert frames[0].length_error and frames[0].stored_bytes == 0
 
 
+def test_receive_bad_preamble():
+    good = fr.with_fcs(fr.ethernet(fr.BROADCAST, fr.mac("02:00:00:00:00:01"), 0x0806, bytes(28)))
+    body = [(model.OP_BYTE, value) for value in good] + [(model.OP_IDLE, 24)]
+    pulses = {
+        "rises with 0x3": [0x3] + [0x5] * 15 + [0xD],
+        "rises with 0xD": [0xD],
+        "0x7 in the preamble": [0x5] * 6 + [0x7] + [0x5] * 8 + [0xD],
+        "0xE before the delimiter": [0x5] * 14 + [0xE, 0xD],
+    }
+    for name, nibbles in pulses.items():
+        events = [(model.OP_IDLE, 24)] + [(model.OP_NIBBLE, n) for n in nibbles] + body
+        frames, _, _ = model.receive(0, events + frame_events(good))
+        assert len(frames) == 1 and frames[0].good, name
+
+    events = [(model.OP_IDLE, 24)] + [(model.OP_NIBBLE, n) for n in (0x5, 0x5, 0xD)] + body
+    frames, _, _ = model.receive(0, events + [(model.OP_END, 0)])
+    assert len(frames) == 1 and frames[0].good
+
+
 def test_receive_link_loss_and_pause():
     good = fr.with_fcs(fr.ethernet(fr.BROADCAST, fr.mac("02:00:00:00:00:01"), 0x0806, bytes(28)))
     frames, drops, _ = model.receive(0, frame_events(good, stop=(20, 40)))

@@ -36,9 +36,9 @@ signoff_step() {
 step "reference model tests" python3 -m pytest -q model
 step "no unknown control output after reset" make xcheck
 step "unknown check fails on a bad input" make xcheck-selftest
-step "signoff lock, design, bench, mutants" signoff_step function run signoff/naos_ppe.toml --only lock,design,bench,mutants
+step "signoff lock, design, bench, coverage, mutants" signoff_step function run signoff/naos_ppe.toml -j 8 --only lock,design,bench,coverage,mutants
 step "flow through global placement" make ci-flow
-step "signoff early on the placed database" signoff_step early run signoff/naos_ppe.toml --early build/flow/3_5_place_dp.odb
+step "signoff early on the placed database" signoff_step early run signoff/naos_ppe.toml -j 8 --early build/flow/3_5_place_dp.odb
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check fails on a bad input" make check-floorplan-selftest
 step "placement checks fail on bad inputs" make place-check-selftest

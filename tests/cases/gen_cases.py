@@ -27,6 +27,16 @@ LIMITS = {"port": 65536, "expect": 16384, "setup": 4096}
 STATION = fr.mac("02:4e:50:00:00:01")
 HOSTS = [fr.mac(f"02:00:00:00:01:{p:02x}") for p in range(PORTS)]
 PEER = fr.mac("02:00:00:00:02:01")
+PREAMBLE = [0x5] * 15 + [0xD]
+
+# TCP options by length: MSS, MSS and SACK permitted, timestamps, and a full 40 bytes
+TCP_OPTIONS = {
+    4: bytes([2, 4, 0x05, 0xB4]),
+    8: bytes([2, 4, 0x05, 0xB4, 4, 2, 1, 1]),
+    12: bytes([1, 1, 8, 10, 0x00, 0x01, 0xE2, 0x40, 0x00, 0x00, 0x00, 0x00]),
+    40: bytes([2, 4, 0x05, 0xB4, 1, 3, 3, 7, 4, 2, 8, 10]) + bytes(range(1, 9))
+        + bytes([1] * 19 + [0]),
+}
 
 
 # Wire streams
@@ -67,6 +77,16 @@ class PortStream:
         if cut is None:
             self.idle(gap)
 
+    def pulse(self, nibbles, data=b"", gap=GAP):
+        """Raise rx_dv for the given nibbles and then the bytes, with no preamble of its own."""
+        for nibble in nibbles:
+            self.entries.append(0x5000 | nibble)
+            self.time_ns += RX_NS
+        for value in data:
+            self.entries.append(0x2000 | value)
+            self.time_ns += 2 * RX_NS
+        self.idle(gap)
+
     def lines(self):
         return [f"{entry:04X}" for entry in self.entries] + ["F000"]
 
@@ -90,10 +110,10 @@ class Connection:
 
 
 def tcp_frame(conn, sequence, payload_bytes, vlan=None, destination=STATION, source=PEER,
-              options=b"", fragment=0, bad_ip=False, bad_l4=False, ident=1):
+              options=b"", fragment=0, bad_ip=False, bad_l4=False, ident=1, tcp_options=b""):
     payload = fr.sized_payload(0, payload_bytes, sequence)
     segment = fr.tcp(conn.source, conn.destination, conn.source_port, conn.destination_port,
-                     sequence, payload)
+                     sequence, payload, options=tcp_options)
     packet = fr.ipv4(conn.source, conn.destination, fr.PROTO_TCP, segment, options=options,
                      fragment=fragment, ident=ident)
     frame = fr.ethernet(destination, source, fr.ETHERTYPE_IPV4, packet, vlan)
@@ -358,6 +378,11 @@ def case_mixed(root):
         tcp_frame(conn_a, base_a + 150, 40, bad_l4=True),
         tcp_frame(conn_a, base_a + 190, 1, vlan=vlan100),
         tcp_frame(conn_a, base_a + 191, 7, destination=fr.BROADCAST),
+        tcp_frame(conn_a, base_a + 198, 9, tcp_options=TCP_OPTIONS[4]),
+        tcp_frame(conn_a, base_a + 207, 3, tcp_options=TCP_OPTIONS[8]),
+        tcp_frame(conn_a, base_a + 210, 5, vlan=vlan100, tcp_options=TCP_OPTIONS[12]),
+        tcp_frame(conn_a, base_a + 215, 2, tcp_options=TCP_OPTIONS[40]),
+        tcp_frame(conn_a, base_a + 217, 4),
         tcp_frame(conn_c, base_c, 100),
         tcp_frame(conn_c, (base_c + 100) & 0xFFFFFFFF, 5, vlan=vlan200),
         tcp_frame(other, 77, 600),
@@ -402,6 +427,13 @@ def case_mixed(root):
     s.frame(fr.with_fcs(b"")[:3])
     s.frame(fr.with_fcs(fr.ethernet(STATION, PEER, 0x88B5, bytes(45), pad=False)))
     s.frame(fr.with_fcs(tcp_frame(other, 10, 1518 - 4 - 54)))
+
+    # rx_dv pulses with a bad preamble
+    probe = fr.with_fcs(udp_frame("10.0.5.2", "10.0.0.2", (7, 7), 30))
+    s.pulse([0x3] + PREAMBLE, probe)
+    s.pulse([0xD], probe)
+    s.pulse([0x5] * 7)
+    s.pulse([0x5] * 6 + [0x7] + PREAMBLE[6:], probe, gap=1)
     s.frame(fr.with_fcs(udp_frame("10.0.5.2", "10.0.0.2", (7, 7), 19)))
 
     # port 3: FCS errors, giants, maximum tagged frame
@@ -419,6 +451,10 @@ def case_mixed(root):
     s.frame(fr.with_fcs(udp_frame("10.0.6.1", "10.0.0.2", (9, 9), 18, vlan=vlan200)))
     s.frame(fr.with_fcs(icmp_frame(23, vlan=vlan100, destination=HOSTS[3])))
     s.frame(fr.with_fcs(arp_frame()), dribble=0x5)
+    probe = fr.with_fcs(arp_frame(destination=STATION))
+    s.pulse([0x5] * 14 + [0xE, 0xD], probe)
+    s.pulse([0x0] + PREAMBLE, probe, gap=1)
+    s.pulse([0x5, 0x5, 0xD], probe)
 
     end_ns = max(stream.time_ns for stream in streams) + 2000
     for stream in streams:
@@ -427,12 +463,14 @@ def case_mixed(root):
     write_case(root, "mixed", setup, streams, notes=[
         "default program with match entries 0 (disabled), 1 to 4 and 15",
         "port 0: tracked connections A and C (sequence wrap), tagged and untagged, in and out "
-        "of order, giant of 1523 bytes",
+        "of order, TCP data offsets 5 to 8 and 15, giant of 1523 bytes",
         "port 1: UDP, ICMP, IPv4 header and L4 checksum errors, options, fragment, "
         "untracked connection B, truncated IPv4",
         "port 2: ARP, IPv6, LLDP, multicast, dribble nibbles, rx_er, runts of 40 and 3 bytes, "
-        "1518-byte frame",
-        "port 3: 1522-byte tagged frame, giant of 1530 bytes, FCS errors, rx_er",
+        "1518-byte frame, ignored rx_dv pulses that rise with 0x3 or 0xD, carry 0x7 in the "
+        "preamble or have no start delimiter",
+        "port 3: 1522-byte tagged frame, giant of 1530 bytes, FCS errors, rx_er, ignored rx_dv "
+        "pulses that rise with 0x0 or carry 0xE before the delimiter, two-nibble preamble",
         "random backpressure spans must stay under 20 us",
     ])
 
