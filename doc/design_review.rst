@@ -6,8 +6,10 @@ Each finding below was shown with a concrete failing case worked through the
 plan, and the plan was corrected as listed. No target was relaxed. R1 to R10
 come from the first review, which covered ordinary operation, limits and mode
 changes, and the budgets. Q1 to Q5 come from a second review of the corrected
-plan. R11 was found by the first power estimate. Runs named in the last
-column are testbench runs unless stated otherwise.
+plan. R11 was found by the first power estimate. C1 to C6 come from a review
+of the clock change that R11 caused, by the same method, against the
+requirements and the plan alone. Runs named in the last column are testbench
+runs unless stated otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +195,66 @@ column are testbench runs unless stated otherwise.
        Yosys grouped under enables that stay on outside a frame.
      - high
      - A third trunk gate makes clk_slow, every fourth clk_core pulse, for
-       the port monitors and the wake-up synchronizers. Each port exports
-       one registered frames_stored bit as the wake source. port_rx keeps its
+       the port monitors and the wake-up synchronizers, which compare the
+       synchronized status write pointer with the core's head pointer.
+       port_rx keeps its
        frame registers behind one gate open from the preamble to the frame's
        release. Eight flops stay on the free-running clock.
      - idle-power script at placement and on the final netlist
+   * - C1
+     - reviewing the clock change
+     - A good frame that ends two edges before a clock stop could be lost
+       and counted nowhere: the monitor sees the frame closed, counts no
+       drop, and the port, seeing link loss and the closed echo at the
+       restart, would commit nothing.
+     - high
+     - None needed. port_rx commits a frame whose close was echoed even while
+       link loss is high, so the frame is committed after the restart. A
+       directed test of 72 stops at E0 + 0 to 8 edges and all four clk_slow
+       phases gave exactly one outcome for each frame.
+     - unit test of the port side, ``stop_restart``
+   * - C2
+     - reviewing the clock change
+     - A stopped port held the root gate open. frames_stored was an rx_clkN
+       register that falls only when the release pointer reaches rx_clkN,
+       so a stop after a commit kept the tree running for the whole stop
+       (2,286 cycles after the descriptor in the test), and a stop one edge
+       after the commit left a frame that never woke the tree.
+     - medium
+     - The wake request is made on clk_slow from the synchronized status
+       write pointer and the core's head pointer, so it needs no rx_clkN
+       edge. The root gate now closes three cycles after the descriptor.
+     - unit test of the port side (stops at E0 + 7, E0 + 8 and one edge
+       after the commit), idle-power script
+   * - C3
+     - reviewing the clock change
+     - A one-cycle take pulse from reg_file (clk_gated) meets a clk_slow
+       edge in one phase of four, so one loss could be counted up to four
+       times.
+     - medium
+     - None needed. The pending drop is a toggle compared with a taken
+       toggle on clk_gated, which counts each loss once in every phase.
+     - unit test of the port side (all four phases), ``stop_restart``
+   * - C4
+     - reviewing the clock change
+     - The port_rx frame-register gate might stay open after a frame that
+       ends without a release (overflow drop, link-drop clear, aborted
+       preamble, stop in the preamble), so 125 flops a port would run at idle.
+     - low
+     - None needed. The gate closes at the commit or at any drop or clear.
+     - unit test of the port side (gate low 16 cycles after each event)
+   * - C5
+     - reviewing the clock change
+     - The plan still put the monitors and the write-pointer synchronizer on
+       clk_free and did not list the echo among the crossings.
+     - low
+     - Plan corrected.
+     - sign-off crossings check, CI floorplan check
+   * - C6
+     - reviewing the clock change
+     - The loss window is 16 to 20 core cycles at the quarter rate, and a
+       start delimiter up to five rx_clkN cycles after a restart is lost, not
+       two or three.
+     - low
+     - Figures corrected in the plan and the interface.
+     - ``resets``

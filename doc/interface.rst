@@ -719,7 +719,7 @@ whose clock is stopped stays in reset until its clock runs. While the clk_core
 or clk_cfg domain is in reset, every s_axil ready and valid output is low, and
 while clk_core is in reset, m_axis_pl_tvalid and m_axis_desc_tvalid are low.
 
-A port's clock that has shown no edge for 16 to 19 clk_core cycles is lost,
+A port's clock that has shown no edge for 16 to 20 clk_core cycles is lost,
 because the monitor counts at a quarter of the clk_core rate. A stop of 200 ns
 or more is therefore always a loss, and one of 80 ns or less never is. The
 port then drops its open frame, if it had one, and counts it in LINK_DROPS.
@@ -733,8 +733,9 @@ A frame is open from its start delimiter, so a loss during a preamble drops
 nothing. A frame is committed only after its clock has run for four to seven
 edges after rx_dv falls, so a frame that ends within seven edges of a stop can
 be lost to it, and is then counted in LINK_DROPS. Every frame is either
-streamed or counted once, and no frame that was open before a stop is
-committed after it.
+streamed or counted once. A frame whose end was seen before a stop can be
+committed after the restart, but a frame that was still receiving at the stop
+never is.
 
 Where requests meet
 -------------------

@@ -46,15 +46,16 @@ wrappers.
      - two RM_IHPSG13_2P_512x32 as one 1024-word ring, address bit 9 selects
        the macro
    * - port_read (4)
-     - clk_gated, clk_free
-     - rst_core_n[0] or [1], rst_free_n
+     - clk_gated
+     - rst_core_n[0] or [1]
      - DOUT capture register of each macro, head and release pointers,
-       wake-up synchronizer of the write pointer, overflow count to counter
+       synchronizer of the status write pointer, overflow count to counter
        increments
    * - port_monitor (4)
-     - clk_free
+     - clk_slow
      - rst_free_n
-     - receive clock watch, link loss and its handshake, pending link drop
+     - receive clock watch, link loss and its handshake, pending link drop,
+       frame echo, wake request from the status write pointer
    * - read_ctrl
      - clk_gated
      - rst_core_n[2]
@@ -336,9 +337,12 @@ gate, and its test enable is test_mode. root_enable is set while any reset is
 active (the regional flops included), while any port has a frame waiting or a
 pending link drop, while cfg_request_seen is set, and while any of the busy
 flags (read, descriptor, connection, register file, AXI4-Lite slave) is set.
-A new frame wakes a stopped tree through frames_stored, a registered bit of
-each port_rx that is set while the port holds a committed frame that has not
-been released. port_monitor synchronizes it on clk_slow.
+A new frame wakes a stopped tree through frames_stored, a clk_slow register in
+each port_monitor. The monitor synchronizes the Gray status write pointer on
+clk_slow and compares it with the head pointer of port_read, which does not
+change while the tree is stopped. The wake request therefore needs no rx_clkN
+edge, and a port whose clock stops just after a commit still wakes the tree
+for that frame, and lets it stop once the frame has been read.
 
 The busy flags are launched deep in the gated tree and captured beside the
 root, so this path loses most of the 3.0 ns insertion delay and has about
@@ -434,7 +438,7 @@ because a reset that asserts just as the clock restarts could upset the
 pointers and ring words that must survive. The sequence is:
 
 #. port_monitor sees no change of the synchronized rx_toggle for 16 clk_core
-   cycles, counted at its quarter rate, so a stop of 16 to 19 cycles can go
+   cycles, counted at its quarter rate, so a stop of 16 to 20 cycles can go
    either way. It asserts link_loss, clears LINK_UP, and raises a pending link
    drop if the synchronized frame_open was set. reg_file counts the drop in
    LINK_DROPS when it takes it.
@@ -442,8 +446,10 @@ pointers and ring words that must survive. The sequence is:
    are still streamed.
 #. When the clock runs again, link_loss reaches port_rx through sync_2ff at
    the second rx_clkN edge. While it is high, the port clears its byte, word,
-   CRC and delimiter state, writes and commits nothing, and returns the open
-   frame's write address to the end of the last committed frame. loss_ack
+   CRC and delimiter state, writes nothing, and returns the open frame's
+   write address to the end of the last committed frame. It still commits a
+   frame whose close the monitor echoed before the loss, because the monitor
+   did not count that frame as a link drop. loss_ack
    follows the synchronized value.
 #. port_monitor deasserts link_loss only after it has seen the clock again
    and the synchronized loss_ack. This handshake makes sure that port_rx sees
@@ -461,9 +467,11 @@ restarts a few nanoseconds before the timeout fires.
 
 Known limitations of the port clear:
 
-* A frame whose start delimiter arrives in the first two or three rx_clkN
-  cycles after a restart, while the loss is still being declared, is dropped
-  without a count.
+* A frame whose start delimiter arrives in the first five rx_clkN cycles
+  after a restart, while the loss is still being declared, is dropped
+  without a count. The loss is declared up to 70 ns after a restart and then
+  needs two rx_clkN edges, about 190 ns in all. A standard link sends at least
+  a gap and a preamble in that time.
 * A frame stopped before its start delimiter was never open and is not
   counted.
 * While one finished frame waits for its echo, a second may finish and wait
@@ -669,7 +677,7 @@ that logic small:
 
 * Eight flops run on clk_free, all in clock_reset beside the clock root. The
   port monitors, with the wake-up synchronizers, run on clk_slow, which passes
-  every fourth clk_core pulse, so their 64 flops toggle at a quarter rate.
+  every fourth clk_core pulse, so their 92 flops toggle at a quarter rate.
 * port_rx keeps its frame registers behind one clock gate that is open only
   from the preamble until the frame is released, and loads its input
   registers only while rx_dv is high.
@@ -731,8 +739,10 @@ Crossings
 
 Every crossing between rx_clkN and clk_core goes through sync_2ff, either as
 a single bit (link_loss, loss_ack, rx_toggle, frame_open) or as a Gray pointer
-(the status write pointer into clk_free, the release pointer into rx_clkN, the
-overflow count into clk_gated). Status entries cross as qualified data. An
+(the status write pointer into clk_gated and into clk_slow, the release
+pointer into rx_clkN, the overflow count into clk_gated). The frame's open
+flag crosses into clk_slow and its echo back into rx_clkN, each through
+sync_2ff. Status entries cross as qualified data. An
 entry is read only after the write pointer that covers it has been
 synchronized, so it is stable when it is used.
 

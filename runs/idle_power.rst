@@ -64,3 +64,33 @@ The last two figures have no clock tree. The placed one uses parasitics
 estimated from placement and ideal clocks. The clock tree buffers of the receive clocks, which toggle at
 idle up to the port_rx gates, are not in it yet. The ratio must be measured
 again on the final routed netlist.
+
+Wake-up from the core side
+--------------------------
+
+Commit efe429f moves the wake request from an rx_clkN register to a compare of
+the status write pointer, synchronized on clk_slow, with the core's head
+pointer (review finding C2). Synthesized netlists of the two commits, by the
+same script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Full load (mW)
+     - Idle (mW)
+     - Ratio
+   * - synthesized, commit 4a15187
+     - 1.865
+     - 0.282
+     - 0.151
+   * - synthesized, commit efe429f
+     - 1.764
+     - 0.328
+     - 0.186
+
+Idle rises by 46 uW for the 28 extra clk_slow flops. Full load falls because
+the tree now stops right after each frame instead of waiting for the release
+to travel back through the receive clock. The margin to 0.20 is small, and
+the clock tree buffers of the receive clocks and of clk_slow are not in these
+figures yet.
