@@ -212,7 +212,8 @@ runs unless stated otherwise.
        link loss is high, so the frame is committed after the restart. A
        directed test of 72 stops at E0 + 0 to 8 edges and all four clk_slow
        phases gave exactly one outcome for each frame.
-     - unit test of the port side, ``stop_restart``
+     - ``stop_restart`` (stops 0 to 9 edges after a frame's end at four
+       clk_core phases)
    * - C2
      - reviewing the clock change
      - A stopped port held the root gate open. frames_stored was an rx_clkN
@@ -224,8 +225,10 @@ runs unless stated otherwise.
      - The wake request is made on clk_slow from the synchronized status
        write pointer and the core's head pointer, so it needs no rx_clkN
        edge. The root gate now closes three cycles after the descriptor.
-     - unit test of the port side (stops at E0 + 7, E0 + 8 and one edge
-       after the commit), idle-power script
+     - ``stop_restart`` (a frame committed before a 20 us stop is streamed
+       during it), idle-power script. That the root gate then closes was
+       measured in a directed simulation that is not part of the repository,
+       because the gate is not visible at the ports.
    * - C3
      - reviewing the clock change
      - A one-cycle take pulse from reg_file (clk_gated) meets a clk_slow
@@ -234,7 +237,8 @@ runs unless stated otherwise.
      - medium
      - None needed. The pending drop is a toggle compared with a taken
        toggle on clk_gated, which counts each loss once in every phase.
-     - unit test of the port side (all four phases), ``stop_restart``
+     - ``stop_restart`` (mid-frame stops at four clk_core phases, LINK_DROPS
+       read after each)
    * - C4
      - reviewing the clock change
      - The port_rx frame-register gate might stay open after a frame that
@@ -242,7 +246,8 @@ runs unless stated otherwise.
        preamble, stop in the preamble), so 125 flops a port would run at idle.
      - low
      - None needed. The gate closes at the commit or at any drop or clear.
-     - unit test of the port side (gate low 16 cycles after each event)
+     - idle-power script. The gate enable after each event was checked in a
+       directed simulation that is not part of the repository.
    * - C5
      - reviewing the clock change
      - The plan still put the monitors and the write-pointer synchronizer on
