@@ -65,8 +65,9 @@ set_output_delay {*}$cfg_arrival -max 7.0 $axil_outputs
 set_output_delay {*}$cfg_arrival -min 0.0 $axil_outputs
 
 # AXI4-Lite request seen by the free-running core clock
-# cfg_request_seen loads only in the clk_core cycle that ends with a clk_cfg edge, which the testbench
-# asserts, so a valid from the master has two core cycles to reach it.
+# cfg_request_seen loads only in the clk_core cycle that ends with a clk_cfg edge (an assertion in
+# clock_reset), and the master moves its valids only just after such an edge (checked by the
+# testbench), so a valid from the master has two core cycles to reach it.
 set request_valids [get_ports {s_axil_awvalid s_axil_wvalid s_axil_arvalid}]
 set request_register [get_cells {u_clock_reset/cfg_request_seen$*}]
 set_multicycle_path -setup 2 -end -from $request_valids -to $request_register

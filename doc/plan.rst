@@ -364,8 +364,10 @@ cfg_request_seen is a clk_free register that loads the OR of s_axil_awvalid,
 s_axil_wvalid and s_axil_arvalid only in a cycle in which s_axil_phase is
 high, and holds otherwise. A master changes its inputs only just after a
 clk_cfg edge, so the path from these ports to the register has two clk_core
-cycles, and the SDC gives it a multicycle of 2 for setup and 1 for hold. The
-testbench asserts that the register never changes at any other edge.
+cycles, and the SDC gives it a multicycle of 2 for setup and 1 for hold. An
+RTL assertion in clock_reset checks that the register changes at no other
+edge, and the testbench checks that its master moves the valids only just
+after a clk_cfg edge.
 
 A request on a closed gate is handled in this order:
 
