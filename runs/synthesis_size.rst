@@ -101,3 +101,9 @@ register map holds: the match entries (16 x 153), the branch table
 (16 x 49), the field configuration, the windows' staging registers and the 20
 counters of 32 bits. mac_match is smaller than planned for the same reason,
 since its entries are stored in reg_file.
+
+A later synthesis at commit e8d788b, after the port-side changes, gave 31,467
+logic cells. Of the 585 cells of difference, 510 are in branch_unit, whose
+source had not changed, so the mapping of one run varies by about that much.
+On that run 17 entries would come to about 31,930, and 16 stays within the
+run-to-run spread of 32,000, so MATCH_ENTRIES is kept at 16.

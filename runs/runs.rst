@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build. Slack is setup at the slow
+corner in ``func`` with ideal clocks (no tree yet), 5% derates and the
+specification's uncertainty. Hold, overflow and DRC are not measured before
+the clock tree and routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Stage reached
+     - WNS clk_core (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Logic cells
+     - Cell area after scan (um2)
+     - Core (um)
+   * - 0883a99
+     - detailed placement
+     - +0.218
+     - 0
+     - not run
+     - not run
+     - not run
+     - 31,799
+     - 736,755
+     - 2517.60 x 1670.76
+   * - 7914360
+     - detailed placement (landing check)
+     - +0.207
+     - 0
+     - not run
+     - not run
+     - not run
+     - 32,052
+     - 739,822
+     - 2519.52 x 1670.76
+   * - e8d788b
+     - detailed placement (landing check)
+     - +0.644
+     - 0
+     - not run
+     - not run
+     - not run
+     - 31,467
+     - 736,864
+     - 2517.60 x 1670.76
+
+Every run held utilization at the start of placement to 52.0%, and clk_cfg
+and the receive clocks had positive slack (clk_cfg +0.45 ns, rx_clkN over
+18 ns). The worst clk_core paths of the first two runs were in the register
+read-back of reg_file.
+
+The logic cell count moved by about 600 between the last two runs, mostly in
+branch_unit (3,319 and 2,809 logic cells) although its source did not change,
+so the count of one synthesis is known to about +/- 500 cells.

@@ -11,24 +11,40 @@ is implemented flat, as one level `naos_ppe`, on IHP SG13G2, with about
 
 ![Placed layout](runs/layout_placed.png)
 
-Placed layout at commit 7914360, cells coloured by unit, macros in grey.
+Placed layout at commit e8d788b, cells coloured by unit, macros in grey.
 
 The design is **not signed off**. The table gives each target of the
 specification against the latest measurement, with the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Size (logic cells) | about 32,000 | 32,052 | synthesis at 260c023, runs/synthesis_size.rst |
-| Frame overhead (cycles) | 4 | 4 | testbench `workload` at fce4367 |
-| Verdict latency (cycles) | 8 | 6 | testbench `workload` at fce4367 |
-| Placed setup slack, clk_core, slow corner | -0.43 ns or better | +0.207 ns | placement at 7914360 (CI clone) |
-| Utilization at the start of placement | 52% | 52.0% | floorplan at 7914360 |
-| Die aspect | 1.5:1 | 1.500:1 (2539.68 x 1693.44 um die, 2519.52 x 1670.76 um core) | floorplan at 7914360 |
-| Idle to full-load standard-cell power | 0.20 | 0.151 (placed, no clock tree, estimate) | runs/idle_power.rst at 7914360 |
-| Stop/restart test | under 50,000 cycles, no loss | passes in about 45,000 cycles | testbench `stop_restart` at fce4367 |
+| Size (logic cells) | about 32,000 | 31,467 (32,052 at the first synthesis) | synthesis at e8d788b, runs/synthesis_size.rst |
+| Frame overhead (cycles) | 4 | 4 | testbench `workload` at e8d788b |
+| Verdict latency (cycles) | 8 | 6 | testbench `workload` at e8d788b |
+| Placed setup slack, clk_core, slow corner | -0.43 ns or better | +0.644 ns | placement at e8d788b (landing check), runs/runs.rst |
+| Utilization at the start of placement | 52% | 52.0% | floorplan at e8d788b |
+| Die aspect | 1.5:1 | 1.499:1 (2537.76 x 1693.44 um die, 2517.60 x 1670.76 um core) | floorplan at e8d788b |
+| Idle to full-load standard-cell power | 0.20 | 0.186 (synthesized netlist, no clock tree, estimate) | runs/idle_power.rst at efe429f |
+| Stop/restart test | under 50,000 cycles, no loss | passes in about 45,000 cycles | testbench `stop_restart` at e8d788b |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.2% branches | sign-off command at e8d788b, runs/verification.rst |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off command at e8d788b |
 
-Open items are listed in `tb/pending` and `signoff/pending`, and the runs
-that decided something are recorded under `runs/`.
+## Status
+
+Closed: the specification and interface, the reference model and cases, the
+RTL of every unit at full size, the testbench (eleven runs, all passing, with
+coverage and mutants above their bars), the constraints of both modes, and the
+flow through detailed placement on the designed floorplan with sixteen scan
+chains, which the landing check runs from a clean checkout in about 15
+minutes.
+
+Open: the clock trees, routing, fill and GDS have not been built, so no
+routed database exists and the sign-off command has not run in full. The
+idle-power figure is an estimate without clock trees, at 0.186 against 0.20,
+and must be measured again on the final netlist. Insertion delay and skew,
+recovery and removal, hold, IR drop, DRC and LVS are not measured yet.
+`tb/pending` is empty. The runs that decided something are recorded under
+`runs/`.
 
 ## Documents
 
