@@ -88,6 +88,10 @@ same script:
      - 1.764
      - 0.328
      - 0.186
+   * - placed, commit e8d788b (same RTL as efe429f)
+     - 1.739
+     - 0.313
+     - 0.180
 
 Idle rises by 46 uW for the 28 extra clk_slow flops. Full load falls because
 the tree now stops right after each frame instead of waiting for the release

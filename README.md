@@ -24,7 +24,7 @@ specification against the latest measurement, with the run that made it.
 | Placed setup slack, clk_core, slow corner | -0.43 ns or better | +0.644 ns | placement at e8d788b (landing check), runs/runs.rst |
 | Utilization at the start of placement | 52% | 52.0% | floorplan at e8d788b |
 | Die aspect | 1.5:1 | 1.499:1 (2537.76 x 1693.44 um die, 2517.60 x 1670.76 um core) | floorplan at e8d788b |
-| Idle to full-load standard-cell power | 0.20 | 0.186 (synthesized netlist, no clock tree, estimate) | runs/idle_power.rst at efe429f |
+| Idle to full-load standard-cell power | 0.20 | 0.180 (placed, no clock tree, estimate) | runs/idle_power.rst at e8d788b |
 | Stop/restart test | under 50,000 cycles, no loss | passes in about 45,000 cycles | testbench `stop_restart` at e8d788b |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.2% branches | sign-off command at e8d788b, runs/verification.rst |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off command at e8d788b |
@@ -40,7 +40,7 @@ minutes.
 
 Open: the clock trees, routing, fill and GDS have not been built, so no
 routed database exists and the sign-off command has not run in full. The
-idle-power figure is an estimate without clock trees, at 0.186 against 0.20,
+idle-power figure is an estimate without clock trees, at 0.180 against 0.20,
 and must be measured again on the final netlist. Insertion delay and skew,
 recovery and removal, hold, IR drop, DRC and LVS are not measured yet.
 `tb/pending` is empty. The runs that decided something are recorded under
