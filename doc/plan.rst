@@ -549,9 +549,12 @@ Size and floorplan
 ------------------
 
 Size is the logic cell count of the synthesized netlist. The estimate before
-synthesis is about 31,500 cells, with mac_match the largest unit at about 480
-cells per entry. MATCH_ENTRIES (12 to 20 are accepted) is set after the first
-synthesis to come nearest to 32,000.
+synthesis was about 31,500 cells, with mac_match the largest unit at about 480
+cells per entry. MATCH_ENTRIES (12 to 20 are accepted) was set after the first
+synthesis to come nearest to 32,000. That synthesis gave 32,052 logic cells
+with 16 entries, and each entry costs about 460 cells, mostly its
+configuration flops in reg_file, so 16 is kept. The counts by unit are in the
+runs folder. The table below is the estimate before synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -586,10 +589,13 @@ the macro area and A_C the standard-cell area of the scan-replaced netlist,
 A_M is 1.448 mm2 (eight ring macros of 0.1507 mm2 each, the microcode macro
 of 0.0932 mm2 and the connection macro of 0.1501 mm2). A_C comes from the
 synthesized netlist after scan replacement, and you refresh the core from it
-whenever the netlist changes. Until the first
-synthesis the plan uses an estimate of about 0.72 mm2 (about 7,000 flops give
-about 0.62 mm2, and scan replacement adds about 0.1 mm2). With this estimate
-the core is about 4.17 mm2, about 2,500 x 1,670 um.
+whenever the netlist changes. Before synthesis the estimate was about
+0.72 mm2 (about 7,000 flops give about 0.62 mm2, and scan replacement adds
+about 0.1 mm2), for a core of about 4.17 mm2. The synthesized netlist has
+8,084 flops and 0.737 mm2 of cells after scan replacement, which gives a core
+of 4.206 mm2, 2517.60 x 1670.76 um on the site grid, and a die of
+2537.76 x 1693.44 um. The floorplan stage computes these figures from the
+netlist on every run.
 
 Regions
 ~~~~~~~
