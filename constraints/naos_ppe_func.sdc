@@ -26,7 +26,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# Functional mode holds test_mode and scan_en low, which keeps both clock gates and every scan
+# Functional mode holds test_mode and scan_en low, which keeps every clock gate and every scan
 # multiplexer in their functional state.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
