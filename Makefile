@@ -65,6 +65,12 @@ $(eval $(call stage,3_3_place_gp,$(FLOW_DIR)/2_5_power_grid.odb $(SDC_FUNC),glob
 $(eval $(call stage,3_4_scan_stitch,$(FLOW_DIR)/3_3_place_gp.odb $(SDC_FUNC),scan_stitch))
 $(eval $(call stage,3_5_place_dp,$(FLOW_DIR)/3_4_scan_stitch.odb $(SDC_FUNC),detail_place))
 
+$(eval $(call stage,4_1_cts,$(FLOW_DIR)/3_5_place_dp.odb flow/scripts/clock_figures.tcl,clock_tree))
+$(eval $(call stage,4_2_cts_repair,$(FLOW_DIR)/4_1_cts.odb $(SDC_FUNC) flow/scripts/timing_figures.tcl,cts_repair))
+$(eval $(call stage,5_1_grt,$(FLOW_DIR)/4_2_cts_repair.odb $(SDC_FUNC) flow/scripts/timing_figures.tcl,global_route))
+$(eval $(call stage,5_2_route,$(FLOW_DIR)/5_1_grt.odb,detail_route))
+$(eval $(call stage,final,$(FLOW_DIR)/5_2_route.odb flow/scripts/clock_figures.tcl,final))
+
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
 scan-replace: $(FLOW_DIR)/2_2_scan_replace.odb
 macro-place: $(FLOW_DIR)/2_3_macro_place.odb
@@ -74,6 +80,70 @@ global-place: $(FLOW_DIR)/3_3_place_gp.odb
 scan-stitch: $(FLOW_DIR)/3_4_scan_stitch.odb
 detail-place: $(FLOW_DIR)/3_5_place_dp.odb
 place: detail-place
+cts: $(FLOW_DIR)/4_1_cts.odb
+cts-repair: $(FLOW_DIR)/4_2_cts_repair.odb
+global-route: $(FLOW_DIR)/5_1_grt.odb
+detail-route: $(FLOW_DIR)/5_2_route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+
+.PHONY: cts cts-repair global-route detail-route final gds timing-final signoff
+
+# Timing of the final layout, one session for each mode and corner as sign-off times it
+timing-final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views.sh
+	@. $(FLOW_DIR)/views.sh; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    MODE=$$mode CORNER=$$corner REPORT_ODB=$(FLOW_DIR)/final.odb REPORT_SPEF=$(FLOW_DIR)/final.spef \
+	      openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/timing_report.tcl 2>&1 \
+	      | tee $(FLOW_DIR)/timing_final_$${mode}_$$corner.log | grep -A2 '^Slack'; \
+	  done; \
+	done
+
+# Stream the final layout with KLayout, with the kit's cell and SRAM layouts
+# The technology file names its LEFs relative to the DEF's folder, or the vias drop out of the GDS.
+$(FLOW_DIR)/stream.sh: flow/config.mk
+	@mkdir -p $(FLOW_DIR)
+	@$(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS print-GDS_ALLOW_EMPTY \
+	  | sed -n -e 's/^TECH_LEF: \(.*\)/export STREAM_TECH_LEF="\1"/p' \
+	    -e 's/^SC_LEF: \(.*\)/export STREAM_SC_LEF="\1"/p' \
+	    -e 's/^ADDITIONAL_LEFS: \(.*\)/export STREAM_LEFS="\1"/p' \
+	    -e "s/^GDS_ALLOW_EMPTY: \(.*\)/export GDS_ALLOW_EMPTY='\1'/p" > $@
+
+STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist, \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(sram).gds)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stream.sh $(FLOW_DIR)/views.sh
+	@echo "=== gds"
+	@. $(FLOW_DIR)/views.sh; . $(FLOW_DIR)/stream.sh; \
+	start=$$(date +%s); \
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$PLATFORM_PATH/sg13g2.lyt \
+	  --output $(FLOW_DIR)/klayout.lyt --lef-files $$STREAM_TECH_LEF $$STREAM_SC_LEF $$STREAM_LEFS \
+	  --reference-dir $(FLOW_DIR) --map-files $$PLATFORM_PATH/sg13g2.map; \
+	klayout -zz -rd design_name=naos_ppe -rd in_def=$(FLOW_DIR)/final.def -rd in_files="$(STREAM_GDS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/gds.log; \
+	printf "gds\t%d s\n" $$(( $$(date +%s) - start )) | tee -a $(FLOW_DIR)/runtimes.txt
+	@test -f $@
+
+# Sign-off, from a clean checkout to GDS, then the project's own checks
+# Every check of the sign-off command runs however the run ends, and the targets in
+# SIGNOFF_SCRIPTS run after it, so that one pass shows all that is open.
+SIGNOFF_SCRIPTS ?= power-ratio
+
+signoff: $(SYNTH_ODB) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+	@echo "=== signoff"
+	@status=0; \
+	start=$$(date +%s); \
+	signoff run signoff/naos_ppe.toml > $(FLOW_DIR)/signoff.log 2>&1 || status=$$?; \
+	printf "signoff\t%d s\n" $$(( $$(date +%s) - start )) | tee -a $(FLOW_DIR)/runtimes.txt; \
+	tail -5 $(FLOW_DIR)/signoff.log; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  echo "=== $$target"; \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
 
 # Continuous integration runs the flow through detailed placement
 ci-flow: place

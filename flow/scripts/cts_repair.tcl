@@ -1,0 +1,81 @@
+# Naos-PPE timing repair after the clock trees
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] fanout.tcl]
+source [file join [file dirname [info script]] timing_figures.tcl]
+
+# Time the trees with the functional constraints
+# The SDC takes the port budgets from the mean register arrival once the trees stand.
+load_stage 4_1_cts
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+estimate_parasitics -placement
+report_slack_figures "after the trees"
+
+# Buffer every port that switches
+buffer_ports -inputs -outputs
+
+# Give each tie cell eight loads at most
+# Synthesis leaves one tie cell for each module, which drives up to 444 SRAM pins. Each group of
+# eight nearby loads gets a tie cell of its own.
+set block [ord::get_db_block]
+set ties 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_tiehi sg13g2_tielo}} continue
+  set net [[$inst findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
+  if {$net eq "NULL"} continue
+  foreach group [lrange [load_groups [net_loads $net]] 1 end] {
+    add_driver_cell tie_split_[incr ties] $master [centroid $group] "" $group
+  }
+}
+puts "Tie cells added: $ties"
+
+# Build buffer trees for the test controls
+# The functional constraints hold scan_en and test_mode by case analysis, so the port buffering
+# and the repair both pass them by, and scan_en reaches all 8,386 scan and clock gate enables.
+# The trunk gates are released while their test enables move onto the tree.
+set trunk_gates [list [$block findInst u_clock_reset/u_root_gate/u_cell] \
+  [$block findInst u_clock_reset/u_cfg_gate/u_cell]]
+foreach gate $trunk_gates {
+  $gate setDoNotTouch 0
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach port {scan_en test_mode} {
+  set net [[$block findBTerm $port] getNet]
+  set box [[$block findBTerm $port] getBBox]
+  set pin [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+  set tree [add_driver_cell ${port}_port_buffer sg13g2_buf_4 $pin $net [net_loads $net]]
+  set buffers [buffer_fanout $tree sg13g2_buf_4 ${port}_tree]
+  puts "Buffers under $port: [expr {$buffers + 1}]"
+}
+foreach gate $trunk_gates {
+  $gate setDoNotTouch 1
+}
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+
+# Repair setup at the slow corner and hold at the fast one
+# The hold margin of 30 ps covers the step from estimated to extracted parasitics.
+repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 0.03 -max_utilization 70
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_slack_figures "after repair" $flow_dir/reports/timing_cts.txt
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $flow_dir/reports/timing_cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $flow_dir/reports/timing_cts_hold.rpt
+report_design_area
+
+save_stage 4_2_cts_repair

@@ -1,0 +1,85 @@
+# Naos-PPE fanout helpers
+
+proc location_um {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+# Mean location of some pins, in um
+proc centroid {iterms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
+    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+}
+
+# Split some pins into groups of eight at most, halving along the wider side
+proc load_groups {loads} {
+  if {[llength $loads] <= 8} {
+    return [list $loads]
+  }
+  set points [lmap iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    list $iterm $x $y
+  }]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  concat [load_groups [lrange $sorted 0 $half-1]] [load_groups [lrange $sorted $half end]]
+}
+
+# Place one cell, driven from a net if given, and move the loads onto a new net at its output
+proc add_driver_cell {name master location input loads {type SIGNAL}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "cannot make $name"
+  }
+  lassign $location x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType $type
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && $input ne ""} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  return $output
+}
+
+# The input pins on a net
+proc net_loads {net} {
+  lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }
+}
+
+# Build a tree of buffers under a net until no net drives more than eight pins
+proc buffer_fanout {net master prefix} {
+  set count 0
+  set loads [net_loads $net]
+  while {[llength $loads] > 8} {
+    set next {}
+    foreach group [load_groups $loads] {
+      set inst_name ${prefix}_[incr count]
+      add_driver_cell $inst_name $master [centroid $group] $net $group
+      lappend next [[[ord::get_db_block] findInst $inst_name] findITerm A]
+    }
+    set loads $next
+  }
+  return $count
+}

@@ -1,0 +1,26 @@
+# Naos-PPE final database
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock_figures.tcl]
+
+load_stage 5_2_route
+global_connect
+check_placement -verbose
+
+# Write the routed database, the DEF for streaming and the routed netlist
+# Both are written ahead of extraction, which drops the router's patches from the database.
+save_stage final
+write_def $flow_dir/final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $flow_dir/final.v
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(PLATFORM_PATH)/rcx_patterns.rules
+write_spef $flow_dir/final.spef
+
+# Report the trees on the extracted wires
+create_tree_clocks
+read_spef $flow_dir/final.spef
+set_propagated_clock [all_clocks]
+check_clock_fanout
+report_clock_trees $flow_dir/reports/clock_trees_final.txt

@@ -1,0 +1,46 @@
+# Naos-PPE global route
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] timing_figures.tcl]
+
+load_stage 4_2_cts_repair
+set ::clock_tree_built 1
+read_constraints
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+
+# Route signals and clocks on Metal2 to Metal5
+# Less capacity on Metal2 and Metal3 keeps the detailed router out of the crowded lower layers.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+pin_access
+global_route -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack_figures "at global route"
+
+# Repair with the routed parasitics and route the changed nets again
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization 75
+repair_timing -hold -hold_margin 0.03 -max_utilization 75
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# Repair antennas with diodes
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas -report_file $flow_dir/reports/antennas_grt.txt
+estimate_parasitics -global_routing
+
+report_slack_figures "after repair at global route" $flow_dir/reports/timing_grt.txt
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $flow_dir/reports/timing_grt_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $flow_dir/reports/timing_grt_hold.rpt
+report_design_area
+
+save_stage 5_1_grt

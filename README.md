@@ -38,8 +38,12 @@ flow through detailed placement on the designed floorplan with sixteen scan
 chains, which the landing check runs from a clean checkout in about 15
 minutes.
 
-Open: the clock trees, routing, fill and GDS have not been built, so no
-routed database exists and the sign-off command has not run in full. The
+Open: no routed database exists yet, and the sign-off command has not run in
+full. The stages after placement (clock trees, repair, global and detailed
+routing, fill, GDS and `make signoff`) are written, and the tree stage met
+its insertion and skew targets in a trial on an earlier placement
+(runs/clock_tree_trial.rst), but they have not yet run on the current RTL,
+which added a third trunk gate. The
 idle-power figure is an estimate without clock trees, at 0.180 against 0.20,
 and must be measured again on the final netlist. Insertion delay and skew,
 recovery and removal, hold, IR drop, DRC and LVS are not measured yet.
