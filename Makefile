@@ -65,9 +65,9 @@ $(eval $(call stage,3_3_place_gp,$(FLOW_DIR)/2_5_power_grid.odb $(SDC_FUNC),glob
 $(eval $(call stage,3_4_scan_stitch,$(FLOW_DIR)/3_3_place_gp.odb $(SDC_FUNC),scan_stitch))
 $(eval $(call stage,3_5_place_dp,$(FLOW_DIR)/3_4_scan_stitch.odb $(SDC_FUNC),detail_place))
 
-$(eval $(call stage,4_1_cts,$(FLOW_DIR)/3_5_place_dp.odb flow/scripts/clock_figures.tcl,clock_tree))
-$(eval $(call stage,4_2_cts_repair,$(FLOW_DIR)/4_1_cts.odb $(SDC_FUNC) flow/scripts/timing_figures.tcl,cts_repair))
-$(eval $(call stage,5_1_grt,$(FLOW_DIR)/4_2_cts_repair.odb $(SDC_FUNC) flow/scripts/timing_figures.tcl,global_route))
+$(eval $(call stage,4_1_cts,$(FLOW_DIR)/3_5_place_dp.odb flow/scripts/fanout.tcl flow/scripts/clock_figures.tcl,clock_tree))
+$(eval $(call stage,4_2_cts_repair,$(FLOW_DIR)/4_1_cts.odb $(SDC_FUNC) flow/scripts/fanout.tcl flow/scripts/timing_figures.tcl,cts_repair))
+$(eval $(call stage,5_1_grt,$(FLOW_DIR)/4_2_cts_repair.odb $(SDC_FUNC) flow/scripts/fanout.tcl flow/scripts/timing_figures.tcl,global_route))
 $(eval $(call stage,5_2_route,$(FLOW_DIR)/5_1_grt.odb,detail_route))
 $(eval $(call stage,final,$(FLOW_DIR)/5_2_route.odb flow/scripts/clock_figures.tcl,final))
 
@@ -130,11 +130,12 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stream.sh $(FLOW_DIR)/v
 # Sign-off, from a clean checkout to GDS, then the project's own checks
 # Every check of the sign-off command runs however the run ends, and the targets in
 # SIGNOFF_SCRIPTS run after it, so that one pass shows all that is open.
-SIGNOFF_SCRIPTS ?= power-ratio
+SIGNOFF_SCRIPTS ?= scan-shift xcheck clock-tree-report power-ratio-final
 
 signoff: $(SYNTH_ODB) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	@echo "=== signoff"
 	@status=0; \
+	export CLOCK_TREE_ODB=$(FLOW_DIR)/final.odb CLOCK_PARASITICS=$(FLOW_DIR)/final.spef; \
 	start=$$(date +%s); \
 	signoff run signoff/naos_ppe.toml > $(FLOW_DIR)/signoff.log 2>&1 || status=$$?; \
 	printf "signoff\t%d s\n" $$(( $$(date +%s) - start )) | tee -a $(FLOW_DIR)/runtimes.txt; \
@@ -175,13 +176,17 @@ runs/layout_placed.png: $(FLOW_DIR)/3_5_place_dp.odb scripts/plot_layout.py
 power-ratio:
 	python3 scripts/power_ratio.py --odb $(FLOW_DIR)/3_5_place_dp.odb
 
+power-ratio-final:
+	python3 scripts/power_ratio.py --odb $(FLOW_DIR)/final.odb --spef $(FLOW_DIR)/final.spef \
+	  --propagated-clocks --work build/power_final
+
 power-ratio-synth:
 	python3 scripts/power_ratio.py
 
 power-ratio-selftest:
 	python3 scripts/power_ratio.py --selftest
 
-.PHONY: power-ratio power-ratio-synth power-ratio-selftest
+.PHONY: power-ratio power-ratio-final power-ratio-synth power-ratio-selftest
 
 # Scan shift, unknown outputs after reset and clock tree, each with its bad-input test
 # The databases are not prerequisites, so these targets never start a flow stage.

@@ -24,7 +24,8 @@ proc clock_tree_roots {} {
   set roots [dict create \
     clk_free [[$block findInst clock_free_root] findITerm X] \
     clk_gated [[$block findInst u_clock_reset/u_root_gate/u_cell] findITerm GCLK] \
-    clk_cfg [[$block findInst u_clock_reset/u_cfg_gate/u_cell] findITerm GCLK]]
+    clk_cfg [[$block findInst u_clock_reset/u_cfg_gate/u_cell] findITerm GCLK] \
+    clk_slow [[$block findInst u_clock_reset/u_slow_gate/u_cell] findITerm GCLK]]
   foreach port {0 1 2 3} {
     dict set roots rx_clk$port [$block findBTerm rx_clk$port]
   }

@@ -12,83 +12,22 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 create_tree_clocks
 
-# Release the trunk gates for the tree builder
-# The builder moves their output loads onto its buffers and stops on a dont_touch instance
-# (ODB-0370). Both gates are held again once the trees stand.
+# Release the RTL clock gates for the tree builder
+# The builder moves their clock pins onto its buffers and stops on a dont_touch instance
+# (ODB-0370). Every gate is held again once the trees stand.
+set rtl_gates [rtl_clock_gates]
+foreach gate $rtl_gates {
+  $gate setDoNotTouch 0
+}
 set root_gate [$block findInst u_clock_reset/u_root_gate/u_cell]
 set cfg_gate [$block findInst u_clock_reset/u_cfg_gate/u_cell]
-foreach gate [list $root_gate $cfg_gate] {
+set slow_gate [$block findInst u_clock_reset/u_slow_gate/u_cell]
+foreach gate [list $root_gate $cfg_gate $slow_gate] {
   if {$gate eq "NULL"} {
     error "a trunk gate of clock_reset is missing"
   }
-  $gate setDoNotTouch 0
 }
-
-# Split the port net into the two trunk gates and the free-running sinks
-set port [$block findBTerm clk_core]
-set port_net [$port getNet]
-$port_net setSigType CLOCK
-set port_box [$port getBBox]
-set port_x [expr {double([$port_box xCenter]) / $dbu}]
-set port_y [expr {double([$port_box yCenter]) / $dbu}]
-lassign [location_um $root_gate] root_x root_y
-set free_loads {}
-foreach iterm [$port_net getITerms] {
-  if {[$iterm getInst] ni [list $root_gate $cfg_gate]} {
-    lappend free_loads $iterm
-  }
-}
-puts "Free-running sinks on the port net: [llength $free_loads]"
-
-# Move the clk_cfg gate beside the root gate
-# The placer put it beside axil_slave, which left a millimetre of trunk toggling at idle. Beside
-# the root only its enable wire runs east, and the clk_cfg tree toggles only while the gate is open.
-set hub_x [expr {$root_x - 14.0}]
-$cfg_gate setLocation [expr {round($hub_x * $dbu)}] [expr {round(($root_y - 7.56) * $dbu)}]
-
-# Build the trunk, one strong buffer at the pin and one beside the gates
-set pin_net [add_driver_cell clock_trunk_pin sg13g2_buf_16 [list $port_x [expr {$port_y - 8.0}]] $port_net {} CLOCK]
-set hub_net [add_driver_cell clock_trunk_hub sg13g2_buf_16 [list $hub_x $root_y] $pin_net \
-  [list [$root_gate findITerm CLK] [$cfg_gate findITerm CLK]] CLOCK]
-
-# Gather the free-running sinks under a root of their own
-add_driver_cell clock_free_root sg13g2_buf_8 [list $hub_x [expr {$root_y + 7.56}]] $hub_net $free_loads CLOCK
-
-# Build the trees under both gates and the MII pins
-# A clock on each gate makes it a root of its own, in which the builder balances the clock gates
-# below it. The trunk and the free-running branch are left as placed here.
-create_clock -name tree_gated -period 8.695 [get_pins u_clock_reset/u_root_gate/u_cell/GCLK]
-create_clock -name tree_cfg -period 17.39 [get_pins u_clock_reset/u_cfg_gate/u_cell/GCLK]
-set_cts_config -skip_nets [get_nets clk_core]
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 300 -repair_clock_nets
-foreach clock {tree_gated tree_cfg} {
-  delete_clock [get_clocks $clock]
-}
-
-# Buffer the clock nets that the builder left with more than eight loads
-# Where a gate's loads lie close together, the builder hangs up to 32 leaf buffers on its first
-# buffer. Each group of eight gets a buffer of its own.
-proc split_clock_nets {} {
-  global block
-  set added 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
-    set loads [lmap iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set iterm
-    }]
-    if {[llength $loads] <= 8} continue
-    foreach group [load_groups $loads] {
-      add_driver_cell clock_split_[incr ::split_buffers] sg13g2_buf_16 [centroid $group] $net $group CLOCK
-      incr added
-    }
-  }
-  puts "Buffers added to clock nets over fanout 8: $added"
-}
-
-set split_buffers 0
-set_propagated_clock [all_clocks]
+set trunk_gates [list $root_gate $cfg_gate $slow_gate]
 
 # Group pins whose cells lie within a distance of each other, in um
 proc near_groups {iterms distance} {
@@ -125,12 +64,12 @@ proc near_groups {iterms distance} {
   return $groups
 }
 
-# Run a chain of buffers from a net to a place, one every 300 um, the last driving the loads
-proc add_clock_chain {name source from to loads} {
+# Run a chain of buffers from a net to a place, the last driving the loads
+proc add_clock_chain {name source from to loads {spacing 300.0}} {
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count [expr {max(1, int(ceil($length / 300.0)))}]
+  set count [expr {max(1, int(ceil($length / $spacing)))}]
   set net $source
   for {set step 1} {$step <= $count} {incr step} {
     set along [expr {$length * $step / $count}]
@@ -140,37 +79,69 @@ proc add_clock_chain {name source from to loads} {
       set rest [expr {$along - abs($x1 - $x0)}]
       set point [list $x1 [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]]
     }
-    set net [add_driver_cell ${name}_$step sg13g2_buf_16 $point $net [expr {$step == $count ? $loads : {}}] CLOCK]
+    set net [add_driver_cell ${name}_$step sg13g2_buf_16 $point $net \
+      [expr {$step == $count ? $loads : {}}] CLOCK]
   }
   return $net
 }
 
-# Build the free-running tree by hand
-# The builder spreads these few sinks, which lie in both channels, beside the root and at the east
-# edge, over leaves up to a millimetre wide. Each group of nearby sinks gets a chain of its own
-# from the free root and a leaf buffer for every eight sinks, and the groups are then brought to
-# the same mean latency.
-set free_net [[[$block findInst clock_free_root] findITerm X] getNet]
-set free_sinks [lmap iterm [$free_net getITerms] {
-  if {![$iterm isInputSignal]} continue
-  set iterm
-}]
-set from [location_um [$block findInst clock_free_root]]
-set index 0
-foreach group [near_groups $free_sinks 150.0] {
-  set net [add_clock_chain clock_free_group_[incr index] $free_net $from [centroid $group] $group]
-  puts [format "Free-running group %d: %d sinks around %.0f %.0f um" $index [llength $group] {*}[centroid $group]]
-  if {[llength $group] > 8} {
-    set leaf 0
-    foreach leaf_loads [load_groups $group] {
-      add_driver_cell clock_free_group_${index}_leaf_[incr leaf] sg13g2_buf_8 [centroid $leaf_loads] \
-        $net $leaf_loads CLOCK
-    }
+# Split the port net into the three trunk gates and the free-running sinks
+set port [$block findBTerm clk_core]
+set port_net [$port getNet]
+$port_net setSigType CLOCK
+set port_box [$port getBBox]
+set port_x [expr {double([$port_box xCenter]) / $dbu}]
+set port_y [expr {double([$port_box yCenter]) / $dbu}]
+set free_loads {}
+foreach iterm [net_loads $port_net] {
+  if {[$iterm getInst] ni $trunk_gates} {
+    lappend free_loads $iterm
   }
 }
-split_clock_nets
-estimate_parasitics -placement
-detailed_placement
+puts "Free-running sinks on the port net: [llength $free_loads]"
+
+# Put the root gate in the middle of the gated sinks and the clk_slow gate beside it
+# The clk_cfg gate stays beside axil_slave, where the placer put it. Every RTL clock gate stays
+# fixed while the builder runs, which would otherwise move it onto the middle of its sinks: it put
+# the frame gate of port 2 into the back channel, half a millimetre from its tree.
+set box [[[$root_gate findITerm GCLK] getNet] getTermBBox]
+set root_x [expr {double([$box xCenter]) / $dbu}]
+set root_y [expr {round([$box yCenter] / $dbu / 3.78) * 3.78}]
+set hub_x [expr {$root_x - 14.0}]
+$root_gate setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
+$slow_gate setLocation [expr {round($hub_x * $dbu)}] [expr {round(($root_y - 7.56) * $dbu)}]
+foreach gate $rtl_gates {
+  $gate setPlacementStatus FIRM
+}
+puts [format "Clock root at %.0f %.0f um" $root_x $root_y]
+
+# Run the trunk from the pin to the gates, a strong buffer every 400 um
+set hub_net [add_clock_chain clock_trunk $port_net [list $port_x [expr {$port_y - 8.0}]] \
+  [list $hub_x $root_y] [list [$root_gate findITerm CLK] [$slow_gate findITerm CLK]] 400.0]
+add_clock_chain clock_cfg_trunk $hub_net [list $hub_x $root_y] [location_um $cfg_gate] \
+  [list [$cfg_gate findITerm CLK]]
+
+# Gather the free-running sinks under a root of their own
+add_driver_cell clock_free_root sg13g2_buf_8 [list $hub_x [expr {$root_y + 7.56}]] $hub_net \
+  $free_loads CLOCK
+
+# Build the trees under the root and clk_cfg gates and the MII pins
+# A clock on each gate makes it a root of its own, in which the builder balances the clock gates
+# below it. The trunk, the free-running branch and clk_slow are left to the steps below.
+create_clock -name tree_gated -period 8.695 [get_pins u_clock_reset/u_root_gate/u_cell/GCLK]
+create_clock -name tree_cfg -period 17.39 [get_pins u_clock_reset/u_cfg_gate/u_cell/GCLK]
+set_cts_config -skip_nets [get_nets clk_core]
+# Clusters of up to eight clock gates within 100 um keep the gates' first branches short.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 100 -distance_between_buffers 300 \
+  -repair_clock_nets
+foreach clock {tree_gated tree_cfg} {
+  delete_clock [get_clocks $clock]
+}
+set_propagated_clock [all_clocks]
+foreach gate $rtl_gates {
+  $gate setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # Mean latency of some register clock pins at the slow corner, in ns
@@ -184,49 +155,190 @@ proc mean_latency {pins} {
   expr {$total / [llength $pins] * 1e9}
 }
 
-# Find the register clock pins below each free-running group
+# The register clock pins among some pins
+proc register_pins {iterms} {
+  global clock_pins
+  lmap iterm $iterms {
+    if {![dict exists $clock_pins $iterm]} continue
+    dict get $clock_pins $iterm
+  }
+}
+
 set clock_pins {}
 foreach pin [all_registers -clock_pins] {
   dict set clock_pins [sta::sta_to_db_pin $pin] $pin
 }
-for {set group 1} {$group <= $index} {incr group} {
-  set net [[[$block findInst clock_free_group_${group}_1] findITerm X] getNet]
-  dict set group_pins $group [lmap iterm [clock_tree_sinks $net] {
-    if {![dict exists $clock_pins $iterm]} continue
-    dict get $clock_pins $iterm
-  }]
-  dict set heads $group clock_free_group_${group}_1
-  dict set counts $group 0
-}
 
-# Delay the earliest group until every group is within 100 ps of the latest
-# Each delay cell loads the free root, so all groups are measured again after each one.
-while {1} {
-  set means [dict map {group pins} $group_pins {mean_latency $pins}]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  set earliest [lindex [lsort -real -stride 2 -index 1 $means] 0]
-  set gap [expr {$latest - [dict get $means $earliest]}]
-  if {$gap < 0.1} break
-  dict incr counts $earliest
-  set count [dict get $counts $earliest]
-  if {$count > 12} {
-    error "free-running group $earliest needs more than 12 delay cells"
+# Delay the register branch of a tree to the mean of the clock gates' branches
+# The builder delays the plain registers of a root with a chain of up to 16 buffers to match the
+# gates below it, and overshoots by up to 0.4 ns. The chain is replaced by one that matches the
+# mean latencies of both branches.
+proc rebalance_register_branch {top} {
+  global block
+  set top_inst [$block findInst $top]
+  set load [$top_inst findITerm A]
+  set chain {}
+  set nets {}
+  set source [$load getNet]
+  while {[$source getFirstOutput] ne "NULL"
+      && [string match delaybuf_* [[[$source getFirstOutput] getInst] getName]]} {
+    set inst [[$source getFirstOutput] getInst]
+    lappend chain $inst
+    lappend nets $source
+    set source [[$inst findITerm A] getNet]
   }
-  set master [expr {$gap > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-  puts [format "Free-running group %d is %.3f ns early, adding %s" $earliest $gap $master]
-  set name clock_free_group_${earliest}_delay_$count
-  set head [$block findInst [dict get $heads $earliest]]
-  add_driver_cell $name $master [location_um $head] $free_net [list [$head findITerm A]] CLOCK
-  dict set heads $earliest $name
-  estimate_parasitics -placement
-}
-dict for {group mean} $means {
-  puts [format "Free-running group %d: %d delay cells, mean latency %.3f ns" $group [dict get $counts $group] $mean]
+  if {[llength $chain]} {
+    $load disconnect
+    foreach inst $chain {
+      odb::dbInst_destroy $inst
+    }
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+    $load connect $source
+  }
+  set branch [register_pins [clock_tree_sinks [[$top_inst findITerm X] getNet]]]
+  set in_branch {}
+  foreach pin $branch {
+    dict set in_branch $pin 1
+  }
+  set others {}
+  foreach pin [register_pins [clock_tree_sinks $source]] {
+    if {![dict exists $in_branch $pin]} {
+      lappend others $pin
+    }
+  }
+  set added 0
+  set head $top_inst
+  if {[llength $others]} {
+    estimate_parasitics -placement
+    while {1} {
+      set gap [expr {[mean_latency $others] - [mean_latency $branch]}]
+      if {$gap < 0.06} break
+      for {set step 0} {$step < max(1, int($gap / 0.11))} {incr step} {
+        add_driver_cell ${top}_delay_[incr added] sg13g2_buf_16 [location_um $top_inst] $source \
+          [list [$head findITerm A]] CLOCK
+        set head [$block findInst ${top}_delay_$added]
+        if {$added > 24} {
+          error "the register branch of $top needs more than 24 delay buffers"
+        }
+      }
+      estimate_parasitics -placement
+    }
+  }
+  puts [format "%s: %d delay buffers in place of %d" $top $added [llength $chain]]
 }
 
-# Put one delay cell at the root of the free-running or the clk_cfg tree
+# Rebalance the gates' own trees first, then the roots
+set tops [lmap inst [$block getInsts] {
+  if {![string match clkbuf_regs_* [$inst getName]]} continue
+  $inst getName
+}]
+foreach inner {1 0} {
+  foreach top $tops {
+    set source [[[$block findInst $top] findITerm A] getNet]
+    while {[$source getFirstOutput] ne "NULL"
+        && [string match delaybuf_* [[[$source getFirstOutput] getInst] getName]]} {
+      set source [[[[$source getFirstOutput] getInst] findITerm A] getNet]
+    }
+    set driver [$source getFirstOutput]
+    set behind_gate [expr {$driver ne "NULL" && [[$driver getInst] getName] ni
+      [lmap gate $trunk_gates {$gate getName}]}]
+    if {$behind_gate == $inner} {
+      rebalance_register_branch $top
+    }
+  }
+}
+
+# Build a sparse tree by hand: a chain to each group of nearby sinks and a leaf per eight sinks
+# The builder spreads such sinks, which lie in both channels, beside the root and at the east
+# edge, over leaves up to a millimetre wide.
+proc build_group_tree {tree source} {
+  set from [location_um [[$source getFirstOutput] getInst]]
+  set index 0
+  foreach group [near_groups [net_loads $source] 150.0] {
+    set prefix clock_[string range $tree 4 end]_group_[incr index]
+    set net [add_clock_chain $prefix $source $from [centroid $group] $group]
+    puts [format "%s group %d: %d sinks around %.0f %.0f um" $tree $index [llength $group] \
+      {*}[centroid $group]]
+    if {[llength $group] > 8} {
+      set leaf 0
+      foreach leaf_loads [load_groups $group] {
+        add_driver_cell ${prefix}_leaf_[incr leaf] sg13g2_buf_8 [centroid $leaf_loads] $net \
+          $leaf_loads CLOCK
+      }
+    }
+  }
+  return $index
+}
+
+set group_count(clk_free) [build_group_tree clk_free [[[$block findInst clock_free_root] findITerm X] getNet]]
+set group_count(clk_slow) [build_group_tree clk_slow [[$slow_gate findITerm GCLK] getNet]]
+
+# Buffer the clock nets that the builder left with more than eight loads
+# Where a gate's loads lie close together, the builder hangs up to 32 leaf buffers on its first
+# buffer. Each group of eight gets a buffer of its own.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+  set loads [net_loads $net]
+  if {[llength $loads] <= 8} continue
+  foreach group [load_groups $loads] {
+    add_driver_cell clock_split_[incr split] sg13g2_buf_16 [centroid $group] $net $group CLOCK
+  }
+}
+puts "Buffers added to clock nets over fanout 8: $split"
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+
+# Delay the earliest group of a hand-built tree until every group is within 100 ps of the latest
+# Each delay cell loads the tree's root, so all groups are measured again after each one.
+proc balance_groups {tree} {
+  global block clock_pins group_count
+  set source [[[$block findInst clock_[string range $tree 4 end]_group_1_1] findITerm A] getNet]
+  set group_pins {}
+  set heads {}
+  set counts {}
+  for {set group 1} {$group <= $group_count($tree)} {incr group} {
+    set head clock_[string range $tree 4 end]_group_${group}_1
+    dict set group_pins $group [lmap iterm [clock_tree_sinks [[[$block findInst $head] findITerm X] getNet]] {
+      if {![dict exists $clock_pins $iterm]} continue
+      dict get $clock_pins $iterm
+    }]
+    dict set heads $group $head
+    dict set counts $group 0
+  }
+  while {1} {
+    set means [dict map {group pins} $group_pins {mean_latency $pins}]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set earliest [lindex [lsort -real -stride 2 -index 1 $means] 0]
+    set gap [expr {$latest - [dict get $means $earliest]}]
+    if {$gap < 0.1} break
+    dict incr counts $earliest
+    if {[dict get $counts $earliest] > 12} {
+      error "$tree group $earliest needs more than 12 delay cells"
+    }
+    set master [expr {$gap > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+    set name [dict get $heads $earliest]_delay_[dict get $counts $earliest]
+    set head [$block findInst [dict get $heads $earliest]]
+    add_driver_cell $name $master [location_um $head] $source [list [$head findITerm A]] CLOCK
+    dict set heads $earliest $name
+    estimate_parasitics -placement
+  }
+  dict for {group mean} $means {
+    puts [format "%s group %d: %d delay cells, mean latency %.3f ns" $tree $group \
+      [dict get $counts $group] $mean]
+  }
+}
+
+balance_groups clk_free
+balance_groups clk_slow
+
+# Put one delay cell at the root of the free-running, clk_slow or clk_cfg tree
+# The cells of the gated trees go behind their gates, where they toggle only while it is open.
 proc add_tree_delay {tree master} {
-  global block cfg_gate
+  global block cfg_gate slow_gate
   set name [format "clock_%s_delay_%d" [string range $tree 4 end] [incr ::delay_cells($tree)]]
   if {$::delay_cells($tree) > 16} {
     error "$tree needs more than 16 delay cells"
@@ -236,25 +348,22 @@ proc add_tree_delay {tree master} {
     set load [$root findITerm A]
     add_driver_cell $name $master [location_um $root] [$load getNet] [list $load] CLOCK
   } else {
-    set source [[$cfg_gate findITerm GCLK] getNet]
-    set loads [lmap iterm [$source getITerms] {
-      if {[$iterm getInst] eq $cfg_gate} continue
-      set iterm
-    }]
-    add_driver_cell $name $master [location_um $cfg_gate] $source $loads CLOCK
+    set gate [expr {$tree eq "clk_cfg" ? $cfg_gate : $slow_gate}]
+    set source [[$gate findITerm GCLK] getNet]
+    add_driver_cell $name $master [location_um $gate] $source [net_loads $source] CLOCK
   }
   estimate_parasitics -placement
 }
 
-# Delay the free-running and clk_cfg trees to just below the gated tree
-# Both trees come out shorter than the gated one. Delay cells at their roots (coarse steps, then
-# buffers) bring their registers within 0.6 ns of every gated register, which keeps hold repair
-# between the trees small, while both stay under 2.7 ns.
+# Delay the short trees to just below the gated tree
+# The free-running, clk_slow and clk_cfg trees come out shorter than the gated one. Delay cells
+# at their roots (coarse steps, then buffers) bring their registers within 0.6 ns of every gated
+# register, which keeps hold repair between the trees small, while each stays under 2.7 ns.
 lassign [tree_latency clk_gated slow] gated_low gated_mean gated_high
 set target [expr {min($gated_high - 0.45, 2.35)}]
-puts [format "Gated tree %.3f to %.3f ns, target mean of clk_free and clk_cfg %.3f ns" \
+puts [format "Gated tree %.3f to %.3f ns, target mean of the short trees %.3f ns" \
   $gated_low $gated_high $target]
-foreach tree {clk_free clk_cfg} {
+foreach tree {clk_free clk_slow clk_cfg} {
   set ::delay_cells($tree) 0
   while {[lindex [tree_latency $tree slow] 1] < $target - 0.2} {
     add_tree_delay $tree sg13g2_dlygate4sd1_1
@@ -268,8 +377,8 @@ foreach tree {clk_free clk_cfg} {
 detailed_placement
 estimate_parasitics -placement
 
-# Hold the trunk gates again
-foreach gate [list $root_gate $cfg_gate] {
+# Hold the RTL clock gates again
+foreach gate $rtl_gates {
   $gate setDoNotTouch 1
 }
 

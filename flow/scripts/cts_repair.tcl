@@ -14,6 +14,14 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_
 estimate_parasitics -placement
 report_slack_figures "after the trees"
 
+# Release the RTL clock gates while the resizer runs
+# The resizer stops on a net that reaches a dont_touch gate (RSZ-3006). It cannot change the gates
+# themselves, whose only cells are dont_use, and they are held again before the database is saved.
+set rtl_gates [rtl_clock_gates]
+foreach gate $rtl_gates {
+  $gate setDoNotTouch 0
+}
+
 # Buffer every port that switches
 buffer_ports -inputs -outputs
 
@@ -36,12 +44,6 @@ puts "Tie cells added: $ties"
 # Build buffer trees for the test controls
 # The functional constraints hold scan_en and test_mode by case analysis, so the port buffering
 # and the repair both pass them by, and scan_en reaches all 8,386 scan and clock gate enables.
-# The trunk gates are released while their test enables move onto the tree.
-set trunk_gates [list [$block findInst u_clock_reset/u_root_gate/u_cell] \
-  [$block findInst u_clock_reset/u_cfg_gate/u_cell]]
-foreach gate $trunk_gates {
-  $gate setDoNotTouch 0
-}
 set dbu [$block getDbUnitsPerMicron]
 foreach port {scan_en test_mode} {
   set net [[$block findBTerm $port] getNet]
@@ -50,9 +52,6 @@ foreach port {scan_en test_mode} {
   set tree [add_driver_cell ${port}_port_buffer sg13g2_buf_4 $pin $net [net_loads $net]]
   set buffers [buffer_fanout $tree sg13g2_buf_4 ${port}_tree]
   puts "Buffers under $port: [expr {$buffers + 1}]"
-}
-foreach gate $trunk_gates {
-  $gate setDoNotTouch 1
 }
 
 # Repair slew, capacitance and fanout
@@ -64,6 +63,10 @@ estimate_parasitics -placement
 # The hold margin of 30 ps covers the step from estimated to extracted parasitics.
 repair_timing -setup -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.03 -max_utilization 70
+
+foreach gate $rtl_gates {
+  $gate setDoNotTouch 1
+}
 
 # Legalize
 detailed_placement

@@ -34,6 +34,8 @@ proc load_groups {loads} {
 }
 
 # Place one cell, driven from a net if given, and move the loads onto a new net at its output
+# The net is named after the cell with _net added: a Verilog netlist may not give a net and an
+# instance the same name.
 proc add_driver_cell {name master location input loads {type SIGNAL}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -44,7 +46,7 @@ proc add_driver_cell {name master location input loads {type SIGNAL}} {
   lassign $location x y
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType $type
   foreach load $loads {
     $load disconnect
@@ -82,4 +84,14 @@ proc buffer_fanout {net master prefix} {
     set loads $next
   }
   return $count
+}
+
+# The clock gates that the RTL places through its clock_gate wrapper
+proc rtl_clock_gates {} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]] || ![string match */u_cell [$inst getName]]} {
+      continue
+    }
+    set inst
+  }
 }

@@ -1,6 +1,7 @@
 # Naos-PPE global route
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] fanout.tcl]
 source [file join [file dirname [info script]] timing_figures.tcl]
 
 load_stage 4_2_cts_repair
@@ -22,6 +23,11 @@ estimate_parasitics -global_routing
 report_slack_figures "at global route"
 
 # Repair with the routed parasitics and route the changed nets again
+# The RTL clock gates are released while the resizer runs, as in the repair after the trees.
+set rtl_gates [rtl_clock_gates]
+foreach gate $rtl_gates {
+  $gate setDoNotTouch 0
+}
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 75
 repair_timing -hold -hold_margin 0.03 -max_utilization 75
@@ -30,9 +36,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 
-# Repair antennas with diodes
+# Repair antennas with diodes and jumpers
 repair_antennas -iterations 5
 check_placement -verbose
+foreach gate $rtl_gates {
+  $gate setDoNotTouch 1
+}
 check_antennas -report_file $flow_dir/reports/antennas_grt.txt
 estimate_parasitics -global_routing
 

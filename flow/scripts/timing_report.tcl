@@ -21,6 +21,8 @@ read_sdc constraints/naos_ppe_$mode.sdc
 source $::env(PLATFORM_PATH)/setRC.tcl
 if {[info exists ::env(REPORT_SPEF)]} {
   read_spef $::env(REPORT_SPEF)
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
