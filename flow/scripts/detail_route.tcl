@@ -16,8 +16,7 @@ global_connect
 check_placement -verbose
 
 # Route
-set route_args [list -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1 \
-  -output_drc $flow_dir/reports/route_drc.rpt -output_maze $flow_dir/reports/route_maze.log \
+set route_args [list -verbose 1 -output_drc $flow_dir/reports/route_drc.rpt -output_maze $flow_dir/reports/route_maze.log \
   -drc_report_iter_step 5]
 detailed_route {*}$route_args
 
