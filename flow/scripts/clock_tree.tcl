@@ -132,9 +132,11 @@ create_clock -name tree_gated -period 8.695 [get_pins u_clock_reset/u_root_gate/
 create_clock -name tree_cfg -period 17.39 [get_pins u_clock_reset/u_cfg_gate/u_cell/GCLK]
 set_cts_config -skip_nets [get_nets clk_core]
 # Clusters of up to eight clock gates within 100 um keep the gates' first branches short.
+# A buf_16 stage costs about 0.14 ns, mostly in the cell, so buffers go every 500 um: at 300 um
+# the gated tree was one to two stages deeper.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -macro_clustering_size 8 -macro_clustering_max_diameter 100 -distance_between_buffers 300 \
-  -repair_clock_nets
+  -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
+  -distance_between_buffers 500 -repair_clock_nets
 foreach clock {tree_gated tree_cfg} {
   delete_clock [get_clocks $clock]
 }
@@ -155,6 +157,17 @@ proc mean_latency {pins} {
   expr {$total / [llength $pins] * 1e9}
 }
 
+# Latest latency of some register clock pins at the slow corner, in ns
+proc latest_latency {pins} {
+  sta::worst_slack_cmd max
+  set latest 0.0
+  foreach pin $pins {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set latest [expr {max($latest, [dict get [lindex $times 1] slow])}]
+  }
+  expr {$latest * 1e9}
+}
+
 # The register clock pins among some pins
 proc register_pins {iterms} {
   global clock_pins
@@ -169,10 +182,12 @@ foreach pin [all_registers -clock_pins] {
   dict set clock_pins [sta::sta_to_db_pin $pin] $pin
 }
 
-# Delay the register branch of a tree to the mean of the clock gates' branches
+# Delay the register branch of a tree to the clock gates' branches
 # The builder delays the plain registers of a root with a chain of up to 16 buffers to match the
 # gates below it, and overshoots by up to 0.4 ns. The chain is replaced by one that matches the
-# mean latencies of both branches.
+# mean latencies of both branches, or their latest registers where that needs less delay. The
+# register branch spreads wider than the gates' branches, and on the gated tree its far registers
+# set the insertion delay when the means are matched.
 proc rebalance_register_branch {top} {
   global block
   set top_inst [$block findInst $top]
@@ -210,13 +225,20 @@ proc rebalance_register_branch {top} {
   }
   set added 0
   set head $top_inst
+
+  # Put the chain beside the driver of the branch
+  # A clock gate drives the chain's first buffer, and its weak output adds about 0.2 ns to the
+  # whole tree when that buffer sits 250 um away beside the branch.
+  set driver [$source getFirstOutput]
+  set place [location_um [expr {$driver eq "NULL" ? $top_inst : [$driver getInst]}]]
   if {[llength $others]} {
     estimate_parasitics -placement
     while {1} {
-      set gap [expr {[mean_latency $others] - [mean_latency $branch]}]
+      set gap [expr {min([mean_latency $others] - [mean_latency $branch],
+        [latest_latency $others] - [latest_latency $branch])}]
       if {$gap < 0.06} break
       for {set step 0} {$step < max(1, int($gap / 0.11))} {incr step} {
-        add_driver_cell ${top}_delay_[incr added] sg13g2_buf_16 [location_um $top_inst] $source \
+        add_driver_cell ${top}_delay_[incr added] sg13g2_buf_16 $place $source \
           [list [$head findITerm A]] CLOCK
         set head [$block findInst ${top}_delay_$added]
         if {$added > 24} {
@@ -227,7 +249,93 @@ proc rebalance_register_branch {top} {
     }
   }
   puts [format "%s: %d delay buffers in place of %d" $top $added [llength $chain]]
+  if {[llength $others]} {
+    puts [format "%s: latest register %.3f ns, latest of the other branches %.3f ns" $top \
+      [latest_latency $branch] [latest_latency $others]]
+  }
 }
+
+# Clock arrival at one pin at the slow corner, in ns
+proc pin_latency {iterm} {
+  sta::worst_slack_cmd max
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  expr {[dict get [lindex $times 1] slow] * 1e9}
+}
+
+# Whether a delay buffer starts the chain in front of a register branch
+proc feeds_register_branch {inst} {
+  while {1} {
+    set loads [net_loads [[$inst findITerm X] getNet]]
+    if {[llength $loads] != 1} {
+      return 0
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[string match clkbuf_regs_* [$inst getName]]} {
+      return 1
+    }
+    if {![string match delaybuf_* [$inst getName]]} {
+      return 0
+    }
+  }
+}
+
+# Take out the builder's delay buffers that lift a branch of the gated tree above the rest
+# The builder matches the clock gates' mean latencies with a lumped wire model, and its chains
+# overshoot the latest register that no chain delays by up to 0.13 ns. That register sets the
+# latency the tree needs, so a buffer goes where the latest register behind it comes nearer to it
+# without the buffer. The chain that delays the register branch is left to the rebalancing below.
+proc trim_delay_buffers {root_net} {
+  global block
+
+  # Find the delay buffers, from the root out, and the registers that no buffer delays
+  set buffers {}
+  set plain {}
+  set pending [list [list $root_net 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net delayed
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      set output [$inst getFirstOutput]
+      if {[regexp {^sg13g2_(buf|slgcp)} [[$inst getMaster] getName]] && $output ne "NULL"
+          && [$output getNet] ne "NULL"} {
+        if {[string match clkbuf_regs_* [$inst getName]]} continue
+        set delay [string match delaybuf_*_tree_gated [$inst getName]]
+        if {$delay && ![feeds_register_branch $inst]} {
+          lappend buffers $inst
+        }
+        lappend pending [list [$output getNet] [expr {$delayed || $delay}]]
+      } elseif {!$delayed} {
+        lappend plain $iterm
+      }
+    }
+  }
+  set reference [latest_latency [register_pins $plain]]
+  puts [format "Latest register without delay buffers: %.3f ns" $reference]
+
+  # Remove each buffer whose branch stays late enough without it
+  set removed 0
+  foreach inst $buffers {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set pins [register_pins [clock_tree_sinks $output]]
+    if {![llength $pins]} continue
+    set delay [expr {[pin_latency [$inst findITerm X]] - [pin_latency [$inst findITerm A]]}]
+    if {[latest_latency $pins] - $delay / 2 < $reference} continue
+    foreach load [net_loads $output] {
+      $load disconnect
+      $load connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+    estimate_parasitics -placement
+  }
+  puts "Delay buffers removed from the gated tree: $removed of [llength $buffers]"
+}
+
+trim_delay_buffers [[$root_gate findITerm GCLK] getNet]
 
 # Rebalance the gates' own trees first, then the roots
 set tops [lmap inst [$block getInsts] {
