@@ -38,3 +38,37 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# Reserved descriptor bits
+[[allow]]
+what = "constant_output"
+names = ["m_axis_desc_tdata[51]", "m_axis_desc_tdata[52]", "m_axis_desc_tdata[53]", "m_axis_desc_tdata[54]",
+  "m_axis_desc_tdata[55]"]
+reason = "descriptor bits 55:51 are reserved and read as zero"
+
+# Receive ring pointers
+# Yosys names bits 3:1 of each Gray pointer after the top-level net, bit 0 after its register.
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port[*].u_port_rx.status_wr_gray", "status_wr_gray", "g_port[*].u_port_rx.overflow_gray",
+  "overflow_gray", "g_port[*].u_port_read.release_gray", "status_release_gray"]
+reason = "Gray-coded status and release pointers of each receive ring, one bit into each two-stage synchronizer"
+
+# Link loss and frame state
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port[*].u_port_monitor.link_loss", "g_port[*].u_port_monitor.open_echo",
+  "g_port[*].u_port_rx.frame_open", "g_port[*].u_port_rx.rx_toggle", "g_port[*].u_port_rx.u_loss_sync.q"]
+reason = "link-loss request and acknowledge, frame-open level and its echo, and the receive-clock toggle, each a level held until the other side has synchronized it"
+
+# Status words of the receive rings
+[[crossing]]
+scheme = "qualified"
+from = ["g_port[*].u_port_rx.status_entries"]
+reason = "status words are read in clk_core only after the synchronized write pointer shows them written, and are not rewritten until the synchronized release pointer frees them"
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n asserts asynchronously and is released through a two-stage synchronizer in each domain"
