@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_figures.tcl]
 
-load_stage 5_2_route
+load_stage 5_3_eco
 global_connect
 check_placement -verbose
 
@@ -13,9 +13,12 @@ save_stage final
 write_def $flow_dir/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $flow_dir/final.v
 
-# Extract the routed wires
+# Extract the routed wires with the kit's rules and via cut resistances
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PLATFORM_PATH)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $flow_dir/final.spef
 
 # Report the trees on the extracted wires

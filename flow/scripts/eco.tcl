@@ -1,0 +1,205 @@
+# Naos-PPE repair on the routed layout
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] fanout.tcl]
+source [file join [file dirname [info script]] timing_figures.tcl]
+
+load_stage 5_2_route
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Remove the Metal5 stripes of the core
+# These stripes, 1.8 um wide, join only TopMetal1, so they carry no current to the rails. Their edges lie on the centres
+# of every twentieth rail of the other supply, whose via stacks to TopMetal1 then short the two
+# supplies through their Metal5 pads. The SRAM grids keep their own Metal5 stripes.
+set removed 0
+foreach name {VDD VSS} {
+  set stripes {}
+  set vias {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        lappend vias $box
+      } elseif {[[$box getTechLayer] getName] eq "Metal5" && [$box getWireShapeType] eq "STRIPE"
+          && [$box getDY] == round(1.8 * $dbu)} {
+        lappend stripes $box
+      }
+    }
+  }
+  foreach box $vias {
+    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+    if {![string match via5_6_* [$via getName]]} continue
+    foreach stripe $stripes {
+      if {[$box yMin] >= [$stripe yMin] && [$box yMax] <= [$stripe yMax]
+          && [$box xMin] >= [$stripe xMin] && [$box xMax] <= [$stripe xMax]} {
+        odb::dbSBox_destroy $box
+        incr removed
+        break
+      }
+    }
+  }
+  foreach stripe $stripes {
+    odb::dbSBox_destroy $stripe
+    incr removed
+  }
+}
+puts "Supply shapes removed with the Metal5 core stripes: $removed"
+
+# Extract the routed wires at both corners
+# The kit's extraction rules are nominal. Capacitance is scaled by 1.12 for the slow corner and by
+# 0.88 for the fast one, and each via cut gets the kit's resistance.
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+proc extract_corners {name} {
+  global rules flow_dir
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    adjust_rc -gndc_factor $scale -cc_factor $scale
+    write_spef $flow_dir/${name}_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/${name}_$corner.spef
+  }
+}
+extract_corners 5_2_route
+report_slack_figures "on the routed wires"
+
+# Note the placement, the masters and the pins of every net ahead of the edits
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+set pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+
+remove_fillers
+global_route -start_incremental
+set rtl_gates [rtl_clock_gates]
+foreach gate $rtl_gates {
+  $gate setDoNotTouch 0
+}
+
+# Drive the SRAMs' tied pins through a buffer
+# A tie cell is a weak driver: with eight SRAM pins and their wire it gave edges of over 2 ns,
+# against the SRAMs' limit of 0.595 ns.
+set tie_buffers 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_tiehi sg13g2_tielo}} continue
+  set net [[$inst findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
+  if {$net eq "NULL"} continue
+  set loads [net_loads $net]
+  set macro_loads 0
+  foreach iterm $loads {
+    incr macro_loads [[[$iterm getInst] getMaster] isBlock]
+  }
+  if {!$macro_loads} continue
+  add_driver_cell tie_buffer_[incr tie_buffers] sg13g2_buf_2 [centroid $loads] $net $loads
+}
+puts "Buffers added behind tie cells: $tie_buffers"
+
+# Give far clock sinks a buffer of their own
+# Where a tree's branch point fell on an SRAM, legalization moved its buffer into the next channel,
+# up to 500 um from registers that it drives directly.
+set clock_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads [net_loads $net]
+  set branches 0
+  foreach iterm $loads {
+    incr branches [regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [[[$iterm getInst] getMaster] getName]]
+  }
+  if {$branches} continue
+  lassign [location_um [$driver getInst]] x y
+  lassign [centroid $loads] cx cy
+  if {abs($cx - $x) + abs($cy - $y) < 200.0} continue
+  add_driver_cell clock_near_[incr clock_buffers] sg13g2_buf_8 [list $cx $cy] $net $loads CLOCK
+}
+puts "Clock buffers added near far sinks: $clock_buffers"
+
+# Repair slew, capacitance, setup and hold on the extracted wires
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_utilization 75
+repair_timing -hold -hold_margin 0.05 -max_utilization 75
+foreach gate $rtl_gates {
+  $gate setDoNotTouch 1
+}
+detailed_placement
+check_placement -verbose
+
+# Clear the wires of every net whose cells moved or were resized, or whose pins changed
+set touched {}
+foreach inst [$block getInsts] {
+  set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {[dict exists $places [$inst getName]] && [dict get $places [$inst getName]] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set now [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+  if {![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne $now} {
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Nets to route again: [dict size $touched]"
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_eco.rpt
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+set route_args [list -verbose 1 -output_drc $flow_dir/reports/eco_drc.rpt]
+detailed_route {*}$route_args
+
+# Repair antennas the new wires break, then route again
+for {set round 1} {$round <= 3 && [check_antennas -report_file $flow_dir/reports/antennas_eco.txt]} {incr round} {
+  puts "Antenna repair round $round"
+  remove_fillers
+  repair_antennas -iterations 1
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $flow_dir/reports/antennas_eco.txt
+if {![design_is_routed]} {
+  error "the design has unrouted nets"
+}
+
+# Time the result on freshly extracted wires
+extract_corners 5_3_eco
+report_slack_figures "after the repair on the routed wires" $flow_dir/reports/timing_eco.txt
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $flow_dir/reports/timing_eco_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $flow_dir/reports/timing_eco_hold.rpt
+report_design_area
+
+save_stage 5_3_eco
