@@ -164,6 +164,20 @@ foreach net [$block getNets] {
     dict set touched [$net getName] $net
   }
 }
+
+# Clear the wires of the nets that reach an SRAM pin or a port as well
+# Read back from the database, the router stops on these wires (DRT-1010, a non-orthogonal wire)
+# even where nothing changed.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set outer [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    incr outer [[[$iterm getInst] getMaster] isBlock]
+  }
+  if {$outer} {
+    dict set touched [$net getName] $net
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
