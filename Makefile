@@ -70,7 +70,7 @@ $(eval $(call stage,4_2_cts_repair,$(FLOW_DIR)/4_1_cts.odb $(SDC_FUNC) flow/scri
 $(eval $(call stage,5_1_grt,$(FLOW_DIR)/4_2_cts_repair.odb $(SDC_FUNC) flow/scripts/fanout.tcl flow/scripts/timing_figures.tcl,global_route))
 $(eval $(call stage,5_2_route,$(FLOW_DIR)/5_1_grt.odb,detail_route))
 $(eval $(call stage,5_3_eco,$(FLOW_DIR)/5_2_route.odb $(SDC_FUNC) flow/scripts/fanout.tcl flow/scripts/timing_figures.tcl,eco))
-$(eval $(call stage,final,$(FLOW_DIR)/5_3_eco.odb flow/scripts/clock_figures.tcl,final))
+$(eval $(call stage,final,$(FLOW_DIR)/5_2_route.odb flow/scripts/clock_figures.tcl,final))
 
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
 scan-replace: $(FLOW_DIR)/2_2_scan_replace.odb

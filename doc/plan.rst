@@ -660,9 +660,10 @@ Pins
 Power grid
 ----------
 
-The standard cells are fed by Metal1 rails. Metal5 stripes run across the
-whole core and across every SRAM, where they cross the macros' upright Metal4
-supply pins. TopMetal1 and TopMetal2 straps carry the supply over the block,
+The standard cells are fed by Metal1 rails, joined by via stacks to the
+TopMetal1 straps. Metal5 stripes run across every SRAM, where they cross the
+macros' upright Metal4 supply pins. TopMetal1 and TopMetal2 straps carry the
+supply over the block,
 and the block's supply pins are on TopMetal2. VDDARRAY of each macro joins
 VDD. Signals are routed on Metal2 to Metal5. Static IR drop must stay within
 3% of the supply on each rail.

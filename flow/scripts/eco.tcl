@@ -12,43 +12,6 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Remove the Metal5 stripes of the core
-# These stripes, 1.8 um wide, join only TopMetal1, so they carry no current to the rails. Their edges lie on the centres
-# of every twentieth rail of the other supply, whose via stacks to TopMetal1 then short the two
-# supplies through their Metal5 pads. The SRAM grids keep their own Metal5 stripes.
-set removed 0
-foreach name {VDD VSS} {
-  set stripes {}
-  set vias {}
-  foreach swire [[$block findNet $name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        lappend vias $box
-      } elseif {[[$box getTechLayer] getName] eq "Metal5" && [$box getWireShapeType] eq "STRIPE"
-          && [$box getDY] == round(1.8 * $dbu)} {
-        lappend stripes $box
-      }
-    }
-  }
-  foreach box $vias {
-    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-    if {![string match via5_6_* [$via getName]]} continue
-    foreach stripe $stripes {
-      if {[$box yMin] >= [$stripe yMin] && [$box yMax] <= [$stripe yMax]
-          && [$box xMin] >= [$stripe xMin] && [$box xMax] <= [$stripe xMax]} {
-        odb::dbSBox_destroy $box
-        incr removed
-        break
-      }
-    }
-  }
-  foreach stripe $stripes {
-    odb::dbSBox_destroy $stripe
-    incr removed
-  }
-}
-puts "Supply shapes removed with the Metal5 core stripes: $removed"
-
 # Extract the routed wires at both corners
 # The kit's extraction rules are nominal. Capacitance is scaled by 1.12 for the slow corner and by
 # 0.88 for the fast one, and each via cut gets the kit's resistance.

@@ -21,14 +21,6 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -spacing 4.0 -pitch 75.6 -
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# Metal5 stripes across the core, in a grid of their own
-# In the rail grid, Metal5 stripes run parallel to the rails and pdngen then leaves the rails near
-# them without vias (PDN-0179). Here they pair with the rails of their own net, 3.78 um apart, and
-# join TopMetal1 only.
-define_pdn_grid -name core_metal5 -voltage_domains CORE
-add_pdn_stripe -grid core_metal5 -layer Metal5 -width 1.8 -spacing 1.98 -pitch 75.6 -offset 2.88
-add_pdn_connect -grid core_metal5 -layers {Metal5 TopMetal1}
-
 # SRAM grids, Metal5 across the upright Metal4 supply pins
 # The offset keeps every stripe edge clear of the ends of the short VDD! pins.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
