@@ -98,3 +98,23 @@ the tree now stops right after each frame instead of waiting for the release
 to travel back through the receive clock. The margin to 0.20 is small, and
 the clock tree buffers of the receive clocks and of clk_slow are not in these
 figures yet.
+
+Final netlist
+-------------
+
+On the final database of the first routed run (RTL of commit 5b1c491, the
+tree stage of commit bb40c2c, extracted wires, propagated clocks) the script
+reported::
+
+    window       cells mW     seq mW    comb mW   clock mW  macros mW
+    full_load      5.4189     1.1777     0.3435     3.8978     0.0634
+    idle           1.8626     0.2551     0.0493     1.5582     0.0031
+    idle / full-load standard-cell power = 0.3437 (limit 0.20)
+    FAIL
+
+The clock trees turn a ratio of 0.180 into 0.344. Clock cells take 1.558 mW of
+the 1.863 mW idle power, so the parts of the trees that no gate stops (the
+trunks, the delay chains that balance the free-running, clk_slow and receive
+trees, and the receive trees above their frame gates) set the idle figure. A
+breakdown by cell has not been made yet, and the full-load figure rose from
+1.739 mW to 5.419 mW for the same reason.

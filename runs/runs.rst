@@ -2,9 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow from a clean build. Slack is setup at the slow
-corner in ``func`` with ideal clocks (no tree yet), 5% derates and the
-specification's uncertainty. Hold, overflow and DRC are not measured before
-the clock tree and routing, which no run has reached yet.
+corner in ``func`` with 5% derates and the specification's uncertainty: with
+ideal clocks for the placed runs, and as the sign-off command measures it
+(propagated clocks, extracted wires) for the routed one. Hold, overflow and
+DRC are not measured before the clock tree and routing. Run A used the tree
+stage of commit bb40c2c and is described in ``first_full_pass.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +50,16 @@ the clock tree and routing, which no run has reached yet.
      - not run
      - 31,467
      - 736,864
+     - 2517.60 x 1670.76
+   * - 5b1c491 (run A)
+     - GDS, full sign-off run
+     - -2.456
+     - -52.41
+     - -0.171
+     - 0
+     - main decks clean, extra rules not finished
+     - 31,467
+     - 736,864 before the tree
      - 2517.60 x 1670.76
 
 Every run held utilization at the start of placement to 52.0%, and clk_cfg

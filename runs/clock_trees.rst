@@ -1,0 +1,168 @@
+Clock trees on the current RTL
+==============================
+
+The tree stage (``make cts``, ``flow/scripts/clock_tree.tcl``) builds the
+clock of the placed ``naos_ppe`` in four parts. The trunk is placed by hand: a
+chain of sg13g2_buf_16 from the clk_core pin to the root gate, which sits in
+the middle of the gated sinks, with the clk_slow gate and the free-running
+root beside it and a second chain east to the clk_cfg gate beside axil_slave.
+OpenROAD's tree builder then makes the trees under the root gate, the clk_cfg
+gate and the four MII pins, each as a root of its own. The free-running and
+clk_slow sinks get trees built by hand, and the short trees are finally
+delayed to just below the gated tree.
+
+This record covers two runs on the same placement and the trials that set the
+stage's method. Run A used the stage of commit bb40c2c and went on to the
+first routed database (``first_full_pass.rst``). Run B used the stage of
+commit 5b1c491, which shortens the gated tree, and was routed too, but its
+repair stage did not run in time for a sign-off run.
+
+Figures
+-------
+
+Latency is measured from the pin to each register's clock pin at the slow
+corner. The stage reports it midway between early and late arrival, with
+placement parasitics. The project's clock tree check (``make
+clock-tree-report``) reads the late arrival with the 5% derate, which is about
+5% longer, and was run on the extracted wires of each routed database.
+
+.. list-table:: Stage report, midway arrival, placement parasitics
+   :header-rows: 1
+
+   * - Tree
+     - Sinks
+     - Run A min to max (ns)
+     - Run A skew (ns)
+     - Run B min to max (ns)
+     - Run B skew (ns)
+   * - clk_core through the root gate
+     - 6,408 flops, 10 SRAMs
+     - 2.708 to 3.111
+     - 0.403
+     - 2.295 to 2.772
+     - 0.477
+   * - clk_free
+     - 8
+     - 2.356 to 2.391
+     - 0.035
+     - 2.356 to 2.394
+     - 0.038
+   * - clk_slow
+     - 92
+     - 2.364 to 2.467
+     - 0.104
+     - 2.267 to 2.371
+     - 0.104
+   * - clk_cfg
+     - 116
+     - 2.302 to 2.375
+     - 0.073
+     - 2.297 to 2.370
+     - 0.073
+   * - rx_clk0 to rx_clk3
+     - 365 flops, 2 SRAMs each
+     - 2.078 to 2.539
+     - 0.111 to 0.167
+     - 1.928 to 2.416
+     - 0.248 to 0.437
+
+.. list-table:: Project check on the routed run B, late arrival, extracted wires
+   :header-rows: 1
+
+   * - Domain
+     - Sinks
+     - Max (ns)
+     - Min (ns)
+     - Skew (ns)
+     - Targets (ns)
+   * - clk_core gated
+     - 6,418
+     - 2.778
+     - 2.194
+     - 0.584
+     - 3.00, 0.60
+   * - clk_core free-running and clk_slow
+     - 100
+     - 2.521
+     - 2.217
+     - 0.304
+     - 2.70, 0.60
+   * - clk_cfg
+     - 116
+     - 2.337
+     - 2.270
+     - 0.067
+     - 2.70, 0.60
+   * - rx_clk0 to rx_clk3
+     - 367 each
+     - 2.055 to 2.369
+     - 1.742 to 1.839
+     - 0.255 to 0.529
+     - 2.70, 0.60
+
+Run B passes every target on its routed wires, with 16 ps of skew margin in
+the gated tree. On the extracted wires of run A the gated tree reached 3.116 ns
+midway (2.570 to 3.116), so run A misses the 3.0 ns insertion target, and the
+routed layout of this session is run A. Every SRAM clock pin is on its tree
+in both runs (A_CLK of the rings on rx_clkN, B_CLK and the CLK pins of the
+microcode and connection SRAMs on the gated tree), and no clock net drives
+more than eight pins.
+
+Shortening the gated tree
+-------------------------
+
+Four causes set the latency of run A, largest first. The register branch
+under the root gate got its delay chain 250 um away, beside the branch, and
+the root gate (sg13g2_slgcp_1, the kit's only gate cell) drove that wire with
+a 0.47 ns edge, which added about 0.2 ns to every gated register. The builder
+placed a buffer every 300 um, one to two stages more than needed at about
+0.14 ns each. Its balancing overshot the latest undelayed register by up to
+0.13 ns, and the register branch was matched to the mean of the gates'
+branches although it spreads wider. Run B puts the chain beside the gate,
+places buffers every 500 um (700 um balanced worse, with 0.544 ns of skew),
+matches the register branch to the latest register where that needs less
+delay, and removes builder delay buffers that lift a branch above the latest
+undelayed register (2 of 44 in run B). The receive trees share the rebalance
+rule, and their skew rose to at most 0.529 ns, inside the 0.6 ns target.
+
+How the method was found
+------------------------
+
+The first trial, on the placed database of commit 0883a99, ran the tree
+builder once from the clock pins. It balanced everything against the gated
+tree with chains of up to 27 buffers::
+
+    clk_core slow  n  6474 min 3.706 max 4.274 mean 3.893
+    clk_cfg  slow  n   116 min 5.260 max 5.332 mean 5.303
+
+With the trunk placed by hand and each gate made a root of its own, the gated
+tree came to 2.46 to 2.82 ns and clk_cfg to 1.70 to 1.77 ns. The builder's
+tree for the few free-running sinks, which lie in both channels and at the
+east edge, hung sinks a millimetre apart on one leaf (0.49 ns of clock slew
+at s_axil_phase), so those sinks are now grouped by distance, each group gets
+a chain and leaf buffers, and the groups are delayed to within 100 ps of each
+other.
+
+On the current RTL the builder moved 331 clock gates onto the middle of their
+sinks, the trunk gates among them. That put the frame gate of port 2 into the
+back channel, half a millimetre from its tree, and at global route its output
+had 1.98 ns of slew and a hold miss of 1.22 ns behind it. Every RTL clock gate
+now stays fixed while the builder runs. Clusters of up to eight clock gates
+within 100 um (the builder's default is four within 1,569 um) cut the gated
+tree from 2.77 to 3.18 ns to 2.57 to 2.96 ns before legalization.
+
+The builder also leaves up to 32 leaf buffers on the first buffer under a
+clock gate whose sinks lie close together. The stage splits every clock net
+with more than eight loads, which added 18 buffers in run A.
+
+Corners in one session
+----------------------
+
+With both corners in one session, OpenSTA gives the generated clock clk_cfg
+one source latency for both, the early one of the fast corner and the late
+one of the slow corner. The tree stage therefore measures every tree with
+clk_core running through its gates and no generated clock. In the repair
+stages the same effect makes paths into clk_cfg look up to 0.5 ns worse at
+both corners: s_axil_phase showed -0.45 ns of setup and -0.61 ns of hold with
+both corners loaded, and +0.47 ns and +0.24 ns one corner at a time.
+

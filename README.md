@@ -9,9 +9,11 @@ descriptor on another. Configuration and counters are on AXI4-Lite. The block
 is implemented flat, as one level `naos_ppe`, on IHP SG13G2, with about
 32,000 cells and ten SRAM macros.
 
-![Placed layout](runs/layout_placed.png)
+![Routed layout](runs/layout_routed.png)
 
-Placed layout at commit e8d788b, cells coloured by unit, macros in grey.
+Routed layout of the first full pass (run A in runs/first_full_pass.rst, RTL
+of commit 5b1c491), standard cells coloured by unit, fill not drawn, macros in
+grey.
 
 The design is **not signed off**. The table gives each target of the
 specification against the latest measurement, with the run that made it.
@@ -22,9 +24,14 @@ specification against the latest measurement, with the run that made it.
 | Frame overhead (cycles) | 4 | 4 | testbench `workload` at e8d788b |
 | Verdict latency (cycles) | 8 | 6 | testbench `workload` at e8d788b |
 | Placed setup slack, clk_core, slow corner | -0.43 ns or better | +0.644 ns | placement at e8d788b (landing check), runs/runs.rst |
+| Routed setup slack, sign-off, slow corner | 0 | -2.456 ns (63 endpoints) | first routed run, runs/first_full_pass.rst |
+| Routed hold slack, sign-off | 0 | -0.171 ns (SRAM data pins) | first routed run, runs/first_full_pass.rst |
 | Utilization at the start of placement | 52% | 52.0% | floorplan at e8d788b |
 | Die aspect | 1.5:1 | 1.499:1 (2537.76 x 1693.44 um die, 2517.60 x 1670.76 um core) | floorplan at e8d788b |
-| Idle to full-load standard-cell power | 0.20 | 0.180 (placed, no clock tree, estimate) | runs/idle_power.rst at e8d788b |
+| Insertion delay, clk_core through the root gate | 3.0 ns | 3.272 ns (2.778 ns with the current tree stage, routed trial) | runs/clock_trees.rst |
+| Insertion delay, other trees | 2.7 ns | 2.826 ns at rx_clk2 (2.521 ns at most with the current tree stage) | runs/clock_trees.rst |
+| Skew per domain | 0.6 ns | 0.574 ns at most (0.584 ns with the current tree stage) | runs/clock_trees.rst |
+| Idle to full-load standard-cell power | 0.20 | 0.344 on the final netlist (0.180 placed, without trees) | runs/first_full_pass.rst |
 | Stop/restart test | under 50,000 cycles, no loss | passes in about 45,000 cycles | testbench `stop_restart` at e8d788b |
 | Coverage | 90% of lines and branches | 99.6% lines, 99.2% branches | sign-off command at e8d788b, runs/verification.rst |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off command at e8d788b |
@@ -33,22 +40,39 @@ specification against the latest measurement, with the run that made it.
 
 Closed: the specification and interface, the reference model and cases, the
 RTL of every unit at full size, the testbench (eleven runs, all passing, with
-coverage and mutants above their bars), the constraints of both modes, and the
-flow through detailed placement on the designed floorplan with sixteen scan
-chains, which the landing check runs from a clean checkout in about 15
-minutes.
+coverage and mutants above their bars), the constraints of both modes, the
+clock-domain crossings, and the flow from synthesis to a routed, filled GDS
+with sixteen stitched scan chains. The landing check runs the flow through
+detailed placement from a clean checkout in about 15 minutes.
 
-Open: no routed database exists yet, and the sign-off command has not run in
-full. The stages after placement (clock trees, repair, global and detailed
-routing, fill, GDS and `make signoff`) are written, and the tree stage met
-its insertion and skew targets in a trial on an earlier placement
-(runs/clock_tree_trial.rst), but they have not yet run on the current RTL,
-which added a third trunk gate. The
-idle-power figure is an estimate without clock trees, at 0.180 against 0.20,
-and must be measured again on the final netlist. Insertion delay and skew,
-recovery and removal, hold, IR drop, DRC and LVS are not measured yet.
-`tb/pending` is empty. The runs that decided something are recorded under
-`runs/`.
+The first full sign-off run, on the first routed layout, passed lock, design,
+size, bench, equiv, coverage, placement, grid, antenna, parasitics, corners,
+power, gatesim, macros, ir, exceptions, constrained, sdc and mutants, and the
+main DRC decks found nothing. Its misses are listed in `signoff/pending`, with
+their figures, and their causes in runs/first_full_pass.rst. Three of them
+(unlisted crossings, the reserved-bit outputs and the shift-mode output hold)
+are fixed and passed again on the same layout. The others need a new layout:
+
+- Extracted wires carry up to twice the capacitance that the flow estimates,
+  so setup misses by up to 2.46 ns and some nets exceed 300 fF. The repair
+  stage on the extracted wires (`make eco`) fixes them in its own timing, but
+  its detailed route diverged and it is not in the chain yet.
+- SRAM data pins miss hold by up to 0.17 ns, and tied SRAM pins have 2.2 ns
+  edges.
+- The Metal5 core stripes shorted VDD to VSS. They are now left out of the
+  grid.
+- The `rtl` check paired the wrong registers after synthesis renumbered the
+  descriptor FIFO. The RTL now stores only the used bits, and the check passes
+  on its synthesized netlist, but that RTL has not been laid out.
+- The gated clock tree is over its insertion target in the routed layout. The
+  current tree stage meets every insertion and skew target in a routed trial,
+  which has not been through sign-off.
+- Idle power on the final netlist is 0.344 against 0.20, mostly in clock
+  buffers that no gate stops.
+
+The DRC extra rules, the goals and the record have no verdict, because the
+run was stopped while the extra rules were still running. `tb/pending` is
+empty. The runs that decided something are recorded under `runs/`.
 
 ## Documents
 
@@ -73,5 +97,8 @@ It installs what it needs, then runs `make ci`: the model's tests, the
 sign-off command on the bench and its mutants, the flow through placement,
 the early sign-off run on the placed database, and the floorplan and scan
 checks with their bad-input tests. `make place` runs the flow through
-detailed placement alone, and `make signoff` rebuilds everything to GDS and
-runs the whole sign-off.
+detailed placement alone. `make signoff` rebuilds everything to GDS (about
+2.5 hours with 8 threads, most of it in detailed routing), runs the whole
+sign-off, and then the project's own checks on the final database: the scan
+shift through every chain, the four-state check, clock insertion and skew,
+and the idle-power ratio on the final netlist.
