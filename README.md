@@ -71,8 +71,8 @@ are fixed and passed again on the same layout. The others need a new layout:
   buffers that no gate stops.
 
 The DRC extra rules, the goals and the record have no verdict, because the
-run was stopped while the extra rules were still running. `tb/pending` is
-empty. The runs that decided something are recorded under `runs/`.
+run was stopped while the extra rules were still running. No testbench run is
+open. The runs that decided something are recorded under `runs/`.
 
 ## Documents
 
