@@ -169,12 +169,13 @@ buffers beside far clock sinks, slew and capacitance repaired on 115 nets, and
 setup from -2.446 ns to -0.837 ns, which is s_axil_phase alone (a two-corner
 artefact), with 408 hold buffers. The detailed route that followed, on 3,896
 nets, diverged: 511,059 violations after its first pass, against 17,162 for
-the first pass of the whole design. It was stopped, and the cause is not
-known. That trial also removed the Metal5 core stripes from the routed
-database with odb::dbSBox_destroy, which may have left the router's view of
-the supply wiring inconsistent. The stripes are now left out of the power
-grid itself, and the repair stage is out of the chain until its route
-converges, so no layout with the repair exists yet.
+the first pass of the whole design, and it was stopped. That trial also
+removed the Metal5 core stripes from the routed database. A second trial
+without that step diverged in the same way (134,892 violations at 30% of the
+first pass, as in the first trial), so the stripes are not the cause, which
+is still unknown. The stripes are now left out of the power grid itself, and
+the repair stage is out of the chain until its route converges, so no layout
+with the repair exists yet.
 
 The project's own checks
 ------------------------
