@@ -132,7 +132,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stream.sh $(FLOW_DIR)/v
 # Sign-off, from a clean checkout to GDS, then the project's own checks
 # Every check of the sign-off command runs however the run ends, and the targets in
 # SIGNOFF_SCRIPTS run after it, so that one pass shows all that is open.
-SIGNOFF_SCRIPTS ?= scan-shift xcheck clock-tree-report power-ratio-final
+SIGNOFF_SCRIPTS ?= check-floorplan scan-shift xcheck clock-tree-report power-ratio-final
 
 signoff: $(SYNTH_ODB) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	@echo "=== signoff"

@@ -14,8 +14,8 @@ delayed to just below the gated tree.
 This record covers two runs on the same placement and the trials that set the
 stage's method. Run A used the stage of commit bb40c2c and went on to the
 first routed database (``first_full_pass.rst``). Run B used the stage of
-commit 5b1c491, which shortens the gated tree, and was routed too, but its
-repair stage did not run in time for a sign-off run.
+commit 5b1c491, which shortens the gated tree, and was routed too, but no
+sign-off run was made on it.
 
 Figures
 -------

@@ -99,6 +99,7 @@ the early sign-off run on the placed database, and the floorplan and scan
 checks with their bad-input tests. `make place` runs the flow through
 detailed placement alone. `make signoff` rebuilds everything to GDS (about
 2.5 hours with 8 threads, most of it in detailed routing), runs the whole
-sign-off, and then the project's own checks on the final database: the scan
-shift through every chain, the four-state check, clock insertion and skew,
-and the idle-power ratio on the final netlist.
+sign-off, and then the project's own checks: utilization and the floorplan
+at the start of placement, the scan shift through every chain on the final
+database, the four-state check, clock insertion and skew, and the idle-power
+ratio on the final netlist.
