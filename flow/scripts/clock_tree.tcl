@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] fanout.tcl]
 source [file join [file dirname [info script]] clock_figures.tcl]
 
 load_stage 3_5_place_dp
-source $::env(PLATFORM_PATH)/setRC.tcl
+source $::flow_scripts/set_rc.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
 set block [ord::get_db_block]
@@ -484,6 +484,53 @@ foreach tree {clk_free clk_slow clk_cfg} {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Bring back clock buffers that legalization put far from their loads
+# Where the builder's branch point falls on an SRAM, legalization moves the buffer into the next
+# free rows, which in the first routed layout lay 500 um from the four registers that it drove and
+# gave them 280 ps clock edges. Such a buffer goes to the load nearest its loads' centroid, on
+# rows, and is legalized there.
+proc pull_far_clock_buffers {limit} {
+  global block dbu
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {[[$output getNet] getSigType] ne "CLOCK"} continue
+    set loads [lmap iterm [net_loads [$output getNet]] {
+      if {[macro_pin $iterm]} continue
+      set iterm
+    }]
+    if {![llength $loads]} continue
+    lassign [centroid $loads] cx cy
+    lassign [location_um $inst] x y
+    if {abs($x - $cx) + abs($y - $cy) <= $limit} continue
+    set nearest ""
+    set best 1e12
+    foreach load $loads {
+      lassign [location_um [$load getInst]] lx ly
+      set distance [expr {abs($lx - $cx) + abs($ly - $cy)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest [$load getInst]
+      }
+    }
+    puts [format "Clock buffer %s: %.0f um from its loads, moved beside %s" [$inst getName] \
+      [expr {abs($x - $cx) + abs($y - $cy)}] [$nearest getName]]
+    $inst setLocation {*}[$nearest getLocation]
+    incr moved
+  }
+  return $moved
+}
+
+set moved [pull_far_clock_buffers 120.0]
+puts "Clock buffers moved back to their loads: $moved"
+if {$moved} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Hold the RTL clock gates again
 foreach gate $rtl_gates {

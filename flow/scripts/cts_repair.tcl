@@ -25,21 +25,40 @@ foreach gate $rtl_gates {
 # Buffer every port that switches
 buffer_ports -inputs -outputs
 
-# Give each tie cell eight loads at most
+# Give each tie cell eight standard-cell loads at most, and each tied SRAM pin its own tie cell
 # Synthesis leaves one tie cell for each module, which drives up to 444 SRAM pins. Each group of
-# eight nearby loads gets a tie cell of its own.
+# eight nearby loads gets a tie cell of its own. A tie cell has no drive in the Liberty views, so
+# an SRAM pin's edge comes from its wire alone: with eight SRAM pins on one tie cell, the first
+# sign-off run measured edges of 2.2 ns against the SRAM's limit of 0.595 ns. Each SRAM pin gets a
+# tie cell at the pin, and a tie cell that keeps no load is removed.
 set block [ord::get_db_block]
 set ties 0
+set macro_ties 0
+set removed_ties 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni {sg13g2_tiehi sg13g2_tielo}} continue
   set net [[$inst findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
   if {$net eq "NULL"} continue
-  foreach group [lrange [load_groups [net_loads $net]] 1 end] {
+  set cell_loads {}
+  foreach load [net_loads $net] {
+    if {[macro_pin $load]} {
+      add_driver_cell tie_macro_[incr macro_ties] $master [centroid [list $load]] "" [list $load]
+    } else {
+      lappend cell_loads $load
+    }
+  }
+  if {![llength $cell_loads]} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed_ties
+    continue
+  }
+  foreach group [lrange [load_groups $cell_loads] 1 end] {
     add_driver_cell tie_split_[incr ties] $master [centroid $group] "" $group
   }
 }
-puts "Tie cells added: $ties"
+puts "Tie cells added: $ties for standard cells, $macro_ties for SRAM pins; $removed_ties removed"
 
 # Build buffer trees for the test controls
 # The functional constraints hold scan_en and test_mode by case analysis, so the port buffering
@@ -62,6 +81,7 @@ estimate_parasitics -placement
 # Repair setup at the slow corner and hold at the fast one
 # The hold margin of 30 ps covers the step from estimated to extracted parasitics.
 repair_timing -setup -repair_tns 100 -max_utilization 70
+add_sram_hold_margin 0.15
 repair_timing -hold -hold_margin 0.03 -max_utilization 70
 
 foreach gate $rtl_gates {

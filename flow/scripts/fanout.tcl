@@ -6,13 +6,29 @@ proc location_um {inst} {
   list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
 }
 
+# Location of a pin in database units: a standard cell's origin, or the pin itself on a macro
+# An SRAM's origin lies up to its width away from its pins, which run along its bottom edge.
+proc pin_point {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+  }
+  $inst getLocation
+}
+
 # Mean location of some pins, in um
 proc centroid {iterms} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
-  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set xs [lmap iterm $iterms {lindex [pin_point $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [pin_point $iterm] 1}]
   list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
     [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+}
+
+# Whether a pin is on a macro
+proc macro_pin {iterm} {
+  [[$iterm getInst] getMaster] isBlock
 }
 
 # Split some pins into groups of eight at most, halving along the wider side
@@ -21,7 +37,7 @@ proc load_groups {loads} {
     return [list $loads]
   }
   set points [lmap iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [pin_point $iterm] x y
     list $iterm $x $y
   }]
   set xs [lmap point $points {lindex $point 1}]

@@ -30,6 +30,7 @@ foreach gate $rtl_gates {
 }
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 75
+add_sram_hold_margin 0.15
 repair_timing -hold -hold_margin 0.03 -max_utilization 75
 global_route -start_incremental
 detailed_placement

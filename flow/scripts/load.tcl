@@ -1,6 +1,7 @@
 # Naos-PPE stage setup
 
 set_thread_count $::env(NUM_THREADS)
+set ::flow_scripts [file dirname [file normalize [info script]]]
 set flow_dir $::env(FLOW_DIR)
 file mkdir $flow_dir/reports
 
@@ -40,7 +41,7 @@ proc read_constraints {} {
   if {[llength $warnings]} {
     error "the SDC does not apply cleanly:\n[join $warnings \n]"
   }
-  source $::env(PLATFORM_PATH)/setRC.tcl
+  source $::flow_scripts/set_rc.tcl
   puts "Constraints read from $::env(SDC_FUNC)"
 }
 
@@ -157,4 +158,25 @@ proc check_database {{legal 1}} {
     error "database check failed:\n[join $failures \n]"
   }
   puts "Database check passed"
+}
+
+# Ask the hold repair for more margin at the SRAMs' inputs
+# In the first sign-off run every hold miss but one was at an SRAM input (A_DIN, A_ADDR, A_MEN,
+# A_WEN, B_REN; worst -0.121 ns at the fast corner), where the repair with estimated parasitics
+# had left 30 ps. Extra hold uncertainty on the SRAMs' clock pins, in the flow's session only,
+# covers that step. The sign-off constraints are unchanged.
+proc add_sram_hold_margin {margin} {
+  set pins {}
+  foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[regexp {_CLK$} [get_property $pin lib_pin_name]]} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {[llength $pins] != 36} {
+    error "expected 36 SRAM clock pins, found [llength $pins]"
+  }
+  set_clock_uncertainty -hold $margin $pins
+  puts "Hold margin of $margin ns on [llength $pins] SRAM clock pins"
 }
