@@ -485,11 +485,12 @@ foreach tree {clk_free clk_slow clk_cfg} {
 detailed_placement
 estimate_parasitics -placement
 
-# Bring back clock buffers that legalization put far from their loads
+# Bring back leaf clock buffers that legalization put far from their registers
 # Where the builder's branch point falls on an SRAM, legalization moves the buffer into the next
 # free rows, which in the first routed layout lay 500 um from the four registers that it drove and
-# gave them 280 ps clock edges. Such a buffer goes to the load nearest its loads' centroid, on
-# rows, and is legalized there.
+# gave them 280 ps clock edges. A buffer that drives only registers and lies over 120 um from
+# their centroid goes to the register nearest that centroid, on rows, and is legalized there.
+# Buffers that drive other buffers stay where the builder put them.
 proc pull_far_clock_buffers {limit} {
   global block dbu
   set moved 0
@@ -504,6 +505,14 @@ proc pull_far_clock_buffers {limit} {
       set iterm
     }]
     if {![llength $loads]} continue
+    set leaf 1
+    foreach load $loads {
+      if {[regexp {^sg13g2_(buf|dlygate|slgcp|lgcp)} [[[$load getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {!$leaf} continue
     lassign [centroid $loads] cx cy
     lassign [location_um $inst] x y
     if {abs($x - $cx) + abs($y - $cy) <= $limit} continue

@@ -25,12 +25,13 @@ foreach gate $rtl_gates {
 # Buffer every port that switches
 buffer_ports -inputs -outputs
 
-# Give each tie cell eight standard-cell loads at most, and each tied SRAM pin its own tie cell
+# Give each tie cell eight loads at most, on one SRAM or among nearby cells
 # Synthesis leaves one tie cell for each module, which drives up to 444 SRAM pins. Each group of
-# eight nearby loads gets a tie cell of its own. A tie cell has no drive in the Liberty views, so
-# an SRAM pin's edge comes from its wire alone: with eight SRAM pins on one tie cell, the first
-# sign-off run measured edges of 2.2 ns against the SRAM's limit of 0.595 ns. Each SRAM pin gets a
-# tie cell at the pin, and a tie cell that keeps no load is removed.
+# eight nearby loads gets a tie cell of its own, placed at the group's centre. A tie cell has no
+# drive in the Liberty views, so an SRAM pin's edge comes from its wire alone: in the first
+# sign-off run, with ties placed at the SRAM's origin rather than at its pins, the edges reached
+# 2.2 ns against the SRAM's limit of 0.595 ns. SRAM pins are now grouped by SRAM, so that a tie
+# cell serves adjacent pins on one edge, and a tie cell that keeps no load is removed.
 set block [ord::get_db_block]
 set ties 0
 set macro_ties 0
@@ -41,11 +42,17 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
   if {$net eq "NULL"} continue
   set cell_loads {}
+  set sram_loads {}
   foreach load [net_loads $net] {
     if {[macro_pin $load]} {
-      add_driver_cell tie_macro_[incr macro_ties] $master [centroid [list $load]] "" [list $load]
+      dict lappend sram_loads [[$load getInst] getName] $load
     } else {
       lappend cell_loads $load
+    }
+  }
+  dict for {sram loads} $sram_loads {
+    foreach group [load_groups $loads] {
+      add_driver_cell tie_macro_[incr macro_ties] $master [centroid $group] "" $group
     }
   }
   if {![llength $cell_loads]} {
@@ -58,7 +65,7 @@ foreach inst [$block getInsts] {
     add_driver_cell tie_split_[incr ties] $master [centroid $group] "" $group
   }
 }
-puts "Tie cells added: $ties for standard cells, $macro_ties for SRAM pins; $removed_ties removed"
+puts "Tie cells added: $ties for standard cells, $macro_ties for SRAM pins; $removed_ties left without loads and removed"
 
 # Build buffer trees for the test controls
 # The functional constraints hold scan_en and test_mode by case analysis, so the port buffering

@@ -7,7 +7,9 @@
 # times too much. Sign-off then scales the extracted capacitance by 1.12 at the slow corner and
 # by 0.88 at the fast one. The slow corner takes 1.3 x 1.12, so that long nets are repaired for
 # what sign-off will see; the fast corner takes 0.88 alone, which keeps long nets early for hold.
-# Cut resistances are those of the kit's extraction set-up, which the final extraction uses too.
+# Cut resistances stay the platform's: with the kit's 20 ohm a cut, the global route estimate read
+# 1.6 to 1.8 times the extracted resistance on nets of every length; with the platform's values it
+# read within 0.9 to 1.3 times.
 
 set rc_layers {
   Metal1 8.54576E-03 1e-10
@@ -16,7 +18,7 @@ set rc_layers {
   Metal4 6.31424E-04 1.66454E-04
   Metal5 6.84051E-04 8.57431E-05
 }
-set rc_cuts {Via1 20.0E-3 Via2 20.0E-3 Via3 20.0E-3 Via4 20.0E-3 TopVia1 4.0E-3 TopVia2 2.2E-3}
+set rc_cuts {Via1 2.0E-3 Via2 2.0E-3 Via3 2.0E-3 Via4 2.0E-3 TopVia1 0.4E-3 TopVia2 0.22E-3}
 set rc_scale {slow 1.456 fast 0.88}
 
 dict for {name scale} $rc_scale {
