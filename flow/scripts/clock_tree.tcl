@@ -182,6 +182,21 @@ foreach pin [all_registers -clock_pins] {
   dict set clock_pins [sta::sta_to_db_pin $pin] $pin
 }
 
+# Pick a cell for a step of clock delay, in ns
+# The first cell of a chain drives the wire to the branch and is a buf_16. Further steps use delay
+# cells, which draw a fraction of a buf_16's internal power for each nanosecond of delay: chains of
+# buf_16 on the MII trees ran while the block was idle and drew about a third of its idle power.
+proc delay_master {gap cells} {
+  if {$cells == 0} {
+    return sg13g2_buf_16
+  } elseif {$gap > 0.8} {
+    return sg13g2_dlygate4sd3_1
+  } elseif {$gap > 0.35} {
+    return sg13g2_dlygate4sd1_1
+  }
+  return sg13g2_buf_2
+}
+
 # Delay the register branch of a tree to the clock gates' branches
 # The builder delays the plain registers of a root with a chain of up to 16 buffers to match the
 # gates below it, and overshoots by up to 0.4 ns. The chain is replaced by one that matches the
@@ -237,13 +252,11 @@ proc rebalance_register_branch {top} {
       set gap [expr {min([mean_latency $others] - [mean_latency $branch],
         [latest_latency $others] - [latest_latency $branch])}]
       if {$gap < 0.06} break
-      for {set step 0} {$step < max(1, int($gap / 0.11))} {incr step} {
-        add_driver_cell ${top}_delay_[incr added] sg13g2_buf_16 $place $source \
-          [list [$head findITerm A]] CLOCK
-        set head [$block findInst ${top}_delay_$added]
-        if {$added > 24} {
-          error "the register branch of $top needs more than 24 delay buffers"
-        }
+      set master [delay_master $gap $added]
+      add_driver_cell ${top}_delay_[incr added] $master $place $source [list [$head findITerm A]] CLOCK
+      set head [$block findInst ${top}_delay_$added]
+      if {$added > 24} {
+        error "the register branch of $top needs more than 24 delay cells"
       }
       estimate_parasitics -placement
     }
@@ -357,6 +370,68 @@ foreach inner {1 0} {
     }
   }
 }
+
+# Replace the builder's delay chains on the MII trees
+# The builder matches the MII trees' branches with chains of buf_16, 30 to 37 a tree on the first
+# layout, which drew 0.38 mW of its 1.86 mW while the block was idle. Each chain gives way to a
+# buf_8 that drives its loads, with delay cells ahead of it until the registers behind it are back
+# within 50 ps of their mean latency with the chain.
+proc replace_delay_chains {pattern} {
+  global block
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match $pattern [[$driver getInst] getName]]
+        && [llength [net_loads [$driver getNet]]] == 1} continue
+    set chain [list $inst]
+    while {1} {
+      set loads [net_loads [[[lindex $chain end] findITerm X] getNet]]
+      if {[llength $loads] != 1 || ![string match $pattern [[[lindex $loads 0] getInst] getName]]} break
+      lappend chain [[lindex $loads 0] getInst]
+    }
+    set pins [register_pins [clock_tree_sinks [[[lindex $chain end] findITerm X] getNet]]]
+    if {[llength $pins]} {
+      lappend chains [list $chain $pins [mean_latency $pins]]
+    }
+  }
+
+  # Rebuild each chain from its source
+  set removed 0
+  set added 0
+  foreach item $chains {
+    lassign $item chain pins target
+    set first [lindex $chain 0]
+    set name [$first getName]
+    set source [[$first findITerm A] getNet]
+    set place [location_um $first]
+    set loads [net_loads [[[lindex $chain end] findITerm X] getNet]]
+    foreach inst $chain {
+      set output [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+    add_driver_cell $name sg13g2_buf_8 $place $source $loads CLOCK
+    set head [$block findInst $name]
+    set cells 1
+    while {1} {
+      estimate_parasitics -placement
+      set gap [expr {$target - [mean_latency $pins]}]
+      if {$gap < 0.05} break
+      add_driver_cell ${name}_delay_$cells [delay_master $gap $cells] $place $source \
+        [list [$head findITerm A]] CLOCK
+      set head [$block findInst ${name}_delay_$cells]
+      if {[incr cells] > 16} {
+        error "the delay chain at $name needs more than 16 cells"
+      }
+    }
+    incr added $cells
+  }
+  puts "Delay chains replaced: [llength $chains], $removed buffers out, $added cells in"
+}
+
+replace_delay_chains *delaybuf_*_rx_clk*
 
 # Build a sparse tree by hand: a chain to each group of nearby sinks and a leaf per eight sinks
 # The builder spreads such sinks, which lie in both channels, beside the root and at the east
