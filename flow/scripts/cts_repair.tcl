@@ -30,12 +30,12 @@ buffer_ports -inputs -outputs
 # eight nearby loads gets a tie cell of its own, placed at the group's centre. A tie cell has no
 # drive in the Liberty views, so an SRAM pin's edge comes from its wire alone: in the first
 # sign-off run, with ties placed at the SRAM's origin rather than at its pins, the edges reached
-# 2.2 ns against the SRAM's limit of 0.595 ns. SRAM pins are now grouped by SRAM, so that a tie
-# cell serves adjacent pins on one edge, and a tie cell that keeps no load is removed.
+# 2.2 ns against the SRAM's limit of 0.595 ns. SRAM pins are grouped by SRAM, so that a tie cell
+# serves adjacent pins on one edge. The first group stays on the synthesized tie cell, which moves
+# to it: a tie cell removed here leaves the resizer a stale pin (ORD-2008 in repair_design).
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set ties 0
-set macro_ties 0
-set removed_ties 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni {sg13g2_tiehi sg13g2_tielo}} continue
@@ -50,22 +50,23 @@ foreach inst [$block getInsts] {
       lappend cell_loads $load
     }
   }
+  set groups {}
+  if {[llength $cell_loads]} {
+    set groups [load_groups $cell_loads]
+  }
   dict for {sram loads} $sram_loads {
-    foreach group [load_groups $loads] {
-      add_driver_cell tie_macro_[incr macro_ties] $master [centroid $group] "" $group
-    }
+    lappend groups {*}[load_groups $loads]
   }
+  if {![llength $groups]} continue
   if {![llength $cell_loads]} {
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed_ties
-    continue
+    lassign [centroid [lindex $groups 0]] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   }
-  foreach group [lrange [load_groups $cell_loads] 1 end] {
+  foreach group [lrange $groups 1 end] {
     add_driver_cell tie_split_[incr ties] $master [centroid $group] "" $group
   }
 }
-puts "Tie cells added: $ties for standard cells, $macro_ties for SRAM pins; $removed_ties left without loads and removed"
+puts "Tie cells added: $ties"
 
 # Build buffer trees for the test controls
 # The functional constraints hold scan_en and test_mode by case analysis, so the port buffering
