@@ -103,7 +103,24 @@ repair_timing -hold -hold_margin 0.05 -max_utilization 75
 foreach gate $rtl_gates {
   $gate setDoNotTouch 1
 }
+
+# Legalize the new and resized cells alone
+# Left free, the legalizer moved cells by up to 291 um to make room, and the router then diverged
+# on the 3,896 nets that it had to route again. Unchanged cells are locked while it runs.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $places [$inst getName]]} continue
+  set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {[dict get $places [$inst getName]] eq $now} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "Cells held in place while legalizing: [llength $locked]"
 check_placement -verbose
 
 # Clear the wires of every net whose cells moved or were resized, or whose pins changed
@@ -155,6 +172,39 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 set route_args [list -verbose 1 -output_drc $flow_dir/reports/eco_drc.rpt]
 detailed_route {*}$route_args
+
+# Route again the nets that the router leaves in violation
+# Wires read back from the database can break spacing where nothing changed: a trial that changed
+# no cell kept 1,386 Metal1 and Metal2 spacing errors through two passes, since the router does not
+# rip up wires that it did not lay itself. The nets named in its report lose their wires and are
+# routed again.
+proc violating_nets {report} {
+  set stream [open $report]
+  set names {}
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni {VDD VSS}} {
+        dict set names $name 1
+      }
+    }
+  }
+  close $stream
+  dict keys $names
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set names [violating_nets $flow_dir/reports/eco_drc.rpt]
+  if {![llength $names]} break
+  set cleared 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "Route round $round: $cleared nets in violation routed again"
+  detailed_route {*}$route_args
+}
 
 # Repair antennas the new wires break, then route again
 for {set round 1} {$round <= 3 && [check_antennas -report_file $flow_dir/reports/antennas_eco.txt]} {incr round} {
