@@ -145,28 +145,20 @@ foreach net [$block getNets] {
   }
 }
 
-# Clear the wires of the nets that reach an SRAM pin or a port as well
-# Read back from the database, the router stops on these wires (DRT-1010, a non-orthogonal wire)
-# even where nothing changed.
+# Route every signal net again from its guides
+# Routing only the changed nets diverged in three trials (up to 511,059 violations after the first
+# pass, with or without the unchanged cells locked), while the main flow's full route from its
+# guides converges. Every signal net loses its wires, and the guides of the incremental global
+# route stand.
+set cleared 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set outer [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    incr outer [[[$iterm getInst] getMaster] isBlock]
-  }
-  if {$outer} {
-    dict set touched [$net getName] $net
-  }
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "Nets to route again: [dict size $touched]"
+puts "Nets changed by the repair: [dict size $touched], nets routed again: $cleared"
 
-# Route the changed nets
+# Route
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_eco.rpt
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
