@@ -373,7 +373,7 @@ foreach inner {1 0} {
 
 # Replace the builder's delay chains on the MII trees
 # The builder matches the MII trees' branches with chains of buf_16, 30 to 37 a tree on the first
-# layout, which drew 0.38 mW of its 1.86 mW while the block was idle. Each chain gives way to a
+# layout, which drew 0.56 mW of its 1.86 mW while the block was idle. Each chain gives way to a
 # buf_8 that drives its loads, with delay cells ahead of it until the registers behind it are back
 # within 50 ps of their mean latency with the chain.
 proc replace_delay_chains {pattern} {
@@ -565,13 +565,16 @@ estimate_parasitics -placement
 # free rows, which in the first routed layout lay 500 um from the four registers that it drove and
 # gave them 280 ps clock edges. A buffer that drives only registers and lies over 120 um from
 # their centroid goes to the register nearest that centroid, on rows, and is legalized there.
-# Buffers that drive other buffers stay where the builder put them.
+# Buffers that drive other buffers stay where the builder put them, and so do the builder's
+# long-wire repeaters (wire*): moved to its registers, one left a 498 um wire at its input and
+# 157 ps clock edges at cfg_request_seen.
 proc pull_far_clock_buffers {limit} {
   global block dbu
   set moved 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
     if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+    if {[string match wire* [$inst getName]]} continue
     set output [$inst getFirstOutput]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
     if {[[$output getNet] getSigType] ne "CLOCK"} continue
