@@ -133,13 +133,14 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stream.sh $(FLOW_DIR)/v
 # Every check of the sign-off command runs however the run ends, and the targets in
 # SIGNOFF_SCRIPTS run after it, so that one pass shows all that is open.
 SIGNOFF_SCRIPTS ?= check-floorplan scan-shift xcheck clock-tree-report power-ratio-final
+SIGNOFF_ARGS ?=
 
 signoff: $(SYNTH_ODB) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	@echo "=== signoff"
 	@status=0; \
 	export CLOCK_TREE_ODB=$(FLOW_DIR)/final.odb CLOCK_PARASITICS=$(FLOW_DIR)/final.spef; \
 	start=$$(date +%s); \
-	signoff run signoff/naos_ppe.toml > $(FLOW_DIR)/signoff.log 2>&1 || status=$$?; \
+	signoff run signoff/naos_ppe.toml $(SIGNOFF_ARGS) > $(FLOW_DIR)/signoff.log 2>&1 || status=$$?; \
 	printf "signoff\t%d s\n" $$(( $$(date +%s) - start )) | tee -a $(FLOW_DIR)/runtimes.txt; \
 	tail -5 $(FLOW_DIR)/signoff.log; \
 	for target in $(SIGNOFF_SCRIPTS); do \
