@@ -135,14 +135,18 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stream.sh $(FLOW_DIR)/v
 SIGNOFF_SCRIPTS ?= check-floorplan scan-shift xcheck clock-tree-report power-ratio-final
 SIGNOFF_ARGS ?=
 
+# The command's call and the checks' calls are separate recipe lines: make -n runs every line that
+# names $(MAKE), and in one line with them the command ran too and emptied a running sign-off's log.
 signoff: $(SYNTH_ODB) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	@echo "=== signoff"
 	@status=0; \
-	export CLOCK_TREE_ODB=$(FLOW_DIR)/final.odb CLOCK_PARASITICS=$(FLOW_DIR)/final.spef; \
 	start=$$(date +%s); \
 	signoff run signoff/naos_ppe.toml $(SIGNOFF_ARGS) > $(FLOW_DIR)/signoff.log 2>&1 || status=$$?; \
 	printf "signoff\t%d s\n" $$(( $$(date +%s) - start )) | tee -a $(FLOW_DIR)/runtimes.txt; \
 	tail -5 $(FLOW_DIR)/signoff.log; \
+	echo $$status > $(FLOW_DIR)/signoff.status
+	@status=$$(cat $(FLOW_DIR)/signoff.status 2>/dev/null || echo 1); \
+	export CLOCK_TREE_ODB=$(FLOW_DIR)/final.odb CLOCK_PARASITICS=$(FLOW_DIR)/final.spef; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	  echo "=== $$target"; \
 	  $(MAKE) --no-print-directory $$target || status=1; \

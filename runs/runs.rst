@@ -6,7 +6,8 @@ corner in ``func`` with 5% derates and the specification's uncertainty: with
 ideal clocks for the placed runs, and as the sign-off command measures it
 (propagated clocks, extracted wires) for the routed one. Hold, overflow and
 DRC are not measured before the clock tree and routing. Run A used the tree
-stage of commit bb40c2c and is described in ``first_full_pass.rst``.
+stage of commit bb40c2c and is described in ``first_full_pass.rst``; run C is
+described in ``second_full_pass.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +61,16 @@ stage of commit bb40c2c and is described in ``first_full_pass.rst``.
      - main decks clean, extra rules not finished
      - 31,467
      - 736,864 before the tree
+     - 2517.60 x 1670.76
+   * - fe6e9e1 (run C)
+     - GDS, full sign-off run
+     - +0.351 (+0.745 between registers)
+     - 0
+     - +0.017 in func, -0.252 in shift
+     - 0
+     - main decks and five of seven extra rule sets clean, two not finished
+     - 31,509
+     - 743,780 before the tree
      - 2517.60 x 1670.76
 
 Every run held utilization at the start of placement to 52.0%, and clk_cfg
