@@ -234,7 +234,7 @@ row``). These lines are the tool's own, cut to the first item of each miss:
    FAIL  lvs          12 of 13 items passed
          fail pending/shorts: nothing fails under the pending row naos_ppe:lvs:shorts: remove the row
 
-The DRC check had not ended when the session did. Of its KLayout runs, the
+The DRC check had not ended when the run was stopped. Of its KLayout runs, the
 front-end, back-end and well decks and the extra rule sets 1, 2, 3 and 5
 found nothing. Extra rule sets 0 and 4 (4 holds the latch-up rules) each ran
 on one core in flat mode for over 2 h 15 min without ending, so ``drc`` has no

@@ -61,7 +61,7 @@ those listed in `signoff/pending`:
   registers, behind a long-wire buffer that the tree stage moved 498 um.
 - DRC has no verdict yet. The front-end, back-end and well decks and five of
   the seven extra rule sets found nothing. The other two extra rule sets were
-  still running after 2 h 15 min when the session ended.
+  still running after 2 h 15 min, when the run was stopped.
 
 The project's own clock check finds every insertion delay within target but
 skew over 0.6 ns on rx_clk2 (0.728 ns) and rx_clk3 (0.623 ns), and the idle
