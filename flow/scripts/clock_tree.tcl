@@ -65,7 +65,7 @@ proc near_groups {iterms distance} {
 }
 
 # Run a chain of buffers from a net to a place, the last driving the loads
-proc add_clock_chain {name source from to loads {spacing 300.0}} {
+proc add_clock_chain {name source from to loads {spacing 300.0} {master sg13g2_buf_16}} {
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -79,7 +79,7 @@ proc add_clock_chain {name source from to loads {spacing 300.0}} {
       set rest [expr {$along - abs($x1 - $x0)}]
       set point [list $x1 [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]]
     }
-    set net [add_driver_cell ${name}_$step sg13g2_buf_16 $point $net \
+    set net [add_driver_cell ${name}_$step $master $point $net \
       [expr {$step == $count ? $loads : {}}] CLOCK]
   }
   return $net
@@ -100,26 +100,31 @@ foreach iterm [net_loads $port_net] {
 }
 puts "Free-running sinks on the port net: [llength $free_loads]"
 
-# Put the root gate in the middle of the gated sinks and the clk_slow gate beside it
-# The clk_cfg gate stays beside axil_slave, where the placer put it. Every RTL clock gate stays
-# fixed while the builder runs, which would otherwise move it onto the middle of its sinks: it put
-# the frame gate of port 2 into the back channel, half a millimetre from its tree.
+# Put the root gate in the middle of the gated sinks, and the clk_slow and clk_cfg gates beside it
+# The clk_cfg gate sat beside axil_slave in run C, at the end of a 1.2 mm chain of five buf_16
+# from the hub that ran whenever clk_core did and drew 0.122 mW of the 1.031 mW idle power. At the
+# hub, that distance is crossed behind the gate, which is shut while the block is idle, and its
+# enable register's path to the gate is the longer one. Every RTL clock gate stays fixed while
+# the builder runs, which would otherwise move it onto the middle of its sinks: it put the frame
+# gate of port 2 into the back channel, half a millimetre from its tree.
 set box [[[$root_gate findITerm GCLK] getNet] getTermBBox]
 set root_x [expr {double([$box xCenter]) / $dbu}]
 set root_y [expr {round([$box yCenter] / $dbu / 3.78) * 3.78}]
 set hub_x [expr {$root_x - 14.0}]
 $root_gate setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
 $slow_gate setLocation [expr {round($hub_x * $dbu)}] [expr {round(($root_y - 7.56) * $dbu)}]
+$cfg_gate setLocation [expr {round($hub_x * $dbu)}] [expr {round(($root_y + 15.12) * $dbu)}]
 foreach gate $rtl_gates {
   $gate setPlacementStatus FIRM
 }
 puts [format "Clock root at %.0f %.0f um" $root_x $root_y]
 
-# Run the trunk from the pin to the gates, a strong buffer every 400 um
+# Run the trunk from the pin to the gates, a buffer every 400 um
+# The trunk runs whenever clk_core does and drives only the three gates and the free-running root,
+# so its buffers are buf_8: buf_16 drew twice the internal power for no needed drive.
 set hub_net [add_clock_chain clock_trunk $port_net [list $port_x [expr {$port_y - 8.0}]] \
-  [list $hub_x $root_y] [list [$root_gate findITerm CLK] [$slow_gate findITerm CLK]] 400.0]
-add_clock_chain clock_cfg_trunk $hub_net [list $hub_x $root_y] [location_um $cfg_gate] \
-  [list [$cfg_gate findITerm CLK]]
+  [list $hub_x $root_y] [list [$root_gate findITerm CLK] [$slow_gate findITerm CLK] \
+  [$cfg_gate findITerm CLK]] 400.0 sg13g2_buf_8]
 
 # Gather the free-running sinks under a root of their own
 add_driver_cell clock_free_root sg13g2_buf_8 [list $hub_x [expr {$root_y + 7.56}]] $hub_net \
@@ -374,8 +379,14 @@ foreach inner {1 0} {
 # Replace the builder's delay chains on the MII trees
 # The builder matches the MII trees' branches with chains of buf_16, 30 to 37 a tree on the first
 # layout, which drew 0.56 mW of its 1.86 mW while the block was idle. Each chain gives way to a
-# buf_8 that drives its loads, with delay cells ahead of it until the registers behind it are back
-# within 50 ps of their mean latency with the chain.
+# buf_8 that drives its loads, with delay cells ahead of it.
+# The builder's chains overshoot: in run C the registers and SRAMs behind them sat 0.5 to 0.6 ns
+# after the rest of their tree (skew 0.728 ns on rx_clk2), and rebuilding each chain to its former
+# latency kept that. Each chain is now rebuilt until the registers that it alone delays reach
+# the mean latency of the tree's registers that no chain delays. A chain inside another (an
+# SRAM's behind a clock gate's) starts once the outer one is done. All chains take a step in
+# the same round, with one estimate of the parasitics per round: one estimate per cell made the
+# tree stage take 47 minutes.
 proc replace_delay_chains {pattern} {
   global block
   set chains {}
@@ -390,17 +401,38 @@ proc replace_delay_chains {pattern} {
       if {[llength $loads] != 1 || ![string match $pattern [[[lindex $loads 0] getInst] getName]]} break
       lappend chain [[lindex $loads 0] getInst]
     }
+    if {![regexp {rx_clk(\d)} [$inst getName] -> port]} {
+      error "delay chain [$inst getName] names no MII clock"
+    }
     set pins [register_pins [clock_tree_sinks [[[lindex $chain end] findITerm X] getNet]]]
     if {[llength $pins]} {
-      lappend chains [list $chain $pins [mean_latency $pins]]
+      lappend chains [list $chain $pins $port]
     }
   }
 
-  # Rebuild each chain from its source
-  set removed 0
-  set added 0
+  # The registers that no chain delays set each tree's reference
+  set chained {}
   foreach item $chains {
-    lassign $item chain pins target
+    foreach pin [lindex $item 1] {
+      dict set chained $pin 1
+    }
+  }
+  estimate_parasitics -placement
+  foreach port {0 1 2 3} {
+    set plain [lmap pin [register_pins [clock_tree_sinks [[$block findBTerm rx_clk$port] getNet]]] {
+      if {[dict exists $chained $pin]} continue
+      set pin
+    }]
+    set reference($port) [mean_latency $plain]
+    puts [format "rx_clk%d: %d registers behind no delay chain, mean latency %.3f ns" $port \
+      [llength $plain] $reference($port)]
+  }
+
+  # Rebuild each chain as one buf_8 from its source
+  set removed 0
+  set rebuilt {}
+  foreach item $chains {
+    lassign $item chain pins port
     set first [lindex $chain 0]
     set name [$first getName]
     set source [[$first findITerm A] getNet]
@@ -413,22 +445,88 @@ proc replace_delay_chains {pattern} {
       incr removed
     }
     add_driver_cell $name sg13g2_buf_8 $place $source $loads CLOCK
-    set head [$block findInst $name]
-    set cells 1
-    while {1} {
-      estimate_parasitics -placement
-      set gap [expr {$target - [mean_latency $pins]}]
-      if {$gap < 0.05} break
-      add_driver_cell ${name}_delay_$cells [delay_master $gap $cells] $place $source \
-        [list [$head findITerm A]] CLOCK
-      set head [$block findInst ${name}_delay_$cells]
-      if {[incr cells] > 16} {
-        error "the delay chain at $name needs more than 16 cells"
+    lappend rebuilt [dict create name $name head $name source $source place $place pins $pins \
+      port $port cells 1 done 0]
+  }
+
+  # Each chain's own registers: those behind no chain inside it
+  set count [llength $rebuilt]
+  for {set i 0} {$i < $count} {incr i} {
+    set inner {}
+    set outer {}
+    set pins_i [dict get [lindex $rebuilt $i] pins]
+    for {set j 0} {$j < $count} {incr j} {
+      if {$i == $j} continue
+      set pins_j [dict get [lindex $rebuilt $j] pins]
+      if {[llength $pins_j] < [llength $pins_i] && [all_within $pins_j $pins_i]} {
+        lappend inner {*}$pins_j
+      } elseif {[llength $pins_j] > [llength $pins_i] && [all_within $pins_i $pins_j]} {
+        lappend outer $j
       }
     }
-    incr added $cells
+    set own [lmap pin $pins_i {
+      if {$pin in $inner} continue
+      set pin
+    }]
+    lset rebuilt $i [dict replace [lindex $rebuilt $i] own $own outer $outer]
   }
-  puts "Delay chains replaced: [llength $chains], $removed buffers out, $added cells in"
+
+  # Add delay cells in rounds
+  set added $count
+  for {set round 1} {1} {incr round} {
+    estimate_parasitics -placement
+    for {set i 0} {$i < $count} {incr i} {
+      set item [lindex $rebuilt $i]
+      if {[dict get $item done]} continue
+      set waiting 0
+      foreach j [dict get $item outer] {
+        if {![dict get [lindex $rebuilt $j] done]} {
+          set waiting 1
+        }
+      }
+      if {$waiting} continue
+      set own [dict get $item own]
+      set gap [expr {[llength $own] ? $reference([dict get $item port]) - [mean_latency $own] : 0.0}]
+      if {$gap < 0.05} {
+        dict set item done 1
+        puts [format "%s: %d cells, %d own registers, %.3f ns short of the reference" \
+          [dict get $item name] [dict get $item cells] [llength $own] $gap]
+        lset rebuilt $i $item
+        continue
+      }
+      set cells [dict get $item cells]
+      set head [$block findInst [dict get $item head]]
+      set name [dict get $item name]_delay_$cells
+      add_driver_cell $name [delay_master $gap $cells] [dict get $item place] [dict get $item source] \
+        [list [$head findITerm A]] CLOCK
+      dict set item head $name
+      dict set item cells [incr cells]
+      if {$cells > 16} {
+        error "the delay chain at [dict get $item name] needs more than 16 cells"
+      }
+      lset rebuilt $i $item
+      incr added
+    }
+    if {![llength [lsearch -all -exact [lmap item $rebuilt {dict get $item done}] 0]]} break
+    if {$round > 40} {
+      error "the delay chains did not settle in 40 rounds"
+    }
+  }
+  puts "Delay chains replaced: $count, $removed buffers out, $added cells in, $round rounds"
+}
+
+# Whether every pin of a list is in another
+proc all_within {pins others} {
+  set in_others {}
+  foreach pin $others {
+    dict set in_others $pin 1
+  }
+  foreach pin $pins {
+    if {![dict exists $in_others $pin]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 replace_delay_chains *delaybuf_*_rx_clk*
@@ -540,14 +638,19 @@ proc add_tree_delay {tree master} {
 
 # Delay the short trees to just below the gated tree
 # The free-running, clk_slow and clk_cfg trees come out shorter than the gated one. Delay cells
-# at their roots (coarse steps, then buffers) bring their registers within 0.6 ns of every gated
-# register, which keeps hold repair between the trees small, while each stays under 2.7 ns.
+# at their roots bring their registers within 0.6 ns of every gated register, which keeps hold
+# repair between the trees small, while each stays under 2.7 ns. The free-running root's cells
+# run while the block is idle, so large steps take one dlygate4sd3 (about 0.6 ns) rather than
+# three dlygate4sd1; then dlygate4sd1 (about 0.2 ns) and buffers close the rest.
 lassign [tree_latency clk_gated slow] gated_low gated_mean gated_high
 set target [expr {min($gated_high - 0.45, 2.35)}]
 puts [format "Gated tree %.3f to %.3f ns, target mean of the short trees %.3f ns" \
   $gated_low $gated_high $target]
 foreach tree {clk_free clk_slow clk_cfg} {
   set ::delay_cells($tree) 0
+  while {[lindex [tree_latency $tree slow] 1] < $target - 0.8} {
+    add_tree_delay $tree sg13g2_dlygate4sd3_1
+  }
   while {[lindex [tree_latency $tree slow] 1] < $target - 0.2} {
     add_tree_delay $tree sg13g2_dlygate4sd1_1
   }
