@@ -81,15 +81,16 @@ foreach port {scan_en test_mode} {
   puts "Buffers under $port: [expr {$buffers + 1}]"
 }
 
-# Repair slew, capacitance and fanout
+# Repair slew, capacitance and fanout, with the margins of the repair at global route
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
 estimate_parasitics -placement
 
 # Repair setup at the slow corner and hold at the fast one
 # The hold margin of 30 ps covers the step from estimated to extracted parasitics.
 repair_timing -setup -repair_tns 100 -max_utilization 70
 add_sram_hold_margin 0.15
+add_shift_input_hold
 repair_timing -hold -hold_margin 0.03 -max_utilization 70
 
 foreach gate $rtl_gates {

@@ -28,10 +28,17 @@ set rtl_gates [rtl_clock_gates]
 foreach gate $rtl_gates {
   $gate setDoNotTouch 0
 }
-repair_design
+# Run C left four ring SRAM address pins at 0.719 ns of slew (limit 0.595) and two read_ctrl
+# drivers at 345 fF (limit 300) at sign-off. The flow read 0.644 ns at the worst pin on its own
+# final extraction: a buf_8 drove 0.335 pF over about 1.5 mm of wire. Margins of 20% on slew and
+# capacitance, a wire length limit of 800 um, and a second pass after the hold repair, whose
+# buffers load the nets again, leave room for the step to the routed wires.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
 repair_timing -setup -repair_tns 100 -max_utilization 75
 add_sram_hold_margin 0.15
+add_shift_input_hold
 repair_timing -hold -hold_margin 0.03 -max_utilization 75
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt

@@ -180,3 +180,20 @@ proc add_sram_hold_margin {margin} {
   set_clock_uncertainty -hold $margin $pins
   puts "Hold margin of $margin ns on [llength $pins] SRAM clock pins"
 }
+
+# Hold the MII inputs to the scan shift mode's hold budget as well
+# In func the MII inputs count from the rx_clk pin with the PHY's 10 ns of hold; in shift they
+# count from the mean register arrival of their rx domain with none. The flow repairs with the
+# func constraints alone, and run C missed hold in shift by 0.252 ns at 13 to 19 of these
+# inputs, whose capture registers sit 0.31 ns after that mean. This adds the shift mode's hold
+# budget (the shift SDC's reference and its -min 0.0) to the func one, in the flow's session only.
+proc add_shift_input_hold {} {
+  foreach port {0 1 2 3} {
+    set inputs [get_ports "mii${port}_rxd* mii${port}_rx_dv mii${port}_rx_er"]
+    if {[llength $inputs] != 6} {
+      error "expected 6 MII inputs on port $port, found [llength $inputs]"
+    }
+    set_input_delay {*}[at_mean_arrival rx_clk$port] -min 0.0 -add_delay $inputs
+  }
+  puts "Shift mode hold budget added on 24 MII inputs"
+}
