@@ -7,7 +7,8 @@ ideal clocks for the placed runs, and as the sign-off command measures it
 (propagated clocks, extracted wires) for the routed one. Hold, overflow and
 DRC are not measured before the clock tree and routing. Run A used the tree
 stage of commit bb40c2c and is described in ``first_full_pass.rst``; run C is
-described in ``second_full_pass.rst``.
+described in ``second_full_pass.rst``. Run D started from run C's placement,
+which its scripts build unchanged, and is described in ``third_layout.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +70,16 @@ described in ``second_full_pass.rst``.
      - +0.017 in func, -0.252 in shift
      - 0
      - main decks and five of seven extra rule sets clean, two not finished
+     - 31,509
+     - 743,780 before the tree
+     - 2517.60 x 1670.76
+   * - f8bc350 (run D)
+     - GDS, every sign-off check but drc
+     - +0.404 (+0.709 between registers)
+     - 0
+     - +0.026 in func, +0.020 in shift
+     - 0
+     - not run
      - 31,509
      - 743,780 before the tree
      - 2517.60 x 1670.76

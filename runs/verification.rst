@@ -113,7 +113,7 @@ input that the specification allows, and no test can catch them.
      - ``ipv4`` is reloaded from the EtherType at word 3 (untagged) or
        word 4 (tagged) of every frame, before the protocol flags and the
        checksum results read it.
-   * - 108, ``frame_open`` removed from the frame clock enable of port 0
+   * - 109, ``frame_open`` removed from the frame clock enable of port 0
      - ``frame_open`` is never high without the preamble or frame state, a
        pending frame or a deferred frame end, each of which enables the
        clock by itself. A one-off property check of ``port_rx`` (PDR, with
