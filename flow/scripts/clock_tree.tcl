@@ -533,13 +533,15 @@ replace_delay_chains *delaybuf_*_rx_clk*
 
 # Build a sparse tree by hand: a chain to each group of nearby sinks and a leaf per eight sinks
 # The builder spreads such sinks, which lie in both channels, beside the root and at the east
-# edge, over leaves up to a millimetre wide.
+# edge, over leaves up to a millimetre wide. The chains run whenever clk_core does, clk_slow's
+# while the block is idle too, so their buffers are buf_8: in run D the buf_16 at the head of
+# each chain drew 5 to 20 uW while idle, for loads that a buf_8 drives.
 proc build_group_tree {tree source} {
   set from [location_um [[$source getFirstOutput] getInst]]
   set index 0
   foreach group [near_groups [net_loads $source] 150.0] {
     set prefix clock_[string range $tree 4 end]_group_[incr index]
-    set net [add_clock_chain $prefix $source $from [centroid $group] $group]
+    set net [add_clock_chain $prefix $source $from [centroid $group] $group 300.0 sg13g2_buf_8]
     puts [format "%s group %d: %d sinks around %.0f %.0f um" $tree $index [llength $group] \
       {*}[centroid $group]]
     if {[llength $group] > 8} {
@@ -615,6 +617,73 @@ proc balance_groups {tree} {
 
 balance_groups clk_free
 balance_groups clk_slow
+
+# Give each far group of registers on a leaf clock net a buffer of its own
+# A leaf net can serve registers that lie far apart: in run D the builder's long-wire repeater on
+# the free-running tree drove five clock_reset registers beside it and three more (s_axil_phase,
+# cfg_request_seen and cfg_enable) a millimetre away at the AXI4-Lite ports, and their clock edges
+# were 219 ps at the typical corner (at most 150). On a net that drives only registers and spans
+# over 600 um, the group of registers nearest the driver stays on it, and every other group of
+# registers within 150 um of each other gets a buf_8 at its centre. Where the driver is a buffer,
+# the new one takes the driver's input, so that the far group gets no extra stage: from the
+# driver's output it came 0.3 ns after the rest of the free-running tree. At a spread of 300 um
+# the step also split nine leaf nets of the builder's trees, each for one or two registers
+# 230 to 450 um away, and those registers came up to 0.08 ns after the rest.
+proc split_far_register_groups {spread} {
+  global block dbu
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads [net_loads $net]
+    if {[llength $loads] < 2} continue
+    set leaf 1
+    foreach load $loads {
+      if {[macro_pin $load] || [regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} \
+          [[[$load getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {!$leaf} continue
+    set xs [lmap load $loads {lindex [pin_point $load] 0}]
+    set ys [lmap load $loads {lindex [pin_point $load] 1}]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {max($width, $height) <= $spread} continue
+    set groups [near_groups $loads 150.0]
+    if {[llength $groups] < 2} continue
+    lassign [location_um [$driver getInst]] dx dy
+    set ranked [lsort -real -index 0 [lmap group $groups {
+      lassign [centroid $group] cx cy
+      list [expr {abs($cx - $dx) + abs($cy - $dy)}] $group
+    }]]
+    set name [[$driver getInst] getName]
+    set source $net
+    set input [[$driver getInst] findITerm A]
+    if {[regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]] && $input ne "NULL"
+        && [$input getNet] ne "NULL"
+        && [llength [net_loads [$input getNet]]] + [llength $ranked] - 1 <= 8} {
+      set source [$input getNet]
+    }
+    foreach item [lrange $ranked 1 end] {
+      set group [lindex $item 1]
+      add_driver_cell [regsub -all {[^A-Za-z0-9_]} $name _]_far_[incr added] sg13g2_buf_8 \
+        [centroid $group] $source $group CLOCK
+      puts [format "Clock net %s: %d registers %.0f um from its driver get a buffer" \
+        [$net getName] [llength $group] [lindex $item 0]]
+    }
+  }
+  return $added
+}
+
+set split_far [split_far_register_groups 600.0]
+puts "Buffers added for far register groups: $split_far"
+if {$split_far} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # Put one delay cell at the root of the free-running, clk_slow or clk_cfg tree
 # The cells of the gated trees go behind their gates, where they toggle only while it is open.
@@ -721,6 +790,7 @@ if {$moved} {
   detailed_placement
   estimate_parasitics -placement
 }
+
 
 # Hold the RTL clock gates again
 foreach gate $rtl_gates {
