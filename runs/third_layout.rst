@@ -125,6 +125,22 @@ tool's own, cut to the failures and the figures that changed:
 on the figures that this run improved. Electrical limits and shift-mode hold
 now pass, and the rows for them are gone from ``signoff/pending``.
 
+With those rows removed, and the kit's extra DRC rule sets left out (below),
+``signoff run signoff/naos_ppe.toml --record`` then ran every check on run D
+in about 40 minutes on 10 cores and wrote ``runs/signoff.csv``. The tool's last
+lines::
+
+   PASS  drc          3 of 3 items passed, 2173 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN naos_ppe (not signed off): 28 passed; open: clocks; not
+         applicable: frozen, rebuilt, levels, faults, record
+
+Every check passed but ``clocks``, whose only failure is the clock edge
+below, under its pending row.
+
 .. list-table:: Run C against run D, sign-off figures
    :header-rows: 1
 
@@ -163,7 +179,7 @@ registers to three more a millimetre away at the AXI4-Lite ports
 219 ps. In run C the repeater was moved to the far registers, which gave 157
 ps at the same pins. The tree stage now gives each group of registers on a
 leaf clock net that lies far from the rest a buffer of its own (commit
-following this record; not yet laid out).
+96da972; not yet routed, see below).
 
 The project's own checks
 ------------------------
@@ -243,3 +259,68 @@ run D's folder):
 With the clk_cfg gate at the hub, clk_cfg's latest register arrives at 2.285
 ns against 2.323 ns in run C: the distance that the trunk chain crossed ahead
 of the gate is now crossed by the builder's tree behind it.
+
+DRC
+---
+
+``drc`` on run D's GDS, with the kit's extra rule sets left out
+(``decks.extra_rules = false``, as a release of over 10,000 cells leaves them
+out): the front-end, back-end and well decks found nothing, first in a run of
+``drc`` alone (31 minutes) and again in the full run above. The command notes
+that density was not checked (``decks.density`` is not set).
+
+On run C the same three decks had also been clean. Of the kit's six extra
+rule sets, 1, 2, 3 and 5 were clean after 31 to 92 minutes each, and set 0
+after 4 h 22 min. Set 4, which holds the latch-up rules, runs flat on one
+core: it was stopped after 2 h 15 min in the first sign-off run on run C and
+had no verdict after over 4 h 45 min in the second. The configuration now
+leaves the extra rules out, and every run prints that they were not run.
+
+After run D: the tree stage of commit 96da972
+---------------------------------------------
+
+Two misses remain on run D: the clock edges at the three far registers, and
+the idle ratio of 0.2023. The tree stage now gives each far group of
+registers on a leaf clock net a buf_8 of its own, fed from the input of the
+net's driver, and the hand-built free-running and clk_slow chains use
+sg13g2_buf_8 rather than sg13g2_buf_16. It was run on run D's placement
+(1839 s on 6 threads, with other jobs on the machine) and has not been
+routed. Its own report, on the tree stage's estimate:
+
+- A buffer went to the three registers at the AXI4-Lite ports (1101 um from
+  their driver), and two to three registers of one rx_clk2 leaf net that
+  spans over 600 um (251 and 425 um from their driver). No other net was
+  touched.
+- clk_free (free-running, 8 registers): latency 2.237 to 2.605 ns at the
+  slow corner, against 2.275 to 2.491 ns in run D's tree stage; the far
+  group is the latest. The other trees are as in run D (clk_core through
+  the root gate 2.280 to 2.884 ns, rx_clk2 2.079 to 2.295 ns).
+
+``scripts/power_ratio.py`` on the two tree-stage databases, with estimated
+wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Idle (mW)
+     - Full load (mW)
+     - Ratio
+   * - run D
+     - 0.8501
+     - 4.2918
+     - 0.1981
+   * - commit 96da972
+     - 0.8383
+     - 4.2799
+     - 0.1959
+
+Run D's ratio rose by 0.0042 from its tree stage (0.1981) to its routed and
+extracted netlist (0.2023). The same rise would leave the new tree stage at
+about 0.200, so this change alone is not expected to meet the target with
+margin. What remains at idle is the always-running clock: on run D's routed
+netlist the largest idle cells are the free-running tree's long-wire
+repeater (0.064 mW, most of it switching the millimetre of wire to the
+AXI4-Lite registers), the three trunk buffers from the pin (0.050 mW), the
+free-running and clk_slow chain heads (0.060 mW) and the MII trees'
+builder buffers (about 0.006 mW each).

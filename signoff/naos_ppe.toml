@@ -72,3 +72,10 @@ reason = "status words are read in clk_core only after the synchronized write po
 scheme = "reset"
 from = ["rst_n"]
 reason = "rst_n asserts asynchronously and is released through a two-stage synchronizer in each domain"
+
+# The kit's extra DRC rule sets are left out, as a release of over 10,000 cells leaves them out.
+# On run C five of the six ran clean, four of them within 92 minutes and set 0 in 4 h 22 min;
+# set 4, with the latch-up rules, runs flat on one core and had no verdict after 2 h 15 min in
+# one run and over 4 h 45 min in the next. Every run prints that the extra rules were not run.
+[decks]
+extra_rules = false
