@@ -74,12 +74,12 @@ which its scripts build unchanged, and is described in ``third_layout.rst``.
      - 743,780 before the tree
      - 2517.60 x 1670.76
    * - f8bc350 (run D)
-     - GDS, every sign-off check but drc
+     - GDS, full sign-off run
      - +0.404 (+0.709 between registers)
      - 0
      - +0.026 in func, +0.020 in shift
      - 0
-     - not run
+     - main decks clean, extra rules left out
      - 31,509
      - 743,780 before the tree
      - 2517.60 x 1670.76

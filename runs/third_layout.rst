@@ -272,9 +272,10 @@ that density was not checked (``decks.density`` is not set).
 On run C the same three decks had also been clean. Of the kit's six extra
 rule sets, 1, 2, 3 and 5 were clean after 31 to 92 minutes each, and set 0
 after 4 h 22 min. Set 4, which holds the latch-up rules, runs flat on one
-core: it was stopped after 2 h 15 min in the first sign-off run on run C and
-had no verdict after over 4 h 45 min in the second. The configuration now
-leaves the extra rules out, and every run prints that they were not run.
+core: it was stopped after 2 h 15 min in the first sign-off run on run C,
+and again after 5 h 13 min without a verdict in the second. The
+configuration now leaves the extra rules out, and every run prints that they
+were not run.
 
 After run D: the tree stage of commit 96da972
 ---------------------------------------------

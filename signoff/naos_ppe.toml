@@ -76,6 +76,6 @@ reason = "rst_n asserts asynchronously and is released through a two-stage synch
 # The kit's extra DRC rule sets are left out, as a release of over 10,000 cells leaves them out.
 # On run C five of the six ran clean, four of them within 92 minutes and set 0 in 4 h 22 min;
 # set 4, with the latch-up rules, runs flat on one core and had no verdict after 2 h 15 min in
-# one run and over 4 h 45 min in the next. Every run prints that the extra rules were not run.
+# one run and 5 h 13 min in the next. Every run prints that the extra rules were not run.
 [decks]
 extra_rules = false

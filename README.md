@@ -27,7 +27,7 @@ specification against the latest measurement, with the run that made it.
 | Routed hold slack, sign-off | 0 | met: +0.026 ns in `func`, +0.020 ns in `shift` (-0.252 ns in run C) | run D, runs/third_layout.rst |
 | Slew, capacitance and fanout limits | Liberty's and the SDC's | met: worst slew 0.429 ns against 0.595 ns at an SRAM input | run D, runs/third_layout.rst |
 | Clock edges | 150 ps | 219 ps at three free-running registers, typical corner | run D, runs/third_layout.rst |
-| DRC, the kit's decks | no marker | front-end, back-end and well decks clean; the extra rule sets are left out, as at a release (on run C five of six were clean and the latch-up set had no verdict after 4 h 45 min) | run D, runs/third_layout.rst |
+| DRC, the kit's decks | no marker | front-end, back-end and well decks clean; the extra rule sets are left out, as at a release (on run C five of six were clean and the latch-up set had no verdict after 5 h 13 min) | run D, runs/third_layout.rst |
 | Utilization at the start of placement | 52% | 52.0% | floorplan at e8d788b |
 | Die aspect | 1.5:1 | 1.499:1 (2537.76 x 1693.44 um die, 2517.60 x 1670.76 um core) | floorplan at e8d788b |
 | Insertion delay, clk_core through the root gate | 3.0 ns | 2.594 ns | run D, own check on the extracted layout |
@@ -72,7 +72,7 @@ open is listed in `signoff/pending`:
 
 The kit's extra DRC rule sets are left out of the configuration: on run C,
 five of the six were clean, and the latch-up set, which runs flat on one core,
-had no verdict after 4 h 45 min.
+had no verdict after 5 h 13 min.
 
 The repair stage on the routed layout (`make eco`) is out of the chain:
 routing only its changed nets diverged in three trials, and its new version,
