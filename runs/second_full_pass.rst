@@ -256,6 +256,15 @@ stopped there, so this run too wrote no final report. The sign-off
 configuration now leaves the kit's extra rule sets out, as a release of over
 10,000 cells leaves them out (``third_layout.rst``).
 
+With that configuration, and run D's pending list, a third run of every check
+on run C ended in 50 minutes on 6 cores (``SIGNOFF FAIL``: 26 passed; failed:
+slack, electrical, record; open: clocks). ``drc`` passed in the main decks.
+``slack`` and ``electrical`` failed on run C's shift-mode hold and SRAM
+address slew and read_ctrl capacitance, with the figures above, which run D
+meets. ``record`` failed on run D's recorded figures (hold -0.25193 against
+0.020341 ns, power 5.5222 against 5.3829 mW, excepted endpoints 13956
+against 13960), and ``clocks`` on the 157 ps edges above.
+
 Against run A, slack, routing, rtl and lvs now fail only on their stale
 pending rows. The worst setup slack in ``func`` is +0.351 ns at the slow
 corner (s_axil_phase, an output), and +0.745 ns between registers
