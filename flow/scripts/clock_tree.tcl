@@ -107,13 +107,7 @@ puts "Free-running sinks on the port net: [llength $free_loads]"
 # enable register's path to the gate is the longer one. Every RTL clock gate stays fixed while
 # the builder runs, which would otherwise move it onto the middle of its sinks: it put the frame
 # gate of port 2 into the back channel, half a millimetre from its tree.
-set box [[[$root_gate findITerm GCLK] getNet] getTermBBox]
-set root_x [expr {double([$box xCenter]) / $dbu}]
-set root_y [expr {round([$box yCenter] / $dbu / 3.78) * 3.78}]
-set hub_x [expr {$root_x - 14.0}]
-$root_gate setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
-$slow_gate setLocation [expr {round($hub_x * $dbu)}] [expr {round(($root_y - 7.56) * $dbu)}]
-$cfg_gate setLocation [expr {round($hub_x * $dbu)}] [expr {round(($root_y + 15.12) * $dbu)}]
+lassign [place_clock_hub] root_x root_y hub_x
 foreach gate $rtl_gates {
   $gate setPlacementStatus FIRM
 }
@@ -529,6 +523,70 @@ proc all_within {pins others} {
   return 1
 }
 
+# Downsize the clock buffers that run while the block is idle
+# The builder's MII trees are of buf_16, and the hand-built trees of buf_8, most of them driving
+# one to eight loads: in run D the 32 buf_16 of the MII trees that run while the block is idle drew
+# 0.117 mW of internal power, of 0.880 mW in all. Every buffer ahead of the first clock gate of
+# these trees becomes the smallest of buf_2, buf_4, buf_8 and its own cell that keeps the edges at
+# its loads within a target at the slow corner. All buffers step up together, one estimate of the
+# parasitics a round. The trunk and the gated trees are left as built, and so are the MII trees'
+# delay chains, which are rebuilt below. Each tree is downsized before it is balanced: done
+# after, it raised the MII trees' skew from 0.10 to 0.22 ns to 0.26 to 0.41 ns at the tree stage.
+proc downsize_running_buffers {roots target} {
+  set steps {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set db [ord::get_db]
+  set candidates {}
+  set pending $roots
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_(buf|dlygate)} $master]} continue
+      lappend pending [[$inst findITerm X] getNet]
+      set top [lsearch -exact $steps $master]
+      if {$top > 0 && ![string match *delaybuf_* [$inst getName]]} {
+        lappend candidates [list $inst $top 0]
+      }
+    }
+  }
+  set changed [llength $candidates]
+  for {set round 1} {$changed} {incr round} {
+    foreach item $candidates {
+      lassign $item inst top step
+      if {[[$inst getMaster] getName] ne [lindex $steps $step]} {
+        $inst swapMaster [$db findMaster [lindex $steps $step]]
+      }
+    }
+    estimate_parasitics -placement
+    set changed 0
+    set next {}
+    foreach item $candidates {
+      lassign $item inst top step
+      set edge 0.0
+      foreach load [net_loads [[$inst findITerm X] getNet]] {
+        set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        set edge [expr {max($edge, [get_property $pin slew_max])}]
+      }
+      if {$edge > $target && $step < $top} {
+        incr step
+        incr changed
+      }
+      lappend next [list $inst $top $step]
+    }
+    set candidates $next
+  }
+  set sizes {}
+  foreach item $candidates {
+    dict incr sizes [[[lindex $item 0] getMaster] getName]
+  }
+  puts "Running clock buffers after [expr {$round - 1}] rounds: $sizes"
+}
+
+downsize_running_buffers [lmap port {0 1 2 3} {
+  [[ord::get_db_block] findBTerm rx_clk$port] getNet
+}] 0.15
+
 replace_delay_chains *delaybuf_*_rx_clk*
 
 # Build a sparse tree by hand: a chain to each group of nearby sinks and a leaf per eight sinks
@@ -615,6 +673,8 @@ proc balance_groups {tree} {
   }
 }
 
+downsize_running_buffers [list [[[$block findInst clock_free_root] findITerm X] getNet] \
+  [[$slow_gate findITerm GCLK] getNet]] 0.15
 balance_groups clk_free
 balance_groups clk_slow
 
@@ -624,9 +684,11 @@ balance_groups clk_slow
 # cfg_request_seen and cfg_enable) a millimetre away at the AXI4-Lite ports, and their clock edges
 # were 219 ps at the typical corner (at most 150). On a net that drives only registers and spans
 # over 600 um, the group of registers nearest the driver stays on it, and every other group of
-# registers within 150 um of each other gets a buf_8 at its centre. Where the driver is a buffer,
-# the new one takes the driver's input, so that the far group gets no extra stage: from the
-# driver's output it came 0.3 ns after the rest of the free-running tree. At a spread of 300 um
+# registers within 150 um of each other gets a chain of buf_8 to its centre, one every 300 um.
+# Where the driver is a buffer, the chain starts from the driver's input, so that the far group
+# gets no extra stage: from the driver's output it came 0.3 ns after the rest of the free-running
+# tree. A single buffer at the group fed that input's millimetre of wire from a buf_8 with
+# 0.557 ns edges at the slow corner in a trial of the tree stage. At a spread of 300 um
 # the step also split nine leaf nets of the builder's trees, each for one or two registers
 # 230 to 450 um away, and those registers came up to 0.08 ns after the rest.
 proc split_far_register_groups {spread} {
@@ -667,10 +729,13 @@ proc split_far_register_groups {spread} {
         && [llength [net_loads [$input getNet]]] + [llength $ranked] - 1 <= 8} {
       set source [$input getNet]
     }
+    set source_driver [$source getFirstOutput]
+    set from [expr {$source_driver eq "NULL" ? [location_um [$driver getInst]]
+      : [location_um [$source_driver getInst]]}]
     foreach item [lrange $ranked 1 end] {
       set group [lindex $item 1]
-      add_driver_cell [regsub -all {[^A-Za-z0-9_]} $name _]_far_[incr added] sg13g2_buf_8 \
-        [centroid $group] $source $group CLOCK
+      add_clock_chain [regsub -all {[^A-Za-z0-9_]} $name _]_far_[incr added] $source $from \
+        [centroid $group] $group 300.0 sg13g2_buf_8
       puts [format "Clock net %s: %d registers %.0f um from its driver get a buffer" \
         [$net getName] [llength $group] [lindex $item 0]]
     }

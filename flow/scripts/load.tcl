@@ -197,3 +197,25 @@ proc add_shift_input_hold {} {
   }
   puts "Shift mode hold budget added on 24 MII inputs"
 }
+
+# Put the trunk gates at the clock root, the middle of the gated tree's sinks
+# The root gate sits on a row boundary there, and the clk_slow and clk_cfg gates 14 um west of
+# it, at the hub where the trunk ends. Returns the root and the hub in um.
+proc place_clock_hub {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name {root cfg slow} {
+    set gate($name) [$block findInst u_clock_reset/u_${name}_gate/u_cell]
+    if {$gate($name) eq "NULL"} {
+      error "the $name gate of clock_reset is missing"
+    }
+  }
+  set box [[[$gate(root) findITerm GCLK] getNet] getTermBBox]
+  set root_x [expr {double([$box xCenter]) / $dbu}]
+  set root_y [expr {round([$box yCenter] / $dbu / 3.78) * 3.78}]
+  set hub_x [expr {$root_x - 14.0}]
+  $gate(root) setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
+  $gate(slow) setLocation [expr {round($hub_x * $dbu)}] [expr {round(($root_y - 7.56) * $dbu)}]
+  $gate(cfg) setLocation [expr {round($hub_x * $dbu)}] [expr {round(($root_y + 15.12) * $dbu)}]
+  list $root_x $root_y $hub_x
+}
