@@ -241,6 +241,132 @@ own-checks-selftest: scan-shift-selftest xcheck-selftest clock-tree-selftest
 .PHONY: scan-shift scan-shift-selftest xcheck xcheck-selftest clock-tree-report clock-tree-selftest \
   own-checks own-checks-selftest
 
+# Stop/restart test on the RTL and on the final netlist, and the check's bad-input test
+# final.v is not a prerequisite, so these targets never start a flow stage.
+STOP_RESTART_WORK ?= build/stop_restart
+STOP_RESTART_TIMEOUT ?= 3600
+
+stop-restart:
+	python3 scripts/stop_restart.py --netlist $(FLOW_DIR)/final.v --work $(STOP_RESTART_WORK) \
+	  --timeout $(STOP_RESTART_TIMEOUT)
+
+stop-restart-selftest:
+	python3 scripts/stop_restart.py --selftest --work $(STOP_RESTART_WORK)/selftest \
+	  --timeout $(STOP_RESTART_TIMEOUT)
+
+.PHONY: stop-restart stop-restart-selftest
+
+# Hand-off views of the routed block, and the read-back's bad-input test
+# The flow's files are checked, not made, so these targets never start a flow stage.
+VIEWS_DIR ?= build/views
+VIEWS_INPUTS := $(addprefix $(FLOW_DIR)/,final.odb final.gds views.sh stream.sh)
+VIEWS_REPORT := $(VIEWS_DIR)/views_report.txt
+VIEWS_ENV = . $(FLOW_DIR)/views.sh; . $(FLOW_DIR)/stream.sh; export VIEWS_DIR=$(VIEWS_DIR) VIEWS_REPORT=$(1);
+VIEWS_OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+VIEWS_STA := sta -no_init -no_splash -exit -threads $(NUM_CORES)
+VIEWS_QUIET := { grep -v '^\[INFO\|^\[WARNING ORD-2011\]' || true; }
+
+views:
+	@for file in $(VIEWS_INPUTS); do \
+	  [ -f $$file ] || { echo "views: $$file is missing, run the flow up to it first"; exit 1; }; \
+	done
+	@[ -n "$(PYTHON_EXE)" ] || { echo "views: PYTHON_EXE, a Python with the klayout module, is not set"; exit 1; }
+	@for tool in openroad sta $(PYTHON_EXE); do \
+	  command -v $$tool > /dev/null || { echo "views: $$tool is not on the path"; exit 1; }; \
+	done
+	@mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/work
+	@rm -f $(VIEWS_DIR)/naos_ppe* $(VIEWS_REPORT) $(VIEWS_DIR)/logs/* $(VIEWS_DIR)/work/*
+	@date +%s > $(VIEWS_DIR)/work/start
+	@echo "Naos-PPE hand-off views of $(FLOW_DIR)/final.odb, $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(VIEWS_REPORT)
+	@echo "=== views: GDS"
+	@cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/naos_ppe.gds
+	@original=$$(sha256sum < $(FLOW_DIR)/final.gds | cut -d ' ' -f 1); \
+	copy=$$(sha256sum < $(VIEWS_DIR)/naos_ppe.gds | cut -d ' ' -f 1); \
+	if [ "$$original" != "$$copy" ]; then \
+	  echo "FAIL: the GDS copy differs from $(FLOW_DIR)/final.gds" | tee -a $(VIEWS_REPORT); exit 1; \
+	fi; \
+	echo "GDS naos_ppe.gds: copy of $(FLOW_DIR)/final.gds, $$(stat -c %s $(VIEWS_DIR)/naos_ppe.gds) bytes," \
+	  "sha256 $$copy" | tee -a $(VIEWS_REPORT)
+	@echo "=== views: abstract, netlists and parasitics"
+	@$(call VIEWS_ENV,$(VIEWS_REPORT)) $(VIEWS_OPENROAD) scripts/views/write_views.tcl 2>&1 \
+	  | tee $(VIEWS_DIR)/logs/write_views.log | $(VIEWS_QUIET)
+	@echo "=== views: func and shift constraints, side by side on one thread each"
+	@for mode in func shift; do \
+	  ( $(call VIEWS_ENV,$(VIEWS_REPORT)) VIEWS_MODE=$$mode \
+	    openroad -no_init -no_splash -exit -threads 1 scripts/views/write_sdc.tcl \
+	    > $(VIEWS_DIR)/logs/write_sdc_$$mode.log 2>&1 ) & \
+	done; \
+	status=0; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat $(VIEWS_DIR)/logs/write_sdc_func.log $(VIEWS_DIR)/logs/write_sdc_shift.log | $(VIEWS_QUIET); \
+	exit $$status
+	@for corner in slow fast; do \
+	  echo "=== views: $$corner timing model"; \
+	  $(call VIEWS_ENV,$(VIEWS_REPORT)) VIEWS_CORNER=$$corner \
+	    $(VIEWS_OPENROAD) scripts/views/write_model.tcl 2>&1 \
+	    | tee $(VIEWS_DIR)/logs/write_model_$$corner.log | $(VIEWS_QUIET); \
+	done
+	@echo "=== views: read back"
+	@$(PYTHON_EXE) scripts/views/read_gds.py $(VIEWS_DIR)/naos_ppe.gds $(VIEWS_DIR)/naos_ppe.lef \
+	  $(VIEWS_REPORT) 2>&1 | tee $(VIEWS_DIR)/logs/read_gds.log
+	@$(call VIEWS_ENV,$(VIEWS_REPORT)) $(VIEWS_OPENROAD) scripts/views/read_physical.tcl 2>&1 \
+	  | tee $(VIEWS_DIR)/logs/read_physical.log | $(VIEWS_QUIET)
+	@for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(call VIEWS_ENV,$(VIEWS_REPORT)) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+	      $(VIEWS_STA) scripts/views/read_timing.tcl 2>&1 | tee $(VIEWS_DIR)/logs/read_timing_$${mode}_$$corner.log; \
+	  done; \
+	done
+	@for section in '^GDS naos_ppe.gds: copy' '^GDS naos_ppe.gds: top' '^SPEF slow' '^SPEF fast' '^SDC func' \
+	  '^SDC shift' '^Power netlist' '^Abstract' '^Liberty naos_ppe_slow' '^Liberty naos_ppe_fast' \
+	  '^Timing func slow' '^Timing func fast' '^Timing shift slow' '^Timing shift fast'; do \
+	  grep -q "$$section" $(VIEWS_REPORT) || { echo "FAIL: the report has no line '$$section'"; exit 1; }; \
+	done
+	@echo "Views written in $$(( $$(date +%s) - $$(cat $(VIEWS_DIR)/work/start) )) s" | tee -a $(VIEWS_REPORT)
+	@echo "=== views: $(VIEWS_REPORT)"
+	@cat $(VIEWS_REPORT)
+
+# Read back a truncated abstract, an abstract without one pin, a netlist with a renamed port, a SPEF
+# without one net and two SDC files that do not stand alone, and require each to fail
+VIEWS_FAULTS := $(VIEWS_DIR)/selftest
+VIEWS_PHYSICAL := scripts/views/read_physical.tcl
+VIEWS_TIMING := scripts/views/read_timing.tcl
+
+views-selftest:
+	@for file in naos_ppe.lef naos_ppe.v naos_ppe_slow.spef naos_ppe_func.sdc; do \
+	  [ -f $(VIEWS_DIR)/$$file ] || { echo "views-selftest: $(VIEWS_DIR)/$$file is missing, make views first"; exit 1; }; \
+	done
+	@mkdir -p $(VIEWS_FAULTS)
+	@lef=$(VIEWS_DIR)/naos_ppe.lef; head -c $$(( $$(stat -c %s $$lef) / 2 )) $$lef > $(VIEWS_FAULTS)/truncated.lef
+	@sed '/^  PIN scan_en$$/,/^  END scan_en$$/d' $(VIEWS_DIR)/naos_ppe.lef > $(VIEWS_FAULTS)/missing_pin.lef
+	@sed 's/\bscan_en\b/scan_enable/g' $(VIEWS_DIR)/naos_ppe.v > $(VIEWS_FAULTS)/renamed_port.v
+	@awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
+	  $(VIEWS_DIR)/naos_ppe_slow.spef > $(VIEWS_FAULTS)/missing_net.spef
+	@{ cat $(VIEWS_DIR)/naos_ppe_func.sdc; echo 'source /opt/signoff/sdc.tcl'; } > $(VIEWS_FAULTS)/sourcing.sdc
+	@{ cat $(VIEWS_DIR)/naos_ppe_func.sdc; echo 'set_load $$scan_load [get_ports {scan_out[0]}]'; } \
+	  > $(VIEWS_FAULTS)/variable.sdc
+	@for fault in truncated_lef missing_pin renamed_port missing_net sourcing_sdc variable_sdc; do \
+	  case $$fault in \
+	    truncated_lef) setting=VIEWS_LEF=$(VIEWS_FAULTS)/truncated.lef; read="$(VIEWS_OPENROAD) $(VIEWS_PHYSICAL)";; \
+	    missing_pin) setting=VIEWS_LEF=$(VIEWS_FAULTS)/missing_pin.lef; read="$(VIEWS_OPENROAD) $(VIEWS_PHYSICAL)";; \
+	    renamed_port) setting=VIEWS_NETLIST=$(VIEWS_FAULTS)/renamed_port.v; read="$(VIEWS_STA) $(VIEWS_TIMING)";; \
+	    missing_net) setting=VIEWS_SPEF=$(VIEWS_FAULTS)/missing_net.spef; read="$(VIEWS_STA) $(VIEWS_TIMING)";; \
+	    sourcing_sdc) setting=VIEWS_SDC=$(VIEWS_FAULTS)/sourcing.sdc; read="$(VIEWS_STA) $(VIEWS_TIMING)";; \
+	    variable_sdc) setting=VIEWS_SDC=$(VIEWS_FAULTS)/variable.sdc; read="$(VIEWS_STA) $(VIEWS_TIMING)";; \
+	  esac; \
+	  log=$(VIEWS_FAULTS)/$$fault.log; \
+	  status=0; \
+	  ( $(call VIEWS_ENV,$(VIEWS_FAULTS)/$$fault.txt) export $$setting VIEWS_MODE=func VIEWS_CORNER=slow; \
+	    $$read ) > $$log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL: ' $$log; then \
+	    echo "views self-test $$fault: detected, $$(grep -m 1 '^FAIL: ' $$log)"; \
+	  else \
+	    echo "views self-test $$fault: NOT detected (exit status $$status), see $$log"; exit 1; \
+	  fi; \
+	done
+
+.PHONY: views views-selftest
+
 # Landing checks
 ci:
 	bash scripts/ci.sh

@@ -1,0 +1,76 @@
+# Naos-PPE read-back of the netlist with its parasitics and constraints
+
+source [file join [file dirname [info script]] settings.tcl]
+set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
+set views $::env(VIEWS_DIR)
+set netlist [expr {[info exists ::env(VIEWS_NETLIST)] ? $::env(VIEWS_NETLIST) : "$views/naos_ppe.v"}]
+set parasitics [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : "$views/naos_ppe_$corner.spef"}]
+set constraints [expr {[info exists ::env(VIEWS_SDC)] ? $::env(VIEWS_SDC) : "$views/naos_ppe_$mode.sdc"}]
+
+# Run one read command and fail on any warning it gives
+proc read_cleanly {args} {
+  sta::redirect_string_begin
+  set code [catch {uplevel 1 $args} result]
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {$code} {
+    fail "$args: $result"
+  }
+  set warnings [regexp -all -inline -line {^.*(?:Warning|Error).*$} $messages]
+  if {[llength $warnings]} {
+    fail "$args gave [llength $warnings] warnings, first: [lindex $warnings 0]"
+  }
+}
+
+# Read this corner's libraries and link the netlist
+foreach lib $::env([string toupper $corner]_LIBS) {
+  read_liberty $lib
+}
+puts "Reading $netlist"
+read_cleanly read_verilog $netlist
+read_cleanly link_design naos_ppe
+if {![sta::network_is_linked]} {
+  fail "$netlist does not link"
+}
+
+# Read the parasitics and the constraints
+puts "Reading $parasitics and $constraints"
+read_cleanly read_spef $parasitics
+set stream [open $constraints]
+set problems [standalone_problems [read $stream]]
+close $stream
+if {[llength $problems]} {
+  fail "$constraints does not stand alone, it contains [join $problems {, }]"
+}
+read_cleanly read_sdc $constraints
+
+# Count the nets left without parasitics
+# Clock tree dummy loads have no output net, and unused SRAM outputs drive nets without loads.
+# Neither carries a wire, so a driver counts only where its net has a load.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> drivers]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "report_parasitic_annotation gave no counts"
+}
+set unannotated {}
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net ne "" && $net ne "NULL" && [llength [sta::net_load_pins $net]]} {
+    lappend unannotated $name
+  }
+}
+
+# Report the worst slack
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+note [format "Timing %s %s: setup WNS %.4f ns TNS %.4f ns, hold WNS %.4f ns TNS %.4f ns,\
+unannotated nets %d (drivers without a loaded net %d, partly annotated %d)" $mode $corner \
+  $setup [total_negative_slack -max] $hold [total_negative_slack -min] [llength $unannotated] \
+  [expr {$drivers - [llength $unannotated]}] $partial]
+if {[llength $unannotated] || $partial} {
+  fail "[llength $unannotated] nets without parasitics, $partial partly annotated, first [lindex $unannotated 0]"
+}
