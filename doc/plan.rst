@@ -626,8 +626,10 @@ macro rows keep their size and channels A and B take the difference.
      - channel B, ports 2 and 3
    * - x 0 to 1400, y 0 to 220
      - port 3 macros, MX, pins facing north
-   * - x 1400 to 1440, north end
-     - clock root, both trunk gates, root_enable and every free-running flop
+   * - x 1330 to 1400, y 880 to 900
+     - clock root at the middle of the gated tree's sinks, with the hub west
+       of it: the three trunk gates and every free-running flop but
+       s_axil_phase
    * - x 1440 to 2500
      - engine, with ucode_ram flush north (R0) and branch_unit under its
        pins, conn_ram flush south (MX) and conn_lookup over its pins,
@@ -661,12 +663,18 @@ Power grid
 ----------
 
 The standard cells are fed by Metal1 rails, joined by via stacks to the
-TopMetal1 straps. Metal5 stripes run across every SRAM, where they cross the
-macros' upright Metal4 supply pins. TopMetal1 and TopMetal2 straps carry the
-supply over the block,
-and the block's supply pins are on TopMetal2. VDDARRAY of each macro joins
-VDD. Signals are routed on Metal2 to Metal5. Static IR drop must stay within
-3% of the supply on each rail.
+TopMetal1 straps, which run upright every 75.6 um for each net. Metal5
+stripes, 1.6 um wide, run across the core over one VDD rail and the VSS rail
+above it every 20 rows (75.6 um). Each stripe lies exactly over a rail of its
+own net, so it meets that rail's via stacks at every TopMetal1 strap of the
+net, and carries current between the straps alongside the rail. The other
+net's stacks lie on rails 3.78 um away and stay clear of it. Metal5 stripes
+also run across every SRAM, 2 um wide every 20 um, where they cross the
+macros' upright Metal4 supply pins and join TopMetal1. TopMetal1 and
+TopMetal2 straps carry the supply over the block, and the block's supply
+pins are the TopMetal2 straps. VDDARRAY of each macro joins VDD. Signals are
+routed on Metal2 to Metal5. Static IR drop must stay within 3% of the supply
+on each rail.
 
 Idle power
 ----------
@@ -684,7 +692,10 @@ and wake-up the gated tree runs about 13% of the time. Full-load power is
 therefore dominated by logic that also runs at idle, and the design keeps
 that logic small:
 
-* Eight flops run on clk_free, all in clock_reset beside the clock root. The
+* Eight flops run on clk_free, all in clock_reset. Global placement moves
+  seven of them beside the clock root, and the trunk gates with them.
+  s_axil_phase stays at its AXI4-Lite port, since its output budget leaves
+  0.4 ns, less than the millimetre of wire to the root would take. The
   port monitors, with the wake-up synchronizers, run on clk_slow, which passes
   every fourth clk_core pulse, so their 92 flops toggle at a quarter rate.
 * port_rx keeps its frame registers behind one clock gate that is open only

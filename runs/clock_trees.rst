@@ -166,3 +166,44 @@ stages the same effect makes paths into clk_cfg look up to 0.5 ns worse at
 both corners: s_axil_phase showed -0.45 ns of setup and -0.61 ns of hold with
 both corners loaded, and +0.47 ns and +0.24 ns one corner at a time.
 
+
+Hold buffers that only the two-corner view needs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On run D's final database with the flow's extraction, a session with the
+fast corner alone timed each of the 507 hold buffers (``hold*``) through its
+output. 167 of them lie on paths into or out of clk_cfg (137 from clk_core to
+clk_cfg, 25 within clk_cfg, 5 from clk_cfg to clk_core), and 137 of those 167
+have more than 0.6 ns of hold slack in that view, up to 1.64 ns on
+u_axil_slave's read data, where four delay cells stand in a row. The hold
+buffers take 0.26 ns on average at the fast corner (rising arrival at the
+output less that at the input), so these 137 serve only the two-corner view. The 340 buffers on other paths have 0.6 ns or less. At one
+such endpoint the capture clock arrived 1.634 ns after the edge with both
+corners loaded and 1.021 ns with the fast corner alone. At the slow corner it
+arrived at 2.273 ns in both sessions.
+
+A trial of the repair after the trees (on a placement with every
+free-running register at the clock root) repaired hold in a session with the
+fast corner alone, after the setup repair with both corners:
+
+.. list-table:: Hold repair after the trees, one trial
+   :header-rows: 1
+
+   * - Hold repair
+     - Delay cells added
+     - Fast hold, fast corner alone
+     - Slow setup, slow corner alone
+   * - both corners loaded (the flow)
+     - 939
+     - +0.012 ns
+     - -0.055 ns, one endpoint
+   * - fast corner alone
+     - 772
+     - +0.029 ns
+     - -0.561 ns, one endpoint
+
+The one-corner repair added 167 fewer delay cells, but with the slow corner
+out of its session it put 0.5 ns on a path that the slow corner needs. It is
+therefore not in the flow: the repair stages keep both corners, and a
+one-corner hold repair needs a slow-corner setup repair after it, at both the
+stage after the trees and at global route.
