@@ -694,9 +694,10 @@ that logic small:
 
 * Eight flops run on clk_free, all in clock_reset. Global placement moves
   seven of them beside the clock root, and the trunk gates with them.
-  s_axil_phase stays at its AXI4-Lite port, since its output budget leaves
-  0.4 ns, less than the millimetre of wire to the root would take. The
-  port monitors, with the wake-up synchronizers, run on clk_slow, which passes
+  s_axil_phase stays at its AXI4-Lite port, where its output had 0.40 ns of
+  slack in run D. At the root, a trial left it 0.12 ns after the repair that
+  follows the trees, and it was not routed. The port
+  monitors, with the wake-up synchronizers, run on clk_slow, which passes
   every fourth clk_core pulse, so their 92 flops toggle at a quarter rate.
 * port_rx keeps its frame registers behind one clock gate that is open only
   from the preamble until the frame is released, and loads its input

@@ -201,9 +201,16 @@ fast corner alone, after the setup repair with both corners:
      - 772
      - +0.029 ns
      - -0.561 ns, one endpoint
+   * - fast corner alone, then setup with the slow corner alone
+     - 772
+     - +0.023 ns
+     - +0.014 ns
 
-The one-corner repair added 167 fewer delay cells, but with the slow corner
-out of its session it put 0.5 ns on a path that the slow corner needs. It is
-therefore not in the flow: the repair stages keep both corners, and a
-one-corner hold repair needs a slow-corner setup repair after it, at both the
-stage after the trees and at global route.
+The one-corner repair added 167 fewer delay cells. With the slow corner out of
+its session it put 0.5 ns on a path that the slow corner needs, and a setup
+repair in a session with the slow corner alone then recovered that path
+without losing fast-corner hold. The sequence (setup with both corners, hold
+with the fast corner alone, setup with the slow corner alone) was tried only
+at the stage after the trees and has not been routed, so the flow of the
+release run still repairs hold with both corners loaded. The repair at
+global route would need the same three sessions.

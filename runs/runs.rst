@@ -72,7 +72,7 @@ which its scripts build unchanged, and is described in ``third_layout.rst``.
      - main decks and five of seven extra rule sets clean, two not finished
      - 31,509
      - 743,780 before the tree
-     - 2517.60 x 1670.76
+     - 2518.08 x 1670.76
    * - f8bc350 (run D)
      - GDS, full sign-off run
      - +0.404 (+0.709 between registers)
@@ -82,7 +82,7 @@ which its scripts build unchanged, and is described in ``third_layout.rst``.
      - main decks clean, extra rules left out
      - 31,509
      - 743,780 before the tree
-     - 2517.60 x 1670.76
+     - 2518.08 x 1670.76
 
 Every run held utilization at the start of placement to 52.0%, and clk_cfg
 and the receive clocks had positive slack (clk_cfg +0.45 ns, rx_clkN over

@@ -74,3 +74,26 @@ unannotated nets %d (drivers without a loaded net %d, partly annotated %d)" $mod
 if {[llength $unannotated] || $partial} {
   fail "[llength $unannotated] nets without parasitics, $partial partly annotated, first [lindex $unannotated 0]"
 }
+
+# Report the worst slack at each interface's ports
+# Inputs are judged at the registers they reach, outputs at the ports themselves.
+set interfaces {
+  MII {mii*} AXI4-Stream {m_axis_*} AXI4-Lite {s_axil_*} scan {scan_in* scan_out*}
+}
+dict for {interface patterns} $interfaces {
+  set inputs [get_ports -quiet [lmap pattern $patterns {set pattern}] -filter "direction == input"]
+  set outputs [get_ports -quiet [lmap pattern $patterns {set pattern}] -filter "direction == output"]
+  set figures {}
+  foreach {label ports delay} [list input_setup $inputs max input_hold $inputs min \
+      output_setup $outputs max output_hold $outputs min] {
+    if {![llength $ports]} continue
+    set option [expr {[string match input* $label] ? "-from" : "-to"}]
+    set paths [find_timing_paths $option $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      lappend figures "$label unconstrained"
+      continue
+    }
+    lappend figures [format "%s %.3f ns" $label [sta::time_sta_ui [[lindex $paths 0] slack]]]
+  }
+  note "Ports $interface $mode $corner: [join $figures {, }]"
+}
