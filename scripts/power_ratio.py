@@ -14,6 +14,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 SYNTHESIZED = ROOT / "build/orfs/results/ihp-sg13g2/naos_ppe/base/1_2_yosys.v"
 LIMIT = 0.20
+RANKED_CELLS = 25
 WINDOWS = ("full_load", "idle")
 CELL_GROUPS = ("Sequential", "Combinational", "Clock")
 LEFT_OUT_GROUPS = ("Macro", "Pad")
@@ -591,6 +592,7 @@ def measure_power(args, kit, windows, scope, work):
             "POWER_VCD": str(vcd.resolve()),
             "POWER_REPORT": str((work / f"{name}.power.json").resolve()),
             "POWER_RC": str(kit["rc"]),
+            "POWER_RANKING": str((work / f"{name}.ranking.txt").resolve()),
         })
         if args.propagated_clocks:
             environment["POWER_PROPAGATED"] = "1"
@@ -646,6 +648,29 @@ def verdict(results, limit):
     return ratio, ratio <= limit
 
 
+def report_ranking(path):
+    if not path.is_file():
+        raise CheckError(f"no ranking of the cells in {path}")
+    rows = []
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 5:
+            continue
+        try:
+            internal, switching, leakage, total = (float(field) for field in fields[:4])
+        except ValueError:
+            continue
+        rows.append((total, internal, switching, fields[4]))
+    if len(rows) < RANKED_CELLS:
+        raise CheckError(f"the ranking in {path} holds {len(rows)} cells, fewer than {RANKED_CELLS}")
+    if any(later[0] > earlier[0] for earlier, later in zip(rows, rows[1:])):
+        raise CheckError(f"the ranking in {path} is not sorted by total power")
+    print(f"Cells with the highest power in the idle window, of {len(rows)} ({path.name}):")
+    print(f"{'total uW':>10} {'internal uW':>12} {'switching uW':>13}  cell")
+    for total, internal, switching, name in rows[:RANKED_CELLS]:
+        print(f"{1e6 * total:10.3f} {1e6 * internal:12.3f} {1e6 * switching:13.3f}  {name}")
+
+
 def report_results(results, ratio, passed, limit):
     print(f"{'window':<10} {'cells mW':>10} {'seq mW':>10} {'comb mW':>10} {'clock mW':>10} {'macros mW':>10}")
     for name in WINDOWS:
@@ -699,6 +724,7 @@ def measure(args):
     results = measure_power(args, kit, windows, scope, work)
     ratio, passed = verdict(results, args.limit)
     log(f"finished in {time.monotonic() - started:.0f} s")
+    report_ranking(work / "idle.ranking.txt")
     report_results(results, ratio, passed, args.limit)
     return 0 if passed else 1
 
@@ -844,6 +870,18 @@ def selftest(args):
         empty = {**full_load, **{group: {"total": 0.0} for group in CELL_GROUPS},
                  "Total": full_load["Macro"]}
         expect_error(verdict, {"full_load": parse_power(json.dumps(empty)), "idle": good}, LIMIT)
+
+        # Rankings that are missing, short or out of order
+        ranking = work / "doctored.ranking.txt"
+        expect_error(report_ranking, work / "missing.ranking.txt")
+        rows = [f" 1.0e-06 0.0e+00 1.0e-09 {1e-6 * (RANKED_CELLS - index):e} cell_{index}"
+                for index in range(RANKED_CELLS)]
+        ranking.write_text("\n".join(rows) + "\n")
+        report_ranking(ranking)
+        ranking.write_text("\n".join(rows[:-1]) + "\n")
+        expect_error(report_ranking, ranking)
+        ranking.write_text("\n".join(rows[1:] + rows[:1]) + "\n")
+        expect_error(report_ranking, ranking)
 
     def bad_windows():
         expect_error(parse_windows, "FIGURE full_load_start_ns 100\nFIGURE full_load_end_ns 200\n")

@@ -31,4 +31,12 @@ read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
 report_activity_annotation
 report_power -format json -digits 6 > $::env(POWER_REPORT)
 
+# Rank the cells by their power in this window
+# report_power -highest_power_instances stops in this OpenSTA (invalid command name), while the
+# report of every instance comes sorted by total power.
+if {[info exists ::env(POWER_RANKING)]} {
+  report_power -instances [get_cells -hierarchical -filter "is_hierarchical == 0" *] -digits 6 \
+    > $::env(POWER_RANKING)
+}
+
 puts "POWER_WINDOW_DONE"
