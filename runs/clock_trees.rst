@@ -209,8 +209,78 @@ fast corner alone, after the setup repair with both corners:
 The one-corner repair added 167 fewer delay cells. With the slow corner out of
 its session it put 0.5 ns on a path that the slow corner needs, and a setup
 repair in a session with the slow corner alone then recovered that path
-without losing fast-corner hold. The sequence (setup with both corners, hold
-with the fast corner alone, setup with the slow corner alone) was tried only
-at the stage after the trees and has not been routed, so the flow of the
-release run still repairs hold with both corners loaded. The repair at
-global route would need the same three sessions.
+without losing fast-corner hold. The next trial ran that
+sequence at both repair stages.
+
+One-corner repair at both stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial started from run F's tree-stage database (byte-identical copy) and
+ran the repair after the trees and the repair at global route, each as four
+sessions: ``repair_design`` and setup with both corners, hold with the fast
+corner alone, ``repair_design``, setup and hold with the slow corner alone,
+and a last hold check with the fast corner alone. A one-corner session at
+global route routes every net again, since the router's state is not in the
+saved database. The scripts are kept as ``one_corner_repair.patch`` (made by
+``git diff`` against commit 884d86e, with its measurement script
+``flow/scripts/measure_corner.tcl``). Each figure below was measured in a
+session with one corner, placement parasitics after the trees and global
+routes after global route, without the flow's hold margins. A hold cell
+counts as into clk_cfg when the worst fast hold path through its output is
+captured by clk_cfg.
+
+.. list-table:: Two-corner repair (run F) against one-corner sessions (trial)
+   :header-rows: 1
+
+   * - Figure
+     - Run F, after the trees
+     - Trial, after the trees
+     - Run F, global route
+     - Trial, global route
+   * - Hold cells
+     - 937
+     - 766
+     - 1,113
+     - 876
+   * - Of which into clk_cfg (over 0.6 ns of fast hold slack)
+     - 193 (173)
+     - 23 (0)
+     - 264 (240)
+     - 24 (0)
+   * - Standard-cell area (um2)
+     - 950,370
+     - 947,864
+     - 963,524
+     - 960,073
+   * - Slow setup WNS (ns)
+     - -0.055
+     - +0.051
+     - -0.150 (10 endpoints)
+     - -0.122 (5 endpoints)
+   * - Slow hold WNS (ns)
+     - +0.026
+     - +0.026
+     - +0.020
+     - +0.124
+   * - Fast hold WNS (ns)
+     - +0.024
+     - +0.024
+     - +0.011
+     - +0.031
+   * - Run time
+     - 201 s, 7 threads
+     - 449 s, 6 threads
+     - 1,407 s, 7 threads
+     - 3,609 s, 5 threads
+
+The one-corner sessions removed 240 of the 264 hold cells into clk_cfg and
+left the hold cells of other paths about as they were (466 against 463 from
+clk_core to clk_core). Every slack figure is as good or better. The worst
+setup endpoint, g_port[0].u_port_read/_673_/D, is the same in both and is
+repaired after detailed routing in run F. The cost is run time: each
+one-corner session at global route spends 5 to 7 minutes routing again, and
+each full route moves clock and data wires by about 0.1 ns, so the last
+session does not time the wires on which setup was repaired. The trial was
+not routed in detail and the release flow still repairs with both corners
+loaded. An incremental route from the saved guides would remove both costs,
+and was not tried.
