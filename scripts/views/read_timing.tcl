@@ -97,3 +97,32 @@ dict for {interface patterns} $interfaces {
   }
   note "Ports $interface $mode $corner: [join $figures {, }]"
 }
+
+# Report the branch loop in func
+# The next program counter is computed and registered in one cycle, into the PC register and the
+# microcode address pins at the same edge, so both ends are timed from the PC register.
+if {$mode eq "func"} {
+  set pc_registers {}
+  set address_pins {}
+  foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    if {[regexp {^u_branch_unit\\?/pc\\?\[\d+\\?\]} $name]} {
+      lappend pc_registers $cell
+    }
+    if {[get_property $cell ref_name] eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+      lappend address_pins {*}[get_pins -of_objects $cell -filter "name =~ A_ADDR*"]
+    }
+  }
+  if {[llength $pc_registers] != 8 || [llength $address_pins] != 8} {
+    fail "branch loop: found [llength $pc_registers] PC registers and [llength $address_pins] microcode address pins, not 8 and 8"
+  }
+  set figures {}
+  foreach {label ends} [list "PC to microcode address" $address_pins "PC to PC" $pc_registers] {
+    set paths [find_timing_paths -from $pc_registers -to $ends -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+      fail "branch loop: no timed path $label"
+    }
+    lappend figures [format "%s %.3f ns" $label [sta::time_sta_ui [[lindex $paths 0] slack]]]
+  }
+  note "Branch loop $mode $corner, one clk_core cycle of [format %.3f [get_property [get_clocks clk_core] period]] ns: [join $figures {, }]"
+}
