@@ -1,16 +1,33 @@
-# Naos-PPE re-route of nets that extraction leaves open
+# Naos-PPE repair after detailed routing
 
 source [file join [file dirname [info script]] load.tcl]
 
-# List the loaded nets that a stage's extraction leaves without full parasitics
-# OpenRCX can leave a branch of a connected wire out of the net's resistor network (run F left
-# B_DIN[24] of a ring SRAM off its tie net, where the branch started mid-segment on Metal2), and
-# sign-off then reads the net as open. Extraction rewrites the wires of the database it reads,
-# so it runs in a session of its own, which this script starts with REROUTE_EXTRACT set.
+set edge_limit 0.14
+set larger_buffer {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+
+# Check a stage on its extracted wires, in a session of its own
+# This script starts that session with REROUTE_EXTRACT set to the stage, because extraction
+# rewrites the wires of the database it reads. The session lists the loaded nets that extraction
+# leaves without full parasitics, and the clock buffers whose sinks see slower edges than
+# edge_limit at the typical corner, where sign-off judges clock edges (at most 0.15 ns).
+# OpenRCX can leave a branch of a connected wire out of the net's resistor network: run F's first
+# sign-off run read B_DIN[24] of a ring SRAM as open on its tie net, where the branch started
+# mid-segment on Metal2.
 if {[info exists ::env(REROUTE_EXTRACT)]} {
   set stage $::env(REROUTE_EXTRACT)
-  read_views
+
+  # Read the typical corner alone
+  define_corners typ
+  foreach lib $::env(SLOW_LIBS) {
+    set typical [string map {slow_1p08V_125C typ_1p20V_25C} $lib]
+    if {$typical eq $lib || ![file exists $typical]} {
+      error "no typical view beside $lib"
+    }
+    read_liberty -corner typ $typical
+  }
   read_db $flow_dir/$stage.odb
+
+  # Extract with the kit's rules and via cut resistances
   foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
@@ -38,27 +55,67 @@ if {[info exists ::env(REROUTE_EXTRACT)]} {
     if {$net eq "" || ![llength [sta::net_load_pins $net]]} continue
     lappend names [get_full_name $net]
   }
+  set names [lsort -unique $names]
   set stream [open $flow_dir/reports/${stage}_open_nets.txt w]
-  puts $stream [join [lsort -unique $names] \n]
+  puts $stream [join $names \n]
   close $stream
-  puts "Loaded nets without full parasitics: [llength [lsort -unique $names]]"
+  puts "Loaded nets without full parasitics: [llength $names]"
+
+  # Find the clock pins with slow edges and their drivers
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+  set pins [get_pins -hierarchical {*/CLK */A_CLK */B_CLK}]
+  if {![llength $pins]} {
+    error "no clock pins found"
+  }
+  set drivers {}
+  set worst 0.0
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} continue
+    set worst [expr {max($worst, $slew)}]
+    if {$slew <= $edge_limit} continue
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "[get_full_name $pin] has a slow edge and no single driver"
+    }
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    puts [format "Clock edge %.3f ns at %s, driven by %s" $slew [get_full_name $pin] $cell]
+    lappend drivers $cell
+  }
+  set drivers [lsort -unique $drivers]
+  set stream [open $flow_dir/reports/${stage}_slow_clock_drivers.txt w]
+  puts $stream [join $drivers \n]
+  close $stream
+  puts [format "Clock pins: %d, slowest edge %.3f ns, drivers of edges over %.2f ns: %d" [llength $pins] \
+    $worst $edge_limit [llength $drivers]]
   exit
 }
 
-# Extract a saved stage in a session of its own and read back its open nets
-proc open_nets {stage} {
+# Check a saved stage in a session of its own and read back its lists
+proc check_stage {stage} {
   global flow_dir
   exec env REROUTE_EXTRACT=$stage openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
     [file join $::flow_scripts reroute.tcl] >@ stdout 2>@ stderr
-  set stream [open $flow_dir/reports/${stage}_open_nets.txt]
-  set names [split [string trim [read $stream]] \n]
-  close $stream
-  return [lsearch -all -inline -not -exact $names ""]
+  set lists {}
+  foreach list {open_nets slow_clock_drivers} {
+    set stream [open $flow_dir/reports/${stage}_$list.txt]
+    lappend lists [lsearch -all -inline -not -exact [split [string trim [read $stream]] \n] ""]
+    close $stream
+  }
+  return $lists
 }
 
 load_stage 5_2_route
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set route_args [list -verbose 1 -output_drc $flow_dir/reports/reroute_drc.rpt]
 
 # Take the trees' non-default rules off
 # Read back from the database, the clock wires break the rules' doubled spacing at the Metal1 rails
@@ -73,28 +130,88 @@ foreach net [$block getNets] {
   }
 }
 puts "Non-default rules taken off $rules nets"
-set route_args [list -verbose 1 -output_drc $flow_dir/reports/reroute_drc.rpt]
 
-# Route the open nets again until extraction reads every net whole
+# Repair until the extracted wires show no open net and no slow clock edge
 for {set round 1} {1} {incr round} {
   save_stage 5_3_reroute
-  set names [open_nets 5_3_reroute]
-  puts "Round $round: [llength $names] nets read as open[expr {[llength $names] ? ": [join $names {, }]" : ""}]"
-  if {![llength $names]} break
+  lassign [check_stage 5_3_reroute] open_nets slow_drivers
+  puts "Round $round: [llength $open_nets] nets read as open, [llength $slow_drivers] clock buffers too weak"
+  if {![llength $open_nets] && ![llength $slow_drivers]} break
   if {$round > 3} {
-    error "extraction still reads [llength $names] nets as open after three routes"
+    error "the routed wires still have open nets or slow clock edges after three rounds"
   }
-  foreach name $names {
+  set touched {}
+  foreach name $open_nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "no net $name in the database"
     }
+    dict set touched $name $net
+  }
+
+  # Give each weak clock buffer the next drive strength
+  # The tree stage sizes the running buffers on placement parasitics. Run F's routed leaf net
+  # of clkbuf_1_0__f_rx_clk1_regs, a sg13g2_buf_2, gave 0.204 ns edges at six registers.
+  if {[llength $slow_drivers]} {
+    remove_fillers
+    global_route -start_incremental
+    set places {}
+    foreach inst [$block getInsts] {
+      dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+    foreach name $slow_drivers {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "no cell $name in the database"
+      }
+      set master [[$inst getMaster] getName]
+      if {![dict exists $larger_buffer $master]} {
+        error "$name is a $master, which has no larger buffer to take its place"
+      }
+      $inst swapMaster [[ord::get_db] findMaster [dict get $larger_buffer $master]]
+      puts "$name: $master replaced by [dict get $larger_buffer $master]"
+    }
+
+    # Legalize the resized cells alone
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $slow_drivers [$inst getName]] >= 0} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Route the nets of every cell that moved or changed
+    foreach inst [$block getInsts] {
+      set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+      if {[dict exists $places [$inst getName]] && [dict get $places [$inst getName]] eq $now} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+    global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_reroute.rpt
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+  }
+
+  # Clear the wires of the listed nets and route them again
+  foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  puts "Round $round: routing [dict size $touched] nets again"
   detailed_route {*}$route_args
-  check_antennas -report_file $flow_dir/reports/antennas_reroute.txt
+  if {[check_antennas -report_file $flow_dir/reports/antennas_reroute.txt]} {
+    error "the routed nets break the antenna rules"
+  }
   if {![design_is_routed]} {
     error "the design has unrouted nets"
   }
