@@ -9,19 +9,19 @@ east edge, clk_core, rst_n and the test controls enter on the north edge, and
 the scan chain ends are on the south edge. The supply is taken from TopMetal2
 straps across the whole core.
 
-The block is not signed off. The sign-off run on its latest layout ended OPEN,
-and two items remain on the pending list (see Open items). The figures in this
-guide are those of run D, the third routed layout (flow scripts of commit
-f8bc350), as the record Third routed layout (run D) gives them, unless another
-run is named. The tree stage has changed since run D, so a layout built at the
-head of the repository will have other clock figures.
+This guide describes release 1.0. Its layout is run F, which the record
+Release run (run F) describes: every stage from synthesis to detailed
+routing was built by one ``make signoff`` from an empty build folder at
+commit 1e4523a, and the re-route stage, the final database, the GDS and the
+sign-off run were rebuilt from that routed database at commit 63f2e90.
+The sign-off command's run on it ended SIGNOFF PASS. The figures in this guide are run F's unless another run is named.
 
 Pins and outline
 ----------------
 
-In run D the die is 2538.24 x 1693.44 um and the core 2518.08 x 1670.76 um,
+In run F the die is 2538.24 x 1693.44 um and the core 2518.08 x 1670.76 um,
 from (10.08, 11.34) to (2528.16, 1682.10). Positions below are pin centres in
-die coordinates, with the origin at the lower-left corner, read from run D's
+die coordinates, with the origin at the lower-left corner, read from run F's
 routed database. Signal pins are 0.4 um in from the die edge, on Metal3
 (0.8 x 0.2 um) on the west and east edges and on Metal2 (0.2 x 0.8 um) on the
 north and south edges.
@@ -182,12 +182,12 @@ the gates.
 
 The table gives the insertion delay from the pin to the register and SRAM
 clock pins, as the project's clock tree check (``make clock-tree-report``)
-measured it on run D's extracted wires. It reads the late arrival with the 5%
+measured it on run F's extracted wires. It reads the late arrival with the 5%
 derate at the slow corner. The targets are 3.0 ns for clk_core through the
 root gate, 2.7 ns for the other trees and 0.6 ns of skew within each domain,
-and run D meets all of them.
+and run F meets all of them.
 
-.. list-table:: Clock insertion delay and skew, run D, slow corner
+.. list-table:: Clock insertion delay and skew, run F, slow corner, late arrival
    :header-rows: 1
 
    * - Clock
@@ -196,67 +196,76 @@ and run D meets all of them.
      - Sinks
      - Latest (ns)
      - Earliest (ns)
+     - Mean (ns)
      - Skew (ns)
    * - clk_core through the root gate
      - clk_core, north
      - 8.695
      - 6,418
-     - 2.594
-     - 2.026
-     - 0.567
+     - 2.611
+     - 2.023
+     - 2.391
+     - 0.588
    * - clk_core free-running and clk_slow
      - clk_core, north
      - 8.695 (clk_slow passes every fourth pulse)
      - 100
-     - 2.250
-     - 2.068
-     - 0.182
+     - 2.331
+     - 2.078
+     - 2.152
+     - 0.253
    * - clk_cfg
      - none, generated from clk_core
      - 17.39
      - 116
-     - 2.285
-     - 2.229
-     - 0.056
+     - 2.272
+     - 2.221
+     - 2.253
+     - 0.051
    * - rx_clk0
      - rx_clk0, west
      - 39.996
      - 367
-     - 1.761
-     - 1.636
-     - 0.125
+     - 2.032
+     - 1.690
+     - 1.848
+     - 0.342
    * - rx_clk1
      - rx_clk1, west
      - 39.996
      - 367
-     - 2.057
-     - 1.786
-     - 0.271
+     - 2.120
+     - 1.840
+     - 1.895
+     - 0.280
    * - rx_clk2
      - rx_clk2, west
      - 39.996
      - 367
-     - 1.966
-     - 1.659
-     - 0.307
+     - 2.110
+     - 1.759
+     - 1.919
+     - 0.351
    * - rx_clk3
      - rx_clk3, west
      - 39.996
      - 367
-     - 1.885
-     - 1.620
-     - 0.265
+     - 1.976
+     - 1.755
+     - 1.853
+     - 0.221
 
 The gated tree under the root gate holds 6,408 flops, the eight ring SRAM read
 ports, the microcode SRAM and the connection SRAM. The DMA engine that receives
 the streams shares clk_core, and the stream budgets count from the mean
 register arrival of clk_core (see Port timing). Balance the chip's clk_core
 tree so that the DMA engine's registers and the block's mean arrival coincide.
-The plan sized the gated tree at 3.0 ns to match the DMA engine, and run D's
-tree is shorter, so the block's pin can be fed later than the DMA engine's by
-the difference. The mean arrival itself is not in run D's record, only the
-range from 2.026 to 2.594 ns. The insertion delays at the fast and typical
-corners were not measured.
+The flow's final stage reports that mean, taken midway between the early and
+the late arrival as the port budgets take it: 2.277 ns at the slow corner and
+1.003 ns at the fast corner for the 6,408 flops of the gated tree, from
+1.927 to 2.487 ns and from 0.855 to 1.092 ns. The plan sized the gated tree at
+3.0 ns to match the DMA engine, so the block's pin can be fed later than the
+DMA engine's by the difference. The typical corner was not measured.
 
 The rx_clkN period of 39.996 ns allows 100 ppm on 25 MHz. The MII inputs count
 from the rx_clkN pin edge, so the receive trees' insertion delay is inside the
@@ -307,8 +316,9 @@ releases it through its own synchronizer, at the second edge of its own clock
 after rst_n rises, and the gated core leaves reset one clk_core edge after the
 free-running logic through four regional retiming flops. Inside the block,
 ``func`` bounds rst_n to one clk_core period (8.695 ns) from the pin with no
-hold check, and recovery and removal were met at all reset pins at both
-corners in run D.
+hold check. In run F, recovery and removal are met at every reset pin at the
+slow, typical and fast corners, with at least 2.704 ns of recovery and
+0.144 ns of removal slack.
 
 .. list-table::
    :header-rows: 1
@@ -461,20 +471,56 @@ period in ``func`` (0.261 ns for clk_core, 0.522 ns for clk_cfg and 1.2 ns for
 rx_clkN) and 1.2 ns in ``shift``, with 50 ps of hold uncertainty and 5%
 on-chip variation early and late throughout.
 
-In run D the worst setup slack in ``func`` at the slow corner is +0.404 ns, at
-s_axil_phase, and +0.709 ns between registers. The worst hold slack is
-+0.026 ns in ``func`` and +0.020 ns in ``shift``.
+The table gives run F's worst slack at each interface's ports, from the
+timing read-back of ``make views`` (the routed netlist with its SPEF and the
+standalone SDC in OpenSTA, one corner a session). An input is judged at the
+registers it reaches and an output at its port.
+
+.. list-table:: Worst port slack in ``func``, run F, worst of the slow and fast corners (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - MII
+     - +19.098
+     - +8.341
+     -
+     -
+   * - AXI4-Stream
+     - +1.411
+     - +0.167
+     - +3.147
+     - +0.125
+   * - AXI4-Lite, with s_axil_phase
+     - +7.541
+     - +0.035
+     - +0.334
+     - +0.173
+   * - scan
+     - +2.939
+     - +0.136
+     - +3.261
+     - +0.252
+
+In ``shift`` the thinnest port slack is the hold of the MII inputs at the
+fast corner, +0.007 ns. The sign-off command's figures for the whole block
+are +0.334 ns of setup in ``func`` at the slow corner, at s_axil_phase, and
++0.768 ns between registers, with +0.034 ns of hold in ``func`` and
++0.006 ns in ``shift`` (mii2_rxd[1]), both at the fast corner.
 
 Power
 -----
 
 The block has one supply, VDD and VSS. Its pins are the TopMetal2 straps, 22
 for each net, horizontal, 2.2 um wide and 2518.08 um long across the whole
-core (x 10.08 to 2528.16). In run D the VSS straps are centred at
-y = 24.94 + 75.6 k um and the VDD straps at y = 31.14 + 75.6 k um, for k = 0 to
-21. Connect your grid to all of them.
+core (x 10.08 to 2528.16). The VSS straps are centred at y = 24.94 + 75.6 k um
+and the VDD straps at y = 31.14 + 75.6 k um, for k = 0 to 21. Connect your
+grid to all of them.
 
-.. list-table:: Power grid, run D
+.. list-table:: Power grid, run F
    :header-rows: 1
 
    * - Layer
@@ -487,6 +533,11 @@ y = 24.94 + 75.6 k um and the VDD straps at y = 31.14 + 75.6 k um, for k = 0 to
      - the SRAMs' own upright supply pins
      -
    * - Metal5
+     - core stripes, each over a Metal1 rail of its own net (one VDD and one
+       VSS rail every 20 rows), joined to the rail and to TopMetal1 by the
+       via stacks at every strap of that net; 26 for each net
+     - 1.6 wide, 75.6 pitch
+   * - Metal5
      - stripes across each SRAM, joining its Metal4 pins to TopMetal1
      - 2.0 wide, 20.0 pitch
    * - TopMetal1
@@ -497,13 +548,13 @@ y = 24.94 + 75.6 k um and the VDD straps at y = 31.14 + 75.6 k um, for k = 0 to
      - 2.2 wide, 75.6 pitch, VDD and VSS 4.0 apart
 
 VDDARRAY of each SRAM is joined to VDD inside the block. Signals are routed on
-Metal2 to Metal5 only, and in run D Metal5 carries no core stripes.
+Metal2 to Metal5.
 
-The block's share of the chip's IR drop is 3% of the supply on each rail. The
-sign-off ir check passed on run D within that limit, feeding each rail over
-its TopMetal2 pins, so the limit holds only if your grid feeds all of them.
-The block's own static drop per rail is not in run D's record, and current
-density in the grid was not judged.
+The block's share of the chip's IR drop is 3% of the supply on each rail.
+In run F the block's own static drop is 0.038% on VDD and 0.035% on VSS.
+The sign-off ir check feeds each rail over its TopMetal2 pins, so the
+figure holds only if your grid feeds all of them. Current density in the grid
+was not judged.
 
 Scan
 ----
@@ -513,7 +564,7 @@ stages of each synchronizer are adjacent in the chain. Chains are stitched
 after placement, so their order is in the layout's netlist and not in the RTL.
 The clk_core flops are split evenly over eleven chains.
 
-.. list-table:: Scan chains, run D
+.. list-table:: Scan chains, run F
    :header-rows: 1
 
    * - Chains
@@ -529,7 +580,7 @@ The clk_core flops are split evenly over eleven chains.
      - clk_core (gated, free-running and clk_slow)
      - 591 or 592, 6,508 in all
 
-These counts are run D's clock tree sinks less the SRAM clock pins, 8,084
+These counts are run F's clock tree sinks less the SRAM clock pins, 8,084
 flops in all.
 
 .. list-table:: Modes
@@ -556,8 +607,9 @@ In ``shift`` hold rst_n high, because it reaches the flops directly and
 asserts asynchronously. Each chain shifts on its own clock, so the tester
 drives clk_core and all four rx_clkN. In ``func`` hold test_mode and scan_en
 at 0, and scan_in is unused. The project's scan shift check (``make
-scan-shift``) simulates shifting through all sixteen chains of run D's
-final database, and each chain shifted its pattern in its own length.
+scan-shift``) simulates shifting through all sixteen chains of run F's
+final database at 40 ns, and each chain shifted its 656-bit pattern in
+exactly its own length.
 
 SRAMs
 -----
@@ -566,7 +618,7 @@ The block contains ten SRAM macros of the kit. Their BIST inputs are tied
 inactive and their byte masks to all ones, so you cannot reach their BIST
 from outside the block.
 
-.. list-table:: SRAM macros, placement in run D (die coordinates, um)
+.. list-table:: SRAM macros, placement in run F (die coordinates, um)
    :header-rows: 1
 
    * - Macro
@@ -612,9 +664,9 @@ corner, where the standard cells use -40 C:
 * the read access times of 6.56, 5.15 and 6.42 ns at the slow corner and the
   margins at the DOUT registers (Naos-PPE plan, section Memories)
 * the setup and hold slack of the paths to and from the SRAM pins, within run
-  D's worst figures above
-* the slew limit of 0.5952 ns at the SRAM inputs, against which run D's worst
-  slew is 0.429 ns at an A_DIN pin
+  F's worst figures above
+* the slew limit of 0.5952 ns at the SRAM inputs, against which run F's worst
+  slew is 0.449 ns at an A_DIN pin (slow corner)
 * the clock insertion delay and skew figures, which count the SRAM clock pins
   as sinks
 
@@ -632,6 +684,17 @@ database:
 * Verilog netlists with and without supply pins
 * a SPEF for each extraction corner
 * a standalone SDC for each mode, ``func`` and ``shift``
+
+Run ``make views NUM_CORES=3`` after ``make signoff``. It writes into
+``build/views`` and reads each view back with the tool that would use it:
+the LEF and both Liberty models in OpenROAD, and the netlist with each SPEF and
+SDC in OpenSTA, in ``func`` and ``shift`` at both corners. The report
+``build/views/views_report.txt`` says what was read, and the target fails when
+a view cannot be read, a net has no parasitics or an SDC sources a file or
+uses a variable. On run F it took 610 s, and every net of the netlist was
+annotated in each corner. The SDCs are written by
+``scripts/views/write_sdc.tcl`` with literal numbers, from the constraints
+that the flow and sign-off read.
 
 Liberty model
 ~~~~~~~~~~~~~
@@ -667,27 +730,68 @@ cell area, not the outline. ``shift`` has no model: use the netlist with the
 Stop/restart test and idle power
 --------------------------------
 
-``make stop-restart`` runs the testbench's stop_restart run. It stops each
-receive clock at least three times during traffic, with the payload stream held
-off through one of the stops, and then sweeps stops of 1 us and 20 us at chosen
-edges after a frame's end and in the middle of frames. Each frame and counter
-is checked against the reference model. The figure in the README, a pass in
-about 45,000 clk_core cycles against a limit of 50,000 with no frame lost,
-comes from the testbench run at commit e8d788b.
+``make stop-restart`` runs the testbench's stop_restart run twice, on the RTL
+and on the final netlist (``build/flow/final.v``, zero-delay, with cell
+models from the Liberty functions and no SDF), each under Verilator. While all
+four ports receive at line rate, each receive clock is stopped three times in
+the middle of a frame, for 1 to 10 us, at rx_dv high. The test checks every
+frame and counter against the reference model, and the script then reports:
+
+* the traffic cycles, from the start of the traffic to the drain of its last
+  frame, against the limit of 50,000 clk_core cycles
+* the frames that each port delivered against those expected, with any that
+  failed a check or never came out
+* each stop with its length and position, and the stopped port's next
+  complete frame with the time it arrived after the restart
+
+A pause of 40 ns and a stop while rx_dv is low are listed but not counted, and
+the run ends with a sweep of stops of 1 us and 20 us at chosen edges, whose
+checks are part of the bench verdict. On run F both parts passed in 45,079
+traffic cycles. The ports delivered 33, 23, 24 and 27 frames, every one
+expected, and after each of the twelve test stops the port's next frame
+arrived complete, 7.4 to 17.9 us after the restart. Both parts together took
+217 s.
 
 ``make power-ratio-final`` simulates the testbench's workload run on the final
-netlist with its extraction and propagated clocks, takes the idle window
-(links up, no traffic) and the full-load window (four ports at line rate with
-64-byte frames), and reports standard-cell power at the typical corner for
-each. The figure of 0.2023 against the limit of 0.20 (idle 0.880 mW, full load
-4.347 mW) comes from run D's final netlist.
+netlist, zero-delay, and measures standard-cell power in OpenROAD on the final
+database with its extraction (``build/flow/final.spef``), propagated clocks
+and the typical corner (1.2 V, 25 C). It takes two windows of that run: full
+load, with all four ports at line rate with 64-byte frames, from 18,326 ns to
+284,835 ns, and idle, with the links up and no traffic, from 287,765 ns to
+311,149 ns. The SRAMs' own power is left out of both figures, and so is glitch
+power, since the activity comes from a run without delays. On run F:
+
+.. list-table:: Idle-power figure, run F, typical corner
+   :header-rows: 1
+
+   * - Window
+     - Standard cells (mW)
+     - Sequential (mW)
+     - Combinational (mW)
+     - Clock (mW)
+   * - full load
+     - 4.2533
+     - 1.1681
+     - 0.3783
+     - 2.7069
+   * - idle
+     - 0.7846
+     - 0.2522
+     - 0.0665
+     - 0.4659
+
+The ratio is 0.1845 against the limit of 0.20. Most of the idle power is in
+the clock that keeps running: the trunk gates and buffers at the root, the
+free-running and clk_slow branches, and the MII trees, whose clocks run
+while the links are up. The script lists the 25 cells with the highest power
+in the idle window.
 
 What was not checked
 --------------------
 
 * The kit's extra DRC rule sets are left out of the sign-off configuration,
   as a release of over 10,000 cells leaves them out, and were not run on
-  run D. The front-end, back-end and well decks found nothing on run D. On
+  run F. The front-end, back-end and well decks found nothing on run F. On
   run C, extra sets 0, 1, 2, 3 and 5 were clean, while set 4, which holds the
   latch-up rules and runs flat on one core, had no verdict after 2 h 15 min in
   one run and 5 h 13 min in the next (record Second full pass to GDS, section
@@ -699,28 +803,28 @@ What was not checked
   no constraints of its own, and no fault coverage was measured.
 * The testbench does not run ``shift``. Shifting is covered by the scan shift
   check on the final database alone.
-* The repair stage on the routed layout (``make eco``) is out of the flow,
-  because its detailed route diverged in three trials. Its present version has
-  not been run.
-* The tree stage of commit 96da972, which answers the open clock edges, has
-  not been routed, so the head of the repository has no routed layout yet.
+* Current density in the power grid and on signal wires was not judged.
+* The stop/restart test on the netlist is zero-delay, without SDF.
+* The repair stage on the routed layout (``make eco``) is out of the flow. It
+  converged once on run F's routed database (record Repair stage on the
+  routed layout), and no GDS or sign-off run was made from its result.
 
 Open items
 ----------
 
-The sign-off pending list holds two items, both from run D:
+The sign-off pending list is empty, and run F passed every check of the
+sign-off command and every one of the project's own checks. Three figures
+have little room, and you should keep them in mind at the top level:
 
-* The clock edges at three free-running registers at the AXI4-Lite ports
-  (cfg_request_seen, cfg_enable and s_axil_phase) are 219 ps at the typical
-  corner, against a limit of 150 ps. A long-wire repeater of the free-running
-  tree drives five registers beside it and these three a millimetre away. The
-  tree stage now gives such a far group a buffer of its own, which has not
-  been laid out.
-* The idle to full-load power ratio misses its limit (see Stop/restart test
-  and idle power). The tree stage now builds the hand-made clock chains from
-  sg13g2_buf_8, which lowered the ratio at the tree stage from 0.1981 to
-  0.1959. That change has not been routed and is not expected to meet the
-  target with margin on its own.
+* Hold in ``shift`` at the MII inputs is +0.006 ns at the fast corner
+  (mii2_rxd[1]), counted from the mean rx_clk2 register arrival. A tester that
+  drives the MII pins later than the SDC assumes does not erode it, and one
+  that drives them earlier does.
+* Hold in ``func`` is +0.034 ns at the fast corner, inside the block.
+* The skew of the gated clk_core tree is 0.588 ns against its limit of
+  0.6 ns, which the port budgets already include.
 
-The other checks of the sign-off run on run D passed (28 in all), and so did
-the project's own clock and scan checks.
+The flow repairs hold with both corners in one session, which adds about 240
+delay cells on paths into clk_cfg that sign-off does not need (record Clock
+trees, section One-corner repair at both stages). They cost area and some
+switching power, not timing.

@@ -9,90 +9,122 @@ descriptor on another. Configuration and counters are on AXI4-Lite. The block
 is implemented flat, as one level `naos_ppe`, on IHP SG13G2, with about
 32,000 cells and ten SRAM macros.
 
-![Routed layout](runs/layout_routed.png)
+This is release 1.0. Its layout is run F (`runs/release_run.rst`). `make
+signoff NUM_CORES=7 SIGNOFF_ARGS=--record` built every stage through detailed
+routing from an empty build folder at commit 1e4523a, and the same command at
+commit 48476c3 ran the repair stage after routing on that routed database and
+rebuilt the final database, the GDS, the sign-off run and the project's own
+checks. The hand-off views and the stop/restart test were built from that
+final database at commit ab20f87, whose scripts are those of this release.
 
-Routed layout of run D (runs/third_layout.rst, flow scripts of commit
-f8bc350), standard cells coloured by unit, fill not drawn, macros in grey.
+![Routed layout of run F](runs/layout_routed.png)
 
-The design is **not signed off**. The table gives each target of the
-specification against the latest measurement, with the run that made it.
+Routed layout of run F. Standard cells are coloured by unit, fill is not
+drawn, and the SRAMs are light grey.
 
-| Target | Limit | Measured | Run |
+| Colour | Unit | Colour | Unit |
 |---|---|---|---|
-| Size (logic cells) | about 32,000 | 31,509 (33,499 cells in all, as the sign-off command counts them) | run D, runs/third_layout.rst |
-| Frame overhead (cycles) | 4 | 4 | testbench `workload` at e8d788b |
-| Verdict latency (cycles) | 8 | 6 | testbench `workload` at e8d788b |
-| Placed setup slack, clk_core, slow corner | -0.43 ns or better | +0.644 ns | placement at e8d788b (landing check), runs/runs.rst |
-| Routed setup slack, sign-off, every mode and corner | 0 | met: +0.404 ns (s_axil_phase), +0.709 ns between registers | run D, runs/third_layout.rst |
-| Routed hold slack, sign-off | 0 | met: +0.026 ns in `func`, +0.020 ns in `shift` (-0.252 ns in run C) | run D, runs/third_layout.rst |
-| Slew, capacitance and fanout limits | Liberty's and the SDC's | met: worst slew 0.429 ns against 0.595 ns at an SRAM input | run D, runs/third_layout.rst |
-| Clock edges | 150 ps | 219 ps at three free-running registers, typical corner | run D, runs/third_layout.rst |
-| DRC, the kit's decks | no marker | front-end, back-end and well decks clean; the extra rule sets are left out, as at a release (on run C five of six were clean and the latch-up set had no verdict after 5 h 13 min) | run D, runs/third_layout.rst |
-| Utilization at the start of placement | 52% | 52.0% | floorplan at e8d788b |
-| Die aspect | 1.5:1 | 1.499:1 (2537.76 x 1693.44 um die, 2517.60 x 1670.76 um core) | floorplan at e8d788b |
-| Insertion delay, clk_core through the root gate | 3.0 ns | 2.594 ns | run D, own check on the extracted layout |
-| Insertion delay, other trees | 2.7 ns | 2.285 ns at most (clk_cfg) | run D, own check |
-| Skew per domain | 0.6 ns | 0.567 ns at most (clk_core through the root gate); MII trees 0.307 ns at most (0.728 ns in run C) | run D, own check |
-| Idle to full-load standard-cell power | 0.20 | 0.2023 on the final netlist (0.230 in run C) | run D, runs/third_layout.rst |
-| Stop/restart test | under 50,000 cycles, no loss | passes in about 45,000 cycles | testbench `stop_restart` at e8d788b |
-| Coverage | 90% of lines and branches | 99.6% lines, 99.2% branches | sign-off run on run D, runs/verification.rst |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off run on run D |
+| blue | port_rx | brown | conn_lookup |
+| green | port_read | pink | desc_build |
+| orange | port_monitor | indigo | reg_file |
+| purple | read_ctrl | teal | axil_slave |
+| cyan | field_extract | black | clock_reset |
+| yellow | mac_match | red | branch_unit |
+| light green | csum_check | grey | buffers and repair cells outside a unit |
+
+The sign-off command's run on run F ended **SIGNOFF PASS**, with 29 checks
+passed and none open, and every one of the project's own checks passed.
+
+## Targets
+
+Every row is measured on run F. "Sign-off" is the `signoff` command's run on
+it, "own check" one of the project's scripts that `make signoff` runs after
+it, and "views" the timing read-back of `make views` (netlist, SPEF and
+standalone SDC in OpenSTA, one corner a session).
+
+| Target | Limit | Run F | Source |
+|---|---|---|---|
+| Core clock, slow corner (1.08 V, 125 C) | 115 MHz, 8.695 ns | setup met: +0.334 ns worst (s_axil_phase), +0.768 ns between registers | sign-off |
+| Clock uncertainty | setup 3% of each period, hold 50 ps | 0.261, 0.522 and 1.2 ns setup, 0.05 ns hold, in both modes' SDC | sign-off `sdc` |
+| Hold | 0 | +0.034 ns in `func`, +0.006 ns in `shift` (mii2_rxd[1]), fast corner | sign-off |
+| MII inputs | 20 ns max, 10 ns min after rx_clk | worst slack +19.098 ns setup, +8.341 ns hold | views |
+| Host streams | 3.9 ns input, 4.3 ns output delay | inputs +1.411 / +0.167 ns, outputs +3.147 / +0.125 ns (setup / hold) | views |
+| AXI4-Lite | 7.0 ns each way | inputs +7.541 / +0.035 ns, outputs +0.334 / +0.173 ns (setup / hold) | views |
+| Recovery and removal | met at every reset pin, both corners | recovery +2.704 ns, removal +0.144 ns, worst of three corners | sign-off |
+| Skew per domain | 0.6 ns | 0.588 ns (clk_core through the root gate), 0.351 ns at most on the MII trees | own check |
+| Insertion delay | 3.0 ns clk_core through the root gate, 2.7 ns elsewhere | 2.611 ns; 2.331 ns at most elsewhere | own check |
+| Clock edges, typical corner | 150 ps | 117 ps | sign-off |
+| Idle to full-load standard-cell power | 0.20 | 0.1845 on the final netlist with its extraction (idle 0.785 mW, full load 4.253 mW, typical corner, SRAMs left out) | own check |
+| Outline | rectangle, 1.5:1, die area at most 4,340,000 um2 | 2538.24 x 1693.44 um, 1.499:1, 4,298,357 um2 | sign-off `goals` |
+| Starting utilization | 52% | 51.95% | own check |
+| Pin sides | MII west in port order, streams and AXI4-Lite east, clock and reset north | as required; scan chain ends south | own check |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing above | sign-off `routing` |
+| Grid layers | Metal5, TopMetal1, TopMetal2 | Metal5 stripes over the rails and across the SRAMs, TopMetal1 straps, TopMetal2 straps as the supply pins | flow, sign-off `grid` |
+| Static IR drop | 3% per rail | VDD 0.038%, VSS 0.035% | sign-off `ir` |
+| Branch selection | one cycle | next program counter registered every cycle; loop slack +1.817 ns to the microcode address, +2.535 ns back to the PC | views |
+| Frame overhead | N + 4 cycles | 4 | sign-off `goals` |
+| Verdict latency | N + 8 cycles | 6 | sign-off `goals` |
+| Stop/restart test | under 50,000 core cycles, no loss | 45,079 traffic cycles on the RTL and the netlist, no frame lost, each stopped port's next frame complete | `make stop-restart` |
+| Cells | about 32,000 | 31,509 logic cells (33,499 synthesized, 44,228 placed with trees, repair, ties and taps) | sign-off `size` |
+| DRC | no marker | the kit's main decks clean; extra rule sets and density not run | sign-off `drc` |
+| LVS | match | clean, 503,119 instances and 44,868 nets compared | sign-off `lvs` |
+| Scan | 16 chains, shift at 25 MHz | all 16 chains (8,084 flops, longest 592) shift a 656-bit pattern in exactly their length on the final database, at 40 ns | own check |
+| Coverage | 90% of lines and branches | 99.6% lines, 99.2% branches | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off `mutants` |
+
 
 ## Status
 
 Closed: the specification and interface, the reference model and cases, the
-RTL of every unit at full size, the testbench (eleven runs, all passing, with
-coverage and mutants above their bars), the constraints of both modes, the
-clock-domain crossings, and the flow from synthesis to a routed, filled GDS
-with sixteen stitched scan chains. The landing check runs the flow through
-detailed placement from a clean checkout in about 15 minutes.
+RTL of every unit at full size, the testbench (eleven runs, with coverage and
+mutants above their bars), the constraints of both modes, the clock-domain
+crossings, the flow from synthesis to a routed, filled GDS with sixteen
+stitched scan chains, the repair stage after routing, the hand-off views and
+the integration notes. `signoff/pending` is empty. The landing check runs the
+flow through placement from a clean checkout in about 15 minutes.
 
-Run C, the second full pass (runs/second_full_pass.rst), was built by `make
-signoff` from an empty build folder and judged by the sign-off command in
-every check. Run D (runs/third_layout.rst) is the latest layout, from the
-flow scripts of commit f8bc350: it starts from run C's placement, which those
-scripts build unchanged, and answers run C's misses. The tree stage has
-changed since (commit 96da972, below), so `make signoff` at the head of the
-repository builds a layout that has not been routed yet. The sign-off command ran every check on it, with the
-kit's extra DRC rule sets left out as a release of this size leaves them out,
-and ended OPEN: 28 checks passed, and `clocks` fails only under its pending
-row. Setup and hold are met in both modes at every corner, every slew,
-capacitance and fanout limit is met, the GDS is clean in the kit's main
-decks, and the project's own clock check passes in every domain. What is
-open is listed in `signoff/pending`:
+Open or thin, each written down in the records:
 
-- Clock edges of 219 ps (150) at three free-running registers at the
-  AXI4-Lite ports, a millimetre from the other registers on their leaf net.
-  The tree stage now gives such a far group a buffer of its own; that is not
-  yet routed.
-- The idle to full-load power ratio, 0.2023 against 0.20. The tree stage now
-  builds the hand-made clock chains from buf_8 rather than buf_16, which
-  lowered the ratio at the tree stage from 0.1981 to 0.1959; that is not yet
-  routed, and is not expected to meet the target with margin on its own.
+- Run F was not built by a single command. The flow through detailed routing
+  ran from an empty build folder at commit 1e4523a. Its first sign-off run
+  failed `parasitics` (one tie net read as open by the extractor) and
+  `clocks` (202 ps edges behind one MII leaf buffer), and the repair stage
+  after routing, added for both, was then run on that routed database by the
+  same `make signoff` at commit 48476c3. No second run from an empty folder
+  at that commit was made.
+- Hold in `shift` has +6 ps at one MII input at the fast corner.
+- The flow repairs with both corners in one session, which inserts hold
+  cells that only that view needs: 264 of 1,113 at global route sit on paths
+  into clk_cfg. Repair in one-corner sessions removed 240 of them in a trial
+  up to global route (runs/clock_trees.rst), and is not in the flow yet.
+- `make eco`, the repair stage for later changes, converged once on run F's
+  routed database (runs/repair_stage.rst) but is not a stage of `make
+  signoff`, and its result was not judged by the sign-off command.
+- The kit's extra DRC rule sets and a density check were not run; on run C
+  the latch-up set had no verdict after 5 h 13 min.
 
-The kit's extra DRC rule sets are left out of the configuration: on run C,
-five of the six were clean, and the latch-up set, which runs flat on one core,
-had no verdict after 5 h 13 min.
-
-The repair stage on the routed layout (`make eco`) is out of the chain:
-routing only its changed nets diverged in three trials, and its new version,
-which routes every net again, has not been run. No testbench run is open.
-The runs that decided something are recorded under `runs/`.
+The runs that decided something are recorded under `runs/`, with
+`runs/runs.rst` as the index.
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with the floorplan and clocking.
 - `doc/interface.rst`: ports, formats, register map and the outcome of
   colliding requests.
+- `doc/integration.rst`: notes for the chip integrator, with the hand-off
+  views, the stop/restart test and the idle-power figure.
 - `doc/design_review.rst`: the review of the plan and the test or run that
   covers each finding.
+- `runs/`: the records of the runs that decided something, and
+  `runs/signoff.csv`, which the sign-off command writes.
 
 ## Tools
 
 The build needs, on the PATH: the `signoff` command (the project's sign-off),
-OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with the slang
-front end, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 with
-pytest. The IHP SG13G2 PDK with its SRAM views must be in `$PDK_ROOT`.
+OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, OpenSTA, Yosys with the
+slang front end, Verilator, Icarus Verilog, KLayout, GNU make and Python 3
+with pytest, and `$PYTHON_EXE` pointing at a Python with the klayout module.
+The IHP SG13G2 PDK with its SRAM views must be in `$PDK_ROOT`.
 
 ## Test command
 
@@ -100,16 +132,29 @@ pytest. The IHP SG13G2 PDK with its SRAM views must be in `$PDK_ROOT`.
 
 It installs what it needs, then runs `make ci`: the model's tests, the
 sign-off command on the bench and its mutants, the flow through placement,
-the early sign-off run on the placed database, and the floorplan and scan
-checks with their bad-input tests. `make place` runs the flow through
-detailed placement alone. `make signoff` rebuilds everything to GDS (about
-2.7 hours with 8 threads in run C, 2.5 hours with 7 in run D from placement
-on, over half of it in detailed routing), runs the whole sign-off (about 40
-minutes on 10 cores for run D, with the kit's extra DRC rule sets left out), and then the project's own checks:
+the early sign-off run on the placed database, and the floorplan, scan,
+four-state and stop/restart checks with their bad-input tests. `make place`
+runs the flow through detailed placement alone.
+
+## Building the release
+
+    make signoff NUM_CORES=7 SIGNOFF_ARGS=--record
+    make views NUM_CORES=3
+    make stop-restart
+
+`make signoff` builds every stage from synthesis to the filled GDS (2 h 29 min
+with 7 threads for run F, over half of it in detailed routing), runs the
+whole sign-off command (31 min on this machine for run F, with the kit's extra DRC rule sets left out), and then the project's own checks:
 utilization and the floorplan at the start of placement, the scan shift
 through every chain on the final database, the four-state check, clock
-insertion and skew, and the idle-power ratio on the final netlist.
-`make signoff SIGNOFF_ARGS=--record` also writes the run's main figures to
-`runs/signoff.csv`, which the sign-off command's `record` check compares
-later runs against. That file is written by the command and is not edited by
-hand.
+insertion and skew per domain, and the idle-power ratio on the final netlist.
+`SIGNOFF_ARGS=--record` also writes the run's main figures to
+`runs/signoff.csv`, which the command's `record` check compares later runs
+against. That file is written by the command and is not edited by hand. The
+layout repeats exactly only at a fixed thread count, so give `NUM_CORES=7` to
+rebuild run F.
+
+`make views` writes the hand-off views into `build/views` and reads each one
+back with the tool that would use it, and `make stop-restart` runs the
+stop/restart test on the RTL and on the final netlist. The integration notes
+describe both.
