@@ -318,7 +318,23 @@ stopped port's next frame complete.
 Release bars
 ------------
 
-@@RELEASE@@
+``signoff run signoff/naos_ppe.toml --release -j 4`` ran on the same final
+database at commit 48476c3, beside the recorded run, and compared its figures
+with those that run had written to ``signoff.csv``. The tool's last lines:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2590 s
+   PASS  rtl          7 of 7 items passed, 2632 s
+   PASS  mutants      2 of 2 items passed, 2716 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS naos_ppe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Nothing is open under the release bars. The command notes that the kit's
+extra DRC rules were not run, as in a release of over 10,000 cells.
 
 Run E
 -----

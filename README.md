@@ -33,7 +33,9 @@ drawn, and the SRAMs are light grey.
 | light green | csum_check | grey | buffers and repair cells outside a unit |
 
 The sign-off command's run on run F ended **SIGNOFF PASS**, with 29 checks
-passed and none open, and every one of the project's own checks passed.
+passed and none open, and so did its run with the release bars (`--release`,
+30 checks, the recorded figures included). Every one of the project's own
+checks passed.
 
 ## Targets
 
