@@ -9,19 +9,22 @@ east edge, clk_core, rst_n and the test controls enter on the north edge, and
 the scan chain ends are on the south edge. The supply is taken from TopMetal2
 straps across the whole core.
 
-This guide describes release 1.0. Its layout is run F, which the record
-Release run (run F) describes: every stage from synthesis to detailed
-routing was built by one ``make signoff`` from an empty build folder at
-commit 1e4523a, and the re-route stage, the final database, the GDS and the
-sign-off run were rebuilt from that routed database at commit 63f2e90.
-The sign-off command's run on it ended SIGNOFF PASS. The figures in this guide are run F's unless another run is named.
+This guide describes release 1.0. Its layout is run G, which the record
+Release run (run G) describes: one ``make signoff NUM_CORES=7
+SIGNOFF_ARGS=--record`` in a fresh clone at commit dd422eb built every stage
+from synthesis to the GDS in an empty build folder, and ran the sign-off
+command and the project's own checks. The sign-off command's run on it ended
+SIGNOFF PASS. The figures in this guide are run G's unless another run is
+named. Up to the repair after the clock trees, run G's cells and placement
+are those of run F, the run on which the repair stage after routing was
+developed; from global routing on, the two differ slightly.
 
 Pins and outline
 ----------------
 
-In run F the die is 2538.24 x 1693.44 um and the core 2518.08 x 1670.76 um,
+In run G the die is 2538.24 x 1693.44 um and the core 2518.08 x 1670.76 um,
 from (10.08, 11.34) to (2528.16, 1682.10). Positions below are pin centres in
-die coordinates, with the origin at the lower-left corner, read from run F's
+die coordinates, with the origin at the lower-left corner, read from run G's
 routed database. Signal pins are 0.4 um in from the die edge, on Metal3
 (0.8 x 0.2 um) on the west and east edges and on Metal2 (0.2 x 0.8 um) on the
 north and south edges.
@@ -182,12 +185,12 @@ the gates.
 
 The table gives the insertion delay from the pin to the register and SRAM
 clock pins, as the project's clock tree check (``make clock-tree-report``)
-measured it on run F's extracted wires. It reads the late arrival with the 5%
+measured it on run G's extracted wires. It reads the late arrival with the 5%
 derate at the slow corner. The targets are 3.0 ns for clk_core through the
 root gate, 2.7 ns for the other trees and 0.6 ns of skew within each domain,
-and run F meets all of them.
+and run G meets all of them.
 
-.. list-table:: Clock insertion delay and skew, run F, slow corner, late arrival
+.. list-table:: Clock insertion delay and skew, run G, slow corner, late arrival
    :header-rows: 1
 
    * - Clock
@@ -202,57 +205,57 @@ and run F meets all of them.
      - clk_core, north
      - 8.695
      - 6,418
-     - 2.611
-     - 2.023
+     - 2.605
+     - 2.028
      - 2.391
-     - 0.588
+     - 0.577
    * - clk_core free-running and clk_slow
      - clk_core, north
      - 8.695 (clk_slow passes every fourth pulse)
      - 100
-     - 2.331
-     - 2.078
-     - 2.152
-     - 0.253
+     - 2.329
+     - 2.088
+     - 2.165
+     - 0.241
    * - clk_cfg
      - none, generated from clk_core
      - 17.39
      - 116
-     - 2.272
-     - 2.221
-     - 2.253
-     - 0.051
+     - 2.256
+     - 2.204
+     - 2.236
+     - 0.052
    * - rx_clk0
      - rx_clk0, west
      - 39.996
      - 367
-     - 2.032
+     - 2.030
      - 1.690
      - 1.848
-     - 0.342
+     - 0.341
    * - rx_clk1
      - rx_clk1, west
      - 39.996
      - 367
-     - 2.120
-     - 1.840
-     - 1.895
-     - 0.280
+     - 2.125
+     - 1.846
+     - 1.899
+     - 0.279
    * - rx_clk2
      - rx_clk2, west
      - 39.996
      - 367
-     - 2.110
+     - 2.114
      - 1.759
-     - 1.919
-     - 0.351
+     - 1.923
+     - 0.355
    * - rx_clk3
      - rx_clk3, west
      - 39.996
      - 367
      - 1.976
      - 1.755
-     - 1.853
+     - 1.851
      - 0.221
 
 The gated tree under the root gate holds 6,408 flops, the eight ring SRAM read
@@ -316,9 +319,9 @@ releases it through its own synchronizer, at the second edge of its own clock
 after rst_n rises, and the gated core leaves reset one clk_core edge after the
 free-running logic through four regional retiming flops. Inside the block,
 ``func`` bounds rst_n to one clk_core period (8.695 ns) from the pin with no
-hold check. In run F, recovery and removal are met at every reset pin at the
-slow, typical and fast corners, with at least 2.704 ns of recovery and
-0.144 ns of removal slack.
+hold check. In run G, recovery and removal are met at every reset pin at the
+slow, typical and fast corners, with at least 2.716 ns of recovery and
+0.141 ns of removal slack.
 
 .. list-table::
    :header-rows: 1
@@ -471,12 +474,12 @@ period in ``func`` (0.261 ns for clk_core, 0.522 ns for clk_cfg and 1.2 ns for
 rx_clkN) and 1.2 ns in ``shift``, with 50 ps of hold uncertainty and 5%
 on-chip variation early and late throughout.
 
-The table gives run F's worst slack at each interface's ports, from the
+The table gives run G's worst slack at each interface's ports, from the
 timing read-back of ``make views`` (the routed netlist with its SPEF and the
 standalone SDC in OpenSTA, one corner a session). An input is judged at the
 registers it reaches and an output at its port.
 
-.. list-table:: Worst port slack in ``func``, run F, worst of the slow and fast corners (ns)
+.. list-table:: Worst port slack in ``func``, run G, worst of the slow and fast corners (ns)
    :header-rows: 1
 
    * - Ports
@@ -486,30 +489,30 @@ registers it reaches and an output at its port.
      - Output hold
    * - MII
      - +19.098
-     - +8.341
+     - +8.332
      -
      -
    * - AXI4-Stream
-     - +1.411
-     - +0.167
-     - +3.147
-     - +0.125
+     - +1.394
+     - +0.168
+     - +3.161
+     - +0.126
    * - AXI4-Lite, with s_axil_phase
-     - +7.541
+     - +7.554
      - +0.035
-     - +0.334
-     - +0.173
+     - +0.344
+     - +0.170
    * - scan
-     - +2.939
-     - +0.136
-     - +3.261
-     - +0.252
+     - +2.933
+     - +0.137
+     - +3.259
+     - +0.240
 
 In ``shift`` the thinnest port slack is the hold of the MII inputs at the
-fast corner, +0.007 ns. The sign-off command's figures for the whole block
-are +0.334 ns of setup in ``func`` at the slow corner, at s_axil_phase, and
-+0.768 ns between registers, with +0.034 ns of hold in ``func`` and
-+0.006 ns in ``shift`` (mii2_rxd[1]), both at the fast corner.
+fast corner, +0.004 ns. The sign-off command's figures for the whole block
+are +0.343 ns of setup in ``func`` at the slow corner, at s_axil_phase, and
++0.766 ns between registers, with +0.034 ns of hold in ``func`` and
++0.004 ns in ``shift`` (mii2_rxd[1]), both at the fast corner.
 
 Power
 -----
@@ -520,7 +523,7 @@ core (x 10.08 to 2528.16). The VSS straps are centred at y = 24.94 + 75.6 k um
 and the VDD straps at y = 31.14 + 75.6 k um, for k = 0 to 21. Connect your
 grid to all of them.
 
-.. list-table:: Power grid, run F
+.. list-table:: Power grid, run G
    :header-rows: 1
 
    * - Layer
@@ -551,7 +554,7 @@ VDDARRAY of each SRAM is joined to VDD inside the block. Signals are routed on
 Metal2 to Metal5.
 
 The block's share of the chip's IR drop is 3% of the supply on each rail.
-In run F the block's own static drop is 0.038% on VDD and 0.035% on VSS.
+In run G the block's own static drop is 0.038% on VDD and 0.035% on VSS.
 The sign-off ir check feeds each rail over its TopMetal2 pins, so the
 figure holds only if your grid feeds all of them. Current density in the grid
 was not judged.
@@ -564,7 +567,7 @@ stages of each synchronizer are adjacent in the chain. Chains are stitched
 after placement, so their order is in the layout's netlist and not in the RTL.
 The clk_core flops are split evenly over eleven chains.
 
-.. list-table:: Scan chains, run F
+.. list-table:: Scan chains, run G
    :header-rows: 1
 
    * - Chains
@@ -580,7 +583,7 @@ The clk_core flops are split evenly over eleven chains.
      - clk_core (gated, free-running and clk_slow)
      - 591 or 592, 6,508 in all
 
-These counts are run F's clock tree sinks less the SRAM clock pins, 8,084
+These counts are run G's clock tree sinks less the SRAM clock pins, 8,084
 flops in all.
 
 .. list-table:: Modes
@@ -607,7 +610,7 @@ In ``shift`` hold rst_n high, because it reaches the flops directly and
 asserts asynchronously. Each chain shifts on its own clock, so the tester
 drives clk_core and all four rx_clkN. In ``func`` hold test_mode and scan_en
 at 0, and scan_in is unused. The project's scan shift check (``make
-scan-shift``) simulates shifting through all sixteen chains of run F's
+scan-shift``) simulates shifting through all sixteen chains of run G's
 final database at 40 ns, and each chain shifted its 656-bit pattern in
 exactly its own length.
 
@@ -618,7 +621,7 @@ The block contains ten SRAM macros of the kit. Their BIST inputs are tied
 inactive and their byte masks to all ones, so you cannot reach their BIST
 from outside the block.
 
-.. list-table:: SRAM macros, placement in run F (die coordinates, um)
+.. list-table:: SRAM macros, placement in run G (die coordinates, um)
    :header-rows: 1
 
    * - Macro
@@ -664,9 +667,9 @@ corner, where the standard cells use -40 C:
 * the read access times of 6.56, 5.15 and 6.42 ns at the slow corner and the
   margins at the DOUT registers (Naos-PPE plan, section Memories)
 * the setup and hold slack of the paths to and from the SRAM pins, within run
-  F's worst figures above
-* the slew limit of 0.5952 ns at the SRAM inputs, against which run F's worst
-  slew is 0.449 ns at an A_DIN pin (slow corner)
+  G's worst figures above
+* the slew limit of 0.5952 ns at the SRAM inputs, against which run G's worst
+  slew is 0.447 ns at an A_DIN pin (slow corner)
 * the clock insertion delay and skew figures, which count the SRAM clock pins
   as sinks
 
@@ -691,7 +694,7 @@ the LEF and both Liberty models in OpenROAD, and the netlist with each SPEF and
 SDC in OpenSTA, in ``func`` and ``shift`` at both corners. The report
 ``build/views/views_report.txt`` says what was read, and the target fails when
 a view cannot be read, a net has no parasitics or an SDC sources a file or
-uses a variable. On run F it took 610 s, and every net of the netlist was
+uses a variable. On run G it took 467 s, and every net of the netlist was
 annotated in each corner. The SDCs are written by
 ``scripts/views/write_sdc.tcl`` with literal numbers, from the constraints
 that the flow and sign-off read.
@@ -746,11 +749,11 @@ frame and counter against the reference model, and the script then reports:
 
 A pause of 40 ns and a stop while rx_dv is low are listed but not counted, and
 the run ends with a sweep of stops of 1 us and 20 us at chosen edges, whose
-checks are part of the bench verdict. On run F both parts passed in 45,079
+checks are part of the bench verdict. On run G both parts passed in 45,079
 traffic cycles. The ports delivered 33, 23, 24 and 27 frames, every one
 expected, and after each of the twelve test stops the port's next frame
 arrived complete, 7.4 to 17.9 us after the restart. Both parts together took
-217 s.
+176 s.
 
 ``make power-ratio-final`` simulates the testbench's workload run on the final
 netlist, zero-delay, and measures standard-cell power in OpenROAD on the final
@@ -759,9 +762,9 @@ and the typical corner (1.2 V, 25 C). It takes two windows of that run: full
 load, with all four ports at line rate with 64-byte frames, from 18,326 ns to
 284,835 ns, and idle, with the links up and no traffic, from 287,765 ns to
 311,149 ns. The SRAMs' own power is left out of both figures, and so is glitch
-power, since the activity comes from a run without delays. On run F:
+power, since the activity comes from a run without delays. On run G:
 
-.. list-table:: Idle-power figure, run F, typical corner
+.. list-table:: Idle-power figure, run G, typical corner
    :header-rows: 1
 
    * - Window
@@ -770,17 +773,17 @@ power, since the activity comes from a run without delays. On run F:
      - Combinational (mW)
      - Clock (mW)
    * - full load
-     - 4.2533
-     - 1.1681
-     - 0.3783
-     - 2.7069
+     - 4.2527
+     - 1.1683
+     - 0.3786
+     - 2.7058
    * - idle
-     - 0.7846
-     - 0.2522
-     - 0.0665
-     - 0.4659
+     - 0.7828
+     - 0.2524
+     - 0.0664
+     - 0.4640
 
-The ratio is 0.1845 against the limit of 0.20. Most of the idle power is in
+The ratio is 0.1841 against the limit of 0.20. Most of the idle power is in
 the clock that keeps running: the trunk gates and buffers at the root, the
 free-running and clk_slow branches, and the MII trees, whose clocks run
 while the links are up. The script lists the 25 cells with the highest power
@@ -791,7 +794,7 @@ What was not checked
 
 * The kit's extra DRC rule sets are left out of the sign-off configuration,
   as a release of over 10,000 cells leaves them out, and were not run on
-  run F. The front-end, back-end and well decks found nothing on run F. On
+  run G. The front-end, back-end and well decks found nothing on run G. On
   run C, extra sets 0, 1, 2, 3 and 5 were clean, while set 4, which holds the
   latch-up rules and runs flat on one core, had no verdict after 2 h 15 min in
   one run and 5 h 13 min in the next (record Second full pass to GDS, section
@@ -807,24 +810,27 @@ What was not checked
 * The stop/restart test on the netlist is zero-delay, without SDF.
 * The repair stage on the routed layout (``make eco``) is out of the flow. It
   converged once on run F's routed database (record Repair stage on the
-  routed layout), and no GDS or sign-off run was made from its result.
+  routed layout), and no GDS or sign-off run was made from its result. Run G
+  used the re-route stage of ``make signoff`` instead.
 
 Open items
 ----------
 
-The sign-off pending list is empty, and run F passed every check of the
+The sign-off pending list is empty, and run G passed every check of the
 sign-off command and every one of the project's own checks. Three figures
 have little room, and you should keep them in mind at the top level:
 
-* Hold in ``shift`` at the MII inputs is +0.006 ns at the fast corner
+* Hold in ``shift`` at the MII inputs is +0.004 ns at the fast corner
   (mii2_rxd[1]), counted from the mean rx_clk2 register arrival. A tester that
   drives the MII pins later than the SDC assumes does not erode it, and one
   that drives them earlier does.
 * Hold in ``func`` is +0.034 ns at the fast corner, inside the block.
-* The skew of the gated clk_core tree is 0.588 ns against its limit of
+* The skew of the gated clk_core tree is 0.577 ns against its limit of
   0.6 ns, which the port budgets already include.
 
 The flow repairs hold with both corners in one session, which adds about 240
 delay cells on paths into clk_cfg that sign-off does not need (record Clock
 trees, section One-corner repair at both stages). They cost area and some
-switching power, not timing.
+switching power, not timing. A full run with one-corner repair sessions (run
+H) removed them but failed sign-off setup at s_axil_phase, so the release
+keeps the two-corner repair.

@@ -221,9 +221,10 @@ sessions: ``repair_design`` and setup with both corners, hold with the fast
 corner alone, ``repair_design``, setup and hold with the slow corner alone,
 and a last hold check with the fast corner alone. A one-corner session at
 global route routes every net again, since the router's state is not in the
-saved database. The scripts are kept as ``one_corner_repair.patch`` (made by
-``git diff`` against commit 884d86e, with its measurement script
-``flow/scripts/measure_corner.tcl``). Each figure below was measured in a
+saved database. The trial ran these scripts at commit 884d86e; the same
+scripts, with the measurement script ``flow/scripts/measure_corner.tcl``, are
+kept as ``one_corner_repair.patch``, made by ``git diff`` against commit
+dd422eb for run H (below). Each figure below was measured in a
 session with one corner, placement parasitics after the trees and global
 routes after global route, without the flow's hold margins. A hold cell
 counts as into clk_cfg when the worst fast hold path through its output is
@@ -284,3 +285,29 @@ session does not time the wires on which setup was repaired. The trial was
 not routed in detail and the release flow still repairs with both corners
 loaded. An incremental route from the saved guides would remove both costs,
 and was not tried.
+
+Run H: the whole flow with one-corner sessions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run H applied ``one_corner_repair.patch`` at commit dd422eb and ran ``make
+signoff NUM_CORES=7`` from an empty build folder, beside the release run G
+(record Release run, section Run H). At global route, measured as above with
+the fast corner alone, it holds 871 hold cells, 24 of them on paths into
+clk_cfg and none of those with over 0.6 ns of slack, as in the trial; run G,
+measured the same way, holds 1,112, of which 263 go into clk_cfg and 239
+have over 0.6 ns. After the trees run H holds 766 hold cells, 23 into
+clk_cfg, the trial's figures exactly. The
+repair after the trees took 552 s and global route with its sessions 2,802 s,
+against 231 s and 1,693 s for run G.
+
+Sign-off failed on one endpoint: the s_axil_phase output missed setup by
+0.277 ns at the slow corner. The fast-corner hold session at global route had
+put an sg13g2_dlygate4sd3_1 (0.713 ns at the slow corner) between the
+register and its port buffers. A session with the fast corner alone judges
+setup only at that corner, so its hold repair cannot see what a delay cell
+costs at the slow corner. With both corners loaded, the resizer does not
+insert a hold cell that breaks setup at a loaded corner (its
+``-allow_setup_violations`` option is off), and run G has no delay cell on
+that path. Every other check passed, with 213 fewer placed cells and 3,558 um2
+less cell area than run G. The item stays open after two attempts; the next
+needs a hold session that respects slow-corner setup.

@@ -1,7 +1,257 @@
-Release run (run F)
+Release run (run G)
 ===================
 
-Run F is the release run of ``naos_ppe``. ``make signoff NUM_CORES=7
+Run G is the release run of ``naos_ppe``. In a fresh clone of the
+repository at commit dd422eb, with ``build`` an empty folder:
+
+1. ``bash .ci/run`` passed (in a second fresh clone of the same commit, with
+   an empty HOME, side by side with step 2);
+2. ``make signoff NUM_CORES=7 SIGNOFF_ARGS=--record`` built every stage from
+   synthesis to the filled GDS, the repair stage after routing included, ran
+   the sign-off command in full and then the project's own checks;
+3. ``make views NUM_CORES=3``, ``make stop-restart`` and ``signoff run
+   signoff/naos_ppe.toml --release -j 4`` (with its own output folder) ran on
+   that final database, side by side.
+
+No step was run by hand between them, and no file of the clone was edited
+except ``runs/signoff.csv``, which the ``--record`` run wrote. Commit dd422eb
+holds the flow scripts of run F after its repair stage (commit 48476c3); the
+commits between them change the repair stage for later edits (``make eco``,
+not in the chain), the views' read-back and the power check's ranking.
+
+Run G against run F
+-------------------
+
+Run F was built up to detailed routing at commit 1e4523a and finished by the
+repair stage at commit 48476c3 on that routed database (section Run F
+below). Run G repeats it from nothing. Written out as DEF, the databases of
+the two runs are the same through the repair after the trees (cells, places
+and nets), except for the order in which the supply nets list their cell
+pins. From global route on they differ slightly: the slack after the repair
+at global route had 10 failing setup endpoints in the two-corner view
+against 11, and the sign-off figures moved by a few picoseconds. The repair
+stage after routing made the same two changes in both runs (one net that extraction
+read as open routed again, and the two rx_clk1 leaf buffers upsized).
+
+.. list-table:: Sign-off figures, run F and run G
+   :header-rows: 1
+
+   * - Figure
+     - Run F
+     - Run G
+   * - verdict
+     - PASS, 29 checks
+     - PASS, 29 checks
+   * - setup, ``func``, slow corner, worst (s_axil_phase)
+     - +0.334 ns
+     - +0.343 ns
+   * - setup between registers, slow corner
+     - +0.768 ns
+     - +0.766 ns
+   * - hold, ``func``, fast corner
+     - +0.034 ns
+     - +0.034 ns
+   * - hold, ``shift``, fast corner (mii2_rxd[1])
+     - +0.006 ns
+     - +0.004 ns
+   * - recovery and removal, worst of three corners
+     - +2.704 ns and +0.144 ns
+     - +2.716 ns and +0.141 ns
+   * - clock edges, typical corner
+     - 117 ps
+     - 115 ps
+   * - static IR drop, VDD and VSS
+     - 0.038% and 0.035%
+     - 0.038% and 0.035%
+   * - power on the workload
+     - 5.292 mW
+     - 5.291 mW
+   * - cell area
+     - 963,693 um2
+     - 963,666 um2
+   * - wire length
+     - 3.822 m
+     - 3.822 m
+   * - SRAM input slew, slow corner, worst
+     - 0.449 ns
+     - 0.447 ns
+   * - DRC, main decks; LVS
+     - clean; clean
+     - clean; clean (503,124 instances, 44,867 nets)
+
+Flow
+----
+
+.. list-table:: Stage times, run G, 7 threads
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+   * - synthesis to detailed placement
+     - 560
+   * - clock trees
+     - 1,631
+   * - repair after the trees
+     - 231
+   * - global route and repair
+     - 1,693
+   * - detailed route with antenna repair
+     - 5,878
+   * - repair after routing
+     - 944
+   * - final database and GDS
+     - 88
+   * - sign-off command
+     - 1,952
+
+The flow took 11,025 s, against 8,948 s for run F. Run G shared the machine
+with the continuous-integration run for its first 20 minutes and with run H
+(below) throughout, 15 cores for both, so its times are longer; the layout
+does not depend on the load at a fixed thread count.
+
+The repair stage after routing, from its log::
+
+    Drivers without parasitics: 545, with part of them: 1
+    Loaded nets without full parasitics: 1
+    Clock pins: 8449, slowest edge 0.213 ns, drivers of edges over 0.14 ns: 2
+    Round 1: 1 nets read as open, 2 clock buffers too weak
+    clkbuf_1_0__f_rx_clk1_regs: sg13g2_buf_2 replaced by sg13g2_buf_4
+    clkbuf_1_1__f_rx_clk1: sg13g2_buf_2 replaced by sg13g2_buf_4
+    Round 1: routing 5 nets again
+    Clock pins: 8449, slowest edge 0.140 ns, drivers of edges over 0.14 ns: 0
+    Round 2: 0 nets read as open, 0 clock buffers too weak
+
+Sign-off run
+------------
+
+The tool's last lines, from ``make signoff``:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1661 s
+   PASS  lvs          12 of 12 items passed, 1825 s
+   PASS  drc          3 of 3 items passed, 1941 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS naos_ppe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check ahead of ``rtl`` passed as well: lock, design, size, bench,
+structure, coverage, equiv, crossings, placement, grid, antenna, gatesim,
+macros, parasitics, electrical, slack, corners, power, mutants, routing,
+exceptions, clocks, constrained, sdc and ir. ``runs/signoff.csv`` is this
+run's record. The command notes, as on every run, that the kit's extra DRC
+rule sets were not run and that density was not checked.
+
+Own checks
+----------
+
+Every one of the project's own checks passed on run G's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan (``check-floorplan``)
+     - 170 of 170 checks: die aspect 1.499, utilization at the start of
+       placement 52.0%, pins on their edges, 16 chains
+   * - scan shift (``scan-shift``)
+     - every chain shifts its 656-bit pattern in exactly its length, 8,084
+       flops, longest 592, in 123 s
+   * - four-state check (``xcheck``)
+     - no output unknown in 400 cycles after reset. The data outputs are
+       checked only while their valid is high, which did not happen in those
+       cycles, so they were not checked
+   * - clock tree (``clock-tree-report``)
+     - every domain within its targets: clk_core through the root gate
+       2.605 ns latest, 0.577 ns skew; the other trees 2.329 ns latest, MII
+       skew 0.355 ns at most
+   * - idle power (``power-ratio-final``)
+     - 0.1841 (idle 0.7828 mW, full load 4.2527 mW)
+
+The cells with the highest idle power are those of run F, in the same order
+but for a few places, led by wire16906 (33.5 uW), clock_trunk_2,
+clock_free_root, place16835 and clock_trunk_1.
+
+Hand-off views and stop/restart
+-------------------------------
+
+``make views NUM_CORES=3`` wrote and read back every view in 467 s, every
+net of the netlist annotated at both corners. The worst port slacks are in
+the README's table and in the integration notes. ``make stop-restart``
+passed on the RTL and on the netlist in 45,079 traffic cycles (limit 50,000),
+with no frame lost and each stopped port's next frame complete, in 176 s.
+
+Release bars
+------------
+
+``signoff run signoff/naos_ppe.toml --release -j 4`` ran on run G's final
+database in the same clone, with its own output folder, and compared its
+figures with those that the recorded run had written to ``signoff.csv``. The
+tool's last lines:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2268 s
+   PASS  mutants      2 of 2 items passed, 2534 s
+   PASS  rtl          7 of 7 items passed, 2564 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS naos_ppe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Nothing is open under the release bars. The command notes that the kit's
+extra DRC rules were not run, as in a release of over 10,000 cells, and that
+density was not checked.
+
+Run H: one-corner repair sessions
+---------------------------------
+
+Run H tested the one-corner repair sessions of the trial in
+``clock_trees.rst`` as a whole flow: commit dd422eb with
+``one_corner_repair.patch`` applied (the patch in this folder, made against
+dd422eb), built by the same ``make signoff NUM_CORES=7 SIGNOFF_ARGS=--record``
+from an empty build folder, side by side with run G. Every check of the
+sign-off command passed but ``slack``:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed, 458 s
+         fail output_setup/func/slow_1p08V_125C: -0.27746 ns (at least 0), u_clock_reset/s_axil_phase$_DFF_PN0_/Q to s_axil_phase; 1 of 156 endpoints miss, by 0.2775 ns in all
+   SIGNOFF FAIL naos_ppe (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+The path report shows the cause: hold18643, an sg13g2_dlygate4sd3_1 between
+the s_axil_phase register and its port buffers, takes 0.713 ns at the slow
+corner. It was inserted by the fast-corner hold session at global route
+(it is absent from the database before that session and present after it).
+That session loads the fast corner alone, so its hold repair sees setup only
+at the fast corner, where the output has ample room, and cannot tell that
+the cell breaks setup at the slow corner. The slow-corner setup session that
+follows left the output at -0.014 ns at global route, and the routed wires
+took it to -0.277 ns. Run G, repaired with both corners in one session, has
+no delay cell on that path and +0.343 ns.
+
+Run H otherwise met what it was for: it ended with 213 fewer placed cells
+than run G (44,012 against 44,225) and 3,558 um2 less cell area, with hold in
+``func`` at +0.018 ns and in ``shift`` at +0.005 ns, clock edges of 123 ps,
+and every other check passed. The project's own checks, which ``make signoff``
+ran after the failed sign-off run, all passed: the gated clk_core tree had
+0.519 ns of skew (run G 0.577 ns) and the idle ratio was 0.1849 (run G
+0.1841).
+
+This is the second attempt at the item, after the trial. A third needs the
+fast hold session to respect slow-corner setup, for example by reading the
+slow corner's setup slack into that session as a limit on each path, or by a
+slow-corner setup session after the last hold session that may take delay
+cells out; neither was written.
+
+Run F
+-----
+
+Run F was the release candidate before run G. ``make signoff NUM_CORES=7
 SIGNOFF_ARGS=--record`` started from an empty build folder at commit 1e4523a
 and built every stage from synthesis to the filled GDS. Its sign-off run found
 two misses, each in the routed wires, and each was repaired by a scripted
@@ -16,7 +266,7 @@ both were read: the free-running, MII and clk_slow buffer counts of the tree
 stage, the idle ratio at the tree stage and the slack at global route.
 
 Changes from run D
-------------------
+~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +299,7 @@ Changes from run D
        Metal5 core stripes stopped with PDN-0179
 
 Tree-stage trials
------------------
+~~~~~~~~~~~~~~~~~
 
 Each trial ran the stages from global placement to the clock trees on run
 C's power grid database, and the idle ratio was measured on the tree stage's
@@ -87,7 +337,7 @@ alone), against 0.40 ns at its port in run D, so run F leaves it at its
 port.
 
 Flow
-----
+~~~~
 
 The stages ran on 7 threads. Placement held utilization at 52.0%, and
 the tree stage moved seven free-running registers beside the clock root and
@@ -130,7 +380,7 @@ described in ``clock_trees.rst``)::
     fast  hold  WNS   -0.812 ns  TNS     -0.836 ns  failing endpoints      2
 
 Repairs after routing
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The first sign-off run, on the layout as detailed routing left it, failed two
 checks. These lines are the tool's own:
@@ -175,7 +425,7 @@ The stage's run at commit 48476c3, from the log::
     Round 2: 0 nets read as open, 0 clock buffers too weak
 
 Sign-off run
-------------
+~~~~~~~~~~~~
 
 ``make signoff NUM_CORES=7 SIGNOFF_ARGS=--record`` at commit 48476c3, on the
 layout after the repair stage. The tool's last lines:
@@ -254,7 +504,7 @@ The drop halved with the Metal5 core stripes, though the two runs also differ
 in placement.
 
 Own checks
-----------
+~~~~~~~~~~
 
 ``make signoff`` ran the project's own checks after the sign-off command, on
 the final database and its extraction. Every one passed:
@@ -307,7 +557,7 @@ free-running and clk_slow branches follow.
 
 
 Hand-off views and stop/restart
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make views`` and ``make stop-restart`` ran on run F's final database at
 commit ab20f87, side by side with the sign-off run. Every view was
@@ -316,7 +566,7 @@ netlist in 45,079 traffic cycles (limit 50,000), with no frame lost and each
 stopped port's next frame complete.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/naos_ppe.toml --release -j 4`` ran on the same final
 database at commit 48476c3, beside the recorded run, and compared its figures
@@ -356,14 +606,11 @@ machine, so its figures rest on notes from its logs, and it has no row in
 Not run
 -------
 
-* The kit's extra DRC rule sets and a density check (as in run D).
+* The kit's extra DRC rule sets and a density check (as in runs D and F).
 * ``make eco`` as a stage of the flow. It converged once on run F's routed
   database before the repair stage, and its result was neither streamed nor
   judged (record Repair stage on the routed layout).
-* The one-corner repair sessions, which the trial in ``clock_trees.rst``
-  measured up to global route; run F repairs with both corners loaded.
-* A second run of the whole flow from an empty folder at commit 48476c3.
-  Stages up to detailed routing are unchanged from 1e4523a, and the flow has
-  repeated exactly at a fixed thread count, so such a run is expected to
-  give this layout, but it was not made.
-
+* The views, the stop/restart test and the release bars on run H, which
+  failed sign-off.
+* A third run from an empty folder at dd422eb, to measure how far the
+  layout varies from global route on between runs at 7 threads.

@@ -9,9 +9,9 @@ DRC are not measured before the clock tree and routing. Run A used the tree
 stage of commit bb40c2c and is described in ``first_full_pass.rst``; run C is
 described in ``second_full_pass.rst``. Run D started from run C's placement,
 which its scripts build unchanged, and is described in ``third_layout.rst``.
-Run E is described in ``release_run.rst``, section Run E. Run F, the release
-run, is described in ``release_run.rst``, and the repair stage's run on its
-routed database in ``repair_stage.rst``.
+Run E is described in ``release_run.rst``, section Run E. Run G, the release
+run, and runs F and H are described in ``release_run.rst``, and the repair
+stage's run on run F's routed database in ``repair_stage.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,7 @@ routed database in ``repair_stage.rst``.
      - 31,509
      - not read
      - 2518.08 x 1670.76
-   * - 1e4523a and 48476c3 (run F, release 1.0)
+   * - 1e4523a and 48476c3 (run F)
      - GDS, full sign-off run, SIGNOFF PASS
      - +0.334 (+0.768 between registers)
      - 0
@@ -105,6 +105,26 @@ routed database in ``repair_stage.rst``.
      - main decks clean, extra rules left out
      - 31,509
      - 780,323 with taps and ties, before the tree
+     - 2518.08 x 1670.76
+   * - dd422eb (run G, release 1.0)
+     - GDS, full sign-off run, SIGNOFF PASS
+     - +0.343 (+0.766 between registers)
+     - 0
+     - +0.034 in func, +0.004 in shift
+     - 0
+     - main decks clean, extra rules left out
+     - 31,509
+     - as run F
+     - 2518.08 x 1670.76
+   * - dd422eb with one_corner_repair.patch (run H)
+     - GDS, full sign-off run, SIGNOFF FAIL (slack)
+     - -0.277 at s_axil_phase (+0.753 between registers)
+     - -0.277
+     - +0.018 in func, +0.005 in shift
+     - 0
+     - main decks clean, extra rules left out
+     - 31,509
+     - as run F
      - 2518.08 x 1670.76
 
 Every run held utilization at the start of placement to 52.0%, and clk_cfg

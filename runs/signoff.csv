@@ -6,17 +6,17 @@ naos_ppe,bench_full_load_start_ns,18326.3
 naos_ppe,bench_idle_end_ns,311149
 naos_ppe,bench_idle_start_ns,287765
 naos_ppe,bench_verdict_latency_cycles,6
-naos_ppe,cell_area_um2,963693
+naos_ppe,cell_area_um2,963666
 naos_ppe,core_area_um2,4.20711e+06
 naos_ppe,die_area_um2,4.29836e+06
 naos_ppe,excepted_endpoints,13956
 naos_ppe,exceptions,18
-naos_ppe,hold_slack_ns,0.006021
+naos_ppe,hold_slack_ns,0.003791
 naos_ppe,max_delays_ns,48.695
 naos_ppe,multicycles,3
 naos_ppe,period_ns,8.695
-naos_ppe,power_mw,5.29183
-naos_ppe,setup_slack_ns,0.333671
+naos_ppe,power_mw,5.29113
+naos_ppe,setup_slack_ns,0.342865
 naos_ppe,synth_cells,33499
 naos_ppe,timed_endpoints,46921
-naos_ppe,wire_length_um,3.82243e+06
+naos_ppe,wire_length_um,3.82179e+06
