@@ -305,7 +305,10 @@ Sign-off failed on one endpoint: the s_axil_phase output missed setup by
 put an sg13g2_dlygate4sd3_1 (0.713 ns at the slow corner) between the
 register and its port buffers. A session with the fast corner alone judges
 setup only at that corner, so its hold repair cannot see what a delay cell
-costs at the slow corner. With both corners loaded, the resizer does not
+costs at the slow corner, and the slow session after it read +0.372 ns on
+that output, because the global-route estimate of the net behind the clk_cfg
+gate put the capture clock about 0.5 ns later than sign-off's extraction
+does. With both corners loaded, the resizer does not
 insert a hold cell that breaks setup at a loaded corner (its
 ``-allow_setup_violations`` option is off), and run G has no delay cell on
 that path. Every other check passed, with 213 fewer placed cells and 3,558 um2

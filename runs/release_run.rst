@@ -230,9 +230,15 @@ corner. It was inserted by the fast-corner hold session at global route
 That session loads the fast corner alone, so its hold repair sees setup only
 at the fast corner, where the output has ample room, and cannot tell that
 the cell breaks setup at the slow corner. The slow-corner setup session that
-follows left the output at -0.014 ns at global route, and the routed wires
-took it to -0.277 ns. Run G, repaired with both corners in one session, has
-no delay cell on that path and +0.343 ns.
+follows still read +0.372 ns on that output, with the cell in place
+(``reports/timing_grt_setup.rpt``): at global route the net from the clk_cfg
+clock gate u_cfg_gate was estimated at 200 fF and its gate's delay at
+0.891 ns, where sign-off extracts 117 fF and 0.593 ns, so the capture clock
+arrived about 0.5 ns later in the flow's view than in sign-off's. The same
+estimate makes hold into clk_cfg look worse at global route, which is
+likely why the fast session wanted the cell at all; that was not traced.
+Run G, repaired with both corners in one session, has no delay cell on that
+path and +0.343 ns.
 
 Run H otherwise met what it was for: it ended with 213 fewer placed cells
 than run G (44,012 against 44,225) and 3,558 um2 less cell area, with hold in
@@ -246,7 +252,8 @@ This is the second attempt at the item, after the trial. A third needs the
 fast hold session to respect slow-corner setup, for example by reading the
 slow corner's setup slack into that session as a limit on each path, or by a
 slow-corner setup session after the last hold session that may take delay
-cells out; neither was written.
+cells out, and an estimate of the clk_cfg gate's net that is close to its
+extraction; none of these was written.
 
 Run F
 -----
