@@ -369,6 +369,24 @@ views-selftest:
 
 .PHONY: views views-selftest
 
+# Release 1.1 sources: a copy of the RTL and testbench with the patches in eco/ applied
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(wildcard eco/*.patch)
+
+$(ECO_SRC)/.applied: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*.svh)
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch; \
+	done
+	@touch $@
+
+eco-sources: $(ECO_SRC)/.applied
+
+.PHONY: eco-sources
+
 # Landing checks
 ci:
 	bash scripts/ci.sh
