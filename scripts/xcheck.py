@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Four-state check of the outputs after reset
+# Four-state check of the outputs
 
 import argparse
 import os
@@ -134,7 +134,7 @@ def compile_bench(elaborated, macros, sram_dir, cells, work, name):
 
 def simulate(binary, cycles, work, name, timeout):
     command = [require_tool("vvp"), "-n", str(binary), f"+cycles={cycles}"]
-    log(f"simulating reset and {cycles} clk_core cycles without traffic")
+    log(f"simulating reset, programming, traffic and register reads, at most {cycles} clk_core cycles")
     started = time.monotonic()
     process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=work)
     expired = threading.Event()
@@ -147,6 +147,7 @@ def simulate(binary, cycles, work, name, timeout):
     timer.start()
     samples = []
     problems = []
+    errors = []
     done = None
     try:
         with open(work / f"{name}_sim.log", "w") as transcript:
@@ -160,6 +161,9 @@ def simulate(binary, cycles, work, name, timeout):
                     samples.append(dict(pair.split("=") for pair in sample.group(2).split()))
                 elif line.startswith("PROGRESS "):
                     log(line[len("PROGRESS "):])
+                elif line.startswith("ERROR "):
+                    errors.append(line[len("ERROR "):])
+                    log(f"testbench: {errors[-1]}")
                 elif re.fullmatch(r"DONE \d+", line):
                     done = int(line.split()[1])
                 elif re.fullmatch(r"\S+:\d+: \$finish called at \d+ \(\w+\)", line):
@@ -175,10 +179,10 @@ def simulate(binary, cycles, work, name, timeout):
         raise CheckError(f"vvp stopped with status {process.returncode}")
     if problems:
         raise CheckError(f"simulation output: {problems[0]} ({len(problems)} problems, see {name}_sim.log)")
-    if done != cycles or len(samples) != cycles:
-        raise CheckError(f"the simulation ended after {len(samples)} of {cycles} cycles")
-    log(f"simulated in {time.monotonic() - started:.1f} s")
-    return samples
+    if done is None or done != len(samples):
+        raise CheckError(f"the simulation ended after {len(samples)} samples without its DONE line")
+    log(f"simulated {len(samples)} cycles in {time.monotonic() - started:.1f} s")
+    return samples, errors
 
 
 def judge(samples):
@@ -220,11 +224,11 @@ def run_check(rtl_dir, work, name, cycles, timeout):
         raise CheckError(f"the outputs of {DESIGN} differ from the checked list: "
                          f"unchecked {sorted(outputs - listed)}, absent {sorted(listed - outputs)}")
     binary = compile_bench(elaborated, macros, sram_dir, cells, work, name)
-    samples = simulate(binary, cycles, work, name, timeout)
+    samples, errors = simulate(binary, cycles, work, name, timeout)
     phases = {sample["s_axil_phase"] for sample in samples}
     if not {"0", "1"} <= phases:
         raise CheckError(f"s_axil_phase never toggled ({sorted(phases)}), so clk_core did not reach the design")
-    return judge(samples)
+    return judge(samples), errors
 
 
 def plant_fault(rtl_dir, work):
@@ -244,11 +248,11 @@ def plant_fault(rtl_dir, work):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Four-state check of the outputs after reset")
+    parser = argparse.ArgumentParser(description="Four-state check of the outputs")
     parser.add_argument("--rtl-dir", default=str(ROOT / "rtl"), help="RTL folder")
     parser.add_argument("--work", required=True, help="build folder")
-    parser.add_argument("--cycles", type=int, default=400, help="clk_core cycles after reset")
-    parser.add_argument("--timeout", type=int, default=600, help="simulation time-out in s")
+    parser.add_argument("--cycles", type=int, default=50000, help="most clk_core cycles after reset")
+    parser.add_argument("--timeout", type=int, default=600, help="time-out of each simulation in s")
     parser.add_argument("--selftest", action="store_true", help="remove one reset and require FAIL")
     args = parser.parse_args()
 
@@ -262,7 +266,7 @@ def main():
 
         if args.selftest:
             faulty = plant_fault(rtl_dir, work)
-            results = run_check(faulty, work, "selftest", args.cycles, args.timeout)
+            results, _ = run_check(faulty, work, "selftest", args.cycles, args.timeout)
             report(results)
             failed = [output for output, result in results.items() if result["unknown"]]
             if SELFTEST_OUTPUT not in failed:
@@ -272,17 +276,20 @@ def main():
                 f"({time.monotonic() - started:.0f} s)")
             return 0
 
-        results = run_check(rtl_dir, work, "xcheck", args.cycles, args.timeout)
+        results, errors = run_check(rtl_dir, work, "xcheck", args.cycles, args.timeout)
         report(results)
     except (CheckError, subprocess.TimeoutExpired, OSError) as error:
         log(f"FAIL, {error}")
         return 1
 
     failed = [output for output, result in results.items() if result["unknown"]]
-    if failed:
-        log(f"FAIL, unknown after reset: {', '.join(failed)}")
+    if failed or errors:
+        if failed:
+            log(f"FAIL, unknown: {', '.join(failed)}")
+        if errors:
+            log(f"FAIL, the testbench reported {len(errors)} errors, the first: {errors[0]}")
         return 1
-    log(f"PASS, no output unknown in {args.cycles} cycles after reset ({time.monotonic() - started:.0f} s)")
+    log(f"PASS, no output unknown in {results[CONTROL[0]]['checked']} cycles ({time.monotonic() - started:.0f} s)")
     return 0
 
 
