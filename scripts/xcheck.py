@@ -205,15 +205,24 @@ def judge(samples):
     return results
 
 
+# Fail outputs seen unknown, and data outputs whose valid never rose
+def failures(results):
+    return [output for output, result in results.items() if result["unknown"] or not result["checked"]]
+
+
 def report(results):
     print(f"{'output':<20} {'checked when':<24} {'cycles':>6} {'X or Z':>6}  result")
     for output, result in results.items():
         when = f"{DATA[output]} = 1" if output in DATA else "always"
-        verdict = "PASS" if result["unknown"] == 0 else "FAIL"
+        verdict = "FAIL" if output in failures(results) else "PASS"
         line = f"{output:<20} {when:<24} {result['checked']:>6} {result['unknown']:>6}  {verdict}"
         if result["first"] is not None:
             line += f"  (first at cycle {result['first']}: {result['value']})"
+        elif not result["checked"]:
+            line += "  (valid never high, not judged)"
         print(line, flush=True)
+    for output, valid in DATA.items():
+        log(f"{output}: {results[output]['checked']} samples with {valid} high")
 
 
 def run_check(rtl_dir, work, name, cycles, timeout):
@@ -282,14 +291,19 @@ def main():
         log(f"FAIL, {error}")
         return 1
 
-    failed = [output for output, result in results.items() if result["unknown"]]
+    failed = failures(results)
+    unknown = [output for output in failed if results[output]["unknown"]]
+    unjudged = [output for output in failed if not results[output]["checked"]]
     if failed or errors:
-        if failed:
-            log(f"FAIL, unknown: {', '.join(failed)}")
+        if unknown:
+            log(f"FAIL, unknown: {', '.join(unknown)}")
+        if unjudged:
+            log(f"FAIL, never sampled with their valid high: {', '.join(unjudged)}")
         if errors:
             log(f"FAIL, the testbench reported {len(errors)} errors, the first: {errors[0]}")
         return 1
-    log(f"PASS, no output unknown in {results[CONTROL[0]]['checked']} cycles ({time.monotonic() - started:.0f} s)")
+    log(f"PASS, no control output unknown in {results[CONTROL[0]]['checked']} cycles and no data output "
+        f"unknown while its valid was high ({time.monotonic() - started:.0f} s)")
     return 0
 
 
