@@ -25,8 +25,26 @@ CONTROL = ["m_axis_pl_tvalid", "m_axis_pl_tlast", "m_axis_pl_tkeep", "m_axis_des
 DATA = {"m_axis_pl_tdata": "m_axis_pl_tvalid", "m_axis_desc_tdata": "m_axis_desc_tvalid",
         "s_axil_rdata": "s_axil_rvalid"}
 
-SELFTEST_FILE = "desc_build.sv"
-SELFTEST_OUTPUT = "m_axis_pl_tvalid"
+# Self-test faults
+# name, file, pattern matched exactly once, replacement, output that must fail, description
+FAULTS = [
+    ("tvalid_reset", "desc_build.sv",
+     r"(if \(!rst_n\) begin\n)[ \t]*m_axis_pl_tvalid <= 1'b0;\n", r"\1",
+     "m_axis_pl_tvalid", "reset of m_axis_pl_tvalid removed"),
+    ("descriptor_pointer", "desc_build.sv",
+     r"desc_out <= desc_slot\[desc_read_ptr\];", "desc_out <= desc_slot[desc_write_ptr];",
+     "m_axis_desc_tdata", "descriptor FIFO read at its write pointer"),
+    ("payload_pointer", "desc_build.sv",
+     r"assign payload_head = payload_slot\[payload_read_ptr\];", "assign payload_head = payload_slot[payload_write_ptr];",
+     "m_axis_pl_tdata", "payload FIFO read at its write pointer"),
+    ("counter_reset", "reg_file.sv",
+     r"(if \(!rst_n\) begin\n)[ \t]*counter <= '0;\n", r"\1",
+     "s_axil_rdata", "reset of the port counters removed"),
+]
+
+
+# Cycles after reset in which no valid can rise, because programming has not begun
+SHORT_WINDOW = 400
 
 
 class CheckError(Exception):
@@ -240,20 +258,63 @@ def run_check(rtl_dir, work, name, cycles, timeout):
     return judge(samples), errors
 
 
-def plant_fault(rtl_dir, work):
-    copy = work / "selftest_rtl"
+def plant_fault(rtl_dir, work, fault):
+    name, file_name, pattern, replacement, _, description = fault
+    copy = work / f"{name}_rtl"
     if copy.exists():
         shutil.rmtree(copy)
     shutil.copytree(rtl_dir, copy)
-    path = copy / SELFTEST_FILE
+    path = copy / file_name
     text = path.read_text()
-    pattern = re.compile(rf"(if \(!rst_n\) begin\n)([ \t]*{SELFTEST_OUTPUT} <= 1'b0;\n)")
-    found = pattern.findall(text)
-    if len(found) != 1:
-        raise CheckError(f"found {len(found)} resets of {SELFTEST_OUTPUT} in {SELFTEST_FILE}, expected one")
-    path.write_text(pattern.sub(r"\1", text))
-    log(f"planted fault: reset of {SELFTEST_OUTPUT} removed in a copy of {SELFTEST_FILE}")
+    planted, count = re.subn(pattern, replacement, text)
+    if count != 1:
+        raise CheckError(f"fault {name}: found its pattern {count} times in {file_name}, expected once")
+    path.write_text(planted)
+    log(f"fault {name}: {description} in a copy of {file_name}")
     return copy
+
+
+# Plant each fault in its own copy and require its output to fail with unknown samples
+def selftest(rtl_dir, work, cycles, timeout):
+    missed = []
+    for fault in FAULTS:
+        name, _, _, _, target, _ = fault
+        started = time.monotonic()
+        try:
+            results, errors = run_check(plant_fault(rtl_dir, work, fault), work, name, cycles, timeout)
+        except (CheckError, subprocess.TimeoutExpired, OSError) as error:
+            log(f"selftest {name}: NOT detected, the check did not run to a verdict ({error})")
+            missed.append(name)
+            continue
+        report(results)
+        failed = failures(results)
+        result = results[target]
+        when = f" with {DATA[target]} high" if target in DATA else ""
+        if not result["unknown"]:
+            log(f"selftest {name}: NOT detected, {target} was never unknown{when} "
+                f"in {result['checked']} samples")
+            missed.append(name)
+            continue
+        log(f"selftest {name}: detected, {target} unknown in {result['unknown']} of {result['checked']} "
+            f"samples{when}, failing {', '.join(failed)}; {len(errors)} testbench errors "
+            f"({time.monotonic() - started:.0f} s)")
+
+    # Stop the clean RTL before any valid rises and require the data outputs to fail unjudged
+    started = time.monotonic()
+    try:
+        results, _ = run_check(rtl_dir, work, "short_window", SHORT_WINDOW, timeout)
+    except (CheckError, subprocess.TimeoutExpired, OSError) as error:
+        log(f"selftest short_window: NOT detected, the check did not run to a verdict ({error})")
+        return missed + ["short_window"]
+    report(results)
+    unjudged = [output for output in DATA if output in failures(results) and not results[output]["checked"]]
+    if unjudged != list(DATA):
+        log(f"selftest short_window: NOT detected, only {', '.join(unjudged) or 'no output'} failed unjudged "
+            f"in {SHORT_WINDOW} cycles")
+        return missed + ["short_window"]
+    log(f"selftest short_window: detected, {', '.join(unjudged)} never sampled with their valid high "
+        f"in {SHORT_WINDOW} cycles ({time.monotonic() - started:.0f} s)")
+    return missed
 
 
 def main():
@@ -262,7 +323,7 @@ def main():
     parser.add_argument("--work", required=True, help="build folder")
     parser.add_argument("--cycles", type=int, default=50000, help="most clk_core cycles after reset")
     parser.add_argument("--timeout", type=int, default=600, help="time-out of each simulation in s")
-    parser.add_argument("--selftest", action="store_true", help="remove one reset and require FAIL")
+    parser.add_argument("--selftest", action="store_true", help="plant each fault and require FAIL")
     args = parser.parse_args()
 
     started = time.monotonic()
@@ -274,14 +335,11 @@ def main():
             raise CheckError(f"RTL folder {rtl_dir} is missing")
 
         if args.selftest:
-            faulty = plant_fault(rtl_dir, work)
-            results, _ = run_check(faulty, work, "selftest", args.cycles, args.timeout)
-            report(results)
-            failed = [output for output, result in results.items() if result["unknown"]]
-            if SELFTEST_OUTPUT not in failed:
-                log(f"selftest: FAIL, {SELFTEST_OUTPUT} without its reset was not seen unknown")
+            missed = selftest(rtl_dir, work, args.cycles, args.timeout)
+            if missed:
+                log(f"selftest: FAIL, not detected: {', '.join(missed)}")
                 return 1
-            log(f"selftest: PASS, the check failed on {', '.join(failed)} "
+            log(f"selftest: PASS, all {len(FAULTS)} faults and the short window detected "
                 f"({time.monotonic() - started:.0f} s)")
             return 0
 
