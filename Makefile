@@ -197,7 +197,7 @@ power-ratio-selftest:
 
 .PHONY: power-ratio power-ratio-final power-ratio-synth power-ratio-selftest
 
-# Scan shift, unknown outputs after reset and clock tree, each with its bad-input test
+# Scan shift, unknown outputs and clock tree, each with its bad-input test
 # The databases are not prerequisites, so these targets never start a flow stage.
 OWN_CHECKS := build/own_checks
 OWN_TIMEOUT ?= 1800

@@ -34,8 +34,8 @@ signoff_step() {
 }
 
 step "reference model tests" python3 -m pytest -q model
-step "no unknown control output after reset" make xcheck
-step "unknown check fails on a bad input" make xcheck-selftest
+step "no unknown output after reset or under traffic" make xcheck
+step "unknown check fails on bad inputs" make xcheck-selftest
 step "stop/restart check fails on bad inputs" make stop-restart-selftest
 step "signoff lock, design, bench, coverage, mutants" signoff_step function run signoff/naos_ppe.toml -j 8 --only lock,design,bench,coverage,mutants
 step "flow through global placement" make ci-flow
