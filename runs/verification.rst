@@ -140,3 +140,131 @@ counted, and names a bad preamble as the only reason to ignore a pulse. Such
 gaps are far below the inter-frame gap of standard MII, so the testbench
 does not drive them until the specification states a minimum gap or the RTL
 receives the frame.
+
+Four-state check
+----------------
+
+``make xcheck`` simulates the RTL in Icarus Verilog with the four-state
+testbench in ``tb/xcheck``. Yosys elaborates the RTL first, so every branch
+becomes a multiplexer and an unknown select gives an unknown result. The
+script samples every output in the middle of each clk_core cycle. A control
+output fails when any of its samples is unknown. A data output
+(m_axis_pl_tdata, m_axis_desc_tdata, s_axil_rdata) is judged only while its
+valid is high, and it fails when one of those samples is unknown or when its
+valid never rose. The check also fails when the testbench reports an error,
+for example a frame that never came out or an AXI4-Lite transfer without a
+response. Give ``RTL_DIR`` to run it on another RTL folder, such as the
+release 1.1 copy from ``make eco-sources``.
+
+After reset the testbench waits 400 cycles without traffic. It then releases
+30 frames on the four MII ports and programs the engine through AXI4-Lite:
+six fields, two match entries, thirteen branch entries, sixteen microcode
+words from 0x40, four connection entries, and last CTRL with RUN and
+START_PC 0x40. The frames wait in the rings until RUN is set. Because the
+microcode and the connection table are not cleared by reset, every microcode
+word that the program counter can reach is written, and so is the entry of
+every connection that a frame looks up. The frames are TCP, UDP, ICMP and
+non-IP, tagged and untagged, with good and bad checksums, connection hits in
+and out of order, a miss on an invalid entry and hits on both match entries.
+Four of them are skipped for a bad FCS, an rx_er nibble or a length error.
+Port 3 carries over 2 KB, so that its ring reads reach the second macro.
+
+m_axis_pl_tready is high on three cycles in four and m_axis_desc_tready on
+half of them, both at random, and the descriptor stream is also held off for
+48 cycles in every 512 so that its FIFO fills. While the frames stream, the
+testbench reads STATUS, field values and counters, and reads a microcode word
+and the connection entries back through their windows. Once the engine is
+idle it reads every register of the map and two addresses outside it.
+
+Results
+~~~~~~~
+
+The release run's check sampled 400 cycles after reset, in which no valid
+rose, so it passed without judging any data output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Now
+   * - cycles sampled after reset
+     - 400
+     - 26,584
+   * - frames sent, streamed
+     - none
+     - 30, 26 (1,155 payload words)
+   * - AXI4-Lite writes, reads
+     - none
+     - 381, 1,218
+   * - samples of m_axis_pl_tdata with m_axis_pl_tvalid high
+     - 0
+     - 1,558
+   * - samples of m_axis_desc_tdata with m_axis_desc_tvalid high
+     - 0
+     - 257
+   * - samples of s_axil_rdata with s_axil_rvalid high
+     - 0
+     - 2,436
+   * - unknown samples
+     - 0
+     - 0
+   * - wall time
+     - 4 s
+     - 22 to 25 s
+
+The last lines of the check on the current RTL::
+
+   xcheck: traffic done at cycle 23480: 26 of 26 descriptors, 1155 of 1155 payload words
+   m_axis_pl_tdata      m_axis_pl_tvalid = 1       1558      0  PASS
+   m_axis_desc_tdata    m_axis_desc_tvalid = 1      257      0  PASS
+   s_axil_rdata         s_axil_rvalid = 1          2436      0  PASS
+   xcheck: PASS, no control output unknown in 26584 cycles and no data output unknown while its valid was high (24 s)
+
+The release 1.1 copy (``RTL_DIR=build/eco/src/rtl``) gives the same counts
+and passes in 22 s. Most of the time is the wire time of port 3, about
+195 us.
+
+Self-test
+~~~~~~~~~
+
+``make xcheck-selftest`` plants each fault in its own copy of the RTL and
+requires the named output to be seen unknown. It then stops the clean RTL
+after 400 cycles and requires the three data outputs to fail unjudged. It
+passed in 76 s on the current RTL and in 81 s on the release 1.1 copy, with
+the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - ``tvalid_reset``, reset of m_axis_pl_tvalid removed in desc_build
+     - m_axis_pl_tvalid unknown in 1,115 of 3,550 cycles. The testbench
+       stops at its first AXI4-Lite timeout.
+   * - ``descriptor_pointer``, descriptor FIFO read at its write pointer
+     - m_axis_desc_tdata unknown in 2 of 257 samples with valid high, no
+       control output failed
+   * - ``payload_pointer``, payload FIFO read at its write pointer
+     - m_axis_pl_tdata unknown in 6 of 1,558 samples with valid high,
+       together with m_axis_pl_tkeep and m_axis_pl_tlast
+   * - ``counter_reset``, reset of the port counters removed in reg_file
+     - s_axil_rdata unknown in 552 of 2,436 samples with valid high, no
+       control output failed
+   * - ``short_window``, clean RTL stopped after 400 cycles
+     - the three data outputs fail, each with no sample with its valid high
+
+``tb/xcheck`` is not among the locked testbench files, and ``signoff lock``
+passes with the new testbench.
+
+Not covered
+~~~~~~~~~~~
+
+The check finds unknown values, not wrong ones. The two pointer faults are
+caught only while the FIFO still has slots that were never written, so the
+descriptor fault shows in one descriptor. The same fault after the first
+few frames would read stale but known data and pass. The check runs one
+program and one traffic mix in ``func``. It drives no link loss or stopped
+receive clock, no ring or status FIFO overflow, no change of RUN while frames
+stream and no ``shift``, and the outputs in those cases are not judged here.
+It runs on the RTL with the SRAM models, not on the netlist.
