@@ -172,8 +172,9 @@ a preamble. When rx_dv rises with a nibble other than 0x5, or a nibble other
 than 0x5 or 0xD comes before the start delimiter, the port ignores the rest of
 that rx_dv pulse, and nothing is received or counted. The port receives every
 frame when rx_dv stays low for at least 16 rx_clk cycles between frames, the
-least that a standard link delivers. With shorter gaps a frame can be lost
-without a count.
+least that a standard link delivers. With shorter gaps and preambles the
+port can refuse a start delimiter, and it counts that frame as an overflow
+drop.
 
 The frame length L counts the bytes from the destination address through the
 FCS. The FCS is good when the CRC-32 of IEEE 802.3 over all L bytes leaves
@@ -184,6 +185,12 @@ The FCS is stripped, and the stored byte count is B = min(L - 4, 1520), or
 A frame is dropped at the front end and counted as an overflow drop when,
 at its end, the status FIFO holds eight entries, or when at any word the ring
 has no free word for it. All 1024 ring words can be in use. A dropped frame leaves no trace in the ring.
+
+A frame whose start delimiter is refused is counted as an overflow drop too.
+The port refuses a start delimiter that arrives while one frame waits to be
+committed and a second has ended behind it, and it then ignores the rest of
+that rx_dv pulse. Only runts sent with gaps and preambles of a few nibbles
+come that close.
 
 Words in the ring and on the payload stream
 -------------------------------------------
@@ -706,8 +713,9 @@ Counters
 The twenty counters count from 0 after reset, wrap at 2^32 and are not cleared
 by a read. RX_FRAMES counts frames streamed from the port, FCS_ERRORS frames
 skipped for a bad FCS without a length error, LENGTH_ERRORS frames skipped for
-a length error, OVERFLOW_DROPS frames dropped at the front end for a full ring
-or status FIFO, and LINK_DROPS partial frames lost to a link loss.
+a length error, OVERFLOW_DROPS frames that the front end could not take,
+either dropped for a full ring or status FIFO or refused at the start
+delimiter, and LINK_DROPS partial frames lost to a link loss.
 
 Clocks, resets and link loss
 ----------------------------
@@ -732,10 +740,16 @@ receives normally. A short stop leaves the frame in progress to continue.
 A frame is open from its start delimiter, so a loss during a preamble drops
 nothing. A frame is committed only after its clock has run for four to seven
 edges after rx_dv falls, so a frame that ends within seven edges of a stop can
-be lost to it, and is then counted in LINK_DROPS. Every frame is either
-streamed or counted once. A frame whose end was seen before a stop can be
-committed after the restart, but a frame that was still receiving at the stop
-never is.
+be lost to it, and is then counted in LINK_DROPS. A frame whose end was seen
+before a stop can be committed after the restart, but a frame that was still
+receiving at the stop never is.
+
+Every frame is either streamed or counted once, with one exception. When the
+clock stops while a runt waits behind a frame that is still to be committed,
+the runt is not a link drop, and it can be lost without a count. The frame
+before it is streamed or counted as usual, and so is a start delimiter
+refused in the same wait. Naos-PPE plan gives the timing under Port clear on
+link loss.
 
 Where requests meet
 -------------------

@@ -467,6 +467,25 @@ and the monitor freezes the echo when it declares a loss. A frame is therefore
 either committed or counted as a link drop, never both, even when the clock
 restarts a few nanoseconds before the timeout fires.
 
+While one finished frame waits for its echo, a second can end and wait behind
+it (end_deferred). The second frame closes in the cycle after the first is
+released, and only then raises its open flag. A start delimiter that arrives
+while a frame waits behind another is refused. The port ignores the rest of
+that rx_dv pulse and counts the frame in its overflow count, which reaches
+OVERFLOW_DROPS like a drop. This takes runts sent with a gap and a preamble of
+a few nibbles, far below the standard's minimum.
+
+The overflow count crosses into clk_gated as a Gray code with one sync_2ff
+per bit, so it must move at most one step per rx_clkN edge. A drop is counted
+at the edge at which its frame is released. A refusal is held in refuse_held
+and counted at the next edge, and a refusal still held at the edge of a drop
+is counted one edge later. When the first frame is dropped in the cycle in
+which the third delimiter is refused, the count therefore moves for the drop
+at that edge and for the refusal at the next. Refusals are at least three
+edges apart and drops never come at consecutive edges, so one held refusal is
+enough. An assertion in port_rx checks that at most one bit of overflow_gray
+changes at each rx_clkN edge.
+
 Known limitations of the port clear:
 
 * A frame whose start delimiter arrives in the first five rx_clkN cycles
@@ -476,10 +495,12 @@ Known limitations of the port clear:
   a gap and a preamble in that time.
 * A frame stopped before its start delimiter was never open and is not
   counted.
-* While one finished frame waits for its echo, a second may finish and wait
-  behind it. A third start delimiter in that window is refused, and that frame
-  is lost without a count. This takes runts sent with a gap and preamble of a
-  few nibbles, far below the standard's minimum.
+* A frame that waits behind another when the clock stops was never open, so
+  the monitor does not count it as a link drop. The loss clears its deferred
+  end, or cancels it just after it closes, and it is lost without a count.
+  It is committed only when the first frame is released at the edge at which
+  the loss reaches the port, because it then closes with the loss already
+  high. A delimiter refused in the same window is counted as usual.
 
 Modes
 -----
