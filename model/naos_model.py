@@ -37,6 +37,11 @@ RING_MARGIN_WORDS = 4
 RESTART_GUARD_CYCLES = 8
 ORDER_WINDOW_NS = 5000
 
+# The open flag and its echo each cross two flops, two to three clk_slow periods
+# (69.6 to 104.3 ns) into the monitor and two rx_clk edges back, so the echo follows
+# a change of frame_open by 3 or 4 rx_clk edges.
+ECHO_EDGES = (3, 4)
+
 OP_IDLE = 0x0
 OP_PREAMBLE = 0x1
 OP_BYTE = 0x2
@@ -194,10 +199,23 @@ def parse_port_file(lines):
     return events
 
 
+def release_edges(opened, closed):
+    """rx_clk edges at which a frame can be released, from the edge that raised its
+    open flag and the edge that closed it. The flag falls once it is closed and its
+    echo is up, and the frame is released the edge after the echo has fallen."""
+    edges = set()
+    for up in ECHO_EDGES:
+        fall = max(closed, opened + up + 1)
+        edges.update(fall + 1 + down for down in ECHO_EDGES)
+    return edges
+
+
 def receive(port, events):
-    """Run the MII receiver of one port. Returns frames, link drops and end time."""
+    """Run the MII receiver of one port. Returns frames, link drops, refused
+    frames and end time."""
     frames = []
     link_drops = 0
+    refused = 0
     time = 0.0
     state = "wait_low"
     nibbles = []
@@ -207,8 +225,67 @@ def receive(port, events):
     guard = 0
     seen_low = False
 
+    # Edges count rx_clk cycles, one per nibble. waiting holds the edges at which
+    # the frame that waits for its echo can be released, and behind those of a
+    # frame that has ended behind it.
+    edge = 0
+    start_edge = 0
+    waiting = set()
+    behind = None
+    paused = False
+
+    def in_flight():
+        return bool(waiting) and max(waiting) >= edge or behind is not None \
+            or state == "data" and edge <= start_edge + 1 + max(ECHO_EDGES)
+
+    def start_delimiter():
+        nonlocal state, nibbles, error, start_ns, start_edge, waiting, behind, refused
+        if behind is not None:
+            if paused:
+                raise ModelError(f"port {port}: pause while two frames wait, before {time:.0f} ns")
+            if edge <= min(waiting):
+                refused += 1
+                state = "wait_low"
+                return
+            if edge <= max(waiting):
+                raise ModelError(f"port {port}: start delimiter at {time:.0f} ns may or may not "
+                                 f"be refused")
+            waiting, behind = behind, None
+        state = "data"
+        nibbles = []
+        error = False
+        start_ns = time
+        start_edge = edge
+
+    def frame_end():
+        nonlocal waiting, behind
+        pending = [released for released in waiting if released >= edge]
+        if pending and paused:
+            raise ModelError(f"port {port}: pause while a frame waits, before {time:.0f} ns")
+        deferred = {released > edge for released in pending}
+        if len(deferred) > 1:
+            raise ModelError(f"port {port}: frame end at {time:.0f} ns may or may not wait "
+                             f"behind the frame before it")
+
+        # A frame that ends behind a waiting one closes and opens the edge after its
+        # release. One that ends in the cycle of the release never opens.
+        if deferred == {True}:
+            behind = set()
+            for released in pending:
+                behind |= release_edges(released + 1, released + 1)
+            return
+        after = set()
+        for released in waiting or {-1}:
+            if released == edge:
+                after.add(edge + 2)
+            else:
+                after |= release_edges(max(start_edge, released) + 1, edge + 1)
+        waiting = after
+
     def cycle(valid, nibble, rx_er):
-        nonlocal time, state, nibbles, error, start_ns, last_end_ns, guard, seen_low
+        nonlocal time, state, nibbles, error, start_ns, last_end_ns, guard, seen_low, edge, paused
+        if paused and not in_flight():
+            paused = False
         if guard:
             if valid and seen_low:
                 raise ModelError(f"port {port}: preamble within {RESTART_GUARD_CYCLES} cycles "
@@ -225,10 +302,7 @@ def receive(port, events):
             if not valid:
                 state = "idle"
             elif nibble == 0xD:
-                state = "data"
-                nibbles = []
-                error = False
-                start_ns = time
+                start_delimiter()
             elif nibble != 0x5:
                 state = "wait_low"
         elif state == "data":
@@ -238,9 +312,11 @@ def receive(port, events):
             else:
                 data = [nibbles[2 * i] | nibbles[2 * i + 1] << 4 for i in range(len(nibbles) // 2)]
                 frames.append(RxFrame(port, data, error, start_ns, time))
+                frame_end()
                 last_end_ns = time
                 state = "idle"
         time += RX_PERIOD_NS
+        edge += 1
 
     for op, argument in events:
         if op == OP_IDLE:
@@ -264,11 +340,17 @@ def receive(port, events):
                     raise ModelError(f"port {port}: link loss during a preamble at {time:.0f} ns")
                 if last_end_ns is not None and time - last_end_ns < RESTART_GUARD_CYCLES * RX_PERIOD_NS:
                     raise ModelError(f"port {port}: link loss right after a frame end at {time:.0f} ns")
+                if bool(waiting) and max(waiting) >= edge or behind is not None:
+                    raise ModelError(f"port {port}: link loss while a frame waits for its echo "
+                                     f"at {time:.0f} ns")
                 state = "wait_low"
                 guard = RESTART_GUARD_CYCLES
                 seen_low = False
+                waiting = set()
             elif duration > PAUSE_MAX_NS:
                 raise ModelError(f"port {port}: stop of {duration} ns is too close to the loss limit")
+            elif in_flight():
+                paused = True
             time += duration
         elif op == OP_END:
             break
@@ -276,7 +358,7 @@ def receive(port, events):
             raise ModelError(f"port {port}: unknown opcode {op:#x}")
     if state == "data":
         cycle(False, 0, False)
-    return frames, link_drops, time
+    return frames, link_drops, refused, time
 
 
 # Front end commit decisions
@@ -640,10 +722,10 @@ def run(writes, port_events, hold_release_cycles=None, strict=True):
 
     result = Result()
     link_drops = [0] * PORTS
+    refused = [0] * PORTS
     for port in range(PORTS):
-        frames, drops, end_ns = receive(port, port_events[port])
+        frames, link_drops[port], refused[port], end_ns = receive(port, port_events[port])
         result.received.append(frames)
-        link_drops[port] = drops
         result.end_ns = max(result.end_ns, end_ns)
 
     hold_ns = None if hold_release_cycles is None else hold_release_cycles * CORE_PERIOD_NS
@@ -662,7 +744,7 @@ def run(writes, port_events, hold_release_cycles=None, strict=True):
             counters[0] += 1
             result.frames.append(engine.classify(frame))
     for port in range(PORTS):
-        result.counters[port][3] = overflow[port]
+        result.counters[port][3] = overflow[port] + refused[port]
         result.counters[port][4] = link_drops[port]
     check_order(engine.lookups)
     result.lookups = engine.lookups

@@ -74,18 +74,18 @@ def test_crc_matches_bitwise_register():
 # Receive side
 def test_receive_dribble_error_and_length():
     good = fr.with_fcs(fr.ethernet(fr.BROADCAST, fr.mac("02:00:00:00:00:01"), 0x0806, bytes(28)))
-    frames, drops, _ = model.receive(0, frame_events(good, dribble=0xB))
+    frames, drops, _, _ = model.receive(0, frame_events(good, dribble=0xB))
     assert drops == 0 and len(frames) == 1
     assert frames[0].good and frames[0].stored_bytes == 60 and frames[0].words == 15
 
-    frames, _, _ = model.receive(0, frame_events(good, errors=(30,)))
+    frames, _, _, _ = model.receive(0, frame_events(good, errors=(30,)))
     assert not frames[0].fcs_ok and not frames[0].length_error
 
     giant = fr.with_fcs(bytes(1600))
-    frames, _, _ = model.receive(0, frame_events(giant))
+    frames, _, _, _ = model.receive(0, frame_events(giant))
     assert frames[0].length_error and frames[0].stored_bytes == 1520 and frames[0].words == 380
 
-    frames, _, _ = model.receive(0, frame_events(good[:3]))
+    frames, _, _, _ = model.receive(0, frame_events(good[:3]))
     assert frames[0].length_error and frames[0].stored_bytes == 0
 
 
@@ -100,27 +100,92 @@ def test_receive_bad_preamble():
     }
     for name, nibbles in pulses.items():
         events = [(model.OP_IDLE, 24)] + [(model.OP_NIBBLE, n) for n in nibbles] + body
-        frames, _, _ = model.receive(0, events + frame_events(good))
+        frames, _, _, _ = model.receive(0, events + frame_events(good))
         assert len(frames) == 1 and frames[0].good, name
 
     events = [(model.OP_IDLE, 24)] + [(model.OP_NIBBLE, n) for n in (0x5, 0x5, 0xD)] + body
-    frames, _, _ = model.receive(0, events + [(model.OP_END, 0)])
+    frames, _, _, _ = model.receive(0, events + [(model.OP_END, 0)])
     assert len(frames) == 1 and frames[0].good
 
 
 def test_receive_link_loss_and_pause():
     good = fr.with_fcs(fr.ethernet(fr.BROADCAST, fr.mac("02:00:00:00:00:01"), 0x0806, bytes(28)))
-    frames, drops, _ = model.receive(0, frame_events(good, stop=(20, 40)))
+    frames, drops, _, _ = model.receive(0, frame_events(good, stop=(20, 40)))
     assert drops == 0 and len(frames) == 1 and frames[0].good
 
     events = frame_events(good)[:-1] + [(model.OP_PREAMBLE, 0)]
     events += [(model.OP_BYTE, value) for value in good[:20]]
     events += [(model.OP_STOP, 200), (model.OP_IDLE, 24)] + frame_events(good)
-    frames, drops, _ = model.receive(0, events)
+    frames, drops, _, _ = model.receive(0, events)
     assert drops == 1 and len(frames) == 2 and all(frame.good for frame in frames)
 
     with pytest.raises(model.ModelError):
         model.receive(0, frame_events(good, stop=(20, 100)))
+
+
+# Refused start delimiters
+def short_frame(nibbles, data=b"", gap=1):
+    """Port events for a frame behind nibbles 0x5 nibbles and the delimiter, then a gap."""
+    events = [(model.OP_NIBBLE, 0x5)] * nibbles + [(model.OP_NIBBLE, 0xD)]
+    events += [(model.OP_BYTE, value) for value in data]
+    return events + [(model.OP_IDLE, gap)] * bool(gap)
+
+
+GOOD = fr.with_fcs(fr.ethernet(fr.BROADCAST, fr.mac("02:00:00:00:00:01"), 0x0806, bytes(46)))
+
+
+def test_refused_delimiter():
+    # The first frame is released 5 or 6 edges after its end, and the runt ends 3
+    # edges after it, so a delimiter 5 edges after the end is always refused.
+    head = [(model.OP_IDLE, 24), (model.OP_PREAMBLE, 0)] + [(model.OP_BYTE, value) for value in GOOD]
+    head += [(model.OP_IDLE, 1)] + short_frame(1)
+    tail = [(model.OP_IDLE, 24), (model.OP_END, 0)]
+    frames, drops, refused, _ = model.receive(0, head + short_frame(1, GOOD, 0) + tail)
+    assert drops == 0 and refused == 1
+    assert [frame.length for frame in frames] == [64, 0]
+
+    with pytest.raises(model.ModelError, match="may or may not be refused"):
+        model.receive(0, head + short_frame(2, GOOD, 0) + tail)
+
+    frames, _, refused, _ = model.receive(0, head + short_frame(3, GOOD, 0) + tail)
+    assert refused == 0 and [frame.length for frame in frames] == [64, 0, 64]
+
+
+@pytest.mark.parametrize("nibbles, refused", [(1, 1), (4, 1), (5, None), (6, None), (7, 0)])
+def test_refusal_behind_runts(nibbles, refused):
+    # A runt without bytes waits 9 to 11 edges for its echo, up and down, so the
+    # window for a third delimiter is longer than behind a full frame.
+    events = [(model.OP_IDLE, 24)] + short_frame(1) + short_frame(1)
+    events += short_frame(nibbles, bytes(20), 40) + [(model.OP_END, 0)]
+    if refused is None:
+        with pytest.raises(model.ModelError):
+            model.receive(0, events)
+        return
+    frames, _, count, _ = model.receive(0, events)
+    assert count == refused and len(frames) == 3 - refused
+
+
+def test_refusal_counted_in_overflow_drops():
+    events = [(model.OP_IDLE, 24), (model.OP_PREAMBLE, 0)] + [(model.OP_BYTE, value) for value in GOOD]
+    events += [(model.OP_IDLE, 1)] + short_frame(1) + short_frame(1, GOOD, 24)
+    events += frame_events(GOOD)
+    idle = [(model.OP_IDLE, 24), (model.OP_END, 0)]
+    result = model.run(flat_program({}), [events, idle, idle, idle])
+    assert result.counters[0] == [2, 0, 1, 1, 0]
+    assert result.counters[1] == [0] * 5
+    assert len(result.frames) == 2
+
+
+def test_refusal_window_with_pause_or_loss():
+    head = [(model.OP_IDLE, 24), (model.OP_PREAMBLE, 0)] + [(model.OP_BYTE, value) for value in GOOD]
+    head += [(model.OP_IDLE, 1)] + short_frame(1)
+    with pytest.raises(model.ModelError, match="pause"):
+        model.receive(0, head + [(model.OP_STOP, 4)] + short_frame(1, GOOD, 24) + [(model.OP_END, 0)])
+
+    # A runt that ended behind a frame is still waiting 12 edges after its end.
+    events = [(model.OP_IDLE, 24)] + short_frame(1) + short_frame(1, gap=12)
+    with pytest.raises(model.ModelError, match="waits for its echo"):
+        model.receive(0, events + [(model.OP_STOP, 100), (model.OP_IDLE, 24), (model.OP_END, 0)])
 
 
 # Checksums
