@@ -385,7 +385,23 @@ $(ECO_SRC)/.applied: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*
 
 eco-sources: $(ECO_SRC)/.applied
 
-.PHONY: eco-sources
+# Bad-input tests of the refusal run, each in a scratch copy of rtl/ and tb/
+# Every patch in eco/selftest counts a refusal and a drop at one edge, and must trip the
+# port_rx assertion during the run's sweep. The 1.0 RTL with the bench patch must fail the run.
+REFUSAL_SELFTEST := build/eco/selftest
+SELFTEST_JOBS ?= 4
+
+refusal-assert-selftest:
+	@for patch in $(sort $(wildcard eco/selftest/*.patch)); do \
+	  python3 scripts/refusal_selftest.py --expect assertion --jobs $(SELFTEST_JOBS) \
+	    --work $(REFUSAL_SELFTEST)/$$(basename $$patch .patch) eco/rtl.patch eco/tb.patch $$patch || exit 1; \
+	done
+
+refusal-run-selftest:
+	python3 scripts/refusal_selftest.py --expect failure --jobs $(SELFTEST_JOBS) \
+	  --work $(REFUSAL_SELFTEST)/rtl_1_0 eco/tb.patch
+
+.PHONY: eco-sources refusal-assert-selftest refusal-run-selftest
 
 # Landing checks
 ci:
