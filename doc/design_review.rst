@@ -8,8 +8,10 @@ come from the first review, which covered ordinary operation, limits and mode
 changes, and the budgets. Q1 to Q5 come from a second review of the corrected
 plan. R11 was found by the first power estimate. C1 to C6 come from a review
 of the clock change that R11 caused, by the same method, against the
-requirements and the plan alone. Runs named in the last column are testbench
-runs unless stated otherwise.
+requirements and the plan alone. E1 to E5 come from the review of the
+release 1.1 change, which counts a refused start delimiter in OVERFLOW_DROPS,
+and of the layout change that it needs. Runs named in the last column are
+testbench runs unless stated otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +265,63 @@ runs unless stated otherwise.
      - low
      - Figures corrected in the plan and the interface.
      - ``resets``
+   * - E1
+     - reviewing the release 1.1 change
+     - Frame 1 ends and is dropped, frame 2 ends behind it, and frame 3's
+       start delimiter is refused in the cycle in which frame 1 is released.
+       Counted together at that edge, overflow_gray moves two steps (1 to 3,
+       0001 to 0010), and a clk_core edge that sees the new bit 0 with the
+       old bit 1 reads 0000. port_read then adds 15 and 3, so OVERFLOW_DROPS
+       gains 18 in place of 2.
+     - high
+     - The count moves at most one step per rx_clkN edge. A drop is counted
+       at its own edge, and a refusal is held in refuse_held and counted at
+       the next edge, or one edge later still when a drop takes that edge.
+       An assertion in port_rx requires at most one changed bit of
+       overflow_gray at each rx_clkN edge.
+     - ``refusal`` (with the status FIFO full, the third delimiter moves over
+       the drop nibble by nibble), ``make refusal-assert-selftest`` (two
+       patches that count both at one edge trip the assertion in that
+       sweep)
+   * - E2
+     - reviewing the release 1.1 change
+     - The change lands on a clock gate's enable. refuse_held joins the
+       enable of the port_rx frame-register gate, and the enable of the
+       overflow count changes.
+     - high
+     - The ECO stage traces each register group's gate from the registers'
+       clock pins and rebuilds the enable cone.
+     - sign-off equivalence check on the ECO database
+   * - E3
+     - reviewing the release 1.1 change
+     - The repair stage for routed databases (``make eco``) was run once,
+       on run F. It added 417 cells and routed 1,558 nets again with no
+       change of function, and the sign-off command never judged its result.
+     - medium
+     - The routed-database repair stage is taken out. The ECO ends with
+       extraction, nets read as open and clock edge checks, and hangs new
+       flops on leaves with fewer than eight loads.
+     - the ECO's sign-off run and the clock tree report
+   * - E4
+     - reviewing the release 1.1 change
+     - Incremental routing moves wires of nets that the ECO does not touch.
+     - medium
+     - The ECO routes the changed nets in a scratch session with every other
+       net held, and splices them back.
+     - the ECO's frozen figures and the before-and-after table of skew and
+       shift hold
+   * - E5
+     - reviewing the release 1.1 change
+     - Frame 1 waits for its echo, frame 2 has ended behind it, and the clock
+       stops. Frame 2 was never open, so the monitor does not count it as a
+       link drop, and the loss clears its deferred end or cancels it just
+       after it closes. It is neither streamed nor counted, while a refused
+       frame 3 in the same window now is.
+     - low
+     - None in the RTL. Frame 2 is not counted, and the plan and the
+       interface list it as a known limitation. The run found that frame 2
+       is committed instead when frame 1 is released at the edge at which
+       the loss reaches the port, and the limitation says so.
+     - ``refusal`` (a 1 us stop after a refused delimiter, where frame 2 is
+       lost and the refusal counted on every port, and a stop just after
+       frame 2's end, where it is lost or committed but never counted twice)
