@@ -20,7 +20,7 @@
      end
 --- a/tb/naos_ppe_tb_runs.svh
 +++ b/tb/naos_ppe_tb_runs.svh
-@@ -1911,3 +1911,190 @@
+@@ -1911,3 +1911,194 @@
      check_idle_status(4'hF);
      check_counters();
    endtask
@@ -137,9 +137,11 @@
 +  // Stop the clock for 1 us while a runt waits behind a frame that waits for
 +  // its echo. In round 0 the stop follows a refused delimiter, so the runt
 +  // closes just before the loss and is cancelled, and the refused frame is
-+  // counted. In round 1 the stop follows the runt's end, and the runt is
-+  // either lost or committed, by the edge at which the first frame is
-+  // released.
++  // counted. In round 1 the stop follows the runt's end, and the runt is lost
++  // or committed, by the edge at which the first frame is released. Round 2
++  // stops one edge earlier and sends the next delimiter right after the
++  // restart. It reaches the port with the loss, so it is neither refused nor
++  // counted.
 +  task automatic refusal_stop(input int round);
 +    logic [31:0] runts_before [PORTS];
 +    logic [31:0] runts_after;
@@ -154,15 +156,17 @@
 +      build_frame(random_range(64, 120), random_unicast(), 16'h88B5);
 +      queue_frame(p, 1);
 +      expect_frame(p, plain_descriptor(p), '1);
++      queue_runt(p, 1, 0, round == 1 ? 2 : 1);
 +      if (round == 0) begin
-+        queue_runt(p, 1, 0, 1);
 +        queue_runt(p, 1, 0, 0);
 +        expected_counter[5 * p + OVERFLOW_DROPS]++;
 +        refusal_sent[p]++;
-+      end else begin
-+        queue_runt(p, 1, 0, 2);
 +      end
 +      port_events[p].push_back(16'h7000 | 16'd100);
++      if (round == 2) begin
++        build_frame(random_range(64, 120), random_unicast(), 16'h88B5);
++        queue_short_preamble(p);
++      end
 +      queue_idle(p, 24);
 +      build_frame(random_range(64, 120), random_unicast(), 16'h88B5);
 +      queue_frame(p, 24);
@@ -177,7 +181,7 @@
 +    for (int p = 0; p < PORTS; p++) begin
 +      /*verilator unroll_disable*/
 +      read_reg(REG_COUNTER + 16'(32 * p + 4 * LENGTH_ERRORS), runts_after);
-+      if (runts_after == runts_before[p] + 1 && round == 1) begin
++      if (runts_after == runts_before[p] + 1 && round > 0) begin
 +        expected_counter[5 * p + LENGTH_ERRORS]++;
 +        refusal_sent[p]++;
 +        summary = {summary, $sformatf("  port %0d committed", p)};
@@ -207,7 +211,7 @@
 +    check_refusal_sum();
 +
 +    say("refusal: clock stopped while a runt waits behind a frame");
-+    for (int round = 0; round < 2; round++) refusal_stop(round);
++    for (int round = 0; round < 3; round++) refusal_stop(round);
 +    check_refusal_sum();
 +    check_idle_status(4'hF);
 +  endtask
