@@ -69,7 +69,6 @@ $(eval $(call stage,4_1_cts,$(FLOW_DIR)/3_5_place_dp.odb flow/scripts/fanout.tcl
 $(eval $(call stage,4_2_cts_repair,$(FLOW_DIR)/4_1_cts.odb $(SDC_FUNC) flow/scripts/fanout.tcl flow/scripts/timing_figures.tcl,cts_repair))
 $(eval $(call stage,5_1_grt,$(FLOW_DIR)/4_2_cts_repair.odb $(SDC_FUNC) flow/scripts/fanout.tcl flow/scripts/timing_figures.tcl,global_route))
 $(eval $(call stage,5_2_route,$(FLOW_DIR)/5_1_grt.odb,detail_route))
-$(eval $(call stage,5_3_eco,$(FLOW_DIR)/5_2_route.odb $(SDC_FUNC) flow/scripts/fanout.tcl flow/scripts/timing_figures.tcl,eco))
 $(eval $(call stage,5_3_reroute,$(FLOW_DIR)/5_2_route.odb,reroute))
 $(eval $(call stage,final,$(FLOW_DIR)/5_3_reroute.odb flow/scripts/clock_figures.tcl,final))
 
@@ -86,7 +85,6 @@ cts: $(FLOW_DIR)/4_1_cts.odb
 cts-repair: $(FLOW_DIR)/4_2_cts_repair.odb
 global-route: $(FLOW_DIR)/5_1_grt.odb
 detail-route: $(FLOW_DIR)/5_2_route.odb
-eco: $(FLOW_DIR)/5_3_eco.odb
 reroute: $(FLOW_DIR)/5_3_reroute.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
@@ -118,22 +116,27 @@ STREAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.
   $(foreach sram,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist, \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(sram).gds)
 
+define stream_gds
+. $(FLOW_DIR)/views.sh; . $(FLOW_DIR)/stream.sh; \
+start=$$(date +%s); \
+python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$PLATFORM_PATH/sg13g2.lyt \
+  --output $(1)/klayout.lyt --lef-files $$STREAM_TECH_LEF $$STREAM_SC_LEF $$STREAM_LEFS \
+  --reference-dir $(1) --map-files $$PLATFORM_PATH/sg13g2.map; \
+klayout -zz -rd design_name=naos_ppe -rd in_def=$(1)/final.def -rd in_files="$(STREAM_GDS)" \
+  -rd seal_file="" -rd out_file=$(1)/final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/gds.log; \
+printf "gds\t%d s\n" $$(( $$(date +%s) - start )) | tee -a $(1)/runtimes.txt; \
+test -f $(1)/final.gds
+endef
+
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stream.sh $(FLOW_DIR)/views.sh
 	@echo "=== gds"
-	@. $(FLOW_DIR)/views.sh; . $(FLOW_DIR)/stream.sh; \
-	start=$$(date +%s); \
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$PLATFORM_PATH/sg13g2.lyt \
-	  --output $(FLOW_DIR)/klayout.lyt --lef-files $$STREAM_TECH_LEF $$STREAM_SC_LEF $$STREAM_LEFS \
-	  --reference-dir $(FLOW_DIR) --map-files $$PLATFORM_PATH/sg13g2.map; \
-	klayout -zz -rd design_name=naos_ppe -rd in_def=$(FLOW_DIR)/final.def -rd in_files="$(STREAM_GDS)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/gds.log; \
-	printf "gds\t%d s\n" $$(( $$(date +%s) - start )) | tee -a $(FLOW_DIR)/runtimes.txt
-	@test -f $@
+	@$(call stream_gds,$(FLOW_DIR))
 
-# Sign-off, from a clean checkout to GDS, then the project's own checks
+# Sign-off, from a clean checkout to GDS, then the project's own checks, for release 1.0 and then
+# for the release 1.1 ECO on its routed database
 # Every check of the sign-off command runs however the run ends, and the targets in
-# SIGNOFF_SCRIPTS run after it, so that one pass shows all that is open.
+# SIGNOFF_SCRIPTS and ECO_SIGNOFF_SCRIPTS run after it, so that one pass shows all that is open.
 SIGNOFF_SCRIPTS ?= check-floorplan scan-shift xcheck clock-tree-report power-ratio-final
 SIGNOFF_ARGS ?=
 
@@ -152,6 +155,24 @@ signoff: $(SYNTH_ODB) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	for target in $(SIGNOFF_SCRIPTS); do \
 	  echo "=== $$target"; \
 	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	echo $$status > $(FLOW_DIR)/own_checks.status
+	@mkdir -p $(ECO_FLOW)
+	@status=0; $(MAKE) --no-print-directory eco || status=1; echo $$status > $(ECO_FLOW)/eco.status
+	@echo "=== signoff of the ECO"
+	@status=0; \
+	start=$$(date +%s); \
+	signoff run signoff/naos_ppe_eco.toml $(SIGNOFF_ARGS) > $(ECO_FLOW)/signoff.log 2>&1 || status=$$?; \
+	printf "signoff_eco\t%d s\n" $$(( $$(date +%s) - start )) | tee -a $(ECO_FLOW)/runtimes.txt; \
+	tail -5 $(ECO_FLOW)/signoff.log; \
+	echo $$status > $(ECO_FLOW)/signoff.status
+	@status=$$(cat $(ECO_FLOW)/signoff.status 2>/dev/null || echo 1); \
+	for target in $(ECO_SIGNOFF_SCRIPTS); do \
+	  echo "=== $$target"; \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	for file in $(FLOW_DIR)/signoff.status $(FLOW_DIR)/own_checks.status $(ECO_FLOW)/eco.status; do \
+	  [ ! -f $$file ] || [ "$$(cat $$file)" = 0 ] || status=1; \
 	done; \
 	exit $$status
 
@@ -402,6 +423,127 @@ refusal-run-selftest:
 	  --work $(REFUSAL_SELFTEST)/rtl_1_0 eco/tb.patch
 
 .PHONY: eco-sources refusal-assert-selftest refusal-run-selftest
+
+# Release 1.1 by ECO on the routed 1.0 database
+# The patched RTL is synthesized as the flow does, compared with the database register by register,
+# and the changed cones are copied in, placed beside their neighbours and routed.
+ECO_FLOW := build/eco/flow
+ECO_SYNTH_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/naos_ppe/eco
+ECO_SYNTH_ODB := $(ECO_SYNTH_RESULTS)/1_synth.odb
+ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_SIGNOFF_SCRIPTS ?= eco-check-floorplan eco-scan-shift eco-xcheck eco-clock-tree-report eco-power-ratio
+
+# The patched copy is synthesized by the flow's own synthesis rule, in a make of its own.
+ifndef ECO_SYNTH_STEP
+$(ECO_SYNTH_ODB): $(ECO_SRC)/.applied flow/config.mk flow/synth.tcl
+	@$(MAKE) --no-print-directory $@ VARIANT=eco RTL_DIR=$(ECO_SRC)/rtl FLOW_DIR=$(ECO_FLOW) ECO_SYNTH_STEP=1
+endif
+
+$(ECO_FLOW)/patch.tcl: $(ECO_SYNTH_ODB) $(FLOW_DIR)/final.odb flow/eco/plan_patch.py flow/eco/dump_netlist.py
+	@echo "=== eco plan"
+	@mkdir -p $(ECO_FLOW)/reports
+	@start=$$(date +%s); \
+	$(OPENROAD_PY) flow/eco/dump_netlist.py $(ECO_SYNTH_ODB) $(ECO_FLOW)/patched_cells.json 2>&1 | grep -v '^\[WARNING ORD-0039\]'; \
+	$(OPENROAD_PY) flow/eco/dump_netlist.py $(FLOW_DIR)/final.odb $(ECO_FLOW)/start_cells.json 2>&1 | grep -v '^\[WARNING ORD-0039\]'; \
+	python3 flow/eco/plan_patch.py --patched $(ECO_FLOW)/patched_cells.json --database $(ECO_FLOW)/start_cells.json \
+	  --liberty $(ECO_LIBERTY) --out $(ECO_FLOW)/patch.json --tcl $@.partial | tee $(ECO_FLOW)/reports/eco_plan.txt; \
+	mv $@.partial $@; \
+	printf "eco_plan\t%d s\n" $$(( $$(date +%s) - start )) | tee -a $(ECO_FLOW)/runtimes.txt
+
+$(ECO_FLOW)/5_4_eco.odb: $(ECO_FLOW)/patch.tcl $(FLOW_DIR)/final.odb flow/eco/eco.tcl $(FLOW_DIR)/views.sh
+	@echo "=== eco"
+	@. $(FLOW_DIR)/views.sh; \
+	start=$$(date +%s); \
+	FLOW_DIR=$(ECO_FLOW) ECO_START_ODB=$(FLOW_DIR)/final.odb ECO_PATCH_TCL=$(ECO_FLOW)/patch.tcl \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco/eco.tcl 2>&1 | tee $(ECO_FLOW)/eco.log; \
+	printf "eco\t%d s\n" $$(( $$(date +%s) - start )) | tee -a $(ECO_FLOW)/runtimes.txt
+	@test -f $@
+
+# Final database, extraction checks in sessions of their own, and the record against the start
+$(ECO_FLOW)/final.odb: $(ECO_FLOW)/5_4_eco.odb flow/eco/eco_final.tcl flow/eco/eco_timing.tcl flow/eco/eco_report.py \
+  $(FLOW_DIR)/final.spef $(FLOW_DIR)/final.def
+	@echo "=== eco final"
+	@. $(FLOW_DIR)/views.sh; \
+	start=$$(date +%s); \
+	rm -f $@; \
+	FLOW_DIR=$(ECO_FLOW) openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco/eco_final.tcl 2>&1 \
+	  | tee $(ECO_FLOW)/final.log; \
+	test -f $(ECO_FLOW)/final.spef; \
+	FLOW_DIR=$(ECO_FLOW) REROUTE_EXTRACT=final openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  flow/scripts/reroute.tcl 2>&1 | tee $(ECO_FLOW)/final_check.log; \
+	for list in open_nets slow_clock_drivers; do \
+	  if [ -s $(ECO_FLOW)/reports/final_$$list.txt ]; then \
+	    echo "ECO: FAIL, $(ECO_FLOW)/reports/final_$$list.txt is not empty"; mv $@ $@.failed; exit 1; \
+	  fi; \
+	done; \
+	for side in start eco; do \
+	  if [ $$side = start ]; then odb=$(FLOW_DIR)/final.odb; spef=$(FLOW_DIR)/final.spef; \
+	  else odb=$@; spef=$(ECO_FLOW)/final.spef; fi; \
+	  for job in "shift fast" "func fast" "func slow" "shift slow"; do \
+	    set -- $$job; \
+	    ( MODE=$$1 CORNER=$$2 REPORT_ODB=$$odb REPORT_SPEF=$$spef FLOW_DIR=$(ECO_FLOW) \
+	      openroad -no_init -no_splash -exit -threads 1 flow/eco/eco_timing.tcl \
+	      > $(ECO_FLOW)/reports/timing_$${side}_$$1_$$2.log 2>&1 ) & \
+	  done; \
+	  ( mkdir -p $(ECO_FLOW)/clock_$$side; CLOCK_TREE_ODB=$$odb CLOCK_PARASITICS=$$spef \
+	    CLOCK_REPORT_DIR=$(ECO_FLOW)/clock_$$side openroad -no_init -no_splash -exit -threads 1 \
+	    scripts/clock_tree_report.tcl > $(ECO_FLOW)/clock_$$side/report.log 2>&1 ) & \
+	done; \
+	status=0; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h '^WORST' $(ECO_FLOW)/reports/timing_*.log || true; \
+	python3 flow/eco/eco_report.py --plan $(ECO_FLOW)/patch.json --start-def $(FLOW_DIR)/final.def \
+	  --eco-def $(ECO_FLOW)/final.def --start-chains $(FLOW_DIR)/reports/scan_chains.tsv \
+	  --eco-chains $(ECO_FLOW)/reports/scan_chains.tsv \
+	  --start-timing $(ECO_FLOW)/reports/timing_start_*.log --eco-timing $(ECO_FLOW)/reports/timing_eco_*.log \
+	  --start-skew $(ECO_FLOW)/clock_start/report.log --eco-skew $(ECO_FLOW)/clock_eco/report.log \
+	  --report $(ECO_FLOW)/reports/eco_report.txt || { mv $@ $@.failed; exit 1; }; \
+	$(OPENROAD_PY) flow/eco/dump_netlist.py $@ $(ECO_FLOW)/eco_cells.json 2>&1 | grep -v '^\[WARNING ORD-0039\]'; \
+	python3 flow/eco/plan_patch.py --patched $(ECO_FLOW)/patched_cells.json --database $(ECO_FLOW)/eco_cells.json \
+	  --liberty $(ECO_LIBERTY) --out $(ECO_FLOW)/verify.json --verify | tee $(ECO_FLOW)/reports/eco_verify.txt \
+	  || { mv $@ $@.failed; exit 1; }; \
+	printf "eco_final\t%d s\n" $$(( $$(date +%s) - start )) | tee -a $(ECO_FLOW)/runtimes.txt
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb $(FLOW_DIR)/stream.sh $(FLOW_DIR)/views.sh
+	@echo "=== eco gds"
+	@$(call stream_gds,$(ECO_FLOW))
+
+eco: $(ECO_FLOW)/final.gds
+
+# Own checks, stop/restart and views of the ECO database
+# These name the ECO's files and never start a stage, as the 1.0 targets do.
+ECO_CHECKS := build/own_checks/eco
+
+eco-check-floorplan:
+	$(OPENROAD_PY) scripts/check_floorplan.py -- $(FLOW_DIR)/2_5_power_grid.odb $(ECO_FLOW)/final.odb 2>&1 \
+	  | grep -v '^\[WARNING ORD-0039\]'
+
+eco-scan-shift:
+	@$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO_FLOW)/final.odb \
+	  SCAN_CHAINS=$(ECO_FLOW)/reports/scan_chains.tsv OWN_CHECKS=$(ECO_CHECKS)
+
+eco-xcheck: $(ECO_SRC)/.applied
+	@$(MAKE) --no-print-directory xcheck RTL_DIR=$(ECO_SRC)/rtl OWN_CHECKS=$(ECO_CHECKS)
+
+eco-clock-tree-report:
+	@$(MAKE) --no-print-directory clock-tree-report CLOCK_TREE_ODB=$(ECO_FLOW)/final.odb \
+	  CLOCK_PARASITICS=$(ECO_FLOW)/final.spef OWN_CHECKS=$(ECO_CHECKS)
+
+eco-power-ratio: $(ECO_SRC)/.applied
+	python3 scripts/power_ratio.py --odb $(ECO_FLOW)/final.odb --spef $(ECO_FLOW)/final.spef \
+	  --propagated-clocks --bench $(ECO_SRC)/tb/naos_ppe_tb.sv --source $(ECO_SRC)/rtl/naos_pkg.sv \
+	  --work build/eco/power_final
+
+eco-stop-restart: $(ECO_SRC)/.applied
+	python3 scripts/stop_restart.py --netlist $(ECO_FLOW)/final.v --design eco/design.json \
+	  --bench $(ECO_SRC)/tb/naos_ppe_tb.sv --work build/eco/stop_restart --timeout $(STOP_RESTART_TIMEOUT)
+
+eco-views:
+	@cp $(FLOW_DIR)/views.sh $(FLOW_DIR)/stream.sh $(ECO_FLOW)/
+	@$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=build/eco/views
+
+.PHONY: eco eco-check-floorplan eco-scan-shift eco-xcheck eco-clock-tree-report eco-power-ratio eco-stop-restart \
+  eco-views
 
 # Landing checks
 ci:

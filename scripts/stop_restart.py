@@ -229,7 +229,7 @@ def build_bench(name, sources, libraries, work, args, optimize):
         shutil.rmtree(build)
     command = [verilator, "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP",
                "-DFUNCTIONAL", "--top-module", BENCH_TOP, "-j", str(args.jobs), "--Mdir", str(build),
-               "-o", RUN, f"-I{BENCH.parent}"]
+               "-o", RUN, f"-I{Path(args.bench).parent}"]
 
     # The gate netlist becomes C++ functions that the compiler takes far too long to optimize.
     if not optimize:
@@ -258,9 +258,9 @@ def part_sources(name, args, kit, work):
     models = work / "cell_models.v"
     text, count = cell_models(kit["cell_liberty"])
     models.write_text(text)
-    bench = require_file(BENCH, "testbench")
+    bench = require_file(args.bench, "testbench")
     if name == "rtl":
-        design = json.loads(require_file(ROOT / "design.json", "design description").read_text())
+        design = json.loads(require_file(args.design, "design description").read_text())
         sources = [require_file(ROOT / path, "RTL file") for path in design["files"]] + [bench]
         macros = sorted(design["macros"])
         log(f"rtl: {len(design['files'])} files of design.json, {count} cell models from Liberty")
@@ -463,6 +463,8 @@ def selftest(args):
 def main():
     parser = argparse.ArgumentParser(description="Stop/restart test on the RTL and the final netlist")
     parser.add_argument("--netlist", default=str(ROOT / "build/flow/final.v"), help="final gate netlist")
+    parser.add_argument("--design", default=str(ROOT / "design.json"), help="design description of the RTL part")
+    parser.add_argument("--bench", default=str(BENCH), help="testbench")
     parser.add_argument("--part", action="append", choices=["rtl", "netlist"], help="part to run, repeatable")
     parser.add_argument("--work", default=str(ROOT / "build/stop_restart"), help="build folder")
     parser.add_argument("--jobs", type=int, default=2, help="verilator and C++ build jobs")

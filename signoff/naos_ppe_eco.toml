@@ -1,4 +1,7 @@
 # Naos-PPE release 1.1 sign-off configuration
+# The ECO database of release 1.1 is judged against the resynthesized patched RTL (equiv) and
+# against the routed 1.0 database that the ECO started from (frozen). Everything below [files]
+# follows the 1.0 configuration.
 include = "signoff/naos_ppe.limits.toml"
 name = "naos_ppe_eco"
 design = "eco/design.json"
@@ -25,3 +28,89 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and the flow connects every clock gate's test enable to scan_en"
+
+# Scan ports in func: the chains exist in the layout, so the ports keep the
+# shift budget rather than being left without one
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Reserved descriptor bits
+[[allow]]
+what = "constant_output"
+names = ["m_axis_desc_tdata[51]", "m_axis_desc_tdata[52]", "m_axis_desc_tdata[53]", "m_axis_desc_tdata[54]",
+  "m_axis_desc_tdata[55]"]
+reason = "descriptor bits 55:51 are reserved and read as zero"
+
+# Receive ring pointers
+# Yosys names bits 3:1 of each Gray pointer after the top-level net, bit 0 after its register.
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port[*].u_port_rx.status_wr_gray", "status_wr_gray", "g_port[*].u_port_rx.overflow_gray",
+  "overflow_gray", "g_port[*].u_port_read.release_gray", "status_release_gray"]
+reason = "Gray-coded status and release pointers of each receive ring, one bit into each two-stage synchronizer"
+
+# Link loss and frame state
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port[*].u_port_monitor.link_loss", "g_port[*].u_port_monitor.open_echo",
+  "g_port[*].u_port_rx.frame_open", "g_port[*].u_port_rx.rx_toggle", "g_port[*].u_port_rx.u_loss_sync.q"]
+reason = "link-loss request and acknowledge, frame-open level and its echo, and the receive-clock toggle, each a level held until the other side has synchronized it"
+
+# Status words of the receive rings
+[[crossing]]
+scheme = "qualified"
+from = ["g_port[*].u_port_rx.status_entries"]
+reason = "status words are read in clk_core only after the synchronized write pointer shows them written, and are not rewritten until the synchronized release pointer frees them"
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n asserts asynchronously and is released through a two-stage synchronizer in each domain"
+
+# The kit's extra DRC rule sets are left out, as a release of over 10,000 cells leaves them out.
+# On run C five of the six ran clean, four of them within 92 minutes and set 0 in 4 h 22 min;
+# set 4, with the latch-up rules, runs flat on one core and had no verdict after 2 h 15 min in
+# one run and 5 h 13 min in the next. Every run prints that the extra rules were not run.
+[decks]
+extra_rules = false
+
+# The ECO against the routed 1.0 database that it starts from
+# The patch removes the gates of the old overflow-count and frame-gate enable cones, which no load
+# reads once the new cones drive the registers and gates, and hangs one new register per port on a
+# leaf of that port's frame-register tree.
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["g_port[*].u_port_rx._*", "g_port[*].u_port_rx.refuse_held"]
+reason = "dead gates of the replaced cones in port_rx are removed; refuse_held is the new register of each port, clocked from a leaf of its rx_clk_frame tree"
+
+# Bounds on the ECO, derived from the patch in the plan's section on release 1.1
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_removed"
+max = 60
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 350
