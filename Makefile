@@ -157,6 +157,11 @@ signoff: $(SYNTH_ODB) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	echo $$status > $(FLOW_DIR)/own_checks.status
+	@$(MAKE) --no-print-directory signoff-eco SIGNOFF_10_STATUS=1
+
+# The release 1.1 half: the ECO on the routed 1.0 database, its sign-off run and the own checks
+# on it. With SIGNOFF_10_STATUS, the verdict includes the 1.0 half's.
+signoff-eco: $(FLOW_DIR)/final.odb
 	@mkdir -p $(ECO_FLOW)
 	@status=0; $(MAKE) --no-print-directory eco || status=1; echo $$status > $(ECO_FLOW)/eco.status
 	@echo "=== signoff of the ECO"
@@ -171,10 +176,14 @@ signoff: $(SYNTH_ODB) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	  echo "=== $$target"; \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
-	for file in $(FLOW_DIR)/signoff.status $(FLOW_DIR)/own_checks.status $(ECO_FLOW)/eco.status; do \
-	  [ ! -f $$file ] || [ "$$(cat $$file)" = 0 ] || status=1; \
+	files="$(ECO_FLOW)/eco.status"; \
+	if [ -n "$(SIGNOFF_10_STATUS)" ]; then files="$$files $(FLOW_DIR)/signoff.status $(FLOW_DIR)/own_checks.status"; fi; \
+	for file in $$files; do \
+	  [ -f $$file ] && [ "$$(cat $$file)" = 0 ] || status=1; \
 	done; \
 	exit $$status
+
+.PHONY: signoff-eco
 
 # Continuous integration runs the flow through detailed placement
 ci-flow: place
@@ -538,12 +547,17 @@ eco-stop-restart: $(ECO_SRC)/.applied
 	python3 scripts/stop_restart.py --netlist $(ECO_FLOW)/final.v --design eco/design.json \
 	  --bench $(ECO_SRC)/tb/naos_ppe_tb.sv --work build/eco/stop_restart --timeout $(STOP_RESTART_TIMEOUT)
 
+# Require the ECO's own checks to fail on a database without the change, on 10 ps more skew
+# and on 6 ps less shift hold
+eco-selftest:
+	python3 flow/eco/eco_selftest.py --flow $(ECO_FLOW) --start-flow $(FLOW_DIR) --liberty $(ECO_LIBERTY)
+
 eco-views:
 	@cp $(FLOW_DIR)/views.sh $(FLOW_DIR)/stream.sh $(ECO_FLOW)/
 	@$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=build/eco/views
 
 .PHONY: eco eco-check-floorplan eco-scan-shift eco-xcheck eco-clock-tree-report eco-power-ratio eco-stop-restart \
-  eco-views
+  eco-views eco-selftest
 
 # Landing checks
 ci:

@@ -306,8 +306,12 @@ testbench runs unless stated otherwise.
      - reviewing the release 1.1 change
      - Incremental routing moves wires of nets that the ECO does not touch.
      - medium
-     - The ECO routes the changed nets in a scratch session with every other
-       net held, and splices them back.
+     - The ECO routes again only the nets whose pins changed. A bound on
+       the nets routed again (350) comes from a trial on run G's database,
+       in which the router moved 59 neighbours, four of them clock nets. The
+       stage stops when clk_core skew or shift hold ends past its limit or
+       more than 5 ps worse than on its start. A scratch routing session
+       with the other nets held was not built.
      - the ECO's frozen figures and the before-and-after table of skew and
        shift hold
    * - E5

@@ -806,3 +806,56 @@ between them. In ``shift`` every clock gate is open through its test enable and
 every reset synchronizer is bypassed by rst_n. The clock gates other than the
 two on the trunk are inferred in synthesis from register groups with a write
 enable (tables, counters, FIFOs and the front-end registers).
+
+Release 1.1 layout change
+-------------------------
+
+Release 1.1 is made on the routed 1.0 database by a functional ECO, so the
+floorplan, the trees and every wire outside the change stay as signed off.
+The patched RTL is synthesized as in 1.0, and its registers are matched with
+the database's by instance and output-net names. Each register's data and
+reset, and the enable of each clock gate, are compared between the two. A gate
+is paired with the database's by the registers it clocks, traced from their
+clock pins, because synthesis names the gates it infers. The change reaches
+five points in each port: the four overflow_gray registers, whose next state
+now steps on a drop or a held refusal, and the enable of the frame-register
+gate, which now includes refuse_held. refuse_held is new in each port.
+
+The changed cones are copied into the database, each net reusing a database
+net of the same value where one has room for a load, and the gates that the old
+cones leave without a load are removed. refuse_held becomes a scan flop. It is
+clocked from a leaf of its port's rx_clk_frame tree with fewer than eight
+loads, and it joins that port's chain behind a register on the same leaf, so
+the new shift path sees no skew. The new cells are legalized with every other
+cell locked, and only the nets whose pins changed are routed again.
+
+The bounds of the ECO follow from this patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - Cells added
+     - 100
+     - one register and about 20 cells of the next-state and enable cones in
+       each port, with a quarter to spare
+   * - Cells removed
+     - 60
+     - the old cones of the four counts and the gate enable, about 13 cells in
+       each port, with a sixth to spare
+   * - Cells resized or moved
+     - 0
+     - the patch legalizes new cells only
+   * - Nets routed again
+     - 350
+     - about 240 nets with changed pins or removed, and up to 110 neighbours
+       that the router rips up to make room, from a trial on a 1.0 database
+       that moved 59
+   * - clk_core skew through the root gate
+     - 0.6 ns, and no more than 5 ps above the start
+     - the ECO adds no sink to clk_core
+   * - Shift hold, fast corner
+     - 0, and no more than 5 ps below the start
+     - the new scan link sits on one leaf

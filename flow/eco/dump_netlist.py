@@ -31,6 +31,8 @@ for inst in block.getInsts():
     box = inst.getBBox()
     cells[inst.getName()] = {"master": name, "pins": pins, "status": inst.getPlacementStatus(),
                              "x": (box.xMin() + box.xMax()) // 2, "y": (box.yMin() + box.yMax()) // 2}
+    if master.isBlock():
+        cells[inst.getName()]["box"] = [box.xMin(), box.yMin(), box.xMax(), box.yMax()]
 
 ports = {}
 for bterm in block.getBTerms():

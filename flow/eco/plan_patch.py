@@ -520,6 +520,7 @@ def plan(new, old, library):
         leaf = min(open_leaves, key=lambda leaf: (leaf_distance(leaf), leaf))
         record["pins"]["CLK"] = leaf
         extra_loads[leaf] += 1
+        record["x"], record["y"] = centre([c for c, _ in old.loads[leaf] if old.kind(c) == "flop"])
 
         # Join the scan chain after a register on the same leaf whose successor is on it too
         after = None
@@ -574,6 +575,22 @@ def plan(new, old, library):
                                              sum(p[1] for p in points) // len(points))
     for record in cells:
         record["x"], record["y"] = positions.get(record["name"], (0, 0))
+
+    # Keep targets off the macros, at the nearest cell that the new one connects to
+    macros = [cell["box"] for cell in old.cells.values() if "box" in cell]
+    halo = 5000
+    for record in cells:
+        x, y = record["x"], record["y"]
+        if not any(box[0] - halo <= x <= box[2] + halo and box[1] - halo <= y <= box[3] + halo for box in macros):
+            continue
+        neighbours = []
+        for net in record["pins"].values():
+            for cell, _ in old.loads.get(net, []) + ([old.driver[net]] if net in old.driver else []):
+                if cell != "port" and cell in old.cells and "box" not in old.cells[cell]:
+                    neighbours.append((old.cells[cell]["x"], old.cells[cell]["y"]))
+        if neighbours:
+            record["x"], record["y"] = min(neighbours, key=lambda p: abs(p[0] - x) + abs(p[1] - y))
+            say(f"{record['name']}: target moved off a macro to ({record['x']}, {record['y']})")
 
     return {"changes": changes, "added_registers": added, "cells": cells, "nets": nets, "connect": connect}
 

@@ -1,0 +1,75 @@
+Repeatability of the 1.0 flow
+=============================
+
+Two builds of the same commit at the same thread count do not give the same
+layout. Run F and run G (7 threads) matched in DEF through the repair after
+the trees, except for the order of the supply nets' pins, and differed from
+global route on by a few picoseconds of slack. This record finds the first
+stage whose output differs, and its cause.
+
+Method
+------
+
+Run I is a third build of the 1.0 flow (a fresh clone at commit 1a677c2, whose
+flow scripts equal those of run G, 7 threads). Its databases were compared with
+run G's stage by stage, as bytes and, where the bytes differed, as DEF written
+by OpenROAD. The global-route stage was also run twice from run G's
+4_2_cts_repair.odb (7 threads each), with a DEF and the route guides written
+after each of its 14 steps. The scan-stitching stage, which takes 10 s, was run
+four times from run G's 3_3_place_gp.odb.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run I against run G
+   * - synthesis
+     - netlist identical
+   * - floorplan to global placement (2_1 to 3_3)
+     - databases identical, byte for byte
+   * - scan stitching (3_4)
+     - databases differ, DEF identical
+   * - detailed placement (3_5)
+     - databases differ, DEF identical
+   * - trees and their repair (4_1, 4_2)
+     - DEF differs only in the order of the supply nets' pins, for buffers
+       that repair_design adds in the tree stage
+   * - global route (5_1)
+     - DEF differs: cells, antenna diodes and route guides
+
+Scan stitching is the first stage whose output differs. Four runs of it from
+the same database gave four different databases. Its clean-up takes the nets
+that the stitching left without a load in the order of ``lsort -unique`` on
+their Tcl handles. A handle holds the object's memory address, so the order
+follows the allocator and address-space randomization, not the design. The
+nets and tie cells are destroyed in that order, which changes the database's
+internal free lists and object order while the DEF stays the same. Later
+stages iterate over the database in that order: the tree stage connects the
+supply pins of its new buffers in it, and the repair at global route, which
+walks the same objects, ends with other choices (run I's 5_1 has a different
+number of cells and antenna diodes).
+
+The global-route stage itself repeats its content from the same input. Both
+runs from run G's 4_2 database gave the same DEF and the same route guides
+after each of the 14 steps, and the same DEF as run G's own 5_1. Their
+databases still differed as bytes (one equal to run G's), so the stage has a
+second, smaller source of order that does not reach the DEF. Whether it
+reaches a later stage's content was not tested.
+
+Fix
+---
+
+``runs/scan_stitch_order.patch`` takes the stale nets in name order. With it,
+two runs of the scan-stitching stage gave identical databases, and two runs of
+detailed placement from them did too. The patch is not applied in release
+1.0 or 1.1: it changes every database from scan stitching on, so 1.0's
+layout would have to be built and signed off again, and the ECO of release
+1.1 was made on the layout as signed off. The stages from the trees on were
+not run with the patch, so it is not shown that the whole flow then repeats.
+
+Release 1.1 does not depend on repeatability. The ECO stage works from
+netlists and register names, compares the patched synthesis with whatever
+database it is given, and was run on run G and on run I.
