@@ -481,7 +481,7 @@ $(ECO_FLOW)/final.odb: $(ECO_FLOW)/5_4_eco.odb flow/eco/eco_final.tcl flow/eco/e
 	FLOW_DIR=$(ECO_FLOW) REROUTE_EXTRACT=final openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	  flow/scripts/reroute.tcl 2>&1 | tee $(ECO_FLOW)/final_check.log; \
 	for list in open_nets slow_clock_drivers; do \
-	  if [ -s $(ECO_FLOW)/reports/final_$$list.txt ]; then \
+	  if grep -q . $(ECO_FLOW)/reports/final_$$list.txt; then \
 	    echo "ECO: FAIL, $(ECO_FLOW)/reports/final_$$list.txt is not empty"; mv $@ $@.failed; exit 1; \
 	  fi; \
 	done; \

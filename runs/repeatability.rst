@@ -63,12 +63,15 @@ Fix
 ---
 
 ``runs/scan_stitch_order.patch`` takes the stale nets in name order. With it,
-two runs of the scan-stitching stage gave identical databases, and two runs of
-detailed placement from them did too. The patch is not applied in release
+two runs of the scan-stitching stage gave identical databases (7 threads), and
+so did two runs of detailed placement from them (7 threads) and two runs of
+the tree stage from those (3 threads, to leave the machine to the release
+runs). The patch is not applied in release
 1.0 or 1.1: it changes every database from scan stitching on, so 1.0's
 layout would have to be built and signed off again, and the ECO of release
-1.1 was made on the layout as signed off. The stages from the trees on were
-not run with the patch, so it is not shown that the whole flow then repeats.
+1.1 was made on the layout as signed off. The stages after the trees were
+not run twice with the patch, so it is not shown that the whole flow then
+repeats.
 
 Release 1.1 does not depend on repeatability. The ECO stage works from
 netlists and register names, compares the patched synthesis with whatever
