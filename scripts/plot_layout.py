@@ -1,7 +1,8 @@
 # Layout picture of naos_ppe
 #
-# Run with: openroad -python -exit scripts/plot_layout.py -- DATABASE.odb OUT.png [WIDTH]
-# Draws the die, the macros and every standard cell coloured by its unit.
+# Run with: openroad -python -exit scripts/plot_layout.py -- DATABASE.odb OUT.png [WIDTH] [--mark REGEX]
+# Draws the die, the macros and every standard cell coloured by its unit. Cells whose names match
+# --mark are drawn on top as larger white squares with a black edge.
 
 import re
 import struct
@@ -52,8 +53,13 @@ def write_png(path, width, height, pixels):
 
 def main():
     args = [arg for arg in sys.argv[1:] if arg != "--"]
+    mark = None
+    if "--mark" in args:
+        index = args.index("--mark")
+        mark = re.compile(args[index + 1])
+        del args[index:index + 2]
     if len(args) not in (2, 3):
-        raise SystemExit("usage: plot_layout.py DATABASE.odb OUT.png [WIDTH]")
+        raise SystemExit("usage: plot_layout.py DATABASE.odb OUT.png [WIDTH] [--mark REGEX]")
     db = odb.dbDatabase.create()
     if odb.read_db(db, args[0]) is None:
         raise SystemExit(f"plot_layout: cannot read {args[0]}")
@@ -89,6 +95,21 @@ def main():
         unit = unit_of(inst.getName())
         fill(inst.getBBox(), UNIT_COLOURS.get(unit, OTHER))
         placed += 1
+
+    # mark the named cells with squares of 7 pixels
+    marked = 0
+    if mark:
+        half = 3.5 / scale
+        for inst in block.getInsts():
+            if not mark.search(inst.getName()):
+                continue
+            box = inst.getBBox()
+            centre_x, centre_y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+            square = odb.Rect(int(centre_x - half), int(centre_y - half), int(centre_x + half), int(centre_y + half))
+            fill(square, (255, 255, 255))
+            fill(square, (0, 0, 0), outline=True)
+            marked += 1
+        print(f"plot_layout: {marked} cells marked")
     fill(die, (0, 0, 0), outline=True)
     write_png(args[1], width, height, pixels)
     print(f"plot_layout: {placed} cells drawn into {args[1]} ({width} x {height})")
