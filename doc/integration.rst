@@ -9,15 +9,46 @@ east edge, clk_core, rst_n and the test controls enter on the north edge, and
 the scan chain ends are on the south edge. The supply is taken from TopMetal2
 straps across the whole core.
 
-This guide describes release 1.0. Its layout is run G, which the record
-Release run (run G) describes: one ``make signoff NUM_CORES=7
-SIGNOFF_ARGS=--record`` in a fresh clone at commit dd422eb built every stage
-from synthesis to the GDS in an empty build folder, and ran the sign-off
-command and the project's own checks. The sign-off command's run on it ended
-SIGNOFF PASS. The figures in this guide are run G's unless another run is
-named. Up to the repair after the clock trees, run G's cells and placement
-are those of run F, the run on which the repair stage after routing was
-developed; from global routing on, the two differ slightly.
+This guide describes release 1.1. Its layout is run K, an ECO on run I,
+which is a rebuild of release 1.0 from an empty build folder in a fresh
+clone. The ECO changed cells and wires inside the four port_rx units only,
+and the section Release 1.1 below gives what you see of it. The other
+figures in this guide are those of release 1.0's layout, run G, whose record
+is Release run (run G); they differ from run I's and run K's by a few
+picoseconds, and the sign-off figures of both releases are in the README's
+targets table and the records.
+
+Release 1.1
+-----------
+
+OVERFLOW_DROPS of a port now also counts a frame whose start delimiter the
+port refused: a delimiter that arrives while one finished frame waits for
+its echo and a second has ended behind it. Only runts with gaps and
+preambles of a few nibbles come that close, so a standard link never
+changes the count. A runt that waits behind a frame when the receive clock
+stops can still be lost without a count (Naos-PPE interface, section
+Clocks, resets and link loss).
+
+The ports, pin shapes, pin order and outline are those of release 1.0, as
+the sign-off command's frozen check confirmed against run I's database. The
+ECO added one register to each port (refuse_held), a scan flop on a leaf of
+that port's rx_clk_frame tree, and about 20 gates of its count and
+gate-enable logic, and removed 13 gates of the old logic in each port.
+
+.. list-table:: What changed for the integrator, release 1.0 (run I) and 1.1 (run K)
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+@@INTEGRATION_TABLE@@
+
+The hand-off views of release 1.1 are written from run K's database by
+``make eco-views`` (@@K_VIEWS_S@@ s), with the same files and read-back as
+below. Its port figures in ``func``, worst of the two corners: MII inputs
+@@K_VIEWS_MII@@, AXI4-Stream @@K_VIEWS_AXIS@@ and AXI4-Lite @@K_VIEWS_AXIL@@.
+``make eco-stop-restart`` ran the stop/restart test on the patched RTL and
+on run K's netlist: @@K_STOP@@.
 
 Pins and outline
 ----------------
@@ -365,7 +396,9 @@ the ports:
 
 * LINK_UP of that port clears in STATUS.
 * The open frame, if there was one, is dropped and counted once in the port's
-  LINK_DROPS counter.
+  LINK_DROPS counter. A runt that had ended behind a frame still waiting to
+  be committed is not open, and can be lost without a count (release 1.1
+  lists this as a known limitation).
 * The port's committed frames are still streamed, and its status FIFO, ring
   pointers and overflow count are kept.
 * The other ports, the streams and the AXI4-Lite port run normally.

@@ -59,19 +59,54 @@ databases still differed as bytes (one equal to run G's), so the stage has a
 second, smaller source of order that does not reach the DEF. Whether it
 reaches a later stage's content was not tested.
 
+The layouts sign off alike. Run I's sign-off run (``signoff/naos_ppe.toml``,
+without ``--record``) ended SIGNOFF PASS with 30 checks, the record check
+within 2% of run G's figures included:
+
+.. list-table:: Sign-off figures of two builds of release 1.0
+   :header-rows: 1
+
+   * - Figure
+     - Run G
+     - Run I
+   * - setup, ``func``, slow corner (s_axil_phase)
+     - +0.343 ns
+     - +0.365 ns
+   * - hold, ``func``, fast corner
+     - +0.034 ns
+     - +0.032 ns
+   * - hold, ``shift``, fast corner (mii2_rxd[1])
+     - +0.0038 ns
+     - +0.0007 ns
+   * - cell area
+     - 963,666 um2
+     - 963,798 um2
+   * - clock edges, typical corner
+     - 115 ps
+     - 118 ps
+   * - LVS
+     - 503,124 instances, 44,867 nets
+     - 503,092 instances, 44,872 nets
+
+The spread matters most for the shift hold at mii2_rxd[1], the thinnest
+margin of the block: 6, 4 and 0.7 ps in runs F, G and I.
+
 Fix
 ---
 
 ``runs/scan_stitch_order.patch`` takes the stale nets in name order. With it,
 two runs of the scan-stitching stage gave identical databases (7 threads), and
-so did two runs of detailed placement from them (7 threads) and two runs of
-the tree stage from those (3 threads, to leave the machine to the release
-runs). The patch is not applied in release
+so did two runs of detailed placement from them (7 threads) and two runs each
+of the tree stage and its repair from those (3 threads, to leave the machine
+to the release runs). Two runs of global route from those gave the same DEF,
+the same route guides and the same slack after repair (9 failing setup
+endpoints in the two-corner view, -0.362 ns), while their databases again
+differed as bytes, as in the runs from run G's database above. The patch is not applied in release
 1.0 or 1.1: it changes every database from scan stitching on, so 1.0's
 layout would have to be built and signed off again, and the ECO of release
-1.1 was made on the layout as signed off. The stages after the trees were
-not run twice with the patch, so it is not shown that the whole flow then
-repeats.
+1.1 was made on the layout as signed off. Detailed routing and the
+stages after it were not run twice with the patch, so it is not shown that
+the whole flow then repeats.
 
 Release 1.1 does not depend on repeatability. The ECO stage works from
 netlists and register names, compares the patched synthesis with whatever

@@ -11,7 +11,11 @@ described in ``second_full_pass.rst``. Run D started from run C's placement,
 which its scripts build unchanged, and is described in ``third_layout.rst``.
 Run E is described in ``release_run.rst``, section Run E. Run G, the release
 run, and runs F and H are described in ``release_run.rst``, and the repair
-stage's run on run F's routed database in ``repair_stage.rst``.
+stage's run on run F's routed database in ``repair_stage.rst``. Run I, a
+rebuild of release 1.0 from a fresh clone, is described in
+``repeatability.rst``, and runs J and K, the release 1.1 ECO on run G and on
+run I, in ``eco_release.rst``; their cell counts are those of the patched
+synthesis, and the stage that they reached is the ECO's.
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +129,26 @@ stage's run on run F's routed database in ``repair_stage.rst``.
      - main decks clean, extra rules left out
      - 31,509
      - as run F
+     - 2518.08 x 1670.76
+   * - 1a677c2, flow of dd422eb (run I)
+     - GDS, full sign-off run, SIGNOFF PASS
+     - +0.365 (+0.761 between registers)
+     - 0
+     - +0.032 in func, +0.001 in shift
+     - 0
+     - main decks clean, extra rules left out
+     - 31,509
+     - as run F
+     - 2518.08 x 1670.76
+   * - 1e9ff07 and 3d65ddb, ECO on run G (run J)
+     - ECO, full sign-off run, SIGNOFF PASS
+     - +0.336 (s_axil_phase)
+     - 0
+     - +0.034 in func, +0.004 in shift
+     - 0
+     - main decks clean, extra rules left out
+     - 31,537
+     - 964,167
      - 2518.08 x 1670.76
 
 Every run held utilization at the start of placement to 52.0%, and clk_cfg
