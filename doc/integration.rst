@@ -11,8 +11,9 @@ straps across the whole core.
 
 This guide describes release 1.1. Its layout is run K, an ECO on run I,
 which is a rebuild of release 1.0 from an empty build folder in a fresh
-clone. The ECO changed cells and wires inside the four port_rx units only,
-and the section Release 1.1 below gives what you see of it. The other
+clone. The ECO changed cells inside the four port_rx units only, and the
+router moved some wires around them; the section Release 1.1 below gives
+what you see of it. The other
 figures in this guide are those of release 1.0's layout, run G, whose record
 is Release run (run G); they differ from run I's and run K's by a few
 picoseconds, and the sign-off figures of both releases are in the README's
@@ -41,14 +42,57 @@ gate-enable logic, and removed 13 gates of the old logic in each port.
    * - Item
      - Release 1.0
      - Release 1.1
-@@INTEGRATION_TABLE@@
+   * - OVERFLOW_DROPS
+     - drops for a full ring or status FIFO
+     - also refused start delimiters
+   * - registers and scan flops
+     - 8,084
+     - 8,088, one refuse_held in each port
+   * - scan chains 0 to 3 (rx_clkN)
+     - 365 flops each
+     - 366 flops each, refuse_held behind a register on its own clock leaf
+   * - receive clock tree sinks
+     - 367 each
+     - 368 each
+   * - placed cells
+     - 44,241
+     - 44,279
+   * - setup, slow corner (s_axil_phase)
+     - +0.365 ns
+     - +0.365 ns
+   * - hold, fast corner, ``func`` and ``shift`` (mii2_rxd[1])
+     - +0.032 ns and +0.0007 ns
+     - +0.032 ns and +0.0008 ns
+   * - clk_core skew through the root gate, insertion
+     - 0.570 ns, 2.620 ns
+     - 0.569 ns, 2.620 ns
+   * - receive clock skew, worst port
+     - 0.361 ns
+     - 0.364 ns (port 2); port 1 grew from 0.284 to 0.317 ns
 
 The hand-off views of release 1.1 are written from run K's database by
-``make eco-views`` (@@K_VIEWS_S@@ s), with the same files and read-back as
-below. Its port figures in ``func``, worst of the two corners: MII inputs
-@@K_VIEWS_MII@@, AXI4-Stream @@K_VIEWS_AXIS@@ and AXI4-Lite @@K_VIEWS_AXIL@@.
+``make eco-views`` (626 s), with the same files and read-back as below. Their
+port figures in ``func``, worst of the two corners, as setup / hold:
+
+.. list-table:: Worst port slack in ``func``, run K (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Inputs
+     - Outputs
+   * - MII
+     - +19.099 / +8.316
+     -
+   * - AXI4-Stream
+     - +1.382 / +0.173
+     - +3.161 / +0.122
+   * - AXI4-Lite
+     - +7.552 / +0.035
+     - +0.366 / +0.170
+
 ``make eco-stop-restart`` ran the stop/restart test on the patched RTL and
-on run K's netlist: @@K_STOP@@.
+on run K's netlist. Both passed in 45,079 traffic cycles with no frame lost
+(200 s).
 
 Pins and outline
 ----------------

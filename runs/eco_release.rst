@@ -66,7 +66,7 @@ of run J at a later commit places some of its cells differently.
        leaves)
      -
    * - nets routed again, as the sign-off command counts them
-     - see the sign-off table
+     - 281
      - 350
 
 The new registers hang on leaves of their port's rx_clk_frame tree that had
@@ -119,6 +119,161 @@ showed that its own checks fail where they should: the comparison on the
 unchanged start database (ECO verify: FAIL), a clk_core skew 10 ps over the
 start (clk_core skew rose) and a shift hold 6 ps under it (shift hold fell).
 
+Run K: the release chain
+------------------------
+
+Run I is release 1.0 built again in a fresh clone: ``make signoff
+NUM_CORES=7`` at commit 1a677c2 built every stage from synthesis to the GDS
+in an empty build folder and ran the sign-off command on it (SIGNOFF PASS,
+30 checks, ``runs/repeatability.rst``) and the own checks. The clone was
+brought to commit a4cb178 while that run was signing off, so its own checks
+ran the scripts of a4cb178 (the four-state check with traffic among them),
+and ``make signoff-eco NUM_CORES=7 SIGNOFF_ARGS=--record`` at a4cb178 then
+made run K on run I's database, signed it off and ran the own checks on it.
+
+On run I's database the stage found the same 20 changed points and 4 new
+registers as on run G's, removed the same 52 gates, and added 85 cells and 5
+antenna diodes. It reused other database nets where run I's repair buffers
+differ from run G's, and six gates whose targets fell on an SRAM were moved
+to the nearest cell they connect to.
+
+.. list-table:: Run K, the stage's own record
+   :header-rows: 1
+
+   * - Figure
+     - Run I (start)
+     - Run K
+     - Change
+   * - setup, ``func``, slow corner (s_axil_phase)
+     - +0.3478
+     - +0.3479
+     - +0.1 ps
+   * - hold, ``func``, fast corner
+     - +0.0308
+     - +0.0309
+     - +0.1 ps
+   * - hold, ``shift``, fast corner (mii2_rxd[1] to rxd_in[1] of port 2)
+     - +0.0129
+     - +0.0133
+     - +0.4 ps
+   * - clk_core skew through the root gate
+     - 0.570
+     - 0.569
+     - -1 ps
+   * - rx_clk1 skew
+     - 0.284
+     - 0.317
+     - +33 ps
+   * - other rx_clk skews, worst
+     - 0.361
+     - 0.364
+     - +3 ps
+   * - existing nets routed again
+     -
+     - 149, 50 of them neighbours (one clock net, a leaf under a port 2
+       gate)
+     -
+
+Port 1's rx_clk skew grew by 33 ps, to 0.317 ns of the 0.6 ns allowed: the
+new register's leaf of port 1 was routed again in full, with the new sink.
+The stage's stop rule watches clk_core and shift hold only, as the plan sets
+it; this growth is inside the rx_clk limit and is listed here.
+
+The stage took 2,558 s in all (synthesis of the patched copy 100 s, plan
+59 s, edits, legalization and routing with one antenna round 2,006 s, final
+database, extraction, checks and the comparison 370 s, GDS 23 s), sharing the
+machine with the 1.0 sign-off run and two other jobs. ``make eco-selftest``
+on run K's folder detected all three bad inputs.
+
+The sign-off command's run on run K, from ``make signoff-eco``, ended::
+
+    PASS  equiv        6 of 6 items passed, 1192 s
+    PASS  frozen       7 of 7 items passed
+            note: placement: frozen.except allows 52 changes
+            note: clock_tree: frozen.except allows 4 changes
+    PASS  goals        8 of 8 items passed
+    SIGNOFF PASS naos_ppe_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The equivalence check proved 8,089 register next states, 8,088 clocks and
+resets, 145 outputs and 3,062 SRAM inputs equal to the resynthesized patched
+RTL. The record check was not applicable because that run wrote the ECO's
+figures to ``runs/signoff.csv`` for the first time (``--record``); the
+release run that followed compared against them.
+
+.. list-table:: Sign-off and own-check figures before and after the ECO, on the same rebuild
+   :header-rows: 1
+
+   * - Figure
+     - Run I (1.0)
+     - Run K (1.1)
+   * - verdict
+     - PASS, 30 checks
+     - PASS, 30 checks
+   * - setup, ``func``, slow corner (s_axil_phase)
+     - +0.3647 ns
+     - +0.3647 ns
+   * - setup between registers, slow corner
+     - +0.761 ns
+     - +0.761 ns
+   * - hold, ``func``, fast corner
+     - +0.0320 ns
+     - +0.0320 ns
+   * - hold, ``shift``, fast corner (mii2_rxd[1])
+     - +0.00067 ns
+     - +0.00083 ns
+   * - clk_core skew through the root gate (own check)
+     - 0.570 ns
+     - 0.569 ns
+   * - clock edges, typical corner
+     - 118 ps
+     - 118 ps
+   * - recovery, removal, worst of three corners
+     - +2.712 ns, +0.138 ns
+     - +2.712 ns, +0.136 ns
+   * - static IR drop, VDD and VSS
+     - 0.038%, 0.035%
+     - 0.038%, 0.035%
+   * - power on the workload
+     - 5.293 mW
+     - 5.301 mW
+   * - idle to full-load ratio (own check)
+     - 0.1851
+     - 0.1850
+   * - cell area
+     - 963,798 um2
+     - 964,299 um2
+   * - wire length
+     - 3.822 m
+     - 3.833 m
+   * - LVS
+     - 503,092 instances, 44,872 nets
+     - 503,007 instances, 44,905 nets
+
+The ECO spent neither thin margin: shift hold at mii2_rxd[1] is 0.16 ps
+better, and clk_core skew 1 ps smaller. That shift hold is thin on run I
+itself, at +0.7 ps against run G's +3.8 ps, because the two builds differ from
+global route on (``runs/repeatability.rst``).
+
+Own checks on run K, from ``make signoff-eco``: floorplan PASS, scan shift
+PASS (sixteen chains, the four receive chains 366 flops each, 136 s), the
+four-state check on the patched RTL PASS (26,584 cycles, every data output
+sampled while valid), clock tree PASS (table above), idle power PASS
+(0.1850). ``make eco-views NUM_CORES=3`` wrote and read back every view in
+626 s, and ``make eco-stop-restart`` passed on the patched RTL and on run
+K's netlist (45,079 traffic cycles, no frame lost, 200 s).
+
+``signoff run signoff/naos_ppe_eco.toml --release -j 4`` on run K then ended
+SIGNOFF PASS with 31 checks, the record check (23 of 23 figures within 2%
+of the run just recorded) included, and nothing open.
+
+Run J's sign-off run (``signoff/naos_ppe_eco.toml`` on run J, ``--record``
+in its own clone) also ended SIGNOFF PASS with 30 checks: setup +0.3356 ns,
+shift hold +0.0036 ns (run G +0.0038), equivalence proved, 85 cells added,
+52 removed, 281 nets routed again. Its own checks passed too (floorplan, scan
+shift, four-state, clock tree, idle ratio 0.1838), as did its views (491 s)
+and its stop/restart test (192 s). Run J is kept as the ECO of the released
+1.0 layout; release 1.1 is run K, which one commit builds from a clean clone.
+
 Not done
 --------
 
@@ -132,3 +287,11 @@ Not done
   fill cells as moved.
 - The comparison by random simulation finds a change but does not prove
   equality: the sign-off command's equivalence check does.
+- The stage's own timing sessions read the shift hold at mii2_rxd[1] about
+  12 ps higher than the sign-off command does (run K: +0.0133 against
+  +0.0008 ns), since the two constrain that input differently. The stage's
+  stop rule therefore judges the change against the start, and only the
+  sign-off run judges the value.
+- The stop rule watches clk_core skew and shift hold. Run K's rx_clk1 skew
+  grew by 33 ps, inside its limit, and nothing in the stage would have
+  stopped a larger growth; the own clock-tree check after it would.

@@ -115,3 +115,15 @@ on it. The ``final`` stage reads the database of the re-route stage, not
 ``5_3_eco.odb``, so ``make signoff`` does not use the repaired layout. The shift mode was not timed.
 The variant that clears every signal wire and routes from the guides was not
 needed and was not run.
+
+Taken out
+---------
+
+The stage is no longer in the Makefile, and ``make eco`` now names the
+release 1.1 ECO stage (``runs/eco_release.rst``). It read ``5_2_route.odb`` by
+name, so it could not start from the released database, and on run F it
+added 417 cells (381 of them tie buffers at SRAM pins), rebuilt clock
+buffers, routed 1,558 nets again and cost 88 ps at s_axil_phase, with no
+change of function. A functional ECO must change only what its patch
+changes. Its script stays in the history at commit facab4b
+(``flow/scripts/eco.tcl``).

@@ -150,6 +150,16 @@ synthesis, and the stage that they reached is the ECO's.
      - 31,537
      - 964,167
      - 2518.08 x 1670.76
+   * - a4cb178, ECO on run I (run K, release 1.1)
+     - ECO, full sign-off run, SIGNOFF PASS
+     - +0.365 (+0.761 between registers)
+     - 0
+     - +0.032 in func, +0.001 in shift
+     - 0
+     - main decks clean, extra rules left out
+     - 31,537
+     - 964,299
+     - 2518.08 x 1670.76
 
 Every run held utilization at the start of placement to 52.0%, and clk_cfg
 and the receive clocks had positive slack (clk_cfg +0.45 ns, rx_clkN over
