@@ -308,7 +308,7 @@ testbench runs unless stated otherwise.
      - medium
      - The ECO routes again only the nets whose pins changed. A bound on
        the nets routed again (350) comes from a trial on run G's database,
-       in which the router moved 59 neighbours, four of them clock nets. The
+       in which the router moved 59 neighbours, clock nets among them. The
        stage stops when clk_core skew or shift hold ends past its limit or
        more than 5 ps worse than on its start. A scratch routing session
        with the other nets held was not built.

@@ -28,9 +28,9 @@ includes refuse_held. No register's reset changed, and no other unit changed
 although synthesis of the patched copy built some of them from different
 gates.
 
-The synthesized overflow_gray registers have no clock gate of their own (a
-Gray count's bits do not share one enable), so the change to the count lands
-in their data cones. The change to the frame gate's enable is found only
+Synthesis left the overflow_gray registers without a clock gate of their
+own, with their enable in their data cones, so the change to the count lands
+in those cones. The change to the frame gate's enable is found only
 because the gate is paired by its registers and its enable is compared too.
 
 Run J: the ECO on run G
@@ -61,9 +61,9 @@ of run J at a later commit places some of its cells differently.
      - 99 existing, 85 new, 52 removed
      -
    * - existing nets routed again
-     - 146, of which 47 were neighbours that the router moved (5 clock
-       nets, among them the rx_clk_frame trunk of port 2 and two clock_slow
-       leaves)
+     - 146, of which 47 were neighbours that the router moved, 8 of them
+       clock nets: the rx_clk_frame net of port 2 and three other
+       rx_clk_frame tree nets, one rx_clk2 leaf and three clock_slow leaves
      -
    * - nets routed again, as the sign-off command counts them
      - 281
@@ -170,8 +170,8 @@ to the nearest cell they connect to.
      - +3 ps
    * - existing nets routed again
      -
-     - 149, 50 of them neighbours (one clock net, a leaf under a port 2
-       gate)
+     - 149, 50 of them neighbours, 2 of them clock nets (a leaf under a
+       port 2 gate and a clock_slow leaf)
      -
 
 Port 1's rx_clk skew grew by 33 ps, to 0.317 ns of the 0.6 ns allowed: the
@@ -285,6 +285,9 @@ Not done
 - The antenna repair round takes out every fill cell and places them again,
   so fill cells move near each diode; the sign-off command does not count
   fill cells as moved.
+- The stage's report counted clock nets among the moved neighbours by the
+  names clknet and clk only, so runs J and K printed 5 and 1 where the lists
+  hold 8 and 2 (clock_slow leaves); the count now takes clock in a name too.
 - The comparison by random simulation finds a change but does not prove
   equality: the sign-off command's equivalence check does.
 - The stage's own timing sessions read the shift hold at mii2_rxd[1] about

@@ -150,7 +150,7 @@ def main():
         if Path(arguments.report).with_name("eco_touched_nets.txt").is_file() else set()
     unasked = sorted(name for name in rerouted if name not in touched and name.replace("\\", "") not in
                      {t.replace("\\", "") for t in touched})
-    clock_moved = [name for name in unasked if name.startswith("clknet") or "clk" in name]
+    clock_moved = [name for name in unasked if "clk" in name or "clock" in name]
 
     start_timing, eco_timing = {}, {}
     for path in arguments.start_timing:

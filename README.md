@@ -130,7 +130,7 @@ Open or thin, each written down in the records:
   clk_cfg. Repair in one-corner sessions removed them but failed setup at
   s_axil_phase (run H); this item is open after two attempts.
 - The ECO routes again only the nets whose pins changed, but the router
-  still moves some neighbours (50 in run K, clock nets among them). A
+  still moves some neighbours (50 in run K, two clock leaves among them). A
   scratch routing session that holds every other net was not built; a bound
   on the nets routed again and the stop on skew and shift hold stand in.
 - The kit's extra DRC rule sets and a density check were not run; on run C
