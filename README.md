@@ -109,7 +109,7 @@ integration notes, and the release chain, built and signed off from an empty
 build folder in a fresh clone. `signoff/pending` is empty. The four-state
 check now drives traffic and judges every data output while its valid is
 high. The landing check runs the flow through placement from a clean
-checkout in about 28 minutes.
+checkout in 21 to 28 minutes.
 
 Open or thin, each written down in the records:
 
