@@ -62,7 +62,7 @@ $(eval $(call stage,2_3_macro_place,$(FLOW_DIR)/2_2_scan_replace.odb,macro_place
 $(eval $(call stage,2_4_pin_place,$(FLOW_DIR)/2_3_macro_place.odb,pin_place))
 $(eval $(call stage,2_5_power_grid,$(FLOW_DIR)/2_4_pin_place.odb,power_grid))
 $(eval $(call stage,3_3_place_gp,$(FLOW_DIR)/2_5_power_grid.odb $(SDC_FUNC),global_place))
-$(eval $(call stage,3_4_scan_stitch,$(FLOW_DIR)/3_3_place_gp.odb $(SDC_FUNC),scan_stitch))
+$(eval $(call stage,3_4_scan_stitch,$(FLOW_DIR)/3_3_place_gp.odb $(SDC_FUNC) flow/scripts/spare_cells.tcl,scan_stitch))
 $(eval $(call stage,3_5_place_dp,$(FLOW_DIR)/3_4_scan_stitch.odb $(SDC_FUNC),detail_place))
 
 $(eval $(call stage,4_1_cts,$(FLOW_DIR)/3_5_place_dp.odb flow/scripts/fanout.tcl flow/scripts/clock_figures.tcl,clock_tree))
@@ -133,11 +133,12 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stream.sh $(FLOW_DIR)/v
 	@echo "=== gds"
 	@$(call stream_gds,$(FLOW_DIR))
 
-# Sign-off, from a clean checkout to GDS, then the project's own checks, for release 1.0 and then
-# for the release 1.1 ECO on its routed database
-# Every check of the sign-off command runs however the run ends, and the targets in
-# SIGNOFF_SCRIPTS and ECO_SIGNOFF_SCRIPTS run after it, so that one pass shows all that is open.
-SIGNOFF_SCRIPTS ?= check-floorplan scan-shift xcheck clock-tree-report power-ratio-final
+# Sign-off, from a clean checkout to GDS, then the project's own checks, the hand-off views and the
+# stop/restart test
+# Every check of the sign-off command runs however the run ends, and the targets in SIGNOFF_SCRIPTS
+# run after it, so that one pass shows all that is open.
+SIGNOFF_SCRIPTS ?= check-floorplan scan-shift xcheck clock-tree-report power-ratio-final power-breakdown \
+  spare-list views stop-restart
 SIGNOFF_ARGS ?=
 
 # The command's call and the checks' calls are separate recipe lines: make -n runs every line that
@@ -154,36 +155,12 @@ signoff: $(SYNTH_ODB) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	export CLOCK_TREE_ODB=$(FLOW_DIR)/final.odb CLOCK_PARASITICS=$(FLOW_DIR)/final.spef; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	  echo "=== $$target"; \
+	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$target || status=1; \
+	  printf "%s\t%d s\n" $$target $$(( $$(date +%s) - start )) | tee -a $(FLOW_DIR)/runtimes.txt; \
 	done; \
-	echo $$status > $(FLOW_DIR)/own_checks.status
-	@$(MAKE) --no-print-directory signoff-eco SIGNOFF_10_STATUS=1
-
-# The release 1.1 half: the ECO on the routed 1.0 database, its sign-off run and the own checks
-# on it. With SIGNOFF_10_STATUS, the verdict includes the 1.0 half's.
-signoff-eco: $(FLOW_DIR)/final.odb
-	@mkdir -p $(ECO_FLOW)
-	@status=0; $(MAKE) --no-print-directory eco || status=1; echo $$status > $(ECO_FLOW)/eco.status
-	@echo "=== signoff of the ECO"
-	@status=0; \
-	start=$$(date +%s); \
-	signoff run signoff/naos_ppe_eco.toml $(SIGNOFF_ARGS) > $(ECO_FLOW)/signoff.log 2>&1 || status=$$?; \
-	printf "signoff_eco\t%d s\n" $$(( $$(date +%s) - start )) | tee -a $(ECO_FLOW)/runtimes.txt; \
-	tail -5 $(ECO_FLOW)/signoff.log; \
-	echo $$status > $(ECO_FLOW)/signoff.status
-	@status=$$(cat $(ECO_FLOW)/signoff.status 2>/dev/null || echo 1); \
-	for target in $(ECO_SIGNOFF_SCRIPTS); do \
-	  echo "=== $$target"; \
-	  $(MAKE) --no-print-directory $$target || status=1; \
-	done; \
-	files="$(ECO_FLOW)/eco.status"; \
-	if [ -n "$(SIGNOFF_10_STATUS)" ]; then files="$$files $(FLOW_DIR)/signoff.status $(FLOW_DIR)/own_checks.status"; fi; \
-	for file in $$files; do \
-	  [ -f $$file ] && [ "$$(cat $$file)" = 0 ] || status=1; \
-	done; \
+	echo $$status > $(FLOW_DIR)/own_checks.status; \
 	exit $$status
-
-.PHONY: signoff-eco
 
 # Continuous integration runs the flow through detailed placement
 ci-flow: place
@@ -399,11 +376,12 @@ views-selftest:
 
 .PHONY: views views-selftest
 
-# Release 1.1 sources: a copy of the RTL and testbench with the patches in eco/ applied
+# Sources of a functional ECO: a copy of the RTL and testbench with the patches in eco/ applied
 ECO_SRC := build/eco/src
 ECO_PATCHES := $(wildcard eco/*.patch)
 
 $(ECO_SRC)/.applied: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*.svh)
+	@[ -n "$(ECO_PATCHES)" ] || { echo "eco: no patch in eco/"; exit 1; }
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
 	@cp -r rtl tb $(ECO_SRC)/
@@ -416,30 +394,31 @@ $(ECO_SRC)/.applied: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*
 eco-sources: $(ECO_SRC)/.applied
 
 # Bad-input tests of the refusal run, each in a scratch copy of rtl/ and tb/
-# Every patch in eco/selftest counts a refusal and a drop at one edge, and must trip the
-# port_rx assertion during the run's sweep. The 1.0 RTL with the bench patch must fail the run.
-REFUSAL_SELFTEST := build/eco/selftest
+# Each patch in tests/refusal named *_edge counts a refusal and a drop at one edge, and must trip the
+# port_rx assertion during the run's sweep. The port_rx of release 1.0 must fail the run.
+REFUSAL_SELFTEST := build/refusal_selftest
 SELFTEST_JOBS ?= 4
 
 refusal-assert-selftest:
-	@for patch in $(sort $(wildcard eco/selftest/*.patch)); do \
+	@for patch in $(sort $(wildcard tests/refusal/*_edge.patch)); do \
 	  python3 scripts/refusal_selftest.py --expect assertion --jobs $(SELFTEST_JOBS) \
-	    --work $(REFUSAL_SELFTEST)/$$(basename $$patch .patch) eco/rtl.patch eco/tb.patch $$patch || exit 1; \
+	    --work $(REFUSAL_SELFTEST)/$$(basename $$patch .patch) $$patch || exit 1; \
 	done
 
 refusal-run-selftest:
 	python3 scripts/refusal_selftest.py --expect failure --jobs $(SELFTEST_JOBS) \
-	  --work $(REFUSAL_SELFTEST)/rtl_1_0 eco/tb.patch
+	  --work $(REFUSAL_SELFTEST)/rtl_1_0 tests/refusal/port_rx_1_0.patch
 
 .PHONY: eco-sources refusal-assert-selftest refusal-run-selftest
 
-# Release 1.1 by ECO on the routed 1.0 database
+# Functional ECO on the routed database
 # The patched RTL is synthesized as the flow does, compared with the database register by register,
 # and the changed cones are copied in, placed beside their neighbours and routed.
 ECO_FLOW := build/eco/flow
 ECO_SYNTH_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/naos_ppe/eco
 ECO_SYNTH_ODB := $(ECO_SYNTH_RESULTS)/1_synth.odb
 ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_DESIGN ?= eco/design.json
 ECO_SIGNOFF_SCRIPTS ?= eco-check-floorplan eco-scan-shift eco-xcheck eco-clock-tree-report eco-power-ratio
 
 # The patched copy is synthesized by the flow's own synthesis rule, in a make of its own.
@@ -519,6 +498,29 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb $(FLOW_DIR)/stream.sh $(FLOW_DIR)/v
 
 eco: $(ECO_FLOW)/final.gds
 
+# Sign-off of an ECO with its own configuration, then the own checks on the ECO database
+ECO_CONFIG ?= eco/naos_ppe_eco.toml
+
+signoff-eco: $(FLOW_DIR)/final.odb
+	@mkdir -p $(ECO_FLOW)
+	@status=0; $(MAKE) --no-print-directory eco || status=1; echo $$status > $(ECO_FLOW)/eco.status
+	@echo "=== signoff of the ECO"
+	@status=0; \
+	start=$$(date +%s); \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) > $(ECO_FLOW)/signoff.log 2>&1 || status=$$?; \
+	printf "signoff_eco\t%d s\n" $$(( $$(date +%s) - start )) | tee -a $(ECO_FLOW)/runtimes.txt; \
+	tail -5 $(ECO_FLOW)/signoff.log; \
+	echo $$status > $(ECO_FLOW)/signoff.status
+	@status=$$(cat $(ECO_FLOW)/signoff.status 2>/dev/null || echo 1); \
+	for target in $(ECO_SIGNOFF_SCRIPTS); do \
+	  echo "=== $$target"; \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	[ "$$(cat $(ECO_FLOW)/eco.status)" = 0 ] || status=1; \
+	exit $$status
+
+.PHONY: signoff-eco
+
 # Own checks, stop/restart and views of the ECO database
 # These name the ECO's files and never start a stage, as the 1.0 targets do.
 ECO_CHECKS := build/own_checks/eco
@@ -544,7 +546,7 @@ eco-power-ratio: $(ECO_SRC)/.applied
 	  --work build/eco/power_final
 
 eco-stop-restart: $(ECO_SRC)/.applied
-	python3 scripts/stop_restart.py --netlist $(ECO_FLOW)/final.v --design eco/design.json \
+	python3 scripts/stop_restart.py --netlist $(ECO_FLOW)/final.v --design $(ECO_DESIGN) \
 	  --bench $(ECO_SRC)/tb/naos_ppe_tb.sv --work build/eco/stop_restart --timeout $(STOP_RESTART_TIMEOUT)
 
 # Require the ECO's own checks to fail on a database without the change, on 10 ps more skew

@@ -79,7 +79,8 @@
       "+test=resets",
       "+test=registers",
       "+test=late_flags",
-      "+test=ring_hold"
+      "+test=ring_hold",
+      "+test=refusal"
     ]
   },
   "spec": "doc/plan.rst",
