@@ -6,6 +6,9 @@ load_stage 3_3_place_gp
 read_constraints
 set block [ord::get_db_block]
 
+# Add the spare cells first, so that their flops join the chains
+source [file join $::flow_scripts spare_cells.tcl]
+
 # Find the clk_cfg gate from the generated clock
 set cfg_source [lindex [get_property [get_clocks clk_cfg] sources] 0]
 set cfg_gate [[sta::sta_to_db_pin $cfg_source] getInst]
@@ -232,7 +235,8 @@ puts "Clock gates joined to scan_en: $gates"
 
 # Remove the ties and nets that drive nothing now
 set removed 0
-foreach net [lsort -unique $stale_nets] {
+# Take the nets in name order: sorting the handles sorts by memory address
+foreach net [lmap name [lsort -unique [lmap net $stale_nets {$net getName}]] {$block findNet $name}] {
   set loads 0
   set drivers {}
   foreach iterm [$net getITerms] {
