@@ -19,6 +19,8 @@ CHAINS = 16
 SIGNAL_LAYERS = ("Metal2", "Metal5")
 GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1", "TopMetal2"}
 RING_ORIENT = {0: "R0", 1: "MX", 2: "R0", 3: "MX"}
+SPARE_SHARE_PCT = (0.8, 1.5)
+SPARE_FLOP = "sg13g2_sdfrbpq_1"
 
 failures = []
 checks = 0
@@ -98,6 +100,91 @@ def check_outline(block):
     utilization = 100.0 * cell_area / core_area
     check(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
           f"utilization at the start of placement {utilization:.2f}% is {UTILIZATION_PCT}% within {UTILIZATION_TOLERANCE}")
+
+
+# Spare cells: counted, tied, held and clocked under a gate, and left out of the utilization
+def tie_kind(net):
+    if net is None:
+        return None
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            name = iterm.getInst().getMaster().getName()
+            return {"sg13g2_tielo": "low", "sg13g2_tiehi": "high"}.get(name, name)
+    return None
+
+
+def gate_domain(iterm, seen=0):
+    net = iterm.getNet()
+    while net is not None and seen < 50:
+        seen += 1
+        driver = None
+        for other in net.getITerms():
+            if other.isOutputSignal():
+                driver = other
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        name = inst.getName()
+        for gate in ("u_clock_reset/u_root_gate", "u_clock_reset/u_cfg_gate", "u_port_rx/u_frame_gate"):
+            if gate in name:
+                return name.rsplit("/u_cell", 1)[0]
+        clock_pin = inst.findITerm("CLK") or inst.findITerm("A")
+        if clock_pin is None:
+            return None
+        net = clock_pin.getNet()
+    return None
+
+
+def check_spares(block):
+    print("spare cells")
+    gates = []
+    flops = []
+    logic = 0
+    spare_area = 0.0
+    cell_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        name = master.getName()
+        if master.isBlock() or master.getType() in ("CORE_SPACER", "CORE_WELLTAP") or name.startswith("sg13g2_fill"):
+            continue
+        area = micron(block, master.getWidth()) * micron(block, master.getHeight())
+        if inst.getName().startswith("spare_"):
+            spare_area += area
+            if name.startswith("sg13g2_tie"):
+                continue
+            (flops if name == SPARE_FLOP else gates).append(inst)
+            continue
+        cell_area += area
+        if not name.startswith(("sg13g2_tie", "sg13g2_buf", "sg13g2_antenna")):
+            logic += 1
+    share = 100.0 * (len(gates) + len(flops)) / max(logic, 1)
+    low, high = SPARE_SHARE_PCT
+    check(low <= share <= high,
+          f"{len(gates)} spare gates and {len(flops)} spare flops are {share:.2f}% of {logic} logic cells "
+          f"({low} to {high}%)")
+    untied = [inst.getName() for inst in gates
+              if any(tie_kind(iterm.getNet()) != "low" for iterm in inst.getITerms()
+                     if iterm.isInputSignal() and iterm.getSigType() not in ("POWER", "GROUND"))]
+    check(not untied, f"every spare gate input is tied low ({len(untied)} not: {untied[:3]})")
+    driving = [inst.getName() for inst in gates
+               if any(iterm.isOutputSignal() and iterm.getNet() is not None for iterm in inst.getITerms())]
+    check(not driving, f"every spare gate output is open ({len(driving)} connected)")
+    free = [inst.getName() for inst in gates if not inst.isDoNotTouch()]
+    check(not free, f"every spare gate is dont_touch ({len(free)} not)")
+    wrong = [inst.getName() for inst in flops
+             if tie_kind(inst.findITerm("D").getNet()) != "low" or tie_kind(inst.findITerm("RESET_B").getNet()) != "high"]
+    check(not wrong, f"every spare flop has data tied low and reset tied off ({len(wrong)} not)")
+    domains = {}
+    for inst in flops:
+        domain = gate_domain(inst.findITerm("CLK"))
+        domains[domain] = domains.get(domain, 0) + 1
+    ungated = domains.get(None, 0)
+    check(not ungated and flops, f"every spare flop is clocked under a gate ({ungated} not, {len(flops)} flops)")
+    print(f"    spare flops by gate: {dict(sorted((str(key), value) for key, value in domains.items()))}")
+    core = block.getCoreArea()
+    core_area = micron(block, core.dx()) * micron(block, core.dy())
+    print(f"    spare area {spare_area:.0f} um2 with their ties; utilization {100.0 * cell_area / core_area:.2f}% "
+          f"without spares, {100.0 * (cell_area + spare_area) / core_area:.2f}% with them")
 
 
 # Macro places and orientations
@@ -328,6 +415,7 @@ def main():
     check_pins(placed)
     check_layers(placed)
     check_chains(placed)
+    check_spares(placed)
     print(f"check_floorplan: {checks - len(failures)} of {checks} checks passed")
     if failures:
         print("check_floorplan: FAIL")

@@ -2,8 +2,8 @@
 #
 # Run with: openroad -python -exit scripts/check_floorplan_selftest.py -- START.odb PLACED.odb OUT_FOLDER
 # Writes a copy of PLACED with a port 1 ring SRAM turned to R0, one MII pin moved
-# to the east edge and one scan chain cut, and requires the floorplan check to
-# fail on exactly those three faults.
+# to the east edge, one scan chain cut and one spare gate input tied high, and
+# requires the floorplan check to fail on exactly those four faults.
 
 import os
 import subprocess
@@ -51,14 +51,23 @@ cut.getNet().getITerms()
 for iterm in list(cut.getNet().getITerms()):
     iterm.disconnect()
 
+# Tie a spare gate's input high
+spare = next(inst for inst in block.getInsts()
+             if inst.getName().startswith("spare_") and inst.getMaster().getName().startswith("sg13g2_nand2"))
+high = next(inst for inst in block.getInsts() if inst.getMaster().getName() == "sg13g2_tiehi")
+spare.findITerm("A").disconnect()
+spare.findITerm("A").connect(high.findITerm("L_HI").getNet())
+
 odb.write_db(db, bad)
-print(f"selftest: wrote {bad} ({turned} turned to R0, mii2_rx_dv moved east, scan_in[7] cut)")
+print(f"selftest: wrote {bad} ({turned} turned to R0, mii2_rx_dv moved east, scan_in[7] cut, "
+      f"{spare.getName()} tied high)")
 
 # Run the check on the bad copy
 command = ["openroad", "-python", "-exit", "scripts/check_floorplan.py", "--", start, bad]
 result = subprocess.run(command, capture_output=True, text=True)
 output = result.stdout + result.stderr
-expected = ["is R0, MX expected", "every signal pin on its edge (1 wrong)", "scan_in[7] drives one scan input"]
+expected = ["is R0, MX expected", "every signal pin on its edge (1 wrong)", "scan_in[7] drives one scan input",
+            "every spare gate input is tied low (1 not"]
 missing = [text for text in expected if f"FAIL: " not in output or text not in output]
 for line in output.splitlines():
     if "FAIL" in line:
