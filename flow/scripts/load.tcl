@@ -186,14 +186,40 @@ proc add_sram_hold_margin {margin} {
 # count from the mean register arrival of their rx domain with none. The flow repairs with the
 # func constraints alone, and run C missed hold in shift by 0.252 ns at 13 to 19 of these
 # inputs, whose capture registers sit 0.31 ns after that mean. This adds the shift mode's hold
-# budget (the shift SDC's reference and its -min 0.0) to the func one, in the flow's session only.
+# budget (the shift SDC's -min 0.0) to the func one, in the flow's session only.
+# The reference register must be the one that sign-off picks in its fast-corner session: the
+# register nearest the fast corner's mean arrival. at_mean_arrival, with both corners loaded,
+# picks the register nearest the mean at both, which put the reference up to 12 ps later.
+proc fast_mean_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means fast]} {
+    error "no fast-corner arrival for $clock"
+  }
+  set mean [dict get $means fast]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name fast]} continue
+    lappend ranked [list [expr {abs([dict get $rising $name fast] - $mean)}] [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    error "no register of $clock has a rising fast-corner arrival"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  puts [format "Shift hold reference of %s: %s, %.1f ps from the fast mean" $clock $label [expr {$off * 1e12}]]
+  list -clock $name -reference_pin $pin
+}
+
+# The inputs get 15 ps of hold margin beyond the repair's own 30 ps. Sign-off reads them about
+# 17 ps worse on the routed wires than the repair does at global route, and they must keep 10 ps at
+# sign-off across a build-to-build spread of 5 ps.
 proc add_shift_input_hold {} {
   foreach port {0 1 2 3} {
     set inputs [get_ports "mii${port}_rxd* mii${port}_rx_dv mii${port}_rx_er"]
     if {[llength $inputs] != 6} {
       error "expected 6 MII inputs on port $port, found [llength $inputs]"
     }
-    set_input_delay {*}[at_mean_arrival rx_clk$port] -min 0.0 -add_delay $inputs
+    set_input_delay {*}[fast_mean_reference rx_clk$port] -min -0.015 -add_delay $inputs
   }
   puts "Shift mode hold budget added on 24 MII inputs"
 }
