@@ -55,8 +55,10 @@ for iterm in list(cut.getNet().getITerms()):
 spare = next(inst for inst in block.getInsts()
              if inst.getName().startswith("spare_") and inst.getMaster().getName().startswith("sg13g2_nand2"))
 high = next(inst for inst in block.getInsts() if inst.getMaster().getName() == "sg13g2_tiehi")
+spare.setDoNotTouch(False)
 spare.findITerm("A").disconnect()
 spare.findITerm("A").connect(high.findITerm("L_HI").getNet())
+spare.setDoNotTouch(True)
 
 odb.write_db(db, bad)
 print(f"selftest: wrote {bad} ({turned} turned to R0, mii2_rx_dv moved east, scan_in[7] cut, "

@@ -14,10 +14,12 @@ set_dont_use [get_lib_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_
 estimate_parasitics -placement
 report_slack_figures "after the trees"
 
-# Release the RTL clock gates while the resizer runs
-# The resizer stops on a net that reaches a dont_touch gate (RSZ-3006). It cannot change the gates
-# themselves, whose only cells are dont_use, and they are held again before the database is saved.
-set rtl_gates [rtl_clock_gates]
+# Release the RTL clock gates and the spare gates while the resizer runs
+# The resizer stops on a net that reaches a dont_touch gate (RSZ-3006), and the tie split below must
+# move spare inputs, which odb refuses on a dont_touch cell (ODB-0370). The resizer cannot change the
+# clock gates, whose only cells are dont_use, and finds no path through a spare. Both are held again
+# before the database is saved.
+set rtl_gates [concat [rtl_clock_gates] [spare_gates]]
 foreach gate $rtl_gates {
   $gate setDoNotTouch 0
 }

@@ -111,3 +111,15 @@ proc rtl_clock_gates {} {
     set inst
   }
 }
+
+# Find the spare gates, which are held like the RTL clock gates
+proc spare_gates {} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match spare_* [$inst getName]] || [string match sg13g2_tie* $master]
+        || [string match sg13g2_sdf* $master]} {
+      continue
+    }
+    set inst
+  }
+}

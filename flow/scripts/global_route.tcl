@@ -23,8 +23,8 @@ estimate_parasitics -global_routing
 report_slack_figures "at global route"
 
 # Repair with the routed parasitics and route the changed nets again
-# The RTL clock gates are released while the resizer runs, as in the repair after the trees.
-set rtl_gates [rtl_clock_gates]
+# The RTL clock gates and the spare gates are released while the resizer runs, as in the repair after the trees.
+set rtl_gates [concat [rtl_clock_gates] [spare_gates]]
 foreach gate $rtl_gates {
   $gate setDoNotTouch 0
 }
