@@ -184,6 +184,14 @@ check-floorplan: $(FLOW_DIR)/2_5_power_grid.odb $(FLOW_DIR)/3_5_place_dp.odb
 check-floorplan-selftest: $(FLOW_DIR)/2_5_power_grid.odb $(FLOW_DIR)/3_5_place_dp.odb
 	$(OPENROAD_PY) scripts/check_floorplan_selftest.py -- $^ build/ci 2>&1 | grep -v '^\[WARNING ORD-0039\]'
 
+# List of the spare cells on the final database, for the next metal-only change
+SPARE_LIST ?= runs/spare_cells.tsv
+
+spare-list:
+	$(OPENROAD_PY) scripts/spare_list.py -- $(FLOW_DIR)/final.odb $(SPARE_LIST) 2>&1 | grep -v '^\[WARNING ORD-0039\]'
+
+.PHONY: spare-list
+
 # Picture of the placed layout
 runs/layout_placed.png: $(FLOW_DIR)/3_5_place_dp.odb scripts/plot_layout.py
 	$(OPENROAD_PY) scripts/plot_layout.py -- $< $@ 900 2>&1 | grep -v '^\[WARNING ORD-0039\]'

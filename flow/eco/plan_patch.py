@@ -178,7 +178,8 @@ def match_registers(new, old):
     twice = [name for name, count in taken.items() if count > 1]
     if twice:
         raise PatchError(f"database registers matched twice: {twice[:4]}")
-    removed = sorted(set(old_aliases) - set(taken))
+    # Spare flops of the database have no RTL register and stay as they are
+    removed = sorted(name for name in set(old_aliases) - set(taken) if not name.startswith("spare_"))
     return matched, sorted(added), removed
 
 
