@@ -210,16 +210,19 @@ proc fast_mean_reference {clock} {
   list -clock $name -reference_pin $pin
 }
 
-# The inputs get 15 ps of hold margin beyond the repair's own 30 ps. Sign-off reads them about
-# 17 ps worse on the routed wires than the repair does at global route, and they must keep 10 ps at
-# sign-off across a build-to-build spread of 5 ps.
+# The inputs get 100 ps of hold margin beyond the repair's own 30 ps. On run I's global route
+# database this session read the worst shift-mode inputs 82 to 112 ps kinder than sign-off did on
+# the routed wires (scripts/hold_gap.py), since the estimate put about twice the extracted
+# capacitance on the input buffers' nets and on the rx tree. With 10 ps to keep at sign-off and
+# 5 ps of spread between builds, 127 ps must be asked for. Each input can take delay cheaply,
+# because its setup budget is half the 40 ns period.
 proc add_shift_input_hold {} {
   foreach port {0 1 2 3} {
     set inputs [get_ports "mii${port}_rxd* mii${port}_rx_dv mii${port}_rx_er"]
     if {[llength $inputs] != 6} {
       error "expected 6 MII inputs on port $port, found [llength $inputs]"
     }
-    set_input_delay {*}[fast_mean_reference rx_clk$port] -min -0.015 -add_delay $inputs
+    set_input_delay {*}[fast_mean_reference rx_clk$port] -min -0.100 -add_delay $inputs
   }
   puts "Shift mode hold budget added on 24 MII inputs"
 }
