@@ -204,13 +204,21 @@ power-ratio-final:
 	python3 scripts/power_ratio.py --odb $(FLOW_DIR)/final.odb --spef $(FLOW_DIR)/final.spef \
 	  --propagated-clocks --work build/power_final
 
+# Power of the final netlist by clock tree and cell kind, from power-ratio-final's two windows
+power-breakdown:
+	python3 scripts/power_breakdown.py --odb $(FLOW_DIR)/final.odb --spef $(FLOW_DIR)/final.spef \
+	  --work build/power_final
+
+power-breakdown-selftest:
+	python3 scripts/power_breakdown.py --selftest
+
 power-ratio-synth:
 	python3 scripts/power_ratio.py
 
 power-ratio-selftest:
 	python3 scripts/power_ratio.py --selftest
 
-.PHONY: power-ratio power-ratio-final power-ratio-synth power-ratio-selftest
+.PHONY: power-ratio power-ratio-final power-ratio-synth power-ratio-selftest power-breakdown power-breakdown-selftest
 
 # Scan shift, unknown outputs and clock tree, each with its bad-input test
 # The databases are not prerequisites, so these targets never start a flow stage.
@@ -477,7 +485,7 @@ $(ECO_FLOW)/final.odb: $(ECO_FLOW)/5_4_eco.odb flow/eco/eco_final.tcl flow/eco/e
 	  else odb=$@; spef=$(ECO_FLOW)/final.spef; fi; \
 	  for job in "shift fast" "func fast" "func slow" "shift slow"; do \
 	    set -- $$job; \
-	    ( MODE=$$1 CORNER=$$2 REPORT_ODB=$$odb REPORT_SPEF=$$spef FLOW_DIR=$(ECO_FLOW) \
+	    ( MODE=$$1 CORNER=$$2 REPORT_ODB=$$odb REPORT_SPEF=$$spef FLOW_DIR=$(ECO_FLOW) NUM_THREADS=1 \
 	      openroad -no_init -no_splash -exit -threads 1 flow/eco/eco_timing.tcl \
 	      > $(ECO_FLOW)/reports/timing_$${side}_$$1_$$2.log 2>&1 ) & \
 	  done; \
@@ -487,7 +495,6 @@ $(ECO_FLOW)/final.odb: $(ECO_FLOW)/5_4_eco.odb flow/eco/eco_final.tcl flow/eco/e
 	done; \
 	status=0; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	grep -h '^WORST' $(ECO_FLOW)/reports/timing_*.log || true; \
 	python3 flow/eco/eco_report.py --plan $(ECO_FLOW)/patch.json --start-def $(FLOW_DIR)/final.def \
 	  --eco-def $(ECO_FLOW)/final.def --start-chains $(FLOW_DIR)/reports/scan_chains.tsv \
 	  --eco-chains $(ECO_FLOW)/reports/scan_chains.tsv \
@@ -557,8 +564,8 @@ eco-stop-restart: $(ECO_SRC)/.applied
 	python3 scripts/stop_restart.py --netlist $(ECO_FLOW)/final.v --design $(ECO_DESIGN) \
 	  --bench $(ECO_SRC)/tb/naos_ppe_tb.sv --work build/eco/stop_restart --timeout $(STOP_RESTART_TIMEOUT)
 
-# Require the ECO's own checks to fail on a database without the change, on 10 ps more skew
-# and on 6 ps less shift hold
+# Require the ECO's own checks to fail on a database without the change, and the stop rule on doctored,
+# missing and unreadable skew, hold and setup figures
 eco-selftest:
 	python3 flow/eco/eco_selftest.py --flow $(ECO_FLOW) --start-flow $(FLOW_DIR) --liberty $(ECO_LIBERTY)
 

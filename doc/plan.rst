@@ -853,9 +853,18 @@ The bounds of the ECO follow from this patch.
      - about 240 nets with changed pins or removed, and up to 110 neighbours
        that the router rips up to make room, from a trial on a 1.0 database
        that moved 59
-   * - clk_core skew through the root gate
+   * - Skew of each clock domain: clk_core through the root gate, clk_core
+       free-running with clk_slow, clk_cfg, rx_clk0 to rx_clk3
      - 0.6 ns, and no more than 5 ps above the start
-     - the ECO adds no sink to clk_core
-   * - Shift hold, fast corner
+     - the ECO adds no sink to clk_core, and one sink to each rx_clk tree
+   * - Hold of each path group in func and shift, fast corner
      - 0, and no more than 5 ps below the start
      - the new scan link sits on one leaf
+   * - Setup of each path group in func and shift, slow corner
+     - 0
+     - the nets that the router moves can reach any path, and shift them by
+       tens of picoseconds where the MII domains have about 20 ns to spare
+
+The stage compares each of these figures on the start database and on the
+ECO database, measured the same way, and stops if any of them is past its
+bound or cannot be measured.

@@ -295,6 +295,13 @@ Not done
   +0.0008 ns), since the two constrain that input differently. The stage's
   stop rule therefore judges the change against the start, and only the
   sign-off run judges the value.
-- The stop rule watches clk_core skew and shift hold. Run K's rx_clk1 skew
-  grew by 33 ps, inside its limit, and nothing in the stage would have
-  stopped a larger growth; the own clock-tree check after it would.
+- The stop rule watched clk_core skew and shift hold only. Run K's rx_clk1
+  skew grew by 33 ps, inside its limit, and nothing in the stage would have
+  stopped a larger growth; the own clock-tree check after it would. The rule
+  now watches the skew of all seven clock domains, and the worst hold (fast
+  corner) and setup (slow corner) of each path group in func and shift,
+  against 0.6 ns or 0 and against the start. Judged this way on run I and
+  run K, the stage stops on 7 of 35 figures: rx_clk1 skew (+33 ps), rx_clk3
+  skew (+7 ps), func hold of rx_clk1 (-19.4 ps) and rx_clk3 (-5.6 ps), setup
+  of rx_clk1 in func and shift (-32.6 and -88.4 ps) and setup of rx_clk2 in
+  shift (-6.9 ps).

@@ -8,7 +8,11 @@ import sys
 from pathlib import Path
 
 SKEW_LIMIT = 0.6
-LOSS_LIMIT = 0.005
+LOSS_LIMIT_PS = 5.0
+SKEW_DOMAINS = ("clk_core_gated", "clk_core_free", "clk_cfg", "rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3")
+CLOCKS = ("clk_core", "clk_cfg", "rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3")
+WATCHED_CHECKS = (("func", "fast", "hold"), ("shift", "fast", "hold"), ("func", "slow", "setup"),
+                  ("shift", "slow", "setup"))
 
 
 def say(text):
@@ -47,28 +51,70 @@ def read_def(path):
     return components, nets
 
 
-def read_worst(path):
-    figures = {}
+# Read the figures of each path group, noting every line that leaves a figure unmeasured
+def read_groups(path, figures, problems):
+    if not Path(path).is_file():
+        problems.append(f"{path} is missing")
+        return
+    found = 0
     for line in Path(path).read_text().splitlines():
-        found = re.match(r"WORST (\w+) (\w+) (\w+) (-?[\d.]+) (\S+)$", line)
-        if found:
-            mode, corner, check, slack, endpoint = found.groups()
-            figures[(mode, corner, check)] = (float(slack), endpoint)
-    if not figures:
-        fail(f"{path} has no WORST lines")
-    return figures
+        if not line.startswith("GROUP"):
+            continue
+        match = re.match(r"GROUP (\w+) (\w+) (setup|hold) (\S+) (-?\d+\.\d+) (\S+)$", line)
+        if not match:
+            problems.append(f"{path}: unparsed line '{line}'")
+            continue
+        mode, corner, check, group, slack, endpoint = match.groups()
+        key = (mode, corner, check, group)
+        if key in figures:
+            problems.append(f"{path}: {' '.join(key)} is given twice")
+            continue
+        figures[key] = (float(slack), endpoint)
+        found += 1
+    if not found:
+        problems.append(f"{path} has no GROUP lines")
 
 
-def read_skew(path):
+# Read the skew of each clock domain, as the clock tree report gives it
+def read_skew(path, problems):
     domains = {}
+    if not Path(path).is_file():
+        problems.append(f"{path} is missing")
+        return domains
     for line in Path(path).read_text().splitlines():
-        found = re.match(r"(\w+)\s+(\d+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+[\d.]+\s+[\d.]+\s+(PASS|FAIL)", line)
-        if found:
-            domains[found.group(1)] = {"sinks": int(found.group(2)), "max": float(found.group(3)),
-                                       "min": float(found.group(4)), "skew": float(found.group(5))}
-    if "clk_core_gated" not in domains:
-        fail(f"{path} has no clk_core_gated line")
+        words = line.split()
+        if not words or words[0] not in SKEW_DOMAINS:
+            continue
+        match = re.match(r"(\w+)\s+(\d+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+[\d.]+\s+[\d.]+\s+(PASS|FAIL)", line)
+        if not match:
+            problems.append(f"{path}: unparsed line '{line}'")
+            continue
+        if match.group(1) in domains:
+            problems.append(f"{path}: {match.group(1)} is given twice")
+            continue
+        domains[match.group(1)] = {"sinks": int(match.group(2)), "max": float(match.group(3)),
+                                   "min": float(match.group(4)), "skew": float(match.group(5))}
     return domains
+
+
+# Judge one figure against its limit and its start
+# A figure missing on either side fails. Changes are compared in ps at 0.1 ps, to avoid rounding noise.
+def judge(label, before, after, higher_is_worse, limit):
+    if before is None or after is None:
+        side = "start" if before is None else "ECO"
+        return "FAIL", f"{label} not measured on the {side} database"
+    change = round(1000 * (after - before), 1)
+    loss = change if higher_is_worse else -change
+    reasons = []
+    if higher_is_worse and after > limit:
+        reasons.append(f"{label} {after:.3f} ns is over {limit:g} ns")
+    if not higher_is_worse and after < limit:
+        reasons.append(f"{label} {after:.4f} ns is below {limit:g} ns")
+    # Setup is judged against its limit alone: the MII domains carry about 20 ns of it, and the nets
+    # that the router moves shift such paths by tens of picoseconds without risk.
+    if loss > LOSS_LIMIT_PS and " setup " not in label:
+        reasons.append(f"{label} {'rose' if higher_is_worse else 'fell'} {loss:.1f} ps")
+    return ("FAIL" if reasons else "PASS"), "; ".join(reasons)
 
 
 def write_chains(plan, start_tsv, out_tsv, out_txt):
@@ -152,13 +198,29 @@ def main():
                      {t.replace("\\", "") for t in touched})
     clock_moved = [name for name in unasked if "clk" in name or "clock" in name]
 
+    # Read the figures of both databases
+    problems = {"start": [], "ECO": []}
     start_timing, eco_timing = {}, {}
     for path in arguments.start_timing:
-        start_timing.update(read_worst(path))
+        read_groups(path, start_timing, problems["start"])
     for path in arguments.eco_timing:
-        eco_timing.update(read_worst(path))
-    start_skew = read_skew(arguments.start_skew)
-    eco_skew = read_skew(arguments.eco_skew)
+        read_groups(path, eco_timing, problems["ECO"])
+    start_skew = read_skew(arguments.start_skew, problems["start"])
+    eco_skew = read_skew(arguments.eco_skew, problems["ECO"])
+
+    # Watch every skew domain and every clock, plus any other path group that either side has
+    watched = []
+    for domain in SKEW_DOMAINS:
+        watched.append((f"{domain} skew", start_skew.get(domain, {}).get("skew"),
+                        eco_skew.get(domain, {}).get("skew"), True, SKEW_LIMIT, ""))
+    for mode, corner, check in WATCHED_CHECKS:
+        groups = list(CLOCKS) + sorted({key[3] for key in [*start_timing, *eco_timing]
+                                        if key[:3] == (mode, corner, check) and key[3] not in CLOCKS})
+        for group in groups:
+            key = (mode, corner, check, group)
+            before = start_timing.get(key, (None, ""))[0]
+            after, endpoint = eco_timing.get(key, (None, ""))
+            watched.append((f"{mode} {corner} {check} {group}", before, after, False, 0.0, endpoint))
 
     lines = ["Naos-PPE functional ECO", ""]
     lines.append(f"Changed points: {len(plan['changes'])} ({', '.join(sorted({c['kind'] + ' ' + c['pin'] for c in plan['changes']}))}), "
@@ -179,42 +241,41 @@ def main():
     for name in unasked:
         lines.append(f"  routed again without a change of its own: {name}")
     lines.append("")
-    lines.append(f"{'figure':<34s} {'1.0 start':>10s} {'ECO':>10s} {'change':>9s}")
-    loss_failures = []
-    for key in sorted(start_timing):
-        if key not in eco_timing:
-            fail(f"no ECO figure for {key}")
-        before, where_before = start_timing[key]
-        after, where_after = eco_timing[key]
-        label = f"{key[0]} {key[1]} {key[2]} slack (ns)"
-        lines.append(f"{label:<34s} {before:10.4f} {after:10.4f} {after - before:+9.4f}  at {where_after}")
-        if key == ("shift", "fast", "hold"):
-            if after < 0:
-                loss_failures.append(f"shift hold {after:.4f} ns is negative")
-            if after < before - LOSS_LIMIT:
-                loss_failures.append(f"shift hold fell {1000 * (before - after):.1f} ps")
-    for domain in sorted(start_skew):
-        before = start_skew[domain]["skew"]
-        after = eco_skew.get(domain, {}).get("skew")
-        if after is None:
-            fail(f"no ECO clock figure for {domain}")
-        label = f"{domain} skew (ns)"
-        lines.append(f"{label:<34s} {before:10.3f} {after:10.3f} {after - before:+9.3f}")
-    before = start_skew["clk_core_gated"]["skew"]
-    after = eco_skew["clk_core_gated"]["skew"]
-    if after > SKEW_LIMIT:
-        loss_failures.append(f"clk_core skew {after:.3f} ns is over {SKEW_LIMIT} ns")
-    if after > before + LOSS_LIMIT:
-        loss_failures.append(f"clk_core skew rose {1000 * (after - before):.1f} ps")
+    lines.append(f"{'watched figure':<32s} {'start':>9s} {'ECO':>9s} {'change':>9s} {'limit':>11s}  verdict")
+    failures = []
+    failed = 0
+    for label, before, after, higher_is_worse, limit, endpoint in watched:
+        verdict, reason = judge(label, before, after, higher_is_worse, limit)
+        if reason:
+            failures.append(reason)
+            failed += 1
+        digits = 3 if higher_is_worse else 4
+        shown = [f"{value:9.{digits}f}" if value is not None else f"{'-':>9s}" for value in (before, after)]
+        change = f"{'-':>9s}"
+        if before is not None and after is not None:
+            change = f"{1000 * (after - before):+7.1f} ps"
+        bound = f"{'<=' if higher_is_worse else '>='} {limit:.1f} ns"
+        where = f"  at {endpoint}" if endpoint else ""
+        lines.append(f"{label:<32s} {shown[0]} {shown[1]} {change} {bound:>11s}  {verdict}{where}")
     lines.append("")
-    if loss_failures:
-        lines.append("ECO: FAIL, " + "; ".join(loss_failures))
+    lines.append(f"Figures in ns, changes in ps. A figure fails past its limit, and a skew or hold figure also when "
+                 f"more than {LOSS_LIMIT_PS:.0f} ps worse than at the start.")
+    for side, found in problems.items():
+        for problem in found:
+            lines.append(f"  {side} figures: {problem}")
+            failures.append(problem)
+    lines.append("")
+    if failures:
+        unread = len(failures) - failed
+        count = f"{failed} of {len(watched)} watched figures fail" + (f", {unread} inputs unread" if unread else "")
+        lines.append(f"ECO: FAIL, {count}: " + "; ".join(failures))
     else:
-        lines.append("ECO: PASS, clk_core skew and shift hold within their limits and within 5 ps of the start")
+        lines.append(f"ECO: PASS, all {len(watched)} watched figures within their limits and within "
+                     f"{LOSS_LIMIT_PS:.0f} ps of the start")
     Path(arguments.report).write_text("\n".join(lines) + "\n")
     for line in lines:
         say(line)
-    if loss_failures:
+    if failures:
         sys.exit(1)
 
 
