@@ -93,7 +93,9 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_utilization 70
 add_sram_hold_margin 0.15
 add_shift_input_hold
+set_cfg_hold_latency
 repair_timing -hold -hold_margin 0.03 -max_utilization 70
+release_cfg_hold_latency
 
 foreach gate $rtl_gates {
   $gate setDoNotTouch 1

@@ -19,7 +19,7 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 pin_access
 global_route -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
-estimate_parasitics -global_routing
+estimate_routed_parasitics
 report_slack_figures "at global route"
 
 # Repair with the routed parasitics and route the changed nets again
@@ -37,12 +37,14 @@ repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
 repair_timing -setup -repair_tns 100 -max_utilization 75
 add_sram_hold_margin 0.15
 add_shift_input_hold
+set_cfg_hold_latency
 repair_timing -hold -hold_margin 0.03 -max_utilization 75
+release_cfg_hold_latency
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
-estimate_parasitics -global_routing
+estimate_routed_parasitics
 
 # Repair antennas with diodes and jumpers
 repair_antennas -iterations 5
@@ -51,7 +53,7 @@ foreach gate $rtl_gates {
   $gate setDoNotTouch 1
 }
 check_antennas -report_file $flow_dir/reports/antennas_grt.txt
-estimate_parasitics -global_routing
+estimate_routed_parasitics
 
 report_slack_figures "after repair at global route" $flow_dir/reports/timing_grt.txt
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded \

@@ -227,6 +227,40 @@ proc add_shift_input_hold {} {
   puts "Shift mode hold budget added on 24 MII inputs"
 }
 
+# Give clk_cfg the fast corner's own source latency while hold is repaired
+# With both corners in one session, OpenSTA gives the generated clock one source latency for both:
+# the early one of the fast corner and the late one of the slow corner. A fast hold check into
+# clk_cfg then captures about 1 ns late, and the repair pads paths that sign-off times with 0.6 ns
+# of slack and more. The late latency is set to the fast corner's own, which is the early one
+# scaled by the late and early derates of the SDC. Slow setup from clk_cfg to clk_core then reads
+# the launch early by the difference, which is added to that setup uncertainty so that no hold
+# cell spends slow setup there. Slow hold into clk_cfg reads late by the same amount, so check it
+# after the repair. The sign-off constraints are unchanged.
+proc set_cfg_hold_latency {} {
+  set report [sta::redirect_string_begin]
+  report_clock_latency -clocks clk_cfg -digits 6
+  set report [sta::redirect_string_end]
+  set source [regexp -all -inline -line {^\s*(\S+)\s+(\S+) source latency$} $report]
+  if {[llength $source] != 6} {
+    error "cannot read the source latency of clk_cfg:\n$report"
+  }
+  set scale [expr {1.05 / 0.95}]
+  set spread 0.0
+  foreach {_ early slow_late} $source edge {rise fall} {
+    set late [expr {$early * $scale}]
+    set_clock_latency -source -late -$edge $late [get_clocks clk_cfg]
+    set spread [expr {max($spread, $slow_late - $late)}]
+    puts [format "clk_cfg %s source latency for hold: late %.3f ns (was %.3f)" $edge $late $slow_late]
+  }
+  set_clock_uncertainty -from [get_clocks clk_cfg] -to [get_clocks clk_core] -setup \
+    [expr {0.261 + $spread}]
+}
+
+proc release_cfg_hold_latency {} {
+  unset_clock_latency -source [get_clocks clk_cfg]
+  unset_clock_uncertainty -from [get_clocks clk_cfg] -to [get_clocks clk_core] -setup
+}
+
 # Put the trunk gates at the clock root, the middle of the gated tree's sinks
 # The root gate sits on a row boundary there, and the clk_slow and clk_cfg gates 14 um west of
 # it, at the hub where the trunk ends. Returns the root and the hub in um.
