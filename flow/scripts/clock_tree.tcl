@@ -133,9 +133,14 @@ set_cts_config -skip_nets [get_nets clk_core]
 # Clusters of up to eight clock gates within 100 um keep the gates' first branches short.
 # A buf_16 stage costs about 0.14 ns, mostly in the cell, so buffers go every 500 um: at 300 um
 # the gated tree was one to two stages deeper.
+# The builder takes buf_8 for every buffer. Left to itself it chose buf_16 throughout, whose
+# leaves drive a median of 29 fF with 23 ps edges. In a trial of this stage on run L's placement,
+# buf_8 cut the clock cells' power at full clock activity from 13.4 to 9.0 mW and their area from
+# 112,500 to 60,000 um2, for 0.42 ns of gated skew and 2.96 ns of latency in the stage's report.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
-  -distance_between_buffers 500 -repair_clock_nets
+  -distance_between_buffers 500 -repair_clock_nets \
+  -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_8
 foreach clock {tree_gated tree_cfg} {
   delete_clock [get_clocks $clock]
 }
