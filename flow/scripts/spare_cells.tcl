@@ -120,7 +120,10 @@ dict for {unit wanted} $clusters {
       set tie [odb::dbInst_create $block [$db findMaster sg13g2_tie$kind] ${prefix}_tie$kind]
       $tie setLocation $x $y
       $tie setPlacementStatus PLACED
-      set net [odb::dbNet_create $block ${prefix}_tie$kind]
+      # The net is named apart from its tie cell: SPEF names a wire node net:number, and where an
+      # instance has the net's name OpenSTA reads the node as that instance's pin and drops the
+      # net's wires (STA-1652), so each of the 56 tie nets read as open in run N's reroute check.
+      set net [odb::dbNet_create $block ${prefix}_${kind}_net]
       [$tie findITerm $pin] connect $net
       dict set ties $kind $net
     }
