@@ -196,6 +196,13 @@ spare-list:
 runs/layout_placed.png: $(FLOW_DIR)/3_5_place_dp.odb scripts/plot_layout.py
 	$(OPENROAD_PY) scripts/plot_layout.py -- $< $@ 900 2>&1 | grep -v '^\[WARNING ORD-0039\]'
 
+# Picture of the final layout with the spare cells marked
+layout-spares: $(FLOW_DIR)/final.odb scripts/plot_layout.py
+	$(OPENROAD_PY) scripts/plot_layout.py -- $< runs/layout_1_2.png 900 --mark '^spare_' 2>&1 \
+	  | grep -v '^\[WARNING ORD-0039\]'
+
+.PHONY: layout-spares
+
 # Idle to full-load power ratio from the workload's two windows
 power-ratio:
 	python3 scripts/power_ratio.py --odb $(FLOW_DIR)/3_5_place_dp.odb

@@ -10,8 +10,12 @@ plan. R11 was found by the first power estimate. C1 to C6 come from a review
 of the clock change that R11 caused, by the same method, against the
 requirements and the plan alone. E1 to E5 come from the review of the
 release 1.1 change, which counts a refused start delimiter in OVERFLOW_DROPS,
-and of the layout change that it needs. Runs named in the last column are
-testbench runs unless stated otherwise.
+and of the layout change that it needs. P1 to P5 come from a review of the
+plan for release 1.2 (power and area recovery, spare cells) against the flow
+scripts, the constraints and the release records. S1 to S4 are findings on
+the release 1.1 layout that release 1.2 takes up. Runs named in the last
+column are testbench runs unless stated otherwise; run N is release 1.2's
+layout (``runs/release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -329,3 +333,102 @@ testbench runs unless stated otherwise.
      - ``refusal`` (a 1 us stop after a refused delimiter, where frame 2 is
        lost and the refusal counted on every port, and a stop just after
        frame 2's end, where it is lost or committed but never counted twice)
+   * - P1
+     - reviewing the release 1.2 plan
+     - The power aim allowed an idle ratio over 0.20: full load 10% below
+       run K is 3.837 mW, and with run K's idle power of 0.789 mW the ratio
+       is 0.2056. Savings in the gated trees and data logic do nothing at
+       idle, since that logic is stopped then.
+     - high
+     - Idle power must fall with full load, to at most 0.195 of the full
+       load reached; each recovery item in the plan's power section states
+       its idle saving beside its full-load saving.
+     - the idle-power script (``make power-ratio-final``) and the power
+       breakdown (``make power-breakdown``) on run K and on run N
+   * - P2
+     - reviewing the release 1.2 plan
+     - Spares added after scan stitching are on no chain, and a spare flop
+       with a tied clock is an unclocked register that the flow's database
+       check and sign-off's ``constrained`` check stop on.
+     - high
+     - Spares are added after global placement and before scan stitching;
+       spare flops are scan flops on their domain's gated clock with data
+       and reset tied inactive, so that stitching chains them and the tree
+       builder counts them against the fanout limit.
+     - the floorplan check's spare count (with its bad-input test), the
+       scan shift of all 16 chains and sign-off ``constrained`` on run N
+   * - P3
+     - reviewing the release 1.2 plan
+     - The block carries filler cells and no metal fill. TopMetal1 and
+       TopMetal2 hold about 6% against a 25% minimum and the lower metals
+       are under their 35% minimum, so a density run on the block fails.
+     - high
+     - The block is delivered without metal fill, which is added at chip
+       level, where the density windows span the block's edges. Density is
+       not run on the block; the integration notes and the README say so.
+     - none at block level; the integration notes, section Density and
+       metal fill
+   * - P4
+     - reviewing the release 1.2 plan
+     - Both repair stages asked for 30 ps of hold margin, nothing repairs
+       hold after routing, and sign-off read +0.8 ps of shift hold. A margin
+       taken from the 12 ps gap between the flow's routed session and
+       sign-off alone would land sign-off near -7 ps.
+     - medium
+     - The flow's sessions constrain shift-mode inputs as sign-off does,
+       and the margin comes from the repair session's own slack against
+       sign-off's at the same endpoints (82 to 112 ps kinder at global route
+       in ``shift``, 8 ps harsher in ``func``), plus the 10 ps bar and the
+       5 ps spread between builds: 100 ps beyond the 30 ps at the shift-mode
+       MII inputs.
+     - the hold gap table on run I (plan, section Shift-mode hold margin)
+       and run N's sign-off hold in ``func`` and ``shift``
+   * - P5
+     - reviewing the release 1.2 plan
+     - The s_axil_phase bar of +0.365 ns was one build's sign-off figure;
+       builds F, G and I signed off at +0.334 to +0.365 ns, and the flow read
+       +0.372 ns on run H where sign-off read -0.277 ns. Downsizing for
+       power would also spend it.
+     - medium
+     - The path is judged by sign-off alone, at least +0.33 ns, with no
+       delay cell on it; the flow does not downsize.
+     - run N's sign-off setup figure at s_axil_phase and its path report
+   * - S1
+     - the release 1.1 record
+     - Shift hold was repaired in a kinder view than sign-off's: every build
+       landed between +0.7 and +3.8 ps at mii2_rxd[1].
+     - medium
+     - as P4
+     - as P4
+   * - S2
+     - the release 1.1 record
+     - clk_core skew through the root gate was 0.569 to 0.583 of 0.6 ns in
+       every build, with no cause named.
+     - medium
+     - The cause is the tree builder's clock wire model (four times the
+       routed resistance), which over-delays the branches near the root to
+       match far ones; clock wires are now estimated as Metal4 before
+       routing (plan, section clk_core skew).
+     - the clock tree report on run N
+   * - S3
+     - the release 1.1 record
+     - About a quarter of the hold cells went into clk_cfg, where only the
+       two-corner view needs them; one-corner repair (run H) removed them
+       but failed s_axil_phase by 0.277 ns.
+     - medium
+     - Clock nets at global route take fitted layer capacitances, and each
+       hold repair gives clk_cfg the fast corner's own source latency (plan,
+       section Hold cells into clk_cfg).
+     - ``runs/clock_trees.rst``'s count of hold cells into clk_cfg with
+       over 0.6 ns of fast-corner slack on run N, and sign-off at
+       s_axil_phase
+   * - S4
+     - the release 1.1 record
+     - The ECO stage's stop rule watched clk_core skew and shift hold only;
+       in run K port 1's rx_clk skew grew by 33 ps unwatched.
+     - medium
+     - The stop rule watches the skew of all seven trees and the hold of
+       each path group in ``func`` and ``shift`` against the limits and the
+       start database (5 ps), and setup of each group against 0.
+     - ``make eco-selftest`` (doctored, missing and unreadable figures), and
+       the rule applied to run I and run K, where it stops on rx_clk1's skew

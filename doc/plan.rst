@@ -868,3 +868,288 @@ The bounds of the ECO follow from this patch.
 The stage compares each of these figures on the start database and on the
 ECO database, measured the same way, and stops if any of them is past its
 bound or cannot be measured.
+
+Release 1.2 implementation
+--------------------------
+
+Release 1.2 has the function of release 1.1 and is built again from synthesis
+to the filled GDS, with the flow changes below: the trees' buffers, the
+clock wire model, the hold repair into clk_cfg, the shift-mode hold margin,
+the scan-stitching order and spare cells. Its figures are in
+``runs/release_1_2.rst``; release 1.1's are in ``runs/eco_release.rst``.
+
+Power: where it goes in run K
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` (``scripts/power_breakdown.py``) times the final
+netlist with its extraction at the typical corner, with the activity of the
+idle-power script's two windows, and sorts every cell's power by clock domain
+and kind. Its sum matches OpenSTA's total within 0.5%. On run K, release
+1.1's layout (mW, standard cells, SRAMs left out as in the idle ratio):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Full load
+     - Idle
+   * - clk_core gated tree, delay chains (127 buffers)
+     - 0.414
+     - 0 (stopped)
+   * - clk_core gated tree, leaf buffers (1,543)
+     - 0.504
+     - 0 (stopped)
+   * - clk_core gated tree, other buffers (371)
+     - 0.489
+     - 0 (stopped)
+   * - clk_core gated tree, clock gates
+     - 0.081
+     - 0 (stopped)
+   * - clk_core gated tree, dummy loads (238)
+     - 0.086
+     - 0 (stopped)
+   * - clk_core gated tree, register clock pins
+     - 0.049
+     - 0 (stopped)
+   * - clk_core trunk to the root gate
+     - 0.053
+     - 0.053
+   * - free-running clk_core and clk_cfg (the repeater of s_axil_phase's
+       clock, a buf_16, 0.036)
+     - 0.117
+     - 0.117
+   * - clk_slow tree
+     - 0.072
+     - 0.072
+   * - rx_clk0 to rx_clk3 trees
+     - 0.85
+     - 0.22
+   * - registers
+     - 1.173
+     - 0.253
+   * - logic
+     - 0.185
+     - 0.013
+   * - hold cells
+     - 0.020
+     - 0.006
+   * - repair buffers (s_axil_phase's path 0.048 of the idle figure)
+     - 0.174
+     - 0.048
+   * - total
+     - 4.263
+     - 0.789
+
+Clock trees take 2.71 mW (64%) at full load and about 0.47 mW (59%) at
+idle. 2,363 of the gated tree's 2,419 leaf and branch buffers were buf_16,
+whose input and internal power dominate, for a median leaf load of 29 fF
+(edges of 23 ps against the limit of 150 ps); each leaf drives 4.2 sinks on
+average, held below the fanout limit of 8 by the cluster diameter of 60 um.
+
+Recovery plan, each item with the saving expected from the breakdown
+(full load / idle, mW), and what was done:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Expected saving
+     - Done
+   * - Tree buffers sized to their loads: buf_8 for root, branch, leaf and
+       sink-cluster buffers in every tree in place of buf_16
+     - 0.9 to 1.0 / 0.06 to 0.09 (the rx, clk_slow and free-running trees
+       run at idle)
+     - yes; in a trial on the same placement the clock cells' power at full
+       clock activity fell from 13.4 to 9.0 mW and their area from 112,500
+       to 60,000 um2, with skew 0.423 ns
+   * - Delay chains that balance near branches against far ones in the gated
+       tree: the builder's wire model over-delays near branches (section
+       clk_core skew below); with clock wires estimated as Metal4 fewer
+       delay buffers are needed
+     - 0.31 / 0 (stopped at idle)
+     - yes, by the wire model; the chains stay, built with buf_8
+   * - Leaf clustering to more sinks a leaf (4.2 now, limit 8)
+     - 0.17 / 0
+     - no: a wider cluster diameter lengthens leaf wires, and the trial
+       budget went to the two items above
+   * - Non-default rules on the trees
+     - 0 / 0
+     - no change (they cost wire spacing, not power)
+   * - Downsizing data cells with setup slack
+     - 0.016 / 0.003
+     - no: the saving is under 0.5%, and it would reach s_axil_phase's path
+   * - Dummy loads that the builder adds for balance
+     - 0.066 / 0
+     - no separate change; they follow the buffer sizes
+   * - Hold cells that only the two-corner view needs (section Hold cells
+       into clk_cfg below)
+     - under 0.02 / under 0.006
+     - yes
+
+The idle saving is the smaller one, since every gated tree and all data logic
+stop at idle. Savings at full load alone raise the ratio: full load 10% below
+run K (3.837 mW) with run K's idle power gives 0.2056. The buffer sizes are
+the only item above that also cuts idle power, in the trees that run at idle
+(rx_clkN, clk_slow, the free-running clocks and the trunk), so the ratio is
+kept by them.
+
+Clock trees
+~~~~~~~~~~~
+
+The tree builder takes sg13g2_buf_8 for every buffer (``-buf_list``,
+``-root_buf`` and ``-sink_clustering_buffer``). Trials on one placement
+(run L's), measured at the tree stage, slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Gated tree arrivals (ns)
+     - Skew (ns)
+     - Clock cells at full activity (mW, typical)
+   * - buf_16, platform clock wire (as run K)
+     - 2.452 to 2.970
+     - 0.518
+     - 13.38
+   * - buf_8 except the root (buf_16), platform wire
+     - 2.586 to 3.039
+     - 0.453
+     - 11.98
+   * - buf_4 sink clusters, platform wire
+     - up to 3.121
+     - rx_clk3 0.662
+     - 11.64
+   * - buf_16, Metal4 wire model
+     - 2.386 to 2.677
+     - 0.292
+     - 13.15
+   * - buf_16 root, buf_8 elsewhere, Metal4 wire model
+     - 2.549 to 2.871
+     - 0.321
+     - 11.77
+   * - buf_8 everywhere, Metal4 wire model (chosen)
+     - 2.538 to 2.961
+     - 0.423 (rx trees 0.342 at most)
+     - 9.03
+
+The chosen tree spends 0.13 ns of skew and 0.3 ns of insertion against the
+buf_16 tree for 4.4 mW less power in the clock cells at full clock activity,
+and stays inside 0.6 ns and 3.0 ns. buf_4 sink clusters broke rx_clk3's skew
+limit.
+
+clk_core skew
+~~~~~~~~~~~~~
+
+In every 1.0 build clk_core's skew through the root gate was 0.569 to 0.583
+ns. In run I the latest sinks (2.60 to 2.62 ns) were the registers behind
+gates next to the root, u_reg_file's, reached through chains of four buf_16
+delay buffers; the earliest (2.05 ns) were port_read's registers of port 3,
+1,565 um away. The tree builder estimates clock wires with the platform's
+clock resistance, about four times that of the routed wires (extraction of
+run I), so it took the far branches for up to 0.37 ns slower than they came
+out and delayed the near ones to match. After routing the near gates came
+last and the far ones first. The repair after the trees shifts every sink
+alike, so the error stays. The flow now estimates clock wires before routing
+with Metal4's resistance and capacitance; timed so, run I's sinks followed
+their extracted arrivals within 17 ps (one standard deviation), and the
+prediction for run I's routed tree was about 0.49 ns of skew with 13 fewer
+delay buffers.
+
+Hold cells into clk_cfg
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run G had 263 hold cells into clk_cfg, 239 of them with over 0.6 ns of
+fast-corner slack when timed with the fast corner alone. Two causes:
+
+* At global route the clock net behind u_cfg_gate was estimated at 200 fF
+  where extraction gives 117 fF. The platform's layer capacitances do not fit
+  the trees' wires under their non-default rule (Metal3 1.60 times too high,
+  Metal5 0.76 times too low against extraction), and global route adds about
+  1.3 for long nets: 1.79 times in all. Clock nets at global route now take
+  layer capacitances fitted to run I's extraction (per um: Metal2 1.433e-4,
+  Metal3 1.145e-4, Metal4 1.426e-4, Metal5 1.132e-4 pF, scaled 1.12 at the
+  slow corner and 0.88 at the fast one, as the signal layers).
+* clk_cfg is generated from clk_core behind a gate. With both corners in one
+  session its source latency is one pair, the fast corner's minimum (0.42 ns)
+  and the slow corner's maximum (1.45 ns), so fast-corner hold into clk_cfg
+  was timed against a capture edge a whole slow-corner latency late. Each
+  hold repair now sets clk_cfg's source latency to the fast corner's own
+  value for the repair and restores it after; the spread between the two is
+  added to the clk_cfg-to-clk_core setup uncertainty for that time, so no
+  setup path is spent by the repair.
+
+On run I's trees the repair then put 19 hold cells into clk_cfg (193 before),
+none with over 0.6 ns of slack, and s_axil_phase's slack was unchanged. No
+delay cell is placed on s_axil_phase, and the flow does not downsize.
+
+Shift-mode hold margin
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's sessions now constrain shift-mode MII inputs as sign-off does:
+each rx_clkN input is timed against the register that sign-off takes as the
+reference, the one whose fast-corner arrival is nearest the tree's mean.
+``scripts/hold_gap.py`` tables the repair session's own slack against
+sign-off's at sign-off's worst endpoints, at global route and on the
+extracted wires. On run I:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and endpoints
+     - Global route against sign-off
+     - Extracted against sign-off
+   * - ``func``, worst hold endpoints
+     - about 8 ps harsher
+     - within 1 ps
+   * - ``shift``, MII inputs
+     - 82 to 112 ps kinder
+     - within 1 ps
+
+At global route the input buffers' nets read about twice their extracted
+capacitance (77 fF for 40), and the rx trees' arrivals move, so the global
+route session reads shift hold at the inputs far kinder than sign-off. The
+shift-mode inputs therefore ask for 100 ps beyond the repair's 30 ps: the
+largest gap (112 ps) less the 30 ps margin, plus the 10 ps bar and the 5 ps
+spread between builds, rounded up. ``func`` keeps 30 ps, since its gap is on
+the safe side.
+
+Spare cells
+~~~~~~~~~~~
+
+Spares are added after global placement and before scan stitching
+(``flow/scripts/spare_cells.tcl``). Each cluster holds the gates that the
+release 1.1 change used in a port (3 nand2, 2 o21ai, 2 inv, nand3, nor2,
+a21oi, mux2, xnor2), a buf_2 for hold and drive fixes, its own tielo and
+tiehi, and scan flops (sg13g2_sdfrbpq_1). Each unit of 400 logic cells or
+more gets about one cluster per 1% of its logic cells, spread along where its
+cells lie, and axil_slave gets one for clk_cfg: 28 clusters, 364 gates and 33
+flops, 1.26% of the 31,509 logic cells, 5,804 um2.
+
+* Gate inputs are tied low, outputs are open, and the gates are dont_touch.
+  The flow releases them only while the resizer splits tie nets, as it does
+  the RTL clock gates, and holds them again before saving.
+* Flops are scan flops on their domain's gated clock: a port's under its
+  frame gate (two a port), axil_slave's under the clk_cfg gate (two) and the
+  rest under the root gate (23). Data is tied low and reset tied inactive.
+  Stitching chains them and the tree builder counts them against the
+  fanout limit of 8. They are left free, as the tree builder stops on a
+  dont_touch flop.
+* Cost: their clock pins sit under gates, so at idle they draw leakage
+  only; at full load their clock pins toggle while their gate is open. The
+  measured figures are in ``runs/release_1_2.rst`` (row spares of the power
+  breakdown).
+* The floorplan check counts them (0.8 to 1.5% of the logic cells), checks
+  their ties, open outputs, dont_touch and clocks, and gives utilization
+  with and without them. ``make spare-list`` writes every spare of the
+  final database with its kind, place, the gate whose tree serves it, and
+  the nearest leaf net with its driver, distance, loads and whether it has
+  room under the fanout limit, into ``runs/spare_cells.tsv``.
+
+A metal-only ECO that needs a new register takes a spare flop on the right
+domain's gated clock: its clock pin stays on its leaf, so the leaf's load
+and the tree's balance are those that were signed off. Its scan input and
+output stay in their chain: the ECO disconnects only D (and RESET_B where
+the register has a reset), and the flop keeps shifting in its place, one
+more scan bit whose function the test patterns are made for. A register on
+another domain than any nearby spare, or one that must sit on a given leaf,
+needs a new cell and is no metal-only change.
