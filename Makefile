@@ -137,7 +137,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stream.sh $(FLOW_DIR)/v
 # stop/restart test
 # Every check of the sign-off command runs however the run ends, and the targets in SIGNOFF_SCRIPTS
 # run after it, so that one pass shows all that is open.
-SIGNOFF_SCRIPTS ?= check-floorplan scan-shift xcheck clock-tree-report power-ratio-final power-breakdown \
+SIGNOFF_SCRIPTS ?= check-floorplan scan-shift xcheck clock-tree-report hold-cells power-ratio-final power-breakdown \
   spare-list views stop-restart
 SIGNOFF_ARGS ?=
 
@@ -265,6 +265,58 @@ clock-tree-selftest: $(FLOW_DIR)/views.sh
 	@. $(FLOW_DIR)/views.sh; \
 	openroad -python -exit -threads 2 scripts/clock_tree_selftest.py -- $(CLOCK_TREE_ODB) \
 	  $(OWN_CHECKS)/clock_tree_selftest 2>&1 | grep -v '^\[WARNING ORD-0039\]'
+
+# Hold cells into clk_cfg at the fast corner alone, and no delay cell on s_axil_phase at the slow corner,
+# on the final database with its extraction
+HOLD_ODB ?= $(FLOW_DIR)/final.odb
+HOLD_SPEF ?= $(FLOW_DIR)/final.spef
+
+hold-cells: $(FLOW_DIR)/views.sh
+	@mkdir -p $(OWN_CHECKS)/hold_cells
+	@. $(FLOW_DIR)/views.sh; \
+	status=0; \
+	for corner in fast slow; do \
+	  HOLD_ODB=$(HOLD_ODB) HOLD_SPEF=$(HOLD_SPEF) HOLD_CORNER=$$corner \
+	    HOLD_REPORT=$(OWN_CHECKS)/hold_cells/$$corner.txt \
+	    timeout $(OWN_TIMEOUT) openroad -no_init -no_splash -exit -threads 1 scripts/hold_cells.tcl \
+	    > $(OWN_CHECKS)/hold_cells/$$corner.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h -e '^hold cells' -e '^HOLD_CELLS' -e '^S_AXIL_PHASE' -e '^  ' $(OWN_CHECKS)/hold_cells/fast.log \
+	  $(OWN_CHECKS)/hold_cells/slow.log; \
+	for corner in fast slow; do \
+	  grep -q '^hold cells: PASS' $(OWN_CHECKS)/hold_cells/$$corner.log || \
+	    { echo "hold cells: FAIL, no PASS line in the $$corner session"; status=1; }; \
+	done; \
+	exit $$status
+
+# Two delay cells named as hold cells before the clk_cfg register with the most hold slack must fail the fast
+# session, and a delay cell before the s_axil_phase port the slow one
+hold-cells-selftest: $(FLOW_DIR)/views.sh
+	@mkdir -p $(OWN_CHECKS)/hold_cells_selftest
+	@. $(FLOW_DIR)/views.sh; \
+	dir=$(OWN_CHECKS)/hold_cells_selftest; \
+	HOLD_ODB=$(HOLD_ODB) HOLD_SPEF=$(HOLD_SPEF) HOLD_CORNER=fast HOLD_REPORT=$$dir/bad.txt HOLD_SELFTEST=1 \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/hold_cells.tcl > $$dir/make_bad.log 2>&1 \
+	  || { echo "hold cells self-test: FAIL, the bad database was not written"; tail -3 $$dir/make_bad.log; exit 1; }; \
+	grep '^Self-test' $$dir/make_bad.log; \
+	status=0; \
+	for corner in fast slow; do \
+	  if HOLD_ODB=$$dir/bad_selftest.odb HOLD_SPEF=$(HOLD_SPEF) HOLD_CORNER=$$corner HOLD_REPORT=$$dir/check_$$corner.txt \
+	    openroad -no_init -no_splash -exit -threads 1 scripts/hold_cells.tcl > $$dir/check_$$corner.log 2>&1; then \
+	    echo "hold cells self-test: FAIL, the $$corner session passed the bad database"; status=1; \
+	  elif grep -q -e '^hold cell hold99999[89] ' -e "^hold cells: FAIL, delay cells on s_axil_phase's data path: selftest_delay" \
+	    $$dir/check_$$corner.log; then \
+	    echo "hold cells self-test: PASS, the $$corner session failed on the added cell"; \
+	    grep -e '^hold cell hold99999[89] ' -e '^hold cells: FAIL' $$dir/check_$$corner.log; \
+	  else \
+	    echo "hold cells self-test: FAIL, the $$corner session failed without naming the added cell"; \
+	    tail -3 $$dir/check_$$corner.log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+.PHONY: hold-cells hold-cells-selftest
 
 own-checks: scan-shift xcheck clock-tree-report
 
