@@ -131,6 +131,112 @@ foreach net [$block getNets] {
 }
 puts "Non-default rules taken off $rules nets"
 
+# Repair the antenna violations that the wires still break
+# The detailed route stage stops after three rounds of one diode pass each. In run N one scan net
+# (ring_capture[253]) kept its violation after three diodes: a 249 um Metal2 run from the SCD pin of
+# a scan flop (Metal2 at 234 of 200 times the gate area) reached its diodes only through Metal3, so
+# they did not count at Metal2. Each round here moves such a net's long guides up two layers
+# (Metal2 to Metal4, Metal3 to Metal5), with the layers between at each end, and routes it again; a
+# net with no long guide gets a diode pass with 20% margin instead. It stops if a violation remains
+# after three rounds.
+proc antenna_nets {report} {
+  set names {}
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  close $stream
+  return [lsort -unique $names]
+}
+
+proc promote_long_guides {net} {
+  set tech [ord::get_db_tech]
+  set up {Metal2 {Metal3 Metal4} Metal3 {Metal4 Metal5}}
+  set gcell 7200
+  set old {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend old [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested]]
+  }
+  set promoted 0
+  foreach item $old {
+    lassign $item layer via x0 y0 x1 y1 congested
+    if {[dict exists $up [$layer getName]] && max($x1 - $x0, $y1 - $y0) > 3 * $gcell} {
+      incr promoted
+    }
+  }
+  if {!$promoted} {
+    return 0
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach item $old {
+    lassign $item layer via x0 y0 x1 y1 congested
+    set name [$layer getName]
+    if {![dict exists $up $name] || max($x1 - $x0, $y1 - $y0) <= 3 * $gcell} {
+      odb::dbGuide_create $net $layer $via [odb::Rect x $x0 $y0 $x1 $y1] $congested
+      continue
+    }
+    lassign [dict get $up $name] mid high
+    set mid [$tech findLayer $mid]
+    set high [$tech findLayer $high]
+    puts [format "%s: %s guide (%.1f, %.1f) to (%.1f, %.1f) moved to %s" [$net getName] $name \
+      [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] [$high getName]]
+    odb::dbGuide_create $net $high $high [odb::Rect x $x0 $y0 $x1 $y1] 0
+    if {$y1 - $y0 > $x1 - $x0} {
+      set ends [list [list $x0 $y0 $x1 [expr {$y0 + $gcell}]] [list $x0 [expr {$y1 - $gcell}] $x1 $y1]]
+    } else {
+      set ends [list [list $x0 $y0 [expr {$x0 + $gcell}] $y1] [list [expr {$x1 - $gcell}] $y0 $x1 $y1]]
+    }
+    foreach end $ends {
+      foreach end_layer [list $layer $mid $high] {
+        odb::dbGuide_create $net $end_layer $end_layer [odb::Rect x {*}$end] 0
+      }
+    }
+  }
+  return 1
+}
+
+proc repair_antenna_rounds {label} {
+  global flow_dir route_args
+  set block [ord::get_db_block]
+  for {set round 1} {[check_antennas -report_file $flow_dir/reports/antennas_$label.txt]} {incr round} {
+    if {$round > 3} {
+      error "the routed nets break the antenna rules after three repair rounds ($label)"
+    }
+    set diodes 0
+    foreach name [antenna_nets $flow_dir/reports/antennas_$label.txt] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "the antenna report names $name, which is not in the database"
+      }
+      if {[promote_long_guides $net]} {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      } else {
+        set diodes 1
+      }
+    }
+    puts "Antenna repair ($label), round $round[expr {$diodes ? ", with a diode pass" : ""}]"
+    if {$diodes} {
+      remove_fillers
+      repair_antennas -iterations 1 -ratio_margin 20
+      filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+      global_connect
+    }
+    detailed_route {*}$route_args
+  }
+  if {![design_is_routed]} {
+    error "the design has unrouted nets"
+  }
+}
+repair_antenna_rounds reroute_start
+
 # Repair until the extracted wires show no open net and no slow clock edge
 for {set round 1} {1} {incr round} {
   save_stage 5_3_reroute
@@ -209,10 +315,5 @@ for {set round 1} {1} {incr round} {
   }
   puts "Round $round: routing [dict size $touched] nets again"
   detailed_route {*}$route_args
-  if {[check_antennas -report_file $flow_dir/reports/antennas_reroute.txt]} {
-    error "the routed nets break the antenna rules"
-  }
-  if {![design_is_routed]} {
-    error "the design has unrouted nets"
-  }
+  repair_antenna_rounds reroute
 }
