@@ -1,7 +1,9 @@
 #!/bin/bash
 # Compare two builds of the flow stage by stage: databases as bytes, then as DEF written by OpenROAD,
 # and the stage reports that carry figures. Usage: scripts/compare_builds.sh FLOW_DIR_A FLOW_DIR_B OUT
-# Writes OUT/compare.tsv (stage, bytes, DEF) and exits 1 if a database is missing in either build.
+# Writes OUT/compare.tsv (stage, bytes, DEF), then the final SPEF without its DATE line, the final netlist,
+# the GDS with the time stamps of its library and structure records left out, and every file of reports/;
+# exits 1 if a database or final file is missing in either build.
 set -euo pipefail
 a=$1; b=$2; out=$3
 mkdir -p "$out"
@@ -28,6 +30,36 @@ write_def $out/${stage}_$side.def" > "$out/def_$side.tcl"
   fi
   printf "%s\t%s\t%s\n" "$stage" "$bytes" "$def" >> "$out/compare.tsv"
   rm -f "$out/${stage}_a.def" "$out/${stage}_b.def"
+done
+# Final files and reports
+same_or_differ() { if "$@"; then echo same; else echo differ; fi; }
+for file in final.spef final.v final.gds; do
+  if [ ! -f "$a/$file" ] || [ ! -f "$b/$file" ]; then
+    printf "%s\tmissing\n" "$file" >> "$out/compare.tsv"; status=1; continue
+  fi
+  case $file in
+    *.spef) result=$(same_or_differ cmp -s <(grep -v '^\*DATE' "$a/$file") <(grep -v '^\*DATE' "$b/$file")) ;;
+    *.gds)
+      if digest_a=$(python3 "$(dirname "$0")/gds_digest.py" "$a/$file") && \
+         digest_b=$(python3 "$(dirname "$0")/gds_digest.py" "$b/$file"); then
+        result=$(same_or_differ test "$digest_a" = "$digest_b")
+      else
+        result=unreadable; status=1
+      fi ;;
+    *) result=$(same_or_differ cmp -s "$a/$file" "$b/$file") ;;
+  esac
+  printf "%s\t%s\n" "$file" "$result" >> "$out/compare.tsv"
+done
+for file in "$a"/reports/*; do
+  name=reports/$(basename "$file")
+  if [ ! -f "$b/$name" ]; then
+    printf "%s\tonly in the first build\n" "$name" >> "$out/compare.tsv"; continue
+  fi
+  case $name in
+    *.spef) result=$(same_or_differ cmp -s <(grep -v '^\*DATE' "$file") <(grep -v '^\*DATE' "$b/$name")) ;;
+    *) result=$(same_or_differ cmp -s "$file" "$b/$name") ;;
+  esac
+  printf "%s\t%s\n" "$name" "$result" >> "$out/compare.tsv"
 done
 cat "$out/compare.tsv"
 exit $status
