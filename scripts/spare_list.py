@@ -24,8 +24,9 @@ def driver_of(net):
     return None
 
 
+# Buffers, inverters and the delay cells of the trees' balancing chains
 def is_buffer(inst):
-    return inst.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_inv"))
+    return inst.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate"))
 
 
 # Collect the leaf nets under one gate, through buffers only
