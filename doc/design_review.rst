@@ -14,7 +14,7 @@ and of the layout change that it needs. P1 to P5 come from a review of the
 plan for release 1.2 (power and area recovery, spare cells) against the flow
 scripts, the constraints and the release records. S1 to S4 are findings on
 the release 1.1 layout that release 1.2 takes up. Runs named in the last
-column are testbench runs unless stated otherwise; run N is release 1.2's
+column are testbench runs unless stated otherwise; run P is release 1.2's
 layout (``runs/release_1_2.rst``).
 
 .. list-table::
@@ -344,7 +344,7 @@ layout (``runs/release_1_2.rst``).
        load reached; each recovery item in the plan's power section states
        its idle saving beside its full-load saving.
      - the idle-power script (``make power-ratio-final``) and the power
-       breakdown (``make power-breakdown``) on run K and on run N
+       breakdown (``make power-breakdown``) on run K and on run P
    * - P2
      - reviewing the release 1.2 plan
      - Spares added after scan stitching are on no chain, and a spare flop
@@ -356,7 +356,7 @@ layout (``runs/release_1_2.rst``).
        and reset tied inactive, so that stitching chains them and the tree
        builder counts them against the fanout limit.
      - the floorplan check's spare count (with its bad-input test), the
-       scan shift of all 16 chains and sign-off ``constrained`` on run N
+       scan shift of all 16 chains and sign-off ``constrained`` on run P
    * - P3
      - reviewing the release 1.2 plan
      - The block carries filler cells and no metal fill. TopMetal1 and
@@ -382,7 +382,7 @@ layout (``runs/release_1_2.rst``).
        5 ps spread between builds: 100 ps beyond the 30 ps at the shift-mode
        MII inputs.
      - the hold gap table on run I (plan, section Shift-mode hold margin)
-       and run N's sign-off hold in ``func`` and ``shift``
+       and run P's sign-off hold in ``func`` and ``shift``
    * - P5
      - reviewing the release 1.2 plan
      - The s_axil_phase bar of +0.365 ns was one build's sign-off figure;
@@ -392,7 +392,8 @@ layout (``runs/release_1_2.rst``).
      - medium
      - The path is judged by sign-off alone, at least +0.33 ns, with no
        delay cell on it; the flow does not downsize.
-     - run N's sign-off setup figure at s_axil_phase and its path report
+     - run P's sign-off setup figure at s_axil_phase, and ``make
+       hold-cells`` for the cells in its data path
    * - S1
      - the release 1.1 record
      - Shift hold was repaired in a kinder view than sign-off's: every build
@@ -409,7 +410,7 @@ layout (``runs/release_1_2.rst``).
        routed resistance), which over-delays the branches near the root to
        match far ones; clock wires are now estimated as Metal4 before
        routing (plan, section clk_core skew).
-     - the clock tree report on run N
+     - the clock tree report on run P
    * - S3
      - the release 1.1 record
      - About a quarter of the hold cells went into clk_cfg, where only the
@@ -419,9 +420,11 @@ layout (``runs/release_1_2.rst``).
      - Clock nets at global route take fitted layer capacitances, and each
        hold repair gives clk_cfg the fast corner's own source latency (plan,
        section Hold cells into clk_cfg).
-     - ``runs/clock_trees.rst``'s count of hold cells into clk_cfg with
-       over 0.6 ns of fast-corner slack on run N, and sign-off at
-       s_axil_phase
+     - ``make hold-cells`` on run P (hold cells into clk_cfg with over
+       0.6 ns of fast-corner slack, counted as ``runs/clock_trees.rst``
+       does, on the extracted wires, and no delay cell in s_axil_phase's
+       data path), with its bad-input test ``make hold-cells-selftest``,
+       and sign-off at s_axil_phase
    * - S4
      - the release 1.1 record
      - The ECO stage's stop rule watched clk_core skew and shift hold only;
@@ -432,3 +435,15 @@ layout (``runs/release_1_2.rst``).
        start database (5 ps), and setup of each group against 0.
      - ``make eco-selftest`` (doctored, missing and unreadable figures), and
        the rule applied to run I and run K, where it stops on rx_clk1's skew
+
+Outcome of the release 1.2 findings on run P (``runs/release_1_2.rst``):
+P1 failed, with an idle ratio of 0.2145 against the limit of 0.20 and the
+aim of 0.195, and stays open. P2 passed: the 33 spare flops are on the
+chains (all 16 shift), and sign-off's ``constrained`` check passed. P3
+stands as written; density is not run on the block. P4 and S1 passed: hold
+is +12.7 ps in ``func`` and ``shift``, and the MII inputs have +43 ps in
+``shift``. P5 passed: s_axil_phase signs off at +0.401 ns with no delay
+cell in its data path. S2 passed: clk_core skew is 0.449 ns. S3 passed: no
+hold cell into clk_cfg has over 0.6 ns of fast-corner slack. S4 was tested
+by ``make eco-selftest`` and on runs I and K before this build; no ECO was
+made on run P.

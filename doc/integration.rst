@@ -9,15 +9,120 @@ east edge, clk_core, rst_n and the test controls enter on the north edge, and
 the scan chain ends are on the south edge. The supply is taken from TopMetal2
 straps across the whole core.
 
-This guide describes release 1.1. Its layout is run K, an ECO on run I,
-which is a rebuild of release 1.0 from an empty build folder in a fresh
-clone. The ECO changed cells inside the four port_rx units only, and the
-router moved some wires around them; the section Release 1.1 below gives
-what you see of it. The other
-figures in this guide are those of release 1.0's layout, run G, whose record
-is Release run (run G); they differ from run I's and run K's by a few
-picoseconds, and the sign-off figures of both releases are in the README's
-targets table and the records.
+This guide describes release 1.2. Its function is that of release 1.1, and
+its layout is run P, a new implementation from synthesis to the filled GDS
+with smaller clock buffers, a hold repair that no longer places cells that
+only a two-corner view needs, and spare cells for the next change in metal
+alone. The section Release 1.2 below gives what changed for you. Pins, pin
+order, outline, supply straps and the SDC of both modes are those of
+releases 1.0 and 1.1. Where a later section gives a figure of an earlier
+layout (run G for release 1.0, run K for release 1.1), it says so; the
+sign-off figures of release 1.2 are in the section below and in the
+README's targets table.
+
+Release 1.2
+-----------
+
+Release 1.2 has the function, ports, pin shapes, pin order and outline of
+release 1.1. What changes for you:
+
+.. list-table:: Release 1.1 (run K) and release 1.2 (run P)
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - standard-cell power at full load, typical corner
+     - 4.263 mW
+     - 3.495 mW
+   * - standard-cell power at idle, links up, no traffic
+     - 0.789 mW
+     - 0.750 mW
+   * - idle to full-load ratio (limit 0.20)
+     - 0.1850
+     - 0.2145, over the limit
+   * - power on sign-off's workload, SRAMs included
+     - 5.301 mW
+     - 4.258 mW
+   * - cell area
+     - 964,299 um2
+     - 915,944 um2, of which 5,804 um2 spares
+   * - placed cells
+     - 44,279
+     - 44,837, of which 397 spares
+   * - setup, slow corner (s_axil_phase)
+     - +0.365 ns
+     - +0.401 ns
+   * - hold, fast corner, ``func`` and ``shift``
+     - +0.032 ns and +0.0008 ns (mii2_rxd[1])
+     - +0.0127 ns in both (a scan path inside the block); MII inputs in
+       ``shift`` +0.043 ns
+   * - clk_core skew through the root gate, insertion
+     - 0.569 ns, 2.620 ns
+     - 0.449 ns, 2.696 ns
+   * - receive clock skew, worst port; latest arrival
+     - 0.364 ns; 2.336 ns at most with the free-running tree
+     - 0.340 ns (port 2); 2.170 ns
+   * - scan chains 0 to 3 (rx_clkN), chain 4 (clk_cfg)
+     - 366 flops each, 116
+     - 368 each, 118 (two spare flops on each)
+
+The idle ratio is over the specification's limit in release 1.2. If your
+power budget takes the block's idle figure as a share of its full load, use
+release 1.1 until a later build meets it; in absolute terms release 1.2
+draws less in both windows.
+
+The hand-off views of release 1.2 are written by ``make views`` from run P's
+database (202 s), with the files and read-back of the
+section Hand-off views below; each corner's timing model is written in a
+session of its own. Their port figures in ``func``, worst of the two
+corners, as setup / hold:
+
+.. list-table:: Worst port slack in ``func``, run P (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Inputs
+     - Outputs
+   * - MII
+     - +18.882 / +8.626
+     -
+   * - AXI4-Stream
+     - +1.495 / +0.156
+     - +3.015 / +0.166
+   * - AXI4-Lite
+     - +7.485 / +0.037
+     - +0.401 / +0.178
+
+``make stop-restart`` passed on the RTL and on run P's netlist in 45,079
+traffic cycles with no frame lost.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 carries 397 spare cells in 28 clusters spread over the units'
+logic, for a later change in metal alone: in each cluster 3 nand2, 2 o21ai,
+2 inv, nand3, nor2, a21oi, mux2, xnor2 and a buf_2, with inputs tied low,
+outputs open and dont_touch set, and 33 scan flops (sg13g2_sdfrbpq_1) on
+their domain's gated clock, with data and reset tied inactive. The flops are
+on the scan chains, so chains 0 to 4 are two flops longer than in release
+1.1, and a test program must shift those lengths. ``runs/spare_cells.tsv``
+lists every spare with its kind, place, the gate whose tree serves it and
+the nearest leaf net. The spares draw 0.024 mW at full load and nothing
+measurable at idle, and their 5,804 um2 are in the cell area above.
+
+
+Density and metal fill
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block carries filler cells and no metal fill. Its TopMetal1 and
+TopMetal2 hold about 6% of the area against the kit's 25% minimum, and the
+lower metals fall under their 35% minimum in places (Naos-PPE design
+review, finding P3), so a density run on the block alone fails. Metal fill is added at chip level, where the density
+windows span the block's edges and take the fill of the space around it;
+the block's own density is therefore not checked, and you check it with the
+chip's fill. The sign-off command's DRC run checks the kit's main decks
+without density.
 
 Release 1.1
 -----------
@@ -644,7 +749,7 @@ stages of each synchronizer are adjacent in the chain. Chains are stitched
 after placement, so their order is in the layout's netlist and not in the RTL.
 The clk_core flops are split evenly over eleven chains.
 
-.. list-table:: Scan chains, run G
+.. list-table:: Scan chains, run P (release 1.2)
    :header-rows: 1
 
    * - Chains
@@ -652,16 +757,17 @@ The clk_core flops are split evenly over eleven chains.
      - Flops per chain
    * - 0 to 3
      - rx_clkN for chain N
-     - 365
+     - 368
    * - 4
      - clk_cfg
-     - 116
+     - 118
    * - 5 to 15
      - clk_core (gated, free-running and clk_slow)
-     - 591 or 592, 6,508 in all
+     - 593 or 594, 6,531 in all
 
-These counts are run G's clock tree sinks less the SRAM clock pins, 8,084
-flops in all.
+These are 8,121 flops in all: the 8,088 registers of release 1.1 and 33
+spare flops (section Spare cells). Release 1.0 had 365, 116 and 591 or 592
+flops per chain, and release 1.1 366, 116 and 591 or 592.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -877,8 +983,9 @@ What was not checked
   one run and 5 h 13 min in the next (record Second full pass to GDS, section
   Sign-off run). No layout has therefore been checked against the latch-up
   rules.
-* Density was not checked, because no density deck is configured. Check it
-  with your chip's fill.
+* Density is not checked on the block, which is delivered without metal
+  fill (section Density and metal fill): fill and the density check are made
+  at chip level.
 * Only ``func`` and ``shift`` are timed. The capture cycle of a scan test has
   no constraints of its own, and no fault coverage was measured.
 * The testbench does not run ``shift``. Shifting is covered by the scan shift
@@ -893,21 +1000,20 @@ What was not checked
 Open items
 ----------
 
-The sign-off pending list is empty, and run G passed every check of the
-sign-off command and every one of the project's own checks. Three figures
-have little room, and you should keep them in mind at the top level:
+The sign-off pending list is empty, and run P passed every check of the
+sign-off command. One of the project's own checks fails on it, and some
+figures have little room:
 
-* Hold in ``shift`` at the MII inputs is +0.004 ns at the fast corner
-  (mii2_rxd[1]), counted from the mean rx_clk2 register arrival. A tester that
-  drives the MII pins later than the SDC assumes does not erode it, and one
-  that drives them earlier does.
-* Hold in ``func`` is +0.034 ns at the fast corner, inside the block.
-* The skew of the gated clk_core tree is 0.577 ns against its limit of
+* The idle to full-load power ratio is 0.2145 against the limit of 0.20
+  (section Release 1.2). Release 1.1's ratio is 0.1850.
+* Hold in ``func`` and ``shift`` is +0.0127 ns at the fast corner, on a scan
+  path inside the block (port_read 2 to read_ctrl). The MII inputs have
+  +0.043 ns in ``shift``, counted from the register nearest the mean
+  rx_clkN arrival; a tester that drives them earlier than the SDC assumes
+  erodes it.
+* The skew of the gated clk_core tree is 0.449 ns against its limit of
   0.6 ns, which the port budgets already include.
 
-The flow repairs hold with both corners in one session, which adds about 240
-delay cells on paths into clk_cfg that sign-off does not need (record Clock
-trees, section One-corner repair at both stages). They cost area and some
-switching power, not timing. A full run with one-corner repair sessions (run
-H) removed them but failed sign-off setup at s_axil_phase, so the release
-keeps the two-corner repair.
+The flow now repairs hold into clk_cfg with the fast corner's own clock
+latency, and run P has no hold cell into clk_cfg with over 0.6 ns of
+fast-corner slack.

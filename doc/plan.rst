@@ -993,6 +993,18 @@ the only item above that also cuts idle power, in the trees that run at idle
 (rx_clkN, clk_slow, the free-running clocks and the trunk), so the ratio is
 kept by them.
 
+Result on run P, the release 1.2 build (``runs/release_1_2.rst``): full load
+3.495 mW (18.0% below run K), idle 0.750 mW (5.0% below), ratio 0.2145,
+over the limit of 0.20. The estimate above was wrong at idle: of the trees
+that run at idle only the MII trees are built with the tree builder's buffer
+list, while the trunk, the free-running and the clk_slow trees are the
+flow's own group trees, already sized down, and did not change. The parts
+that a second attempt would take, from run P's idle window: the free-running
+branch to the s_axil_phase register at its east port (0.063 mW, and 0.037
+mW in the register's output path), the MII trees' delay chains (0.075 mW)
+and the clk_slow tree (0.074 mW); 0.051 mW less at idle gives 0.20, and
+0.068 mW gives 0.195.
+
 Clock trees
 ~~~~~~~~~~~
 

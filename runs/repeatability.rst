@@ -111,3 +111,81 @@ the whole flow then repeats.
 Release 1.1 does not depend on repeatability. The ECO stage works from
 netlists and register names, compares the patched synthesis with whatever
 database it is given, and was run on run G and on run I.
+
+Release 1.2: two builds with the fix
+------------------------------------
+
+Release 1.2 applies the scan-stitching fix (commit 8f85ca6; the patch above
+is kept as its record). Runs N and O are two builds of commit 627fe8d from
+empty build folders, each at 7 threads, started together on one machine.
+Both stopped at the repair after detailed route on the same antenna
+violation, and both went on from their routed databases at commit 4c0383e,
+which changes only that stage (``runs/release_1_2.rst``, section Antenna
+repair). ``scripts/compare_builds.sh`` compared them stage by stage, as bytes
+and as DEF written by OpenROAD in a session of one thread; the route guides
+of global route were compared too, and the final files and every report as
+the table says.
+
+.. list-table:: Run N against run O
+   :header-rows: 1
+
+   * - Stage or file
+     - Bytes
+     - Content
+   * - floorplan to global placement (2_1 to 3_3)
+     - same
+     - same DEF
+   * - spares and scan stitching (3_4), detailed placement (3_5)
+     - same
+     - same DEF
+   * - trees and their repair (4_1, 4_2)
+     - same
+     - same DEF
+   * - global route (5_1)
+     - differ
+     - same DEF, same route guides, same slack after the repair (slow
+       setup -0.435 ns over 24 endpoints, fast hold -0.730 ns over 45, in
+       the repair's two-corner view)
+   * - detailed route (5_2), repair after it (5_3), final database
+     - same
+     - same DEF
+   * - final netlist
+     - same
+     -
+   * - final SPEF
+     - differ in the date line only
+     - same
+   * - GDS
+     - differ in the dates of the library and structure records only
+     - same (``scripts/gds_digest.py``)
+   * - every file of ``reports/``
+     - same, the extraction check's SPEF but for its date line
+     -
+
+So the content repeats through every stage and the final layout. The one
+database whose bytes differ is global route's, as in the runs from run G's
+database above: the stage has a source of order that does not reach the
+DEF, the guides or any later stage in these builds.
+
+Run P, the release build, started from an empty build folder at commit
+4c0383e, whose scripts equal 627fe8d's for every stage before the repair
+after detailed route, at the same thread count, on the same machine, while
+run N's sign-off ran. Its databases were byte-identical to run N's at every
+stage but global route (same DEF there), its final database byte-identical
+to run N's, and its netlist, SPEF and GDS the same
+(``scripts/compare_builds.sh`` on runs N and P). Three builds of the 1.2
+flow therefore ended in one layout.
+
+Two earlier builds of the same flow scripts (commit 72b46bb) were made on a
+machine that was replaced before their detailed route ended; their logs
+were not kept, and what follows is from the figures read while they ran.
+They matched byte for byte from floorplan through the repair after the
+trees, as runs N and O do. At global route they parted: from byte-identical
+inputs, FastRoute's overflow-removal loop ran 9 extra iterations in one
+build and 10 in the other, the routed length came to 4,778,539 um against
+4,781,908 um, and the slow-corner setup before the repair to -1.778 and
+-2.354 ns. Runs N and O both ran 10 extra iterations and came to 4,781,908
+um. The next cause is therefore in that loop: where it stops is not set by
+the database's content alone, since the inputs, the thread count and the
+messages before it were the same. Which run-time state sets it (thread
+timing or memory order) was not isolated.

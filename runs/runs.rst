@@ -15,7 +15,9 @@ stage's run on run F's routed database in ``repair_stage.rst``. Run I, a
 rebuild of release 1.0 from a fresh clone, is described in
 ``repeatability.rst``, and runs J and K, the release 1.1 ECO on run G and on
 run I, in ``eco_release.rst``; their cell counts are those of the patched
-synthesis, and the stage that they reached is the ECO's.
+synthesis, and the stage that they reached is the ECO's. Runs L to P, the
+release 1.2 builds, are described in ``release_1_2.rst``; their cell area is
+the final one, with the spares.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +161,57 @@ synthesis, and the stage that they reached is the ECO's.
      - main decks clean, extra rules left out
      - 31,537
      - 964,299
+     - 2518.08 x 1670.76
+   * - e5325c4 (run L)
+     - repair after detailed route: stopped, the spare tie nets read as open
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 2518.08 x 1670.76
+   * - 49b1cd8 (run M)
+     - lost with its machine, no figure read
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 627fe8d, then 4c0383e from detailed route (run N)
+     - GDS, full sign-off run, SIGNOFF PASS; idle ratio 0.2145 (FAIL)
+     - +0.401 (+0.762 between registers)
+     - 0
+     - +0.013 in func, +0.013 in shift
+     - 0
+     - main decks clean, extra rules left out
+     - 31,537
+     - 915,944
+     - 2518.08 x 1670.76
+   * - 627fe8d, then 4c0383e from detailed route (run O, repeat of run N)
+     - GDS, no sign-off run; the same content as run N at every stage
+     - as run N
+     - as run N
+     - as run N
+     - as run N
+     - not run
+     - 31,537
+     - as run N
+     - 2518.08 x 1670.76
+   * - 4c0383e, checks at 026db92 (run P, release 1.2)
+     - GDS, full sign-off run, SIGNOFF PASS; idle ratio 0.2145 (FAIL); the
+       same final database as run N
+     - +0.401 (+0.762 between registers)
+     - 0
+     - +0.013 in func, +0.013 in shift
+     - 0
+     - main decks clean, extra rules left out
+     - 31,537
+     - 915,944
      - 2518.08 x 1670.76
 
 Every run held utilization at the start of placement to 52.0%, and clk_cfg

@@ -1,0 +1,393 @@
+Release 1.2
+===========
+
+Release 1.2 implements the function of release 1.1 again, from synthesis to
+the filled GDS, with the flow changes of the plan's section Release 1.2
+implementation. Its layout is run P: ``make signoff NUM_CORES=7
+SIGNOFF_ARGS=--record`` from an empty build folder, in a worktree checked
+out at commit 4c0383e and moved to 026db92 during detailed route (026db92
+changes the spare list script and the build comparison only, so the chain's
+own checks ran at 026db92), followed by ``signoff run
+signoff/naos_ppe.toml --release``. Every figure of release 1.1 below is run
+K's (``runs/eco_release.rst``), measured with the same scripts.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What it was for
+     - How it ended
+   * - L
+     - e5325c4
+     - first 1.2 build, with spares and the scan-stitching fix
+     - stopped at the repair after detailed route: its extraction check read
+       all 56 spare tie nets as open in four rounds. Each tie net had the
+       name of its tie cell, and OpenSTA read the extracted wire's nodes
+       (``net:number``) as pins of that instance (STA-1652). The tie nets
+       now have names of their own (commit 72b46bb). The tree trials of the
+       plan's section Clock trees were made on run L's placement.
+   * - M
+     - 49b1cd8
+     - build with the buffer sizes and the clock wire model
+     - lost when its machine was replaced, before any result was read
+   * - N and O
+     - 627fe8d
+     - two builds side by side, one for the release and one for the
+       repeatability record, each at 7 threads
+     - both stopped at the repair after detailed route, on one antenna
+       violation that detailed route had left (section Antenna repair
+       below); after the fix both went on from their routed databases at
+       commit 4c0383e, whose scripts for the stages before are unchanged.
+       Run N was signed off as well (section Run N).
+   * - P
+     - 4c0383e
+     - the release build, from an empty build folder
+     - GDS; SIGNOFF PASS with ``--record`` (29 checks) and SIGNOFF PASS
+       with ``--release`` (30 checks, the record check included); every own check passed but the idle-power check
+       (0.2145 against 0.20); views and stop/restart passed. Its final
+       database is byte-identical to run N's.
+
+Antenna repair
+~~~~~~~~~~~~~~
+
+Detailed route stops after three rounds of one diode pass each. In runs N
+and O the rounds went from 22 violations to 2, 1 and 1: the scan net
+ring_capture[253] kept a 249 um Metal2 run from the SCD pin of a scan flop in
+port_read 3 to a gate in read_ctrl, at 234 times the pin's gate area against
+200. The three diodes that the passes placed beside the pin were routed to
+the net through Metal3, so none of them counted for the Metal2 piece at the
+gate. Neither a fourth diode with 20% margin nor routing the net again from
+its guides changed that route. The repair stage after detailed route now
+reads the violating nets from the antenna report, moves each one's guides
+longer than three routing cells two layers up (Metal2 to Metal4, Metal3 to
+Metal5), with the layers between at both ends, and routes it again; a net
+with no such guide gets a diode pass with 20% margin. On run N's routed
+database one round cleared the violation, and the stage stops if any is left
+after three rounds.
+
+Run N
+-----
+
+Run N went on from its routed database at commit 4c0383e (``make signoff
+NUM_CORES=7 SIGNOFF_ARGS=--record`` in its own worktree) and was signed off:
+SIGNOFF PASS, 29 checks, in 740 s. Its own checks found two faults:
+
+* The spare list (``make spare-list``) stopped on the first spare flop under
+  the root gate: it followed the trees through buffers and inverters only,
+  and the root gate's register branch starts with a delay chain of
+  sg13g2_dlygate cells. It now follows delay cells too (commit 026db92) and
+  lists all 397 spares, with 110 leaves under the root gate and 4 under each
+  other gate. Run P's chain ran the fixed script.
+* The idle-power check failed: 0.2145 against the limit of 0.20 (section
+  Power below). This is a failure of the implementation, and it stands.
+
+Every other own check passed on run N, and so did ``make views`` and ``make
+stop-restart``.
+
+Repeatability
+-------------
+
+Runs N and O, two builds of the same scripts at 7 threads on one machine,
+gave the same content after every stage: the databases were byte-identical
+from floorplan to the final database except after global route, where the
+DEF and the route guides were the same and the bytes were not; the final
+netlist, the SPEF (but for its date line), the GDS (but for the dates of its
+library and structure records) and every file of ``reports/`` were the same
+(``runs/repeatability.rst``, section Release 1.2: two builds with the fix).
+Run P, built from an empty build folder at commit 4c0383e (its checks at
+026db92), gave a final database byte-identical to run N's, and the same
+content at every stage; its global-route database again differed as bytes
+only.
+
+Before and after
+----------------
+
+Every figure of run P below was measured with the scripts that measured run
+K's: the sign-off command with ``signoff/naos_ppe.toml`` (run K's were taken
+from its run with the release 1.1 configuration, whose timing, power and
+layout checks are the same), ``make power-ratio-final``, ``make
+power-breakdown`` and ``make clock-tree-report``. Run K's database was lost
+with the machine that held it, so figures that no record of run K holds are
+marked so.
+
+.. list-table:: Release 1.1 (run K) and release 1.2 (run P)
+   :header-rows: 1
+
+   * - Figure
+     - Run K
+     - Run P
+     - Change
+   * - standard-cell power, full load, typical corner (own check)
+     - 4.263 mW
+     - 3.495 mW
+     - -18.0%
+   * - standard-cell power, idle (own check)
+     - 0.789 mW
+     - 0.750 mW
+     - -5.0%
+   * - idle to full-load ratio (own check; limit 0.20, aim 0.195)
+     - 0.1850
+     - 0.2145, FAIL
+     - +0.0295
+   * - power on the workload (sign-off, with SRAMs)
+     - 5.301 mW
+     - 4.258 mW
+     - -19.7%
+   * - cell area (sign-off)
+     - 964,299 um2
+     - 915,944 um2, of which spares with their ties 5,804 um2
+     - -5.0%; -5.6% without the spares
+   * - placed cells (sign-off)
+     - 44,279
+     - 44,837, of which 397 spares and 56 spare ties
+     - +558
+   * - hold cells; into clk_cfg; of those with over 0.6 ns of fast slack
+     - not measured on run K; run G at global route: 1,112; 263; 239
+     - 915; 9; 0 (``make hold-cells``, final database, extraction)
+     -
+   * - setup, ``func``, slow corner, s_axil_phase (sign-off)
+     - +0.365 ns
+     - +0.401 ns, no delay cell in its data path
+     - +36 ps
+   * - setup between registers, slow corner (sign-off)
+     - +0.761 ns
+     - +0.762 ns
+     - +1 ps
+   * - hold, ``func``, fast corner (sign-off)
+     - +0.032 ns
+     - +0.0127 ns (ring_capture[48] of port_read 2 to the SCD pin of
+       ring_rd_en[2] in read_ctrl)
+     - -19 ps
+   * - hold, ``shift``, fast corner (sign-off)
+     - +0.0008 ns (mii2_rxd[1])
+     - +0.0127 ns (the same path); MII inputs +0.043 ns (views)
+     - +12 ps; MII inputs +42 ps
+   * - clk_core through the root gate: skew, latest arrival (own check)
+     - 0.569 ns, 2.620 ns
+     - 0.449 ns, 2.696 ns
+     - -120 ps, +76 ps
+   * - free-running clk_core: skew, latest
+     - not in run K's record
+     - 0.144 ns, 2.419 ns
+     -
+   * - clk_cfg: skew, latest
+     - not in run K's record
+     - 0.118 ns, 2.319 ns
+     -
+   * - rx_clk0 to rx_clk3: skew
+     - 0.364 ns at most (rx_clk1 0.317 ns)
+     - 0.256, 0.308, 0.340, 0.195 ns
+     - -24 ps at most
+   * - rx_clk0 to rx_clk3: latest arrival
+     - 2.336 ns at most, with the free-running tree
+     - 1.888, 2.064, 2.170, 1.861 ns
+     -
+   * - clock edges, typical corner (sign-off)
+     - 118 ps
+     - 117 ps
+     -
+   * - static IR drop, VDD and VSS (sign-off)
+     - 0.038%, 0.035%
+     - 0.032%, 0.031%
+     -
+   * - wire length (sign-off)
+     - 3.833 m
+     - 3.810 m
+     -
+   * - LVS (sign-off)
+     - 503,007 instances, 44,905 nets
+     - 517,117 instances, 45,494 nets
+     -
+
+Power
+-----
+
+``make power-breakdown`` on run P against run K's breakdown (plan, section
+Power: where it goes in run K), mW at the typical corner, full load / idle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Run K
+     - Run P
+     - Saving
+   * - clk_core gated tree: delay chains
+     - 0.414 / 0
+     - 0.242 / 0.000
+     - 0.172 / 0
+   * - clk_core gated tree: leaf buffers
+     - 0.504 / 0
+     - 0.314 / 0.001
+     - 0.190 / 0
+   * - clk_core gated tree: other buffers
+     - 0.489 / 0
+     - 0.351 / 0.000
+     - 0.138 / 0
+   * - clk_core gated tree: clock gates, dummy loads, clock pins
+     - 0.216 / 0
+     - 0.169 / 0.002
+     - 0.047 / 0
+   * - clk_core trunk to the root gate
+     - 0.053 / 0.053
+     - 0.053 / 0.053
+     - 0 / 0
+   * - free-running clk_core and clk_cfg
+     - 0.117 / 0.117
+     - 0.115 / 0.115
+     - 0.002 / 0.002
+   * - clk_slow tree
+     - 0.072 / 0.072
+     - 0.074 / 0.074
+     - -0.002 / -0.002
+   * - rx_clk0 to rx_clk3 trees
+     - 0.85 / 0.22
+     - 0.600 / 0.186
+     - 0.25 / 0.034
+   * - registers
+     - 1.173 / 0.253
+     - 1.173 / 0.254
+     - 0 / -0.001
+   * - spare cells
+     - none
+     - 0.024 / 0.000
+     - -0.024 / 0
+   * - logic
+     - 0.185 / 0.013
+     - 0.189 / 0.016
+     - -0.004 / -0.003
+   * - hold cells
+     - 0.020 / 0.006
+     - 0.017 / 0.001
+     - 0.003 / 0.005
+   * - repair buffers
+     - 0.174 / 0.048
+     - 0.173 / 0.047
+     - 0.001 / 0.001
+   * - standard cells
+     - 4.263 / 0.789
+     - 3.495 / 0.750
+     - 0.768 / 0.039
+
+By cause: the tree buffers sized to their loads and the Metal4 clock wire
+model gave 0.80 mW of the 0.77 mW saved at full load (0.55 in the gated
+tree, 0.25 in the MII trees), and 0.034 mW at idle, all in the MII trees; the
+hold repair without the two-corner cells gave 0.003 / 0.005 mW; the spares
+cost 0.024 mW at full load, since their clock pins toggle under open gates,
+and 0.0001 mW at idle, where their gates are shut.
+
+The full-load aim (at least 10% below run K, 3.837 mW) is met with 3.495 mW.
+The idle aim is not, and neither is the specification's limit: idle power
+fell by 0.039 mW where the plan expected 0.06 to 0.09 mW, and the ratio rose
+from 0.1850 to 0.2145. The plan's estimate took the buffer sizes to cut the
+trees that run at idle, but only the MII trees among them are built by the
+tree builder with its buffer list. The trunk (three buf_8), the free-running
+tree and the clk_slow tree are built by the flow's own group trees, which
+already sized their buffers down, so they did not change (0.242 mW of the
+idle power together). Registers draw 0.254 mW at idle, set by the RTL's
+always-running clocks.
+
+What limits the idle figure, from run P's idle window: the free-running
+branch to the s_axil_phase register, which stays at its east port for the
+port's output budget, draws 0.063 mW (a buf_16 repeater, wire17037, 0.035
+mW, and three group buffers) and the register's output path 0.037 mW more;
+the delay chains of the MII trees draw 0.075 mW at idle, since they balance
+branches that keep running when the frame gates close; the clk_slow tree
+draws 0.074 mW for 92 registers. A ratio of 0.195 needs 0.068 mW less at
+idle with the same full load, and 0.20 needs 0.051 mW. No second attempt was
+built; the item stays open with this figure (plan, section Release 1.2
+implementation).
+
+Hold cells, s_axil_phase and shift hold
+---------------------------------------
+
+``make hold-cells`` times run P's final database with its extraction at the
+fast corner alone in ``func``, as ``runs/clock_trees.rst`` counts hold cells:
+915 hold cells, 9 of them on paths into clk_cfg (all from inputs), none with
+over 0.6 ns of slack. Its slow session finds s_axil_phase's data path of
+three cells (the register, a buf_16 and the output buffer) with no delay
+cell; sign-off reads +0.401 ns there, above the bar of +0.33 ns.
+
+``scripts/hold_gap.py`` on run N (run P's twin) compares the repair session
+with sign-off at sign-off's twelve worst hold endpoints of each mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, worst endpoint
+     - Sign-off
+     - Repair session, global route
+     - Repair session, extracted
+   * - ``func``, ring_rd_en[2] of read_ctrl (SCD, from port_read 2)
+     - +0.0127 ns
+     - +0.1299 ns (117 ps kinder)
+     - +0.0176 ns (5 ps kinder)
+   * - ``shift``, the same endpoint
+     - +0.0127 ns
+     - +0.1299 ns
+     - +0.0176 ns
+   * - ``shift``, MII inputs (er_in of port 3, the worst listed)
+     - +0.0443 ns
+     - +0.0435 ns, with the 100 ps margin the session adds
+     - -0.0467 ns, with the margin
+
+The shift-mode MII inputs now have +43 ps at sign-off, against +0.8 ps in
+run K: the sessions constrain them as sign-off does and the margin holds.
+The thinnest hold is now a scan path between units in both modes, which the
+global-route estimate reads 117 ps kinder than the extraction: the wire from
+port_read 2 to read_ctrl's SCD pin is estimated shorter at global route
+than it is routed. It passes the bar of +10 ps by 2.7 ps.
+
+Spares
+------
+
+``make spare-list`` writes ``runs/spare_cells.tsv``: 397 spares in 28
+clusters (364 gates, 33 scan flops), each with its place, the gate whose tree
+serves it and the nearest leaf net with its driver, distance, loads and
+whether the leaf has room under the fanout limit. The floorplan check counts
+them at 1.26% of the 31,537 logic cells and gives utilization with and
+without them. ``runs/layout_1_2.png`` marks them on the routed layout.
+
+Part times
+----------
+
+Run P, 7 threads, on a machine of 15 cores that also ran run N's sign-off
+and checks and the landing check during its flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+   * - synthesis
+     - 39 s
+   * - floorplan to global placement
+     - 149 s
+   * - spares and scan stitching, detailed placement
+     - 83 s
+   * - trees, their repair
+     - 657 s, 90 s
+   * - global route
+     - 467 s
+   * - detailed route
+     - 2,188 s
+   * - repair after detailed route, with the antenna repair
+     - 650 s
+   * - final database, GDS
+     - 36 s, 9 s
+   * - flow in all
+     - 4,368 s (1 h 13 min)
+   * - sign-off command with ``--record``
+     - 790 s
+   * - own checks (floorplan 4 s, scan shift 75 s, four-state 9 s, clock
+       tree 60 s, hold cells 122 s, idle power 242 s, power breakdown 70 s,
+       spare list 3 s)
+     - 585 s
+   * - ``make views``, ``make stop-restart``
+     - 202 s, 110 s
+   * - sign-off command with ``--release``
+     - 832 s

@@ -9,36 +9,52 @@ descriptor on another. Configuration and counters are on AXI4-Lite. The block
 is implemented flat, as one level `naos_ppe`, on IHP SG13G2, with about
 32,000 cells and ten SRAM macros.
 
-This is release 1.1. It differs from release 1.0 in one function: a start
-delimiter that a port refuses, because one finished frame waits for its echo
-and a second has ended behind it, is now counted in that port's
-OVERFLOW_DROPS, where release 1.0 lost the frame without a count. The count
-still moves one Gray step per receive-clock edge. A runt that waits behind a
-frame when the clock stops remains a known limitation (Naos-PPE plan, section
-Port clear on link loss; Naos-PPE interface, sections Counters and Clocks,
-resets and link loss).
+This is release 1.2. Its function is that of release 1.1, which is
+unchanged: a start delimiter that a port refuses, because one finished frame
+waits for its echo and a second has ended behind it, is counted in that
+port's OVERFLOW_DROPS (release 1.0 lost the frame without a count). A runt
+that waits behind a frame when the clock stops remains a known limitation
+(Naos-PPE plan, section Port clear on link loss; Naos-PPE interface,
+sections Counters and Clocks, resets and link loss).
 
-Release 1.1 is not a new implementation. It is an ECO on the routed 1.0
-database: `make eco` synthesizes the patched RTL as the flow does, finds the
-changed registers and clock-gate enables, copies their cones into the
-database, places and routes only what changed, and checks the result. The
-1.0 RTL, testbench and flow scripts are unchanged, so `make` still builds the
-1.0 database; the 1.1 RTL and testbench changes are patches in `eco/` that
-make applies to a copy in the build folder.
+Release 1.2 is a new implementation of that function, from synthesis to the
+filled GDS, with these flow changes (Naos-PPE plan, section Release 1.2
+implementation):
 
-Release 1.1's layout is run K: in a fresh clone, `make signoff` at commit
-1a677c2 built release 1.0 from synthesis to the GDS in an empty build folder
-(run I) and signed it off, and `make signoff-eco NUM_CORES=7
-SIGNOFF_ARGS=--record` at commit a4cb178, in the same clone, made the ECO
-on it, signed it off and ran the own checks on it (`runs/eco_release.rst`).
-The same ECO on run G, release 1.0's layout, is run J, also signed off.
-Release 1.0's figures stay in `runs/release_run.rst`.
+- every clock tree is built with sg13g2_buf_8 in place of buf_16, and clock
+  wires are estimated as Metal4 before routing, which sets the balancing
+  delay chains from wire delays that match the routed ones;
+- clock nets at global route take layer capacitances fitted to extraction,
+  and each hold repair times clk_cfg with the fast corner's own source
+  latency, so hold cells that only a two-corner view needs are not placed;
+- the flow's sessions time shift-mode MII inputs against the register that
+  sign-off takes as reference, and ask for a hold margin at those inputs set
+  from the measured gap between the repair session and sign-off;
+- scan stitching removes stale nets in name order, so that the database no
+  longer depends on memory addresses;
+- 28 clusters of spare cells (364 gates and 33 scan flops) are placed after
+  global placement and before scan stitching, for the next change in metal
+  alone.
 
-![Routed layout of run K](runs/layout_eco.png)
+Run P, the release 1.2 build, passed the sign-off command (**SIGNOFF
+PASS**) with `--record` (29 checks) and again with the release bars
+(`--release`, 30 checks, the record check included). One of the project's own checks fails on it: the
+ratio of idle to full-load standard-cell power is 0.2145 against the
+specification's limit of 0.20, because full-load power fell by 18% and idle
+power by 5% only (section Status). Release 1.1 (run K, ratio 0.1850) stays
+the layout to integrate until that limit is met.
 
-Routed layout of run K. Standard cells are coloured by unit, fill is not
-drawn, and the SRAMs are light grey. The white squares are the 85 cells that
-the ECO added.
+| Release | Commit | Command, from an empty build folder | Layout | Record |
+|---|---|---|---|---|
+| 1.0 | 1a677c2 | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` | run I (run G is the first release layout) | `runs/release_run.rst`, `runs/repeatability.rst` |
+| 1.1 | a4cb178 | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record`: the 1.0 flow, then the ECO with the patches now kept in `runs/release_1_1/`, and `make signoff-eco` for the second half alone | run K (the ECO on run I) | `runs/eco_release.rst` |
+| 1.2 | 026db92 (flow scripts of 4c0383e) | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` | run P | `runs/release_1_2.rst` |
+
+![Routed layout of run P with the spare cells marked](runs/layout_1_2.png)
+
+Routed layout of run P. Standard cells are coloured by unit, fill is not
+drawn, and the SRAMs are light grey. The white squares are the 28 clusters
+of spare cells: 397 spares and their 56 tie cells.
 
 | Colour | Unit | Colour | Unit |
 |---|---|---|---|
@@ -50,107 +66,125 @@ the ECO added.
 | yellow | mac_match | red | branch_unit |
 | light green | csum_check | grey | buffers and repair cells outside a unit |
 
-The sign-off command's run on run K ended **SIGNOFF PASS**, with the
-equivalence of the ECO database to the resynthesized patched RTL proved
-register by register, and so did its run with the release bars
-(`--release`). Every one of the project's own checks passed on it, and the
-ECO stage's second comparison with the patched synthesis found nothing left
-to change.
-
 ## Targets
 
-Every row is measured on run K. "Sign-off" is the `signoff` command's run on
-it with `signoff/naos_ppe_eco.toml`, "own check" one of the project's scripts
-that `make signoff-eco` runs after it, and "views" the timing read-back of
-`make eco-views`.
+Every row is measured on run P, built from an empty build folder at commit
+4c0383e, whose checks ran at 026db92 (that commit changes the spare list
+script and the build comparison only). "Sign-off" is the
+`signoff` command's run on it with `signoff/naos_ppe.toml`, "own check" one
+of the project's scripts that `make signoff` runs after it, and "views" the
+timing read-back of `make views`. Release 1.1's figures, on run K, are in
+`runs/eco_release.rst`, and both are set side by side in
+`runs/release_1_2.rst`.
 
-| Target | Limit | Run K | Source |
+| Target | Limit | Run P | Source |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 115 MHz, 8.695 ns | setup met: +0.365 ns worst (s_axil_phase), +0.761 ns between registers | sign-off |
+| Core clock, slow corner (1.08 V, 125 C) | 115 MHz, 8.695 ns | setup met: +0.401 ns worst (s_axil_phase, no delay cell in its data path), +0.762 ns between registers | sign-off, own check `hold-cells` |
 | Clock uncertainty | setup 3% of each period, hold 50 ps | 0.261, 0.522 and 1.2 ns setup, 0.05 ns hold, in both modes' SDC | sign-off `sdc` |
-| Hold | 0 | +0.032 ns in `func`, +0.0008 ns in `shift` (mii2_rxd[1]), fast corner | sign-off |
-| MII inputs | 20 ns max, 10 ns min after rx_clk | worst slack +19.099 ns setup, +8.316 ns hold | views |
-| Host streams | 3.9 ns input, 4.3 ns output delay | inputs +1.382 / +0.173 ns, outputs +3.161 / +0.122 ns (setup / hold) | views |
-| AXI4-Lite | 7.0 ns each way | inputs +7.552 / +0.035 ns, outputs +0.366 / +0.170 ns (setup / hold) | views |
-| Recovery and removal | met at every reset pin, both corners | recovery +2.712 ns, removal +0.136 ns, worst of three corners | sign-off |
-| Skew per domain | 0.6 ns | 0.569 ns (clk_core through the root gate), 0.364 ns at most on the MII trees | own check |
-| Insertion delay | 3.0 ns clk_core through the root gate, 2.7 ns elsewhere | 2.620 ns; 2.336 ns at most elsewhere | own check |
-| Clock edges, typical corner | 150 ps | 118 ps | sign-off |
-| Idle to full-load standard-cell power | 0.20 | 0.1850 on the final netlist with its extraction (idle 0.789 mW, full load 4.263 mW, typical corner, SRAMs left out) | own check |
-| Outline | rectangle, 1.5:1, die area at most 4,340,000 um2 | 2538.24 x 1693.44 um, 1.499:1, 4,298,357 um2, unchanged from 1.0 | sign-off `goals`, `frozen` |
-| Starting utilization | 52% | 51.95% (release 1.0's placement) | own check |
-| Pin sides | MII west in port order, streams and AXI4-Lite east, clock and reset north | as required, and unchanged from 1.0; scan chain ends south | own check, sign-off `frozen` |
+| Hold | 0 (the project keeps +10 ps) | +0.0127 ns in `func` and in `shift` (a scan path from port_read 2 to read_ctrl); MII inputs in `shift` +0.043 ns; fast corner | sign-off, views |
+| MII inputs | 20 ns max, 10 ns min after rx_clk | worst slack +18.882 ns setup, +8.626 ns hold in `func` | views |
+| Host streams | 3.9 ns input, 4.3 ns output delay | inputs +1.495 / +0.156 ns, outputs +3.015 / +0.166 ns (setup / hold) | views |
+| AXI4-Lite | 7.0 ns each way | inputs +7.485 / +0.037 ns, outputs +0.401 / +0.178 ns (setup / hold) | views |
+| Recovery and removal | met at every reset pin, both corners | recovery +3.858 ns, removal +0.278 ns, worst of three corners | sign-off |
+| Skew per domain | 0.6 ns (the project aims at 0.55 ns for clk_core) | 0.449 ns (clk_core through the root gate), 0.340 ns at most on the MII trees, 0.144 ns free-running clk_core, 0.118 ns clk_cfg | own check |
+| Insertion delay | 3.0 ns clk_core through the root gate, 2.7 ns elsewhere | 2.696 ns; 2.419 ns at most elsewhere | own check |
+| Clock edges, typical corner | 150 ps | 117 ps | sign-off |
+| Idle to full-load standard-cell power | 0.20 (the project aims at 0.195) | **0.2145, not met**: idle 0.750 mW, full load 3.495 mW, on the final netlist with its extraction, typical corner, SRAMs left out | own check |
+| Hold cells into clk_cfg with over 0.6 ns of fast slack | none (the project's aim) | none; 9 of the 915 hold cells go into clk_cfg | own check `hold-cells` |
+| Outline | rectangle, 1.5:1, die area at most 4,340,000 um2 | 2538.24 x 1693.44 um, 1.499:1, 4,298,357 um2, as in 1.0 and 1.1 | sign-off `goals`, own check |
+| Starting utilization | 52% | 51.97%, before the spares | own check |
+| Pin sides | MII west in port order, streams and AXI4-Lite east, clock and reset north | as required, and as in 1.0 and 1.1; scan chain ends south | own check |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing above | sign-off `routing` |
 | Grid layers | Metal5, TopMetal1, TopMetal2 | Metal5 stripes over the rails and across the SRAMs, TopMetal1 straps, TopMetal2 straps as the supply pins | flow, sign-off `grid` |
-| Static IR drop | 3% per rail | VDD 0.038%, VSS 0.035% | sign-off `ir` |
-| Branch selection | one cycle | next program counter registered every cycle; loop slack +1.825 ns to the microcode address, +2.517 ns back to the PC | views |
+| Static IR drop | 3% per rail | VDD 0.032%, VSS 0.031% | sign-off `ir` |
+| Branch selection | one cycle | next program counter registered every cycle; loop slack +2.231 ns to the microcode address, +2.400 ns back to the PC | views |
 | Frame overhead | N + 4 cycles | 4 | sign-off `goals` |
 | Verdict latency | N + 8 cycles | 6 | sign-off `goals` |
-| Stop/restart test | under 50,000 core cycles, no loss | 45,079 traffic cycles on the patched RTL and on run K's netlist, no frame lost, each stopped port's next frame complete | `make eco-stop-restart` |
-| Cells | about 32,000 | 31,537 logic cells (33,531 synthesized, 44,279 placed with trees, repair, ties and taps) | sign-off `size` |
-| DRC | no marker | the kit's main decks clean; extra rule sets and density not run | sign-off `drc` |
-| LVS | match | clean, 503,007 instances and 44,905 nets compared | sign-off `lvs` |
-| Scan | 16 chains, shift at 25 MHz | all 16 chains (8,088 flops, the four rx chains 366 each, longest 592) shift their pattern in exactly their length on the final database, at 40 ns | own check |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.3% branches (twelve runs) | sign-off `coverage` |
+| Stop/restart test | under 50,000 core cycles, no loss | 45,079 traffic cycles on the RTL and on run P's netlist, no frame lost, each stopped port's next frame complete | `make stop-restart` |
+| Cells | about 32,000 | 31,537 logic cells (33,531 synthesized, 44,837 placed with trees, repair, ties, taps and 397 spares) | sign-off `size` |
+| Cell area | below run K's 964,299 um2 without the spares (the project's aim) | 915,944 um2, 910,140 um2 without the spares' 5,804 um2 | sign-off `placement` |
+| Full-load power | at least 10% below run K's 4.263 mW (the project's aim) | 3.495 mW, 18.0% below; 4.258 mW on sign-off's workload with the SRAMs (run K 5.301 mW) | own check, sign-off `power` |
+| DRC | no marker | the kit's main decks clean; extra rule sets not run; density not checked on the block, which carries no metal fill (section Status) | sign-off `drc` |
+| LVS | match | clean, 517,117 instances and 45,494 nets compared | sign-off `lvs` |
+| Scan | 16 chains, shift at 25 MHz | all 16 chains (8,121 flops with 33 spares, the four rx chains 368 each, longest 594) shift their pattern in exactly their length on the final database, at 40 ns | own check |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants` |
-| Equivalence to the patched RTL | every register, output and macro input proved | 8,089 register next states, 145 outputs and 3,062 SRAM inputs proved against the resynthesized patched RTL | sign-off `equiv` |
-| Unchanged from 1.0 | ports, pins, pin order, outline, placement and clock tree, with reasoned exceptions | all kept; 52 removed gates and 4 new registers listed as exceptions | sign-off `frozen` |
-| ECO size | at most 100 cells added, 60 removed, 0 resized or moved, 350 nets routed again | 85 added, 52 removed, 0 resized, 0 moved, 284 nets routed again | sign-off `goals` |
+| Equivalence to the RTL | every register, output and macro input | 8,089 register next states, 145 outputs and 3,062 SRAM inputs proved against the synthesized netlist; 8,048 of 8,051 register next states proved against the RTL, the other 3 equal in 64 random runs of 20,000 cycles | sign-off `equiv`, `rtl` |
+| Spare cells | about 1% of the logic cells | 364 gates and 33 scan flops in 28 clusters, 1.26% of the logic cells, listed in `runs/spare_cells.tsv` | own check, `make spare-list` |
+| Repeatability | the same content from two builds at one thread count | runs N and O the same at every stage, in DEF and reports, and in the final netlist, SPEF and GDS | `scripts/compare_builds.sh` |
 
 ## Status
 
-Closed: the specification and interface with the release 1.1 change, the
-reference model and cases, the RTL of every unit at full size, the testbench
-(twelve runs in release 1.1, with coverage and mutants above their bars), the
+Closed: the specification and interface with the release 1.1 function,
+the reference model and cases, the RTL of every unit at full size, the
+testbench (twelve runs, with coverage and mutants above their bars), the
 constraints of both modes, the clock-domain crossings, the flow from
-synthesis to a routed, filled GDS with sixteen stitched scan chains, the
-repair stage after routing, the ECO stage, the hand-off views, the
-integration notes, and the release chain, built and signed off from an empty
-build folder in a fresh clone. `signoff/pending` is empty. The four-state
-check now drives traffic and judges every data output while its valid is
-high. The landing check runs the flow through placement from a clean
-checkout in 21 to 28 minutes.
+synthesis to a routed, filled GDS with sixteen stitched scan chains and 397
+spare cells, the hand-off views, the ECO stage for the next change, the
+integration notes, and the release chain, built and signed off from an
+empty build folder. `signoff/pending` is empty. In release 1.2:
+
+- full-load standard-cell power is 3.495 mW, 18.0% below run K's 4.263 mW,
+  and cell area 5.0% below run K's (5.6% without the spares);
+- no hold cell goes into clk_cfg with over 0.6 ns of fast-corner slack (9
+  go into clk_cfg, 239 of 263 had that slack in run G), and s_axil_phase
+  signs off at +0.401 ns with no delay cell on it;
+- hold is +12.7 ps in `func` and in `shift` at sign-off, and the MII inputs
+  have +43 ps in `shift` (run K: +0.8 ps);
+- clk_core skew through the root gate is 0.449 ns (run K 0.569 ns), its
+  cause named and removed (plan, section clk_core skew);
+- two builds gave the same content at every stage and the same final
+  netlist, SPEF and GDS (`runs/repeatability.rst`).
 
 Open or thin, each written down in the records:
 
-- The flow does not repeat bit for bit. The first stage whose output differs
-  between two builds is scan stitching, whose clean-up sorts stale nets by
-  their Tcl handles, which hold memory addresses; from global route on the
-  layouts differ (`runs/repeatability.rst`). A one-line fix
-  (`runs/scan_stitch_order.patch`) made scan stitching, detailed placement,
-  the trees and global route repeat in tests, but is not applied, because it
-  would change the signed-off 1.0 layout.
-- Hold in `shift` has +0.8 ps at one MII input at the fast corner, and
-  clk_core skew through the root gate is 0.569 of 0.6 ns. The ECO did not
-  spend them: against run I, shift hold moved by +0.16 ps (sign-off) and the
-  skew by -1 ps (own check). Run I itself had only +0.7 ps of that shift
-  hold, against +3.8 ps in run G (`runs/eco_release.rst`).
-- The flow repairs with both corners in one session, which inserts hold
-  cells that only that view needs, about a quarter of them on paths into
-  clk_cfg. Repair in one-corner sessions removed them but failed setup at
-  s_axil_phase (run H); this item is open after two attempts.
-- The ECO routes again only the nets whose pins changed, but the router
-  still moves some neighbours (50 in run K, two clock leaves among them). A
-  scratch routing session that holds every other net was not built; a bound
-  on the nets routed again and the stop on skew and shift hold stand in.
-- The kit's extra DRC rule sets and a density check were not run; on run C
-  the latch-up set had no verdict after 5 h 13 min.
+- **Idle-power ratio 0.2145, over the limit of 0.20** (aim 0.195). Idle
+  power fell by 0.039 mW to 0.750 mW: the buffer sizes reached only the MII
+  trees among the trees that run at idle, while the trunk, the free-running
+  and the clk_slow trees (0.242 mW at idle) and the registers on always-running
+  clocks (0.254 mW) did not change. 0.051 mW less at idle is needed for
+  0.20 and 0.068 mW for 0.195. The largest parts that the flow sets are the
+  free-running branch to the s_axil_phase register at its east port
+  (0.063 mW, and 0.037 mW in that register's output path), the MII trees'
+  delay chains that keep running when the frame gates close (0.075 mW) and
+  the clk_slow tree (0.074 mW). This is the first attempt; no second was
+  built (`runs/release_1_2.rst`, section Power).
+- Hold has 2.7 ps above the project's bar of +10 ps at a scan path between
+  units, which the global-route estimate reads 117 ps kinder than the
+  extraction; nothing repairs hold after routing.
+- Hold-cell counts of run K itself were not measured, since its database
+  was lost with the machine that held it; run G's count at global route
+  stands in.
+- The global router's overflow loop once stopped after a different number
+  of iterations from the same input (`runs/repeatability.rst`); runs N and O
+  did not show it.
+- Density is not checked on the block: it carries filler cells and no metal
+  fill (TopMetal1 and TopMetal2 hold about 6% against a 25% minimum), and
+  metal fill is added at chip level, where the density windows span the
+  block's edges (`doc/integration.rst`, section Density and metal fill).
+  The kit's extra DRC rule sets were not run; on run C the latch-up set had
+  no verdict after 5 h 13 min.
 
 The runs that decided something are recorded under `runs/`, with
 `runs/runs.rst` as the index.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the floorplan, clocking and the
-  release 1.1 layout change.
+- `doc/plan.rst`: the specification, with the floorplan, clocking, the
+  release 1.1 layout change and the release 1.2 implementation (power
+  breakdown, recovery plan, trees, hold repair, spares).
 - `doc/interface.rst`: ports, formats, register map and the outcome of
   colliding requests.
 - `doc/integration.rst`: notes for the chip integrator, with the hand-off
-  views, the stop/restart test and the idle-power figure.
-- `doc/design_review.rst`: the reviews of the plan and of the release 1.1
-  change, and the test or run that covers each finding.
-- `runs/`: the records of the runs that decided something, and
-  `runs/signoff.csv`, which the sign-off command writes.
+  views, power figures, the spare list, density and metal fill, the
+  stop/restart test and the idle-power figure.
+- `doc/design_review.rst`: the reviews of the plan, of the release 1.1
+  change and of the release 1.2 plan, and the test or run that covers each
+  finding.
+- `runs/`: the records of the runs that decided something,
+  `runs/spare_cells.tsv` (every spare cell of run P, written by
+  `make spare-list`), and `runs/signoff.csv`, which the sign-off command
+  writes.
 
 ## Tools
 
@@ -165,38 +199,44 @@ module. The IHP SG13G2 PDK with its SRAM views must be in `$PDK_ROOT`.
     bash .ci/run
 
 It installs what it needs, then runs `make ci`: the model's tests, the
-sign-off command on the bench, coverage and mutants of release 1.0 and of the
-patched release 1.1 copy, the refusal run's bad-input tests, the flow through
-placement, the early sign-off run on the placed database, and the floorplan,
-scan, four-state and stop/restart checks with their bad-input tests. `make
-place` runs the flow through detailed placement alone.
+four-state check and the stop/restart check's bad-input test, the sign-off
+command's function checks (lock, design, bench, coverage, mutants), the
+refusal run's bad-input tests, the flow through detailed placement, the early
+sign-off run on the placed database, and the floorplan check, the placement
+checks and the hold-cell check with their bad-input tests. `make place` runs
+the flow through detailed placement alone. Its last run, on commit 026db92
+in a fresh clone with an empty HOME, passed all 13 steps in 637 s beside a
+build at 7 threads.
 
 ## Building the release
 
     make signoff NUM_CORES=7 SIGNOFF_ARGS=--record
-    make eco-views NUM_CORES=3
-    make eco-stop-restart
+    signoff run signoff/naos_ppe.toml --release --out build/signoff/release
 
-`make signoff` builds release 1.0 from synthesis to the filled GDS, runs the
-sign-off command on it with `signoff/naos_ppe.toml` and the project's own
-checks, then makes the ECO (`make eco`), runs the sign-off command on the ECO
-database with `signoff/naos_ppe_eco.toml` and the own checks on it. `make
-signoff-eco` runs the second half alone, on a 1.0 database that is already
-built. Times for runs I and K, which shared the machine with each other and
-with other runs, 7 threads:
+`make signoff` builds release 1.2 from synthesis to the filled GDS, runs the
+sign-off command on it with `signoff/naos_ppe.toml`, then the project's own
+checks, the hand-off views (`make views`) and the stop/restart test (`make
+stop-restart`), one after another, and exits with the status of the
+checks: on release 1.2 it exits 1, since the idle-power check fails. The
+second line applies the release bars. Times for run P, 7 threads, on a
+machine of 15 cores that also ran run N's sign-off and checks and the
+landing check during the flow:
 
 | Part | Time |
 |---|---|
-| release 1.0 flow, synthesis to GDS (run I) | 2 h 27 min (8,834 s; detailed route 3,794 s) |
-| sign-off command on release 1.0 | 34 min (2,043 s) |
-| own checks on release 1.0 | 14 min |
-| ECO: synthesis of the patched copy, plan, edits and routing, final checks, GDS (run K) | 43 min (2,558 s) |
-| sign-off command on the ECO database | 34 min (2,042 s) |
-| own checks on the ECO database | 13 min |
+| flow, synthesis to GDS | 1 h 13 min (4,368 s): synthesis 39 s, placement with spares and scan stitching 231 s, trees and their repair 747 s, global route 467 s, detailed route 2,188 s, repair after routing with the antenna repair 650 s, final database and GDS 45 s |
+| sign-off command (`--record`) | 13 min (790 s) |
+| own checks: floorplan, scan shift, four-state, clock tree, hold cells, idle power, power breakdown, spare list | 10 min (585 s; idle power 242 s, hold cells 122 s) |
+| `make views` | 202 s |
+| `make stop-restart` | 110 s |
+| sign-off command with `--release` | 14 min (832 s), beside the views and stop/restart |
 
 `SIGNOFF_ARGS=--record` also writes each sign-off run's main figures to
 `runs/signoff.csv`, which the command's `record` check compares later runs
-against. That file is written by the command and is not edited by hand; it
-holds run G's figures for release 1.0 and run K's for release 1.1.
-`make views` and `make stop-restart` do the same for the 1.0 database.
-`make eco-selftest` shows that the ECO stage's own checks fail on bad inputs.
+against. That file is written by the command and is not edited by hand.
+`scripts/compare_builds.sh` compares two builds stage by stage, as bytes and
+as DEF. `make eco` and `make signoff-eco` remain
+as the stage for the next functional change, made on the routed database
+with patches in `eco/` and its own sign-off configuration (the release 1.1
+one is kept in `runs/release_1_1/`); `make eco-selftest` shows that the
+stage's own checks fail on bad inputs.
