@@ -39,6 +39,11 @@ modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
+# The phase output's register is clocked early on purpose
+[[timing.offset]]
+name = ["u_clock_reset/s_axil_phase$_DFF_PN0_"]
+reason = "s_axil_phase's register sits at the clock hub beside its four loads, and its output crosses the core to the AXI4-Lite port as data; its clock leaf runs about 0.4 ns ahead of the other free-running registers so that the output wire's delay is taken off the clock (clock trees, free-running tree)"
+
 # Reserved descriptor bits
 [[allow]]
 what = "constant_output"

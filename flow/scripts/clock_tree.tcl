@@ -535,7 +535,10 @@ proc all_within {pins others} {
 # these trees becomes the smallest of buf_2, buf_4, buf_8 and its own cell that keeps the edges at
 # its loads within a target at the slow corner. All buffers step up together, one estimate of the
 # parasitics a round. The trunk and the gated trees are left as built, and so are the MII trees'
-# delay chains, which are rebuilt below. Each tree is downsized before it is balanced: done
+# delay chains, which are rebuilt below. The free-running root, a buf_8 beside its loads, is
+# downsized with its tree. Downsized to the same edge target, the trunk came out 0.25 ns slower
+# to every clk_core tree in a trial of this stage on run P's placement, which the gated tree's
+# insertion of 3.0 ns cannot take. Each tree is downsized before it is balanced: done
 # after, it raised the MII trees' skew from 0.10 to 0.22 ns to 0.26 to 0.41 ns at the tree stage.
 proc downsize_running_buffers {roots target} {
   set steps {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -678,10 +681,72 @@ proc balance_groups {tree} {
   }
 }
 
-downsize_running_buffers [list [[[$block findInst clock_free_root] findITerm X] getNet] \
+downsize_running_buffers [list [[[$block findInst clock_free_root] findITerm A] getNet] \
   [[$slow_gate findITerm GCLK] getNet]] 0.15
 balance_groups clk_free
 balance_groups clk_slow
+
+# Clock s_axil_phase ahead of the other free-running registers
+# The register lies at the hub with its loads, and its output crosses the core to the AXI4-Lite
+# port as data (global_place.tcl). Its clock comes from the free-running root through a leaf of
+# its own, and every other branch of the root gets delay cells until its registers' mean latency
+# lies a lead behind the register's, so that the output wire's delay is taken off the clock.
+# The lead keeps clk_core's free-running registers, the clk_slow tree among them, within the skew
+# target of 0.6 ns, and sign-off lists the register as clocked apart for pin timing.
+proc clock_phase_early {lead} {
+  global block
+  set phase {}
+  foreach inst [$block getInsts] {
+    if {[string match {u_clock_reset/s_axil_phase*} [$inst getName]]
+        && [regexp {^sg13g2_s?dfrbp} [[$inst getMaster] getName]]} {
+      lappend phase $inst
+    }
+  }
+  if {[llength $phase] != 1} {
+    error "one s_axil_phase register expected, found [llength $phase]"
+  }
+  set root_net [[[$block findInst clock_free_root] findITerm X] getNet]
+  set clock_pin [$phase findITerm CLK]
+  if {$clock_pin ni [clock_tree_sinks $root_net]} {
+    error "s_axil_phase is not clocked from the free-running root"
+  }
+  add_driver_cell clock_free_phase_leaf sg13g2_buf_2 [location_um $phase] $root_net \
+    [list $clock_pin] CLOCK
+  estimate_parasitics -placement
+  set heads [lmap iterm [net_loads $root_net] {
+    if {[[$iterm getInst] getName] eq "clock_free_phase_leaf"} continue
+    $iterm getInst
+  }]
+  set cells 0
+  foreach head $heads {
+    set branch [$head getName]
+    set pins [register_pins [clock_tree_sinks [[$head findITerm X] getNet]]]
+    if {![llength $pins]} continue
+    set step 0
+    while {1} {
+      set gap [expr {[pin_latency $clock_pin] + $lead - [mean_latency $pins]}]
+      if {$gap < 0.05} break
+      if {[incr step] > 8} {
+        error "[$head getName] needs more than 8 delay cells for the s_axil_phase lead"
+      }
+      set master [expr {$gap > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+      add_driver_cell ${branch}_delay_$step $master [location_um $head] $root_net \
+        [list [$head findITerm A]] CLOCK
+      set head [$block findInst ${branch}_delay_$step]
+      estimate_parasitics -placement
+      incr cells
+    }
+    puts [format "Free-running branch %s: %d delay cells, mean latency %.3f ns" $branch $step \
+      [mean_latency $pins]]
+  }
+  puts [format "s_axil_phase clocked at %.3f ns through its own leaf, %d delay cells on the other branches" \
+    [pin_latency $clock_pin] $cells]
+}
+
+# In a trial of the stages up to the repair after the trees, with a lead of 0.40 ns, the repair
+# stage read s_axil_phase at +0.486 ns, where run P's read +0.572 ns and sign-off +0.401 ns: the
+# data wire cost 0.38 ns and the lead gave back 0.25. The lead is 0.50 ns.
+clock_phase_early 0.50
 
 # Give each far group of registers on a leaf clock net a buffer of its own
 # A leaf net can serve registers that lie far apart: in run D the builder's long-wire repeater on

@@ -29,46 +29,80 @@ global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 # The placer leaves clock_reset's free-running registers where their logic pulls them: in run D
 # five sat 250 um north of the root and two at the AXI4-Lite ports, and the always-running
 # clock wire to them drew 0.064 mW of the 0.880 mW idle power. They go in two rows west of the
-# hub, where the detailed placement legalizes them. A register that drives a port stays there
-# for the port's output budget: s_axil_phase had 0.40 ns of slack at its port in run D. The
-# placer's timing mode may already have buffered the port, so buffers are followed.
-proc drives_port {net} {
-  if {$net eq "NULL"} {
-    return 0
-  }
-  if {[llength [$net getBTerms]]} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]
-        && [drives_port [[$inst findITerm X] getNet]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
+# hub, where the detailed placement legalizes them. s_axil_phase goes there too. Left at its
+# port (runs D to P), it toggles every clk_core cycle a millimetre from the hub, where its four
+# loads lie: in run P the clock branch to it drew 0.063 mW and the buffers of its output and
+# of its way back to the hub 0.046 mW, of 0.750 mW idle power. At the hub only its output wire
+# crosses that distance, as data at half the clock's rate; the clock tree takes the wire's delay
+# off its clock (clock_tree.tcl).
 lassign [place_clock_hub] root_x root_y hub_x
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slot 0
+set free_registers {}
 foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
   set inst [$iterm getInst]
   if {![$iterm isInputSignal] || ![regexp {^sg13g2_s?dfrbp} [[$inst getMaster] getName]]} continue
-  if {[drives_port [[$inst findITerm Q] getNet]]} {
-    puts "Free-running register [$inst getName] stays at its port"
-    continue
-  }
   set x [expr {$hub_x - 20.0 - 14.0 * ($slot % 4)}]
   set y [expr {$root_y + 3.78 + 7.56 * ($slot / 4)}]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  lappend free_registers $inst
   incr slot
 }
 if {$slot > 8} {
   error "$slot free-running registers found, the hub has slots for eight"
 }
 puts [format "Free-running registers moved beside the clock root at %.0f %.0f um: %d" $root_x $root_y $slot]
+
+# Bring the registers' own logic along
+# The placer puts clock_reset's gates where the registers were: with s_axil_phase moved alone, the
+# gates between it and the other hub registers stayed 500 to 1,100 um east, and its output ran to
+# the port and back. Every gate of clock_reset itself (not of its reset synchronizers) that feeds
+# a moved register's data or enable, directly or through other such gates or the placer's
+# buffers, moves beside the register that it first reaches. The detailed placement legalizes them.
+proc logic_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^sg13g2_(s?dfr|sdf|slgcp|lgcp|dll|tie)} [$master getName]]} {
+    return ""
+  }
+  if {![regexp {^u_clock_reset/[^/]+$} [$inst getName]] && ![regexp {^(u_clock_reset/)?place[0-9]+$} [$inst getName]]} {
+    return ""
+  }
+  return $inst
+}
+set moved_logic 0
+set seen {}
+foreach register $free_registers {
+  set pending {}
+  foreach iterm [$register getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK RESET_B SCD SCE}} {
+      lappend pending $iterm
+    }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending iterm]
+    set inst [logic_driver $iterm]
+    if {$inst eq "" || [dict exists $seen $inst]} continue
+    dict set seen $inst 1
+    $inst setLocation {*}[$register getLocation]
+    incr moved_logic
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend pending $input
+      }
+    }
+  }
+}
+puts "Gates of clock_reset moved beside its free-running registers: $moved_logic"
 global_connect
 estimate_parasitics -placement
 
