@@ -27,6 +27,58 @@ foreach gate $rtl_gates {
 # Buffer every port that switches
 buffer_ports -inputs -outputs
 
+# Repeat the s_axil_phase wire at even steps
+# s_axil_phase's register lies at the clock hub, 1.1 mm from its port on the east edge, and its
+# clock leads the free-running tree's to pay for the wire (clock_tree.tcl). In a trial of the
+# stages up to here, the resizer had left buf_16 repeaters 500 to 600 um apart, 0.86 ns from the
+# register's output to the port at the slow corner, on a net that toggles every cycle while the
+# block is idle. The single-load buffers ahead of the port buffer give way to a buf_8 every 250 um
+# from the last branch point.
+proc repeat_port_wire {port master spacing} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
+  if {![string match sg13g2_buf_* [[$port_buffer getMaster] getName]]} {
+    error "$port is not driven by a port buffer"
+  }
+  set input [$port_buffer findITerm A]
+  set removed 0
+  while {1} {
+    set net [$input getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [net_loads $net]] != 1} break
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    set upstream [[$inst findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    $input connect $upstream
+    incr removed
+  }
+  set stem [$input getNet]
+  lassign [location_um [[$stem getFirstOutput] getInst]] x0 y0
+  lassign [location_um $port_buffer] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / $spacing)))}]
+  set net $stem
+  for {set step 1} {$step < $count} {incr step} {
+    set along [expr {$length * $step / $count}]
+    if {$along <= abs($x1 - $x0)} {
+      set point [list [expr {$x0 + ($x1 > $x0 ? $along : -$along)}] $y0]
+    } else {
+      set rest [expr {$along - abs($x1 - $x0)}]
+      set point [list $x1 [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]]
+    }
+    set net [add_driver_cell ${port}_repeater_$step $master $point $net \
+      [expr {$step == $count - 1 ? [list $input] : {}}] SIGNAL]
+  }
+  puts [format "%s: %d buffers removed, %d repeaters over %.0f um" $port $removed \
+    [expr {$count - 1}] $length]
+}
+
+repeat_port_wire s_axil_phase sg13g2_buf_8 250.0
+
 # Give each tie cell eight loads at most, on one SRAM or among nearby cells
 # Synthesis leaves one tie cell for each module, which drives up to 444 SRAM pins. Each group of
 # eight nearby loads gets a tie cell of its own, placed at the group's centre. A tie cell has no
@@ -90,7 +142,9 @@ estimate_parasitics -placement
 
 # Repair setup at the slow corner and hold at the fast one
 # The hold margin of 30 ps covers the step from estimated to extracted parasitics.
+set_cfg_setup_latency
 repair_timing -setup -repair_tns 100 -max_utilization 70
+release_cfg_setup_latency
 add_sram_hold_margin 0.15
 add_shift_input_hold
 set_cfg_hold_latency

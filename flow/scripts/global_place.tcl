@@ -103,6 +103,32 @@ foreach register $free_registers {
   }
 }
 puts "Gates of clock_reset moved beside its free-running registers: $moved_logic"
+
+# Bring the placer's buffers on the registers' outputs along
+# The placer buffered s_axil_phase where the register was: in a trial of the stages up to the
+# repair after the trees, its buffer at the port stayed there and the hub's gates took the
+# signal from it, a round trip of two millimetres that drew 0.09 mW while the block was idle.
+set moved_buffers 0
+foreach register $free_registers {
+  set pending {}
+  foreach iterm [$register getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || ![regexp {^(u_clock_reset/)?place[0-9]+$} [$inst getName]]
+          || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      $inst setLocation {*}[$register getLocation]
+      incr moved_buffers
+      lappend pending [[$inst findITerm X] getNet]
+    }
+  }
+}
+puts "Placement buffers moved beside the free-running registers: $moved_buffers"
 global_connect
 estimate_parasitics -placement
 

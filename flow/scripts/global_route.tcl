@@ -34,7 +34,9 @@ foreach gate $rtl_gates {
 # capacitance, a wire length limit of 800 um, and a second pass after the hold repair, whose
 # buffers load the nets again, leave room for the step to the routed wires.
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
+set_cfg_setup_latency
 repair_timing -setup -repair_tns 100 -max_utilization 75
+release_cfg_setup_latency
 add_sram_hold_margin 0.15
 add_shift_input_hold
 set_cfg_hold_latency

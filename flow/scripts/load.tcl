@@ -261,6 +261,33 @@ proc release_cfg_hold_latency {} {
   unset_clock_uncertainty -from [get_clocks clk_cfg] -to [get_clocks clk_core] -setup
 }
 
+# Give clk_cfg the slow corner's own source latency while setup is repaired
+# The mirror of the hold case above: the early source latency of the generated clock is the fast
+# corner's, so a slow setup check into clk_cfg captures about 0.5 ns early. In a trial of the
+# repair after the trees, the session read s_axil_phase at -0.595 ns where a session with the slow
+# corner alone read about +0.4 ns, and the repair strung buf_16 on that wire, which toggles every
+# cycle while the block is idle. The early latency is set to the slow corner's own, which is the
+# late one scaled by the early and late derates of the SDC. The sign-off constraints are unchanged.
+proc set_cfg_setup_latency {} {
+  set report [sta::redirect_string_begin]
+  report_clock_latency -clocks clk_cfg -digits 6
+  set report [sta::redirect_string_end]
+  set source [regexp -all -inline -line {^\s*(\S+)\s+(\S+) source latency$} $report]
+  if {[llength $source] != 6} {
+    error "cannot read the source latency of clk_cfg:\n$report"
+  }
+  set scale [expr {0.95 / 1.05}]
+  foreach {_ fast_early late} $source edge {rise fall} {
+    set early [expr {$late * $scale}]
+    set_clock_latency -source -early -$edge $early [get_clocks clk_cfg]
+    puts [format "clk_cfg %s source latency for setup: early %.3f ns (was %.3f)" $edge $early $fast_early]
+  }
+}
+
+proc release_cfg_setup_latency {} {
+  unset_clock_latency -source [get_clocks clk_cfg]
+}
+
 # Put the trunk gates at the clock root, the middle of the gated tree's sinks
 # The root gate sits on a row boundary there, and the clk_slow and clk_cfg gates 14 um west of
 # it, at the hub where the trunk ends. Returns the root and the hub in um.
