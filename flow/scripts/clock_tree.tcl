@@ -864,6 +864,18 @@ foreach tree {clk_free clk_slow clk_cfg} {
   puts [format "%s: %d delay cells, latency %.3f %.3f %.3f ns" $tree $::delay_cells($tree) \
     {*}[tree_latency $tree slow]]
 }
+# Delay clk_cfg one step further for s_axil_phase
+# s_axil_phase leaves a clk_core register at the hub and is timed against clk_cfg's mean arrival,
+# 1.1 mm away at the port. The lead of its clock (above) is bounded by the free-running tree's
+# skew, and in a trial of the stages up to the repair after the trees the output read +0.425 ns
+# in a slow-corner session, where run P's read +0.572 ns and signed off at +0.401 ns. One more
+# delay cell behind the clk_cfg gate gives the output about 0.2 ns more and takes as much from
+# its hold (+0.232 ns at the fast corner in that trial). The cell runs only while the gate is
+# open, and clk_cfg's insertion delay stays within 2.7 ns.
+add_tree_delay clk_cfg sg13g2_dlygate4sd1_1
+puts [format "clk_cfg: %d delay cells for s_axil_phase, latency %.3f %.3f %.3f ns" \
+  $::delay_cells(clk_cfg) {*}[tree_latency clk_cfg slow]]
+
 detailed_placement
 estimate_parasitics -placement
 
