@@ -28,19 +28,22 @@ foreach gate $rtl_gates {
 buffer_ports -inputs -outputs
 
 # Repeat the s_axil_phase wire at even steps
-# s_axil_phase's register lies at the clock hub, 1.1 mm from its port on the east edge, and its
+# s_axil_phase's register lies at the clock hub, 1.3 mm from its port on the east edge, and its
 # clock leads the free-running tree's to pay for the wire (clock_tree.tcl). In a trial of the
 # stages up to here, the resizer had left buf_16 repeaters 500 to 600 um apart, 0.86 ns from the
 # register's output to the port at the slow corner, on a net that toggles every cycle while the
-# block is idle. The single-load buffers ahead of the port buffer give way to a buf_8 every 250 um
-# from the last branch point.
-proc repeat_port_wire {port master spacing} {
+# block is idle. A buf_8 every 250 um took 1.11 ns in a later build (0.15 ns a stage, most of it
+# in the cell), with a buf_1 as the port buffer (0.19 ns). The single-load buffers ahead of the
+# port buffer give way to a buf_16 every 450 um from the last branch point, and the port buffer
+# becomes a buf_4.
+proc repeat_port_wire {port master spacing port_master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set port_buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
   if {![string match sg13g2_buf_* [[$port_buffer getMaster] getName]]} {
     error "$port is not driven by a port buffer"
   }
+  $port_buffer swapMaster [[ord::get_db] findMaster $port_master]
   set input [$port_buffer findITerm A]
   set removed 0
   while {1} {
@@ -77,7 +80,7 @@ proc repeat_port_wire {port master spacing} {
     [expr {$count - 1}] $length]
 }
 
-repeat_port_wire s_axil_phase sg13g2_buf_8 250.0
+repeat_port_wire s_axil_phase sg13g2_buf_16 450.0 sg13g2_buf_4
 
 # Give each tie cell eight loads at most, on one SRAM or among nearby cells
 # Synthesis leaves one tie cell for each module, which drives up to 444 SRAM pins. Each group of
