@@ -113,12 +113,14 @@ foreach gate $rtl_gates {
 }
 puts [format "Clock root at %.0f %.0f um" $root_x $root_y]
 
-# Run the trunk from the pin to the gates, a buffer every 400 um
+# Run the trunk from the pin to the gates, a buffer every 450 um
 # The trunk runs whenever clk_core does and drives only the three gates and the free-running root,
-# so its buffers are buf_8: buf_16 drew twice the internal power for no needed drive.
+# so its buffers are buf_8: buf_16 drew twice the internal power for no needed drive. At 400 um
+# the 850 um from the pin took three buf_8, which drew 0.053 mW of run P's 0.750 mW idle power,
+# 0.026 mW of it in the cells; at 450 um it takes two, each driving about 425 um of wire.
 set hub_net [add_clock_chain clock_trunk $port_net [list $port_x [expr {$port_y - 8.0}]] \
   [list $hub_x $root_y] [list [$root_gate findITerm CLK] [$slow_gate findITerm CLK] \
-  [$cfg_gate findITerm CLK]] 400.0 sg13g2_buf_8]
+  [$cfg_gate findITerm CLK]] 450.0 sg13g2_buf_8]
 
 # Gather the free-running sinks under a root of their own
 add_driver_cell clock_free_root sg13g2_buf_8 [list $hub_x [expr {$root_y + 7.56}]] $hub_net \
