@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_figures.tcl]
 
-load_stage 5_3_reroute
+load_stage 5_4_hold_eco
 global_connect
 check_placement -verbose
 
