@@ -70,7 +70,8 @@ dict for {name slack} $endpoints {
   if {![regexp {^(.*)/SCD$} $name -> cell]} {
     error "$name has [format %.4f $slack] ns of hold slack and is not a scan data pin"
   }
-  set inst [$block findInst $cell]
+  # The database keeps the brackets of bus names escaped
+  set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
   if {$inst eq "NULL"} {
     error "no cell $cell in the database"
   }
