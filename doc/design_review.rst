@@ -438,7 +438,10 @@ layout (``runs/release_1_2.rst``).
 
 Outcome of the release 1.2 findings on run P (``runs/release_1_2.rst``):
 P1 failed, with an idle ratio of 0.2145 against the limit of 0.20 and the
-aim of 0.195, and stays open. P2 passed: the 33 spare flops are on the
+aim of 0.195. On run W, the second attempt and the release 1.2 build, P1
+passed with a ratio of 0.1948, and P5 with s_axil_phase at +0.779 ns and no
+delay cell in its data path; P4 held with +14.5 ps of hold in both modes
+after a hold stage on the routed extraction. P2 passed: the 33 spare flops are on the
 chains (all 16 shift), and sign-off's ``constrained`` check passed. P3
 stands as written; density is not run on the block. P4 and S1 passed: hold
 is +12.7 ps in ``func`` and ``shift``, and the MII inputs have +43 ps in

@@ -10,10 +10,10 @@ the scan chain ends are on the south edge. The supply is taken from TopMetal2
 straps across the whole core.
 
 This guide describes release 1.2. Its function is that of release 1.1, and
-its layout is run P, a new implementation from synthesis to the filled GDS
+its layout is run W, a new implementation from synthesis to the filled GDS
 with smaller clock buffers, a hold repair that no longer places cells that
-only a two-corner view needs, and spare cells for the next change in metal
-alone. The section Release 1.2 below gives what changed for you. Pins, pin
+only a two-corner view needs, s_axil_phase's register at the clock hub, and
+spare cells for the next change in metal alone. The section Release 1.2 below gives what changed for you. Pins, pin
 order, outline, supply straps and the SDC of both modes are those of
 releases 1.0 and 1.1. Where a later section gives a figure of an earlier
 layout (run G for release 1.0, run K for release 1.1), it says so; the
@@ -26,7 +26,7 @@ Release 1.2
 Release 1.2 has the function, ports, pin shapes, pin order and outline of
 release 1.1. What changes for you:
 
-.. list-table:: Release 1.1 (run K) and release 1.2 (run P)
+.. list-table:: Release 1.1 (run K) and release 1.2 (run W)
    :header-rows: 1
 
    * - Item
@@ -34,67 +34,69 @@ release 1.1. What changes for you:
      - Release 1.2
    * - standard-cell power at full load, typical corner
      - 4.263 mW
-     - 3.495 mW
+     - 3.408 mW
    * - standard-cell power at idle, links up, no traffic
      - 0.789 mW
-     - 0.750 mW
+     - 0.664 mW
    * - idle to full-load ratio (limit 0.20)
      - 0.1850
-     - 0.2145, over the limit
+     - 0.1948
    * - power on sign-off's workload, SRAMs included
      - 5.301 mW
-     - 4.258 mW
+     - 4.170 mW
    * - cell area
      - 964,299 um2
-     - 915,944 um2, of which 5,804 um2 spares
-   * - placed cells
-     - 44,279
-     - 44,837, of which 397 spares
-   * - setup, slow corner (s_axil_phase)
-     - +0.365 ns
-     - +0.401 ns
+     - 915,230 um2, of which 5,804 um2 spares
+   * - setup, slow corner: s_axil_phase; between registers
+     - +0.365 ns; +0.761 ns
+     - +0.779 ns; +0.478 ns
    * - hold, fast corner, ``func`` and ``shift``
      - +0.032 ns and +0.0008 ns (mii2_rxd[1])
-     - +0.0127 ns in both (a scan path inside the block); MII inputs in
-       ``shift`` +0.043 ns
+     - +0.0145 ns in both (a ring SRAM data input inside the block); MII
+       inputs in ``shift`` +0.044 ns
    * - clk_core skew through the root gate, insertion
      - 0.569 ns, 2.620 ns
-     - 0.449 ns, 2.696 ns
+     - 0.466 ns, 2.612 ns
    * - receive clock skew, worst port; latest arrival
      - 0.364 ns; 2.336 ns at most with the free-running tree
-     - 0.340 ns (port 2); 2.170 ns
+     - 0.355 ns (port 1); 2.121 ns
+   * - clk_cfg latest arrival
+     - not recorded
+     - 2.566 ns
    * - scan chains 0 to 3 (rx_clkN), chain 4 (clk_cfg)
      - 366 flops each, 116
      - 368 each, 118 (two spare flops on each)
 
-The idle ratio is over the specification's limit in release 1.2. If your
-power budget takes the block's idle figure as a share of its full load, use
-release 1.1 until a later build meets it; in absolute terms release 1.2
-draws less in both windows.
+s_axil_phase's register now sits at the clock hub in the middle of the
+block, and its output crosses to the east edge through repeaters. Its clock
+runs about 0.5 ns ahead of the other free-running registers, and clk_cfg
+about 0.2 ns later than in run P, so the output keeps its 7.0 ns budget with
++0.779 ns of setup and +0.149 ns of hold. The timing views carry the
+output's arcs as before; nothing changes at the port for you.
 
-The hand-off views of release 1.2 are written by ``make views`` from run P's
-database (202 s), with the files and read-back of the
+The hand-off views of release 1.2 are written by ``make views`` from run W's
+database (208 s), with the files and read-back of the
 section Hand-off views below; each corner's timing model is written in a
 session of its own. Their port figures in ``func``, worst of the two
 corners, as setup / hold:
 
-.. list-table:: Worst port slack in ``func``, run P (ns)
+.. list-table:: Worst port slack in ``func``, run W (ns)
    :header-rows: 1
 
    * - Ports
      - Inputs
      - Outputs
    * - MII
-     - +18.882 / +8.626
+     - +18.879 / +8.636
      -
    * - AXI4-Stream
-     - +1.495 / +0.156
-     - +3.015 / +0.166
+     - +1.354 / +0.061
+     - +3.090 / +0.162
    * - AXI4-Lite
-     - +7.485 / +0.037
-     - +0.401 / +0.178
+     - +8.223 / +0.022
+     - +0.779 / +0.149
 
-``make stop-restart`` passed on the RTL and on run P's netlist in 45,079
+``make stop-restart`` passed on the RTL and on run W's netlist in 45,079
 traffic cycles with no frame lost.
 
 Spare cells
@@ -749,7 +751,7 @@ stages of each synchronizer are adjacent in the chain. Chains are stitched
 after placement, so their order is in the layout's netlist and not in the RTL.
 The clk_core flops are split evenly over eleven chains.
 
-.. list-table:: Scan chains, run P (release 1.2)
+.. list-table:: Scan chains, run W (release 1.2; the lengths are run P's too)
    :header-rows: 1
 
    * - Chains
@@ -1000,20 +1002,20 @@ What was not checked
 Open items
 ----------
 
-The sign-off pending list is empty, and run P passed every check of the
-sign-off command. One of the project's own checks fails on it, and some
-figures have little room:
+The sign-off pending list is empty, and run W passed every check of the
+sign-off command and every one of the project's own checks. Some figures
+have little room:
 
-* The idle to full-load power ratio is 0.2145 against the limit of 0.20
+* The idle to full-load power ratio is 0.1948 against the limit of 0.20
   (section Release 1.2). Release 1.1's ratio is 0.1850.
-* Hold in ``func`` and ``shift`` is +0.0127 ns at the fast corner, on a scan
-  path inside the block (port_read 2 to read_ctrl). The MII inputs have
-  +0.043 ns in ``shift``, counted from the register nearest the mean
-  rx_clkN arrival; a tester that drives them earlier than the SDC assumes
-  erodes it.
-* The skew of the gated clk_core tree is 0.449 ns against its limit of
-  0.6 ns, which the port budgets already include.
+* Hold in ``func`` and ``shift`` is +0.0145 ns at the fast corner, at a ring
+  SRAM data input inside the block. The MII inputs have +0.044 ns in
+  ``shift``, counted from the register nearest the mean rx_clkN arrival; a
+  tester that drives them earlier than the SDC assumes erodes it.
+* The skew of the gated clk_core tree is 0.466 ns against its limit of
+  0.6 ns, which the port budgets already include; the free-running domain's
+  is 0.485 ns, with s_axil_phase's register clocked ahead on purpose.
 
 The flow now repairs hold into clk_cfg with the fast corner's own clock
-latency, and run P has no hold cell into clk_cfg with over 0.6 ns of
+latency, and run W has no hold cell into clk_cfg with over 0.6 ns of
 fast-corner slack.

@@ -1005,6 +1005,68 @@ mW in the register's output path), the MII trees' delay chains (0.075 mW)
 and the clk_slow tree (0.074 mW); 0.051 mW less at idle gives 0.20, and
 0.068 mW gives 0.195.
 
+Second attempt: s_axil_phase at the hub
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run P's idle window put the largest part that the flow controls on one
+signal. s_axil_phase toggles in every clk_core cycle, and its register sat at
+the AXI4-Lite port on the east edge while its four loads (quarter,
+slow_enable, cfg_request_seen, cfg_enable) and its own toggle gate lay at
+the hub, a millimetre west: the clock branch to the register drew 0.063 mW
+at idle (a buf_16 long-wire repeater 0.035 mW), and the output's buffers,
+to the port and back to the hub, 0.046 mW. The second attempt keeps the
+register at the hub and sends only its output across the core, as data at
+half the clock's rate, with these flow changes (the trials behind each are
+in ``runs/release_1_2.rst``, section Second attempt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+   * - Global placement moves s_axil_phase's register to the hub with the
+       other free-running registers, and with them every gate of
+       clock_reset that feeds their data or enable and the placer's buffers
+       on their outputs
+     - moved alone, the register left its gates 500 to 1,100 um east, and
+       the placer's buffer at the port fed the hub's gates, a 2 mm round
+       trip
+   * - The register's clock leaf leads the rest of the free-running tree by
+       0.5 ns (three delay cells on the other branch), and sign-off lists it
+       under ``[[timing.offset]]``
+     - the output wire's delay is taken off the clock; the lead is bounded by
+       the free-running domain's skew target
+   * - One more delay cell behind the clk_cfg gate
+     - the output is timed against clk_cfg's mean arrival; the cell gives it
+       about 0.2 ns and runs only while clk_cfg does
+   * - A buf_16 every 450 um from the hub to the port buffer, which becomes a
+       buf_4
+     - a buf_8 every 250 um took 1.11 ns from the register's output to the
+       port, two buf_16 0.76 ns
+   * - Each setup repair times clk_cfg with the slow corner's own source
+       latency
+     - the two-corner session read s_axil_phase 1.0 ns worse than the slow
+       corner alone, and its repair strung buf_16 on the wire
+   * - The clk_core trunk takes a buf_8 every 450 um, two in place of three
+     - the trunk runs at idle; its three buffers drew 0.053 mW
+   * - The free-running root is downsized with its tree
+     - a buf_8 beside its two loads
+
+Not done: downsizing the trunk to the free-running tree's edge target, which
+made every clk_core tree 0.25 ns later in a trial of the tree stage, more
+than the gated tree's insertion target leaves.
+
+Result on run W, the release 1.2 build (``runs/release_1_2.rst``, section
+Run W): full load 3.408 mW (20.1% below run K), idle 0.664 mW, ratio
+0.1948, within the limit of 0.20 and the aim of 0.195. At idle the
+free-running trees fell from 0.115 to 0.043 mW and the trunk from 0.053 to
+0.038 mW; s_axil_phase's output path costs about what it did in run P, now
+as data. s_axil_phase signs off at +0.779 ns (output hold +0.149 ns), the
+free-running domain's skew is 0.485 ns with the register's lead, and setup
+between registers is +0.478 ns. A stage after the repair after routing
+repairs hold on the extraction at scan data pins, which run W's first
+sign-off run found 4.7 ps short at one of them.
+
 Clock trees
 ~~~~~~~~~~~
 

@@ -3,12 +3,12 @@ Release 1.2
 
 Release 1.2 implements the function of release 1.1 again, from synthesis to
 the filled GDS, with the flow changes of the plan's section Release 1.2
-implementation. Its layout is run P: ``make signoff NUM_CORES=7
-SIGNOFF_ARGS=--record`` from an empty build folder, in a worktree checked
-out at commit 4c0383e and moved to 026db92 during detailed route (026db92
-changes the spare list script and the build comparison only, so the chain's
-own checks ran at 026db92), followed by ``signoff run
-signoff/naos_ppe.toml --release``. Every figure of release 1.1 below is run
+implementation. Its layout is run W, the second
+attempt at the idle ratio (section Run W). Run P, the first 1.2 build, was
+``make signoff NUM_CORES=7 SIGNOFF_ARGS=--record`` from an empty build
+folder, in a worktree checked out at commit 4c0383e and moved to 026db92
+during detailed route, followed by ``signoff run signoff/naos_ppe.toml
+--release``; it passed sign-off and failed the idle ratio. Every figure of release 1.1 below is run
 K's (``runs/eco_release.rst``), measured with the same scripts.
 
 Runs
@@ -113,6 +113,87 @@ layout checks are the same), ``make power-ratio-final``, ``make
 power-breakdown`` and ``make clock-tree-report``. Run K's database was lost
 with the machine that held it, so figures that no record of run K holds are
 marked so.
+
+.. list-table:: Release 1.1 (run K), the first 1.2 build (run P) and release 1.2 (run W)
+   :header-rows: 1
+
+   * - Figure
+     - Run K
+     - Run P
+     - Run W
+   * - standard-cell power, full load / idle, mW (own check)
+     - 4.263 / 0.789
+     - 3.495 / 0.750
+     - 3.408 / 0.664
+   * - idle to full-load ratio (limit 0.20, aim 0.195)
+     - 0.1850
+     - 0.2145, FAIL
+     - 0.1948
+   * - power on the workload, with SRAMs (sign-off)
+     - 5.301 mW
+     - 4.258 mW
+     - 4.170 mW
+   * - cell area; without the spares (sign-off)
+     - 964,299 um2
+     - 915,944; 910,140 um2
+     - 915,230; 909,426 um2
+   * - hold cells; into clk_cfg; of those over 0.6 ns of fast slack
+     - not measured (run G: 1,112; 263; 239)
+     - 915; 9; 0
+     - 877; 31; 0
+   * - setup: s_axil_phase; between registers (sign-off)
+     - +0.365; +0.761 ns
+     - +0.401; +0.762 ns
+     - +0.779; +0.478 ns
+   * - hold, fast corner, ``func`` / ``shift`` (sign-off); MII inputs in ``shift`` (views)
+     - +0.032 / +0.0008 ns
+     - +0.0127 / +0.0127 ns; +0.043 ns
+     - +0.0145 / +0.0145 ns; +0.044 ns
+   * - clk_core through the root gate: skew, latest (own check)
+     - 0.569, 2.620 ns
+     - 0.449, 2.696 ns
+     - 0.466, 2.612 ns
+   * - free-running clk_core: skew, latest
+     - not in run K's record
+     - 0.144, 2.419 ns
+     - 0.485, 2.354 ns (s_axil_phase's register 0.5 ns ahead)
+   * - clk_cfg: skew, latest
+     - not in run K's record
+     - 0.118, 2.319 ns
+     - 0.110, 2.566 ns
+   * - rx_clk0 to rx_clk3: skew
+     - 0.364 ns at most
+     - 0.256, 0.308, 0.340, 0.195 ns
+     - 0.244, 0.355, 0.316, 0.196 ns
+   * - clock edges, typical corner (sign-off)
+     - 118 ps
+     - 117 ps
+     - 133 ps
+   * - static IR drop, VDD / VSS (sign-off)
+     - 0.038% / 0.035%
+     - 0.032% / 0.031%
+     - 0.037% / 0.031%
+   * - LVS (sign-off)
+     - 503,007 instances, 44,905 nets
+     - 517,117 instances, 45,494 nets
+     - 517,321 instances, 45,449 nets
+
+Power of run W by part, mW at the typical corner, full load / idle, from
+``make power-breakdown``, against run P: the free-running clk_core and
+clk_cfg trees 0.043 / 0.043 (run P 0.115 / 0.115); the trunk 0.038 / 0.038
+(0.053 / 0.053); repair buffers 0.150 / 0.025 (0.173 / 0.047); logic, with
+s_axil_phase's repeaters, 0.210 / 0.037 (0.189 / 0.016); hold cells 0.020 /
+0.005 (0.017 / 0.001); the clk_slow tree 0.075 / 0.075, the MII trees 0.601
+/ 0.187, registers 1.170 / 0.251 and the gated tree 1.077 / 0.004, all as in
+run P. By cause, at idle: the register at the hub took its clock branch off
+(0.072 mW with the other free-running branch's delay cells); its output
+path costs about what the old one did, now as repeaters in the logic row in
+place of repair buffers; the trunk's third buffer 0.015 mW. At full load the
+setup repair with clk_cfg's own latency spent 0.023 mW less on repair
+buffers. Run U, the same build with three trunk buffers, gave 0.1974.
+
+The table below is run P's, against run K, as recorded for the first
+attempt.
 
 .. list-table:: Release 1.1 (run K) and release 1.2 (run P)
    :header-rows: 1
@@ -298,9 +379,113 @@ mW, and three group buffers) and the register's output path 0.037 mW more;
 the delay chains of the MII trees draw 0.075 mW at idle, since they balance
 branches that keep running when the frame gates close; the clk_slow tree
 draws 0.074 mW for 92 registers. A ratio of 0.195 needs 0.068 mW less at
-idle with the same full load, and 0.20 needs 0.051 mW. No second attempt was
-built; the item stays open with this figure (plan, section Release 1.2
-implementation).
+idle with the same full load, and 0.20 needs 0.051 mW. The second attempt
+took the first of these (section Second attempt at the idle ratio).
+
+Second attempt at the idle ratio
+--------------------------------
+
+The plan's section Second attempt: s_axil_phase at the hub gives the flow
+changes. Each trial below ran the flow's stages from run P's databases or
+from a build's own, at 7 threads unless stated, and was judged at the repair
+after the trees (stage 4_2) with ``scripts/power_ratio.py --odb
+4_2_cts_repair.odb --propagated-clocks`` (placement parasitics) and with
+s_axil_phase timed in a session of one corner with the functional
+constraints. On run P that stage read idle 0.7309 mW, full load 3.4654 mW,
+ratio 0.2109 (0.2145 on the final database), and s_axil_phase +0.572 ns at
+the slow corner (+0.401 ns at sign-off) and +0.101 ns of hold at the fast
+corner (+0.178 ns at sign-off).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Change tried
+     - At the repair after the trees
+     - How it ended
+   * - Q
+     - scripts not committed (a trial on run P's databases from global
+       placement)
+     - s_axil_phase's register at the hub, clock lead 0.40 ns; the trunk
+       downsized to the edge target of the running trees
+     - the trunk made every clk_core tree 0.25 ns later (gated tree 2.796 to
+       3.219 ns at the tree stage, against 2.544 to 2.967 ns); with the trunk
+       left as it was: idle 0.7220 mW, full load 3.4564 mW, ratio 0.2089;
+       s_axil_phase +0.486 ns. The register's gates stayed 500 to 1,100 um
+       east (logic power at idle 0.058 to 0.119 mW)
+     - stopped at global route
+   * - R
+     - ba7a53f
+     - the register's gates move with it; lead 0.50 ns
+     - idle 0.7010 mW, full load 3.4353 mW, ratio 0.2041; s_axil_phase
+       +0.425 ns. The placer's buffer at the port stayed there and fed the
+       hub's gates (a 2 mm round trip, 0.09 mW at idle with its repeaters);
+       the repair session, with two corners, read s_axil_phase at -0.504 ns
+       and strung buf_16 on it
+     - stopped at global route
+   * - S
+     - eb3888d
+     - the placer's buffers move with the registers; a buf_8 every 250 um
+       to the port; setup repair with clk_cfg's slow latency
+     - idle 0.6705 mW, full load 3.4047 mW, ratio 0.1969; s_axil_phase
+       +0.141 ns (1.11 ns from the register's output to the port)
+     - stopped at global route
+   * - T
+     - ec0997c
+     - one more delay cell behind the clk_cfg gate
+     - s_axil_phase +0.386 ns, hold +0.180 ns; a trial of the repair stage
+       alone on run T's tree stage with a buf_16 every 450 um and a buf_4
+       port buffer read +0.738 ns and hold +0.089 ns
+     - stopped at global route
+   * - U
+     - efed721
+     - the buf_16 repeaters and buf_4 port buffer
+     - s_axil_phase +0.738 ns, hold +0.089 ns
+     - GDS; SIGNOFF PASS with ``--record``; idle 0.6754 mW, full load 3.4208
+       mW, ratio 0.1974 on the final database; s_axil_phase +0.756 ns;
+       hold +5.8 ps at ring_rd_en[2] of read_ctrl, under the project's bar
+       of +10 ps
+   * - V
+     - b71eb05
+     - as run U without the clk_cfg delay cell
+     - not reached
+     - stopped during global placement, to free its cores for run W
+   * - W
+     - c5354d2
+     - two trunk buffers in place of three
+     - idle 0.6535 mW, full load 3.3877 mW, ratio 0.1929; s_axil_phase
+       +0.738 ns, hold +0.089 ns
+     - the release build (section Run W)
+
+Runs S, U and W gave byte-identical databases from floorplan to detailed
+placement, and runs T and U the same tree stage; each changed only stages
+after those.
+
+Run W
+-----
+
+Run W is ``make signoff NUM_CORES=7 SIGNOFF_ARGS=--record`` from an empty
+build folder at commit c5354d2 (one comment of the tree script was reworded
+in the worktree after the build began and before the tree stage ran). Its first sign-off run failed one item: hold in both modes at the fast
+corner, -4.7 ps at the SCD pin of ring_rd_en[2] in read_ctrl, fed from
+ring_capture[48] of port_read 2, the scan path that run P passed with
++12.7 ps and that the global-route estimate reads about 0.1 ns kinder than
+the extraction. The hold stage after routing (commit 6631527) was added for
+it; its first run stopped on the database's escaped bus names, and at
+commit b142591 it put a dlygate4sd1 ahead of that pin and of
+port[0]'s SCD pin in read_ctrl (+15.4 ps before), routed the two nets again
+with no violation and no antenna fault in 335 s. ``make signoff`` at
+b142591 then went on from the repaired database: SIGNOFF PASS with
+``--record`` (29 checks), every own check passed, and ``make views`` and
+``make stop-restart`` passed; ``signoff run signoff/naos_ppe.toml --release``
+then gave SIGNOFF PASS with 30 checks, the record check included (852 s).
+
+The free-running domain's skew is 0.485 ns, of which the lead of
+s_axil_phase's register is most: it arrives at 1.869 ns and the rest of
+the domain at 2.15 to 2.354 ns (``make clock-tree-report``). Sign-off lists
+the register under ``[[timing.offset]]``; its port-register check measures
+clk_core's port registers within 0.232 ns of their mean.
 
 Hold cells, s_axil_phase and shift hold
 ---------------------------------------
@@ -355,7 +540,7 @@ without them. ``runs/layout_1_2.png`` marks them on the routed layout.
 Part times
 ----------
 
-Run P, 7 threads, on a machine of 15 cores that also ran run N's sign-off
+Run W's part times are in the README. Run P, 7 threads, on a machine of 15 cores that also ran run N's sign-off
 and checks and the landing check during its flow:
 
 .. list-table::

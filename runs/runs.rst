@@ -214,6 +214,29 @@ the final one, with the spares.
      - 915,944
      - 2518.08 x 1670.76
 
+   * - runs Q to V, trials of the second attempt (Q on scripts not committed, R to V at ba7a53f to b71eb05)
+     - stopped at global route or before, but run U: GDS, SIGNOFF PASS with
+       ``--record``, idle ratio 0.1974 (``runs/release_1_2.rst``)
+     - run U +0.594 (s_axil_phase +0.756)
+     - 0
+     - run U +0.006 in func and shift
+     - 0
+     - run U main decks clean
+     - 31,537
+     - not read
+     - 2518.08 x 1670.76
+   * - c5354d2, hold stage and later at b142591 (run W, release 1.2)
+     - GDS, full sign-off run, SIGNOFF PASS; idle ratio 0.1948; every own
+       check passed
+     - +0.478 (s_axil_phase +0.779)
+     - 0
+     - +0.0145 in func, +0.0145 in shift
+     - 0
+     - main decks clean, extra rules left out
+     - 31,537
+     - 915,230
+     - 2518.08 x 1670.76
+
 Every run held utilization at the start of placement to 52.0%, and clk_cfg
 and the receive clocks had positive slack (clk_cfg +0.45 ns, rx_clkN over
 18 ns). The worst clk_core paths of the first two runs were in the register

@@ -35,24 +35,35 @@ implementation):
 - 28 clusters of spare cells (364 gates and 33 scan flops) are placed after
   global placement and before scan stitching, for the next change in metal
   alone.
+- s_axil_phase's register sits at the clock hub beside its loads, with the
+  gates that feed the free-running registers, and its clock leaf leads the
+  rest of the free-running tree by 0.5 ns; its output crosses the core to
+  the port as data through buf_16 repeaters, and clk_cfg takes one more
+  delay cell behind its gate;
+- every setup repair times clk_cfg with the slow corner's own source
+  latency, and the clk_core trunk takes two buffers in place of three;
+- a stage after the repair after routing times the routed database's
+  extraction one mode and one corner at a time and puts a delay cell ahead
+  of each scan data pin under 25 ps of hold slack.
 
-Run P, the release 1.2 build, passed the sign-off command (**SIGNOFF
+Run W, the release 1.2 build, passed the sign-off command (**SIGNOFF
 PASS**) with `--record` (29 checks) and again with the release bars
-(`--release`, 30 checks, the record check included). One of the project's own checks fails on it: the
-ratio of idle to full-load standard-cell power is 0.2145 against the
-specification's limit of 0.20, because full-load power fell by 18% and idle
-power by 5% only (section Status). Release 1.1 (run K, ratio 0.1850) stays
-the layout to integrate until that limit is met.
+(`--release`, 30 checks, the record check included), and every one of the
+project's own checks passed on it. Its ratio of idle to full-load
+standard-cell power is 0.1948, under the specification's limit of 0.20 and
+the project's aim of 0.195, with full-load power 20.1% below release 1.1's.
+Run P, the first 1.2 build, missed that limit (0.2145); its record stays in
+`runs/release_1_2.rst`.
 
 | Release | Commit | Command, from an empty build folder | Layout | Record |
 |---|---|---|---|---|
 | 1.0 | 1a677c2 | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` | run I (run G is the first release layout) | `runs/release_run.rst`, `runs/repeatability.rst` |
 | 1.1 | a4cb178 | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record`: the 1.0 flow, then the ECO with the patches now kept in `runs/release_1_1/`, and `make signoff-eco` for the second half alone | run K (the ECO on run I) | `runs/eco_release.rst` |
-| 1.2 | 026db92 (flow scripts of 4c0383e) | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` | run P | `runs/release_1_2.rst` |
+| 1.2 | b142591 | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` | run W (stages to the repair after routing built from an empty build folder at c5354d2, the hold stage and every later step at b142591) | `runs/release_1_2.rst` |
 
-![Routed layout of run P with the spare cells marked](runs/layout_1_2.png)
+![Routed layout of run W with the spare cells marked](runs/layout_1_2.png)
 
-Routed layout of run P. Standard cells are coloured by unit, fill is not
+Routed layout of run W. Standard cells are coloured by unit, fill is not
 drawn, and the SRAMs are light grey. The white squares are the 28 clusters
 of spare cells: 397 spares and their 56 tie cells.
 
@@ -68,50 +79,48 @@ of spare cells: 397 spares and their 56 tie cells.
 
 ## Targets
 
-Every row is measured on run P, built from an empty build folder at commit
-4c0383e, whose checks ran at 026db92 (that commit changes the spare list
-script and the build comparison only). "Sign-off" is the
-`signoff` command's run on it with `signoff/naos_ppe.toml`, "own check" one
-of the project's scripts that `make signoff` runs after it, and "views" the
-timing read-back of `make views`. Release 1.1's figures, on run K, are in
-`runs/eco_release.rst`, and both are set side by side in
-`runs/release_1_2.rst`.
+Every row is measured on run W (section Building the release gives how it
+was built). "Sign-off" is the `signoff` command's run on it with
+`signoff/naos_ppe.toml`, "own check" one of the project's scripts that
+`make signoff` runs after it, and "views" the timing read-back of `make
+views`. Release 1.1's figures, on run K, are in `runs/eco_release.rst`, and
+runs K, P and W are set side by side in `runs/release_1_2.rst`.
 
-| Target | Limit | Run P | Source |
+| Target | Limit | Run W | Source |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 115 MHz, 8.695 ns | setup met: +0.401 ns worst (s_axil_phase, no delay cell in its data path), +0.762 ns between registers | sign-off, own check `hold-cells` |
+| Core clock, slow corner (1.08 V, 125 C) | 115 MHz, 8.695 ns | setup met: +0.478 ns between registers; s_axil_phase +0.779 ns, no delay cell in its data path | sign-off, own check `hold-cells` |
 | Clock uncertainty | setup 3% of each period, hold 50 ps | 0.261, 0.522 and 1.2 ns setup, 0.05 ns hold, in both modes' SDC | sign-off `sdc` |
-| Hold | 0 (the project keeps +10 ps) | +0.0127 ns in `func` and in `shift` (a scan path from port_read 2 to read_ctrl); MII inputs in `shift` +0.043 ns; fast corner | sign-off, views |
-| MII inputs | 20 ns max, 10 ns min after rx_clk | worst slack +18.882 ns setup, +8.626 ns hold in `func` | views |
-| Host streams | 3.9 ns input, 4.3 ns output delay | inputs +1.495 / +0.156 ns, outputs +3.015 / +0.166 ns (setup / hold) | views |
-| AXI4-Lite | 7.0 ns each way | inputs +7.485 / +0.037 ns, outputs +0.401 / +0.178 ns (setup / hold) | views |
-| Recovery and removal | met at every reset pin, both corners | recovery +3.858 ns, removal +0.278 ns, worst of three corners | sign-off |
-| Skew per domain | 0.6 ns (the project aims at 0.55 ns for clk_core) | 0.449 ns (clk_core through the root gate), 0.340 ns at most on the MII trees, 0.144 ns free-running clk_core, 0.118 ns clk_cfg | own check |
-| Insertion delay | 3.0 ns clk_core through the root gate, 2.7 ns elsewhere | 2.696 ns; 2.419 ns at most elsewhere | own check |
-| Clock edges, typical corner | 150 ps | 117 ps | sign-off |
-| Idle to full-load standard-cell power | 0.20 (the project aims at 0.195) | **0.2145, not met**: idle 0.750 mW, full load 3.495 mW, on the final netlist with its extraction, typical corner, SRAMs left out | own check |
-| Hold cells into clk_cfg with over 0.6 ns of fast slack | none (the project's aim) | none; 9 of the 915 hold cells go into clk_cfg | own check `hold-cells` |
+| Hold | 0 (the project keeps +10 ps) | +0.0145 ns in `func` and in `shift` (port 1's ring SRAM data input A_DIN[5]); MII inputs in `shift` +0.044 ns; fast corner | sign-off, views |
+| MII inputs | 20 ns max, 10 ns min after rx_clk | worst slack +18.879 ns setup, +8.636 ns hold in `func` | views |
+| Host streams | 3.9 ns input, 4.3 ns output delay | inputs +1.354 / +0.061 ns, outputs +3.090 / +0.162 ns (setup / hold) | views |
+| AXI4-Lite | 7.0 ns each way | inputs +8.223 / +0.022 ns, outputs +0.779 / +0.149 ns (setup / hold) | views |
+| Recovery and removal | met at every reset pin, both corners | recovery +3.443 ns, removal +0.276 ns, worst of three corners | sign-off |
+| Skew per domain | 0.6 ns (the project aims at 0.55 ns for clk_core) | 0.466 ns (clk_core through the root gate), 0.355 ns at most on the MII trees, 0.485 ns free-running clk_core with s_axil_phase's register clocked ahead on purpose, 0.110 ns clk_cfg | own check |
+| Insertion delay | 3.0 ns clk_core through the root gate, 2.7 ns elsewhere | 2.612 ns; 2.566 ns at most elsewhere (clk_cfg) | own check |
+| Clock edges, typical corner | 150 ps | 133 ps | sign-off |
+| Idle to full-load standard-cell power | 0.20 (the project aims at 0.195) | **0.1948**: idle 0.664 mW, full load 3.408 mW, on the final netlist with its extraction, typical corner, SRAMs left out | own check |
+| Hold cells into clk_cfg with over 0.6 ns of fast slack | none (the project's aim) | none; 31 of the 877 hold cells go into clk_cfg, all from inputs | own check `hold-cells` |
 | Outline | rectangle, 1.5:1, die area at most 4,340,000 um2 | 2538.24 x 1693.44 um, 1.499:1, 4,298,357 um2, as in 1.0 and 1.1 | sign-off `goals`, own check |
 | Starting utilization | 52% | 51.97%, before the spares | own check |
 | Pin sides | MII west in port order, streams and AXI4-Lite east, clock and reset north | as required, and as in 1.0 and 1.1; scan chain ends south | own check |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing above | sign-off `routing` |
 | Grid layers | Metal5, TopMetal1, TopMetal2 | Metal5 stripes over the rails and across the SRAMs, TopMetal1 straps, TopMetal2 straps as the supply pins | flow, sign-off `grid` |
-| Static IR drop | 3% per rail | VDD 0.032%, VSS 0.031% | sign-off `ir` |
-| Branch selection | one cycle | next program counter registered every cycle; loop slack +2.231 ns to the microcode address, +2.400 ns back to the PC | views |
+| Static IR drop | 3% per rail | VDD 0.037%, VSS 0.031% | sign-off `ir` |
+| Branch selection | one cycle | next program counter registered every cycle; loop slack +2.124 ns to the microcode address, +2.332 ns back to the PC | views |
 | Frame overhead | N + 4 cycles | 4 | sign-off `goals` |
 | Verdict latency | N + 8 cycles | 6 | sign-off `goals` |
-| Stop/restart test | under 50,000 core cycles, no loss | 45,079 traffic cycles on the RTL and on run P's netlist, no frame lost, each stopped port's next frame complete | `make stop-restart` |
-| Cells | about 32,000 | 31,537 logic cells (33,531 synthesized, 44,837 placed with trees, repair, ties, taps and 397 spares) | sign-off `size` |
-| Cell area | below run K's 964,299 um2 without the spares (the project's aim) | 915,944 um2, 910,140 um2 without the spares' 5,804 um2 | sign-off `placement` |
-| Full-load power | at least 10% below run K's 4.263 mW (the project's aim) | 3.495 mW, 18.0% below; 4.258 mW on sign-off's workload with the SRAMs (run K 5.301 mW) | own check, sign-off `power` |
+| Stop/restart test | under 50,000 core cycles, no loss | 45,079 traffic cycles on the RTL and on run W's netlist, no frame lost, each stopped port's next frame complete | `make stop-restart` |
+| Cells | about 32,000 | 31,537 logic cells (33,531 synthesized, 44,823 placed with trees, repair, ties, taps and 397 spares) | sign-off `size`, views |
+| Cell area | below run K's 964,299 um2 without the spares (the project's aim) | 915,230 um2, 909,426 um2 without the spares' 5,804 um2 | sign-off `placement` |
+| Full-load power | at least 10% below run K's 4.263 mW (the project's aim) | 3.408 mW, 20.1% below; 4.170 mW on sign-off's workload with the SRAMs (run K 5.301 mW) | own check, sign-off `power` |
 | DRC | no marker | the kit's main decks clean; extra rule sets not run; density not checked on the block, which carries no metal fill (section Status) | sign-off `drc` |
-| LVS | match | clean, 517,117 instances and 45,494 nets compared | sign-off `lvs` |
+| LVS | match | clean, 517,321 instances and 45,449 nets compared | sign-off `lvs` |
 | Scan | 16 chains, shift at 25 MHz | all 16 chains (8,121 flops with 33 spares, the four rx chains 368 each, longest 594) shift their pattern in exactly their length on the final database, at 40 ns | own check |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants` |
 | Equivalence to the RTL | every register, output and macro input | 8,089 register next states, 145 outputs and 3,062 SRAM inputs proved against the synthesized netlist; 8,048 of 8,051 register next states proved against the RTL, the other 3 equal in 64 random runs of 20,000 cycles | sign-off `equiv`, `rtl` |
 | Spare cells | about 1% of the logic cells | 364 gates and 33 scan flops in 28 clusters, 1.26% of the logic cells, listed in `runs/spare_cells.tsv` | own check, `make spare-list` |
-| Repeatability | the same content from two builds at one thread count | runs N and O the same at every stage, in DEF and reports, and in the final netlist, SPEF and GDS | `scripts/compare_builds.sh` |
+| Repeatability | the same content from two builds at one thread count | runs N and O (the first attempt's scripts) the same at every stage, in DEF and reports, and in the final netlist, SPEF and GDS; runs S, U and W byte-identical from floorplan to detailed placement; run W itself not repeated | `scripts/compare_builds.sh`, `sha256sum` |
 
 ## Status
 
@@ -124,34 +133,32 @@ spare cells, the hand-off views, the ECO stage for the next change, the
 integration notes, and the release chain, built and signed off from an
 empty build folder. `signoff/pending` is empty. In release 1.2:
 
-- full-load standard-cell power is 3.495 mW, 18.0% below run K's 4.263 mW,
-  and cell area 5.0% below run K's (5.6% without the spares);
-- no hold cell goes into clk_cfg with over 0.6 ns of fast-corner slack (9
-  go into clk_cfg, 239 of 263 had that slack in run G), and s_axil_phase
-  signs off at +0.401 ns with no delay cell on it;
-- hold is +12.7 ps in `func` and in `shift` at sign-off, and the MII inputs
-  have +43 ps in `shift` (run K: +0.8 ps);
-- clk_core skew through the root gate is 0.449 ns (run K 0.569 ns), its
+- the ratio of idle to full-load standard-cell power is 0.1948 (limit
+  0.20, aim 0.195; run K 0.1850, run P 0.2145): idle 0.664 mW, full load
+  3.408 mW, 20.1% below run K's 4.263 mW, and cell area 5.1% below run K's
+  (5.7% without the spares);
+- no hold cell goes into clk_cfg with over 0.6 ns of fast-corner slack (31
+  go into clk_cfg, all from inputs; 239 of 263 had that slack in run G),
+  and s_axil_phase signs off at +0.779 ns with no delay cell on it;
+- hold is +14.5 ps in `func` and in `shift` at sign-off, and the MII inputs
+  have +44 ps in `shift` (run K: +0.8 ps);
+- clk_core skew through the root gate is 0.466 ns (run K 0.569 ns), its
   cause named and removed (plan, section clk_core skew);
-- two builds gave the same content at every stage and the same final
-  netlist, SPEF and GDS (`runs/repeatability.rst`).
+- two builds of the first attempt's scripts gave the same content at every
+  stage and the same final netlist, SPEF and GDS (`runs/repeatability.rst`).
 
 Open or thin, each written down in the records:
 
-- **Idle-power ratio 0.2145, over the limit of 0.20** (aim 0.195). Idle
-  power fell by 0.039 mW to 0.750 mW: the buffer sizes reached only the MII
-  trees among the trees that run at idle, while the trunk, the free-running
-  and the clk_slow trees (0.242 mW at idle) and the registers on always-running
-  clocks (0.254 mW) did not change. 0.051 mW less at idle is needed for
-  0.20 and 0.068 mW for 0.195. The largest parts that the flow sets are the
-  free-running branch to the s_axil_phase register at its east port
-  (0.063 mW, and 0.037 mW in that register's output path), the MII trees'
-  delay chains that keep running when the frame gates close (0.075 mW) and
-  the clk_slow tree (0.074 mW). This is the first attempt; no second was
-  built (`runs/release_1_2.rst`, section Power).
-- Hold has 2.7 ps above the project's bar of +10 ps at a scan path between
-  units, which the global-route estimate reads 117 ps kinder than the
-  extraction; nothing repairs hold after routing.
+- The idle ratio meets the aim of 0.195 by 0.0002 and the limit by 0.005.
+  The free-running clk_core domain's skew is 0.485 ns, since s_axil_phase's
+  register is clocked 0.5 ns ahead of the rest of that tree; the limit is
+  0.6 ns. Between registers, setup is +0.478 ns, against +0.762 ns in run P.
+- Run W was built in one chain up to the repair after routing; its hold
+  stage and everything after it ran from that database in a second `make
+  signoff`, after the first chain's sign-off run found one scan path 4.7 ps
+  short of hold and a script fault stopped the new stage once
+  (`runs/release_1_2.rst`, section Second attempt). No build ran the final
+  commit from an empty build folder in one go, and run W was not repeated.
 - Hold-cell counts of run K itself were not measured, since its database
   was lost with the machine that held it; run G's count at global route
   stands in.
@@ -182,7 +189,7 @@ The runs that decided something are recorded under `runs/`, with
   change and of the release 1.2 plan, and the test or run that covers each
   finding.
 - `runs/`: the records of the runs that decided something,
-  `runs/spare_cells.tsv` (every spare cell of run P, written by
+  `runs/spare_cells.tsv` (every spare cell of run W, written by
   `make spare-list`), and `runs/signoff.csv`, which the sign-off command
   writes.
 
@@ -204,9 +211,10 @@ command's function checks (lock, design, bench, coverage, mutants), the
 refusal run's bad-input tests, the flow through detailed placement, the early
 sign-off run on the placed database, and the floorplan check, the placement
 checks and the hold-cell check with their bad-input tests. `make place` runs
-the flow through detailed placement alone. Its last run, on commit 026db92
-in a fresh clone with an empty HOME, passed all 13 steps in 637 s beside a
-build at 7 threads.
+the flow through detailed placement alone. Its last run, on commit 6631527
+(the hold stage before its name fix, which the check does not run) in a
+fresh clone with an empty HOME, passed all 13 steps in about 12 minutes
+beside a build at 7 threads.
 
 ## Building the release
 
@@ -217,19 +225,22 @@ build at 7 threads.
 sign-off command on it with `signoff/naos_ppe.toml`, then the project's own
 checks, the hand-off views (`make views`) and the stop/restart test (`make
 stop-restart`), one after another, and exits with the status of the
-checks: on release 1.2 it exits 1, since the idle-power check fails. The
-second line applies the release bars. Times for run P, 7 threads, on a
-machine of 15 cores that also ran run N's sign-off and checks and the
-landing check during the flow:
+checks. The second line applies the release bars. Run W was built by the
+first line from an empty build folder through the repair after routing (at
+c5354d2, the stages before the hold stage being unchanged since), and by the
+same line again at b142591 from there on, the stages before being up to
+date. Times for run W, 7 threads, on a machine of 15 cores that ran a second
+build beside it through detailed route, and the landing check during
+sign-off:
 
 | Part | Time |
 |---|---|
-| flow, synthesis to GDS | 1 h 13 min (4,368 s): synthesis 39 s, placement with spares and scan stitching 231 s, trees and their repair 747 s, global route 467 s, detailed route 2,188 s, repair after routing with the antenna repair 650 s, final database and GDS 45 s |
-| sign-off command (`--record`) | 13 min (790 s) |
-| own checks: floorplan, scan shift, four-state, clock tree, hold cells, idle power, power breakdown, spare list | 10 min (585 s; idle power 242 s, hold cells 122 s) |
-| `make views` | 202 s |
-| `make stop-restart` | 110 s |
-| sign-off command with `--release` | 14 min (832 s), beside the views and stop/restart |
+| flow, synthesis to GDS | 1 h 10 min (4,202 s): synthesis 39 s, floorplan to detailed placement with spares and scan stitching 176 s, trees and their repair 721 s, global route 636 s, detailed route 1,874 s, repair after routing with the antenna repair 366 s, hold stage 335 s, final database and GDS 55 s |
+| sign-off command (`--record`) | 15 min (886 s) |
+| own checks: floorplan, scan shift, four-state, clock tree, hold cells, idle power, power breakdown, spare list | 10 min (591 s; idle power 233 s, hold cells 124 s) |
+| `make views` | 208 s |
+| `make stop-restart` | 109 s |
+| sign-off command with `--release` | 14 min (852 s), beside the own checks, views and stop/restart |
 
 `SIGNOFF_ARGS=--record` also writes each sign-off run's main figures to
 `runs/signoff.csv`, which the command's `record` check compares later runs
