@@ -229,9 +229,9 @@ checks. The second line applies the release bars. Run W was built by the
 first line from an empty build folder through the repair after routing (at
 c5354d2, the stages before the hold stage being unchanged since), and by the
 same line again at b142591 from there on, the stages before being up to
-date. Times for run W, 7 threads, on a machine of 15 cores that ran a second
-build beside it through detailed route, and the landing check during
-sign-off:
+date. Times for run W, 7 threads, on a machine of 15 cores that ran run U
+beside it through that run's sign-off, and a landing check during the hold
+stage:
 
 | Part | Time |
 |---|---|
