@@ -211,10 +211,8 @@ command's function checks (lock, design, bench, coverage, mutants), the
 refusal run's bad-input tests, the flow through detailed placement, the early
 sign-off run on the placed database, and the floorplan check, the placement
 checks and the hold-cell check with their bad-input tests. `make place` runs
-the flow through detailed placement alone. Its last run, on commit 6631527
-(the hold stage before its name fix, which the check does not run) in a
-fresh clone with an empty HOME, passed all 13 steps in about 12 minutes
-beside a build at 7 threads.
+the flow through detailed placement alone. Its last run, on commit 2f09da0 in a
+fresh clone with an empty HOME, passed all 13 steps in 761 s.
 
 ## Building the release
 
