@@ -349,6 +349,7 @@ VIEWS_INPUTS := $(addprefix $(FLOW_DIR)/,final.odb final.gds views.sh stream.sh)
 VIEWS_REPORT := $(VIEWS_DIR)/views_report.txt
 VIEWS_ENV = . $(FLOW_DIR)/views.sh; . $(FLOW_DIR)/stream.sh; export VIEWS_DIR=$(VIEWS_DIR) VIEWS_REPORT=$(1);
 VIEWS_OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+VIEWS_OPENROAD_PY := openroad -python -no_init -no_splash -exit -threads 1
 VIEWS_STA := sta -no_init -no_splash -exit -threads $(NUM_CORES)
 VIEWS_QUIET := { grep -v '^\[INFO\|^\[WARNING ORD-2011\]' || true; }
 
@@ -376,6 +377,9 @@ views:
 	@echo "=== views: abstract, netlists and parasitics"
 	@$(call VIEWS_ENV,$(VIEWS_REPORT)) $(VIEWS_OPENROAD) scripts/views/write_views.tcl 2>&1 \
 	  | tee $(VIEWS_DIR)/logs/write_views.log | $(VIEWS_QUIET)
+	@echo "=== views: antenna values of the abstract's signal pins"
+	@$(call VIEWS_ENV,$(VIEWS_REPORT)) $(VIEWS_OPENROAD_PY) scripts/views/lef_antenna.py 2>&1 \
+	  | tee $(VIEWS_DIR)/logs/lef_antenna.log | $(VIEWS_QUIET)
 	@echo "=== views: func and shift constraints, side by side on one thread each"
 	@for mode in func shift; do \
 	  ( $(call VIEWS_ENV,$(VIEWS_REPORT)) VIEWS_MODE=$$mode \
@@ -397,6 +401,8 @@ views:
 	  $(VIEWS_REPORT) 2>&1 | tee $(VIEWS_DIR)/logs/read_gds.log
 	@$(call VIEWS_ENV,$(VIEWS_REPORT)) $(VIEWS_OPENROAD) scripts/views/read_physical.tcl 2>&1 \
 	  | tee $(VIEWS_DIR)/logs/read_physical.log | $(VIEWS_QUIET)
+	@$(call VIEWS_ENV,$(VIEWS_REPORT)) $(VIEWS_OPENROAD_PY) scripts/views/read_antenna.py 2>&1 \
+	  | tee $(VIEWS_DIR)/logs/read_antenna.log | $(VIEWS_QUIET)
 	@for mode in func shift; do \
 	  for corner in slow fast; do \
 	    $(call VIEWS_ENV,$(VIEWS_REPORT)) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
@@ -404,7 +410,8 @@ views:
 	  done; \
 	done
 	@for section in '^GDS naos_ppe.gds: copy' '^GDS naos_ppe.gds: top' '^SPEF slow' '^SPEF fast' '^SDC func' \
-	  '^SDC shift' '^Power netlist' '^Abstract' '^Liberty naos_ppe_slow' '^Liberty naos_ppe_fast' \
+	  '^SDC shift' '^Power netlist' '^Abstract' '^Antenna values' '^Antenna read-back' \
+	  '^Liberty naos_ppe_slow' '^Liberty naos_ppe_fast' \
 	  '^Timing func slow' '^Timing func fast' '^Timing shift slow' '^Timing shift fast'; do \
 	  grep -q "$$section" $(VIEWS_REPORT) || { echo "FAIL: the report has no line '$$section'"; exit 1; }; \
 	done
@@ -425,16 +432,18 @@ views-selftest:
 	@mkdir -p $(VIEWS_FAULTS)
 	@lef=$(VIEWS_DIR)/naos_ppe.lef; head -c $$(( $$(stat -c %s $$lef) / 2 )) $$lef > $(VIEWS_FAULTS)/truncated.lef
 	@sed '/^  PIN scan_en$$/,/^  END scan_en$$/d' $(VIEWS_DIR)/naos_ppe.lef > $(VIEWS_FAULTS)/missing_pin.lef
+	@grep -v '^    ANTENNA' $(VIEWS_DIR)/naos_ppe.lef > $(VIEWS_FAULTS)/no_antenna.lef
 	@sed 's/\bscan_en\b/scan_enable/g' $(VIEWS_DIR)/naos_ppe.v > $(VIEWS_FAULTS)/renamed_port.v
 	@awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; done = 1 }' \
 	  $(VIEWS_DIR)/naos_ppe_slow.spef > $(VIEWS_FAULTS)/missing_net.spef
 	@{ cat $(VIEWS_DIR)/naos_ppe_func.sdc; echo 'source /opt/signoff/sdc.tcl'; } > $(VIEWS_FAULTS)/sourcing.sdc
 	@{ cat $(VIEWS_DIR)/naos_ppe_func.sdc; echo 'set_load $$scan_load [get_ports {scan_out[0]}]'; } \
 	  > $(VIEWS_FAULTS)/variable.sdc
-	@for fault in truncated_lef missing_pin renamed_port missing_net sourcing_sdc variable_sdc; do \
+	@for fault in truncated_lef missing_pin no_antenna renamed_port missing_net sourcing_sdc variable_sdc; do \
 	  case $$fault in \
 	    truncated_lef) setting=VIEWS_LEF=$(VIEWS_FAULTS)/truncated.lef; read="$(VIEWS_OPENROAD) $(VIEWS_PHYSICAL)";; \
 	    missing_pin) setting=VIEWS_LEF=$(VIEWS_FAULTS)/missing_pin.lef; read="$(VIEWS_OPENROAD) $(VIEWS_PHYSICAL)";; \
+	    no_antenna) setting=VIEWS_LEF=$(VIEWS_FAULTS)/no_antenna.lef; read="$(VIEWS_OPENROAD_PY) scripts/views/read_antenna.py";; \
 	    renamed_port) setting=VIEWS_NETLIST=$(VIEWS_FAULTS)/renamed_port.v; read="$(VIEWS_STA) $(VIEWS_TIMING)";; \
 	    missing_net) setting=VIEWS_SPEF=$(VIEWS_FAULTS)/missing_net.spef; read="$(VIEWS_STA) $(VIEWS_TIMING)";; \
 	    sourcing_sdc) setting=VIEWS_SDC=$(VIEWS_FAULTS)/sourcing.sdc; read="$(VIEWS_STA) $(VIEWS_TIMING)";; \

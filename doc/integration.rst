@@ -867,7 +867,7 @@ Hand-off views
 database:
 
 * the GDS of the block
-* an abstract LEF
+* an abstract LEF, with antenna values on its signal pins (below)
 * Liberty models at the slow and the fast corner, in ``func``
 * Verilog netlists with and without supply pins
 * a SPEF for each extraction corner
@@ -883,6 +883,34 @@ uses a variable. On run G it took 467 s, and every net of the netlist was
 annotated in each corner. The SDCs are written by
 ``scripts/views/write_sdc.tcl`` with literal numbers, from the constraints
 that the flow and sign-off read.
+
+Antenna values in the abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+OpenROAD's ``write_abstract_lef`` writes no antenna values, and a top's
+antenna check then finds no gate behind the block's inputs and no diffusion
+behind its outputs, so that a long top-level wire into the block passes
+unchecked. ``scripts/views/lef_antenna.py`` therefore adds to each signal pin
+of the abstract, from the final database:
+
+* ``ANTENNAGATEAREA`` (model ``OXIDE1``), the gate area of the cells on the
+  pin's net inside the block: on an input, its port buffer;
+* ``ANTENNADIFFAREA``, the diffusion area on that net: on an output, its
+  driver, and any antenna diode;
+* ``ANTENNAPARTIALMETALAREA`` per layer, the block's own metal on that net,
+  its pin shape included.
+
+Gate and diffusion areas are given on the layer of the pin's shape, as the
+kit's SRAM abstracts give theirs. The areas are the kit's LEF values of the
+cells on the net. ``scripts/views/read_antenna.py`` reads the abstract back
+into an empty OpenROAD database with the kit's technology LEF and fails if a
+signal input has no gate area or a signal output no diffusion area;
+``make views-selftest`` shows that it fails on the abstract with its antenna
+lines removed. The block's own nets are repaired for antennas in the flow's
+repair after routing; the values above serve the top's check of the wires
+that it adds. No diode is placed at the
+block's inputs: a top wire long enough to break the ratio against a port
+buffer's gate needs a diode at the top, beside the pin.
 
 Liberty model
 ~~~~~~~~~~~~~
