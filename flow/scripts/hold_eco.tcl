@@ -6,11 +6,15 @@
 # and one mode a session on the extraction that the repair after routing wrote, and puts a delay
 # cell ahead of every scan data pin whose hold slack is under the margin. Scan data inputs move
 # only at the shift rate, so the cell costs no functional setup. An endpoint of another kind under
-# the margin stops the stage, since a delay cell there would need its setup path checked.
+# the margin gets a delay cell too if its setup slack at the slow corner, timed the same way in
+# each mode, leaves the room below for the cell's delay (about 0.2 to 0.35 ns at the slow corner
+# with one register as its load); otherwise the stage stops. Run Y met such an endpoint, the
+# D pin of reg_wdata[0] in axil_slave at +20 ps, behind an AXI4-Lite input.
 
 source [file join [file dirname [info script]] load.tcl]
 
 set margin 0.025
+set setup_room [expr {[info exists ::env(HOLD_ECO_SETUP_ROOM)] ? $::env(HOLD_ECO_SETUP_ROOM) : 1.0}]
 set delay_master sg13g2_dlygate4sd1_1
 set stage 5_3_reroute
 set spef $flow_dir/reports/${stage}_check.spef
@@ -40,6 +44,35 @@ if {[info exists ::env(HOLD_ECO_MODE)]} {
   exit
 }
 
+# Time setup at the listed pins, in a session of its own for one mode at the slow corner
+if {[info exists ::env(HOLD_ECO_SETUP_MODE)]} {
+  set mode $::env(HOLD_ECO_SETUP_MODE)
+  define_corners slow
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  read_db $flow_dir/$stage.odb
+  set ::clock_tree_built 1
+  read_sdc constraints/naos_ppe_$mode.sdc
+  read_spef $spef
+  set stream [open $flow_dir/reports/hold_eco_pins.txt]
+  set pins [split [string trim [read $stream]] \n]
+  close $stream
+  set stream [open $flow_dir/reports/hold_eco_setup_$mode.txt w]
+  foreach pin $pins {
+    set paths [find_timing_paths -path_delay max -to [get_pins $pin]]
+    if {[llength $paths]} {
+      set slack [format %.4f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+    } else {
+      set slack none
+    }
+    puts $stream "$pin\t$slack"
+    puts "$mode: $pin setup slack $slack ns at the slow corner"
+  }
+  close $stream
+  exit
+}
+
 if {![file exists $spef]} {
   error "$spef is missing: the repair after routing writes it"
 }
@@ -65,19 +98,44 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# Endpoints other than scan data pins need setup room for the delay cell in both modes
+set others [lsort [lsearch -all -inline -not -regexp [dict keys $endpoints] {/SCD$}]]
+if {[llength $others]} {
+  set stream [open $flow_dir/reports/hold_eco_pins.txt w]
+  puts $stream [join $others \n]
+  close $stream
+  foreach mode {func shift} {
+    exec env HOLD_ECO_SETUP_MODE=$mode openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
+      [info script] >@ stdout 2>@ stderr
+    set stream [open $flow_dir/reports/hold_eco_setup_$mode.txt]
+    foreach line [split [string trim [read $stream]] \n] {
+      lassign [split $line \t] pin slack
+      if {$slack eq "none" || $slack < $setup_room} {
+        error "$pin has [format %.4f [dict get $endpoints $pin]] ns of hold slack and $slack ns of\
+          setup slack in $mode at the slow corner, under the $setup_room ns that a delay cell needs"
+      }
+    }
+    close $stream
+  }
+}
+
 set pins {}
 dict for {name slack} $endpoints {
-  if {![regexp {^(.*)/SCD$} $name -> cell]} {
-    error "$name has [format %.4f $slack] ns of hold slack and is not a scan data pin"
+  if {![regexp {^(.*)/([^/]+)$} $name -> cell pin_name]} {
+    error "no pin in the endpoint name $name"
   }
   # The database keeps the brackets of bus names escaped
   set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
   if {$inst eq "NULL"} {
     error "no cell $cell in the database"
   }
-  lappend pins [$inst findITerm SCD]
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "no pin $pin_name on $cell"
+  }
+  lappend pins $iterm
 }
-puts "Scan data pins under $margin ns of hold slack: [llength $pins]"
+puts "Pins under $margin ns of hold slack: [llength $pins], [llength $others] of them not scan data pins"
 
 if {[llength $pins]} {
   remove_fillers
@@ -93,7 +151,7 @@ if {[llength $pins]} {
     set output [add_driver_cell $name $delay_master [location_um $inst] $net [list $iterm]]
     dict set touched [$output getName] $output
     lappend added $name
-    puts "[$inst getName]/SCD: $delay_master $name ahead of it"
+    puts "[$inst getName]/[[$iterm getMTerm] getName]: $delay_master $name ahead of it"
   }
 
   # Legalize the new cells alone
