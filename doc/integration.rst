@@ -10,7 +10,8 @@ the scan chain ends are on the south edge. The supply is taken from TopMetal2
 straps across the whole core.
 
 This guide describes release 1.2. Its function is that of release 1.1, and
-its layout is run W, a new implementation from synthesis to the filled GDS
+its layout is run W (built again in one chain as run Z, with the same
+netlist, SPEF and GDS), a new implementation from synthesis to the filled GDS
 with smaller clock buffers, a hold repair that no longer places cells that
 only a two-corner view needs, s_axil_phase's register at the clock hub, and
 spare cells for the next change in metal alone. The section Release 1.2 below gives what changed for you. Pins, pin
@@ -74,8 +75,8 @@ about 0.2 ns later than in run P, so the output keeps its 7.0 ns budget with
 +0.779 ns of setup and +0.149 ns of hold. The timing views carry the
 output's arcs as before; nothing changes at the port for you.
 
-The hand-off views of release 1.2 are written by ``make views`` from run W's
-database (208 s), with the files and read-back of the
+The hand-off views of release 1.2 are written by ``make views`` from run Z's
+database (219 s; its layout is run W's), with the files and read-back of the
 section Hand-off views below; each corner's timing model is written in a
 session of its own. Their port figures in ``func``, worst of the two
 corners, as setup / hold:
@@ -901,7 +902,9 @@ of the abstract, from the final database:
   its pin shape included.
 
 Gate and diffusion areas are given on the layer of the pin's shape, as the
-kit's SRAM abstracts give theirs. The areas are the kit's LEF values of the
+kit's SRAM abstracts give theirs. On run Z, the release 1.2 build, all 123
+signal inputs carry a gate area (0.109 to 0.725 um2) and all 161 signal
+outputs a diffusion area (0.299 to 1.414 um2); no port net has a diode. The areas are the kit's LEF values of the
 cells on the net. ``scripts/views/read_antenna.py`` reads the abstract back
 into an empty OpenROAD database with the kit's technology LEF and fails if a
 signal input has no gate area or a signal output no diffusion area;

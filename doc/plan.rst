@@ -1064,8 +1064,15 @@ free-running trees fell from 0.115 to 0.043 mW and the trunk from 0.053 to
 as data. s_axil_phase signs off at +0.779 ns (output hold +0.149 ns), the
 free-running domain's skew is 0.485 ns with the register's lead, and setup
 between registers is +0.478 ns. A stage after the repair after routing
-repairs hold on the extraction at scan data pins, which run W's first
-sign-off run found 4.7 ps short at one of them.
+repairs hold on the extraction: a delay cell goes ahead of every endpoint
+under 25 ps of fast-corner hold slack, timed one mode and one corner a
+session as sign-off times it. Scan data pins take it unconditionally, since
+they move only at the shift rate; any other endpoint takes it only with at
+least 1.0 ns of slow-corner setup slack in both modes (a dlygate4sd1 adds
+0.2 to 0.35 ns there), and the stage stops on one with less. Run W's first
+sign-off run found a scan data pin 4.7 ps short, and run Y's hold stage met
+the D pin of reg_wdata[0] in axil_slave at +20 ps, behind an AXI4-Lite
+input with 9.19 ns of setup slack.
 
 Clock trees
 ~~~~~~~~~~~

@@ -4,7 +4,9 @@ Release 1.2
 Release 1.2 implements the function of release 1.1 again, from synthesis to
 the filled GDS, with the flow changes of the plan's section Release 1.2
 implementation. Its layout is run W, the second
-attempt at the idle ratio (section Run W). Run P, the first 1.2 build, was
+attempt at the idle ratio (section Run W), built again in one chain from an
+empty build folder at the final commit as run Z (section One chain at the
+final commit). Run P, the first 1.2 build, was
 ``make signoff NUM_CORES=7 SIGNOFF_ARGS=--record`` from an empty build
 folder, in a worktree checked out at commit 4c0383e and moved to 026db92
 during detailed route, followed by ``signoff run signoff/naos_ppe.toml
@@ -487,6 +489,82 @@ the domain at 2.15 to 2.354 ns (``make clock-tree-report``). Sign-off lists
 the register under ``[[timing.offset]]``; its port-register check measures
 clk_core's port registers within 0.232 ns of their mean.
 
+One chain at the final commit: runs X, Y and Z
+----------------------------------------------
+
+Run W was built in two parts. Three builds then ran ``make signoff
+NUM_CORES=7 SIGNOFF_ARGS=--record`` from an empty build folder in a fresh
+clone, two at a time on the machine of 15 cores:
+
+* Run X, at commit ecffb79 (the scripts of run W): its flow gave run W's
+  content at every stage and run W's final netlist, SPEF and GDS byte for
+  byte (``runs/repeatability.rst``, section Release 1.2: the second
+  attempt's scripts). Its ``make`` was stopped once the GDS was written,
+  since its sign-off would have read run W's layout again.
+* Run Y, at commit 0a4a81c (the same flow scripts; the abstract now carries
+  antenna values): its repair after the trees mirrored the other of two
+  cells with tied wire lengths (the same section), so its layout parted
+  from run W's there. Its hold stage then stopped by its own rule: the D
+  pin of reg_wdata[0] in axil_slave, behind an AXI4-Lite input, had +20.0
+  ps of fast-corner hold slack in both modes, under the stage's 25 ps, and
+  was not a scan data pin; the scan data pin of ring_rd_en[2] in read_ctrl
+  had +5.8 ps. Commit 6900be8 lets the stage put the delay cell on such an
+  endpoint when its slow-corner setup slack is 1.0 ns or more in both modes
+  (9.19 ns here), and stop otherwise; with 100 ns asked for, it stopped on
+  run Y's database. ``make signoff`` at 6900be8 then went on from run Y's
+  repair after routing: two delay cells, routed with no violation, then
+  SIGNOFF PASS with ``--record`` (29 checks), every own check passing, and
+  ``make views`` and ``make stop-restart`` passing.
+* Run Z, at commit 6900be8, is the release build: its flow gave run W's content at every stage
+  and run W's final netlist, SPEF and GDS byte for byte; SIGNOFF PASS with
+  ``--record`` (29 checks), which left ``runs/signoff.csv`` exactly as run W
+  had written it; every own check passed with run W's figures,
+  ``make views`` passed (the abstract's antenna values on all 123 signal
+  inputs and 161 signal outputs) and so did ``make stop-restart``, and
+  ``make signoff`` exited with status 0; ``signoff run
+  signoff/naos_ppe.toml --release`` then gave SIGNOFF PASS with 30 checks,
+  the record check included (811 s). ``make spare-list`` left
+  ``runs/spare_cells.tsv`` as run W had written it.
+
+Run Y's layout, the flow's other outcome from the same scripts, against run
+W's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run W (and X, Z)
+     - Run Y
+   * - hold, fast corner, ``func`` / ``shift`` (sign-off)
+     - +0.0145 / +0.0145 ns
+     - +0.0237 / +0.0237 ns
+   * - setup between registers (sign-off)
+     - +0.478 ns
+     - +0.442 ns
+   * - idle / full load, standard cells, typical (own check)
+     - 0.664 / 3.408 mW, ratio 0.1948
+     - 0.658 / 3.403 mW, ratio 0.1935
+   * - workload power with the SRAMs (sign-off)
+     - 4.170 mW
+     - 4.164 mW
+   * - cell area with the spares (sign-off)
+     - 915,231 um2
+     - 915,728 um2
+   * - hold cells, into clk_cfg, with over 0.6 ns of slack into clk_cfg
+     - 877, 31, 0
+     - 886, 31, 0
+   * - s_axil_phase, slow corner (own check's session)
+     - +0.729 ns, no delay cell in its data path
+     - +0.741 ns, no delay cell in its data path
+   * - skew: clk_core through the root gate, free-running clk_core,
+       clk_cfg, receive clocks at most (own check)
+     - 0.466, 0.485, 0.110, 0.355 ns
+     - 0.442, 0.481, 0.125, 0.356 ns
+
+So two mirror choices in one delay chain moved the routed layout's hold by
+9 ps and its idle ratio by 0.0013, and each outcome meets every limit; the
+idle aim of 0.195 is met by 0.0002 in one and by 0.0015 in the other.
+
 Hold cells, s_axil_phase and shift hold
 ---------------------------------------
 
@@ -540,7 +618,7 @@ without them. ``runs/layout_1_2.png`` marks them on the routed layout.
 Part times
 ----------
 
-Run W's part times are in the README. Run P, 7 threads, on a machine of 15 cores that also ran run N's sign-off
+Run Z's part times are in the README. Run P, 7 threads, on a machine of 15 cores that also ran run N's sign-off
 and checks and the landing check during its flow:
 
 .. list-table::

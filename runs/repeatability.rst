@@ -189,3 +189,85 @@ um. The next cause is therefore in that loop: where it stops is not set by
 the database's content alone, since the inputs, the thread count and the
 messages before it were the same. Which run-time state sets it (thread
 timing or memory order) was not isolated.
+
+Release 1.2: the second attempt's scripts
+-----------------------------------------
+
+Run W, the layout of the second attempt, was built in two parts (the stages
+before the hold stage at commit c5354d2, the rest at b142591;
+``runs/release_1_2.rst``, section Run W). Three more builds ran from empty
+build folders in fresh clones, each ``make signoff NUM_CORES=7
+SIGNOFF_ARGS=--record``, two at a time on one machine of 15 cores: run X at
+commit ecffb79, run Y at commit 0a4a81c and run Z at commit 6900be8. The
+flow scripts of every stage are the same in b142591, ecffb79 and 0a4a81c
+(0a4a81c changes only the hand-off views); 6900be8 changes the hold stage
+for endpoints other than scan data pins, which run W's database does not
+have under the stage's margin. ``scripts/compare_builds.sh`` compared each
+with run W.
+
+.. list-table:: Runs X and Z, each against run W
+   :header-rows: 1
+
+   * - Stage or file
+     - Bytes
+     - Content
+   * - floorplan to detailed placement (2_1 to 3_5)
+     - same
+     - same DEF
+   * - trees and their repair (4_1, 4_2)
+     - same
+     - same DEF
+   * - global route (5_1), detailed route (5_2), repair after it (5_3),
+       hold stage (5_4), final database
+     - differ
+     - same DEF
+   * - final netlist, SPEF, GDS
+     - same
+     -
+   * - every file of ``reports/``
+     - same
+     -
+
+Runs X and Z therefore repeat run W's content at every stage and its final
+files byte for byte; run Z's sign-off record equals run W's. As in runs N and O, the global-route database differs as
+bytes; here the difference is carried in the bytes of every later database
+without reaching their DEF.
+
+Run Y parted from both at the repair after the trees (4_2): its database
+differs from run W's in the orientation of two cells,
+``g_port[0].u_port_read/delaybuf_43_tree_gated`` and ``delaybuf_44``, the
+last two cells of a balancing delay chain in port_read 0, which run W has as
+FS and S and run Y as S and FS, in the same places. Timing and every report
+of the stage were the same. From the same input, the stage's outcome is one
+of two:
+
+* Three runs of the stage from run W's tree database (4_1), 7 threads, on
+  the loaded machine, gave run Y's database twice and run W's once.
+* Three more, with the database written just ahead of
+  ``optimize_mirroring``, gave the same database before that command each
+  time, and run W's after it each time. Both cells are MX there.
+* The two nets of the chain around delaybuf_43 (its input and its output)
+  have the same half-perimeter, 32.698 um. ``optimize_mirroring`` sorts the
+  nets by half-perimeter and walks their cells in that order, mirroring a
+  cell whose mirror does not lengthen its nets; whichever of the two cells
+  comes first is mirrored, and the other then stays. The command builds
+  that list from a hash table keyed by the nets' addresses and sorts it
+  with an unstable sort (``OptimizeMirroring::run`` in the detailed
+  placer's public source; the installed build's source was not read), so
+  nets of equal length come in an order set by where they lie in memory.
+* In the tree repair stage that placement in memory follows the session's
+  history: ``repair_timing`` adds nets after threads have allocated and
+  freed memory. In a fresh session of one thread that reads a database and
+  runs ``optimize_mirroring`` at once, six runs (three with address-space
+  randomization, three without) gave one result, on run W's database with
+  every cell's mirror reversed (32,210 cells mirrored back).
+
+The next cause of difference is therefore the tie order of
+``optimize_mirroring`` in a session whose memory history depends on thread
+timing. Detailed placement (3_5), the other stage that runs the command,
+starts from a database read at once and has repeated in every build. Not
+done in release 1.2, since it changes the layout: run the tree repair
+stage's ``optimize_mirroring`` in a session of its own that reads the
+written database (``exec openroad`` with one thread, as the repair after
+routing does for its extraction check), and show with two builds that the
+flow then repeats.

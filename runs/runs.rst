@@ -15,7 +15,7 @@ stage's run on run F's routed database in ``repair_stage.rst``. Run I, a
 rebuild of release 1.0 from a fresh clone, is described in
 ``repeatability.rst``, and runs J and K, the release 1.1 ECO on run G and on
 run I, in ``eco_release.rst``; their cell counts are those of the patched
-synthesis, and the stage that they reached is the ECO's. Runs L to P, the
+synthesis, and the stage that they reached is the ECO's. Runs L to Z, the
 release 1.2 builds, are described in ``release_1_2.rst``; their cell area is
 the final one, with the spares.
 
@@ -232,6 +232,40 @@ the final one, with the spares.
      - 0
      - +0.0145 in func, +0.0145 in shift
      - 0
+     - main decks clean, extra rules left out
+     - 31,537
+     - 915,230
+     - 2518.08 x 1670.76
+   * - ecffb79 (run X, repeat of run W)
+     - GDS, stopped before sign-off; the same content as run W at every
+       stage and the same final netlist, SPEF and GDS
+     - as run W
+     - as run W
+     - as run W
+     - as run W
+     - not run
+     - 31,537
+     - as run W
+     - 2518.08 x 1670.76
+   * - 0a4a81c, hold stage and later at 6900be8 (run Y)
+     - GDS, full sign-off run, SIGNOFF PASS; idle ratio 0.1935; every own
+       check passed; parted from run W at the repair after the trees
+     - +0.442 between registers
+     - 0
+     - +0.0237 in func, +0.0237 in shift
+     - 0
+     - main decks clean, extra rules left out
+     - 31,537
+     - 915,728
+     - 2518.08 x 1670.76
+   * - 6900be8 (run Z, release 1.2, one chain from an empty build folder)
+     - GDS, full sign-off run, SIGNOFF PASS with ``--record`` and
+       ``--release``; the same content as run W at every stage and the same
+       final netlist, SPEF and GDS
+     - as run W
+     - as run W
+     - as run W
+     - as run W
      - main decks clean, extra rules left out
      - 31,537
      - 915,230

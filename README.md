@@ -44,12 +44,17 @@ implementation):
   latency, and the clk_core trunk takes two buffers in place of three;
 - a stage after the repair after routing times the routed database's
   extraction one mode and one corner at a time and puts a delay cell ahead
-  of each scan data pin under 25 ps of hold slack.
+  of each scan data pin under 25 ps of hold slack, and ahead of any other
+  such endpoint whose slow-corner setup slack is 1.0 ns or more (it stops
+  on one with less).
 
-Run W, the release 1.2 build, passed the sign-off command (**SIGNOFF
-PASS**) with `--record` (29 checks) and again with the release bars
-(`--release`, 30 checks, the record check included), and every one of the
-project's own checks passed on it. Its ratio of idle to full-load
+Run Z, the release 1.2 build, is one `make signoff` from an empty build
+folder in a fresh clone at commit 6900be8. Its layout is that of run W, the
+second attempt's build: the same content at every stage and the same final
+netlist, SPEF and GDS, byte for byte. Run Z passed the sign-off command
+(**SIGNOFF PASS**) with `--record` (29 checks) and again with the release
+bars (`--release`, 30 checks, the record check included), and every one of
+the project's own checks passed on it. Its ratio of idle to full-load
 standard-cell power is 0.1948, under the specification's limit of 0.20 and
 the project's aim of 0.195, with full-load power 20.1% below release 1.1's.
 Run P, the first 1.2 build, missed that limit (0.2145); its record stays in
@@ -59,11 +64,11 @@ Run P, the first 1.2 build, missed that limit (0.2145); its record stays in
 |---|---|---|---|---|
 | 1.0 | 1a677c2 | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` | run I (run G is the first release layout) | `runs/release_run.rst`, `runs/repeatability.rst` |
 | 1.1 | a4cb178 | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record`: the 1.0 flow, then the ECO with the patches now kept in `runs/release_1_1/`, and `make signoff-eco` for the second half alone | run K (the ECO on run I) | `runs/eco_release.rst` |
-| 1.2 | b142591 | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` | run W (stages to the repair after routing built from an empty build folder at c5354d2, the hold stage and every later step at b142591) | `runs/release_1_2.rst` |
+| 1.2 | 6900be8 | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` | run Z, in one chain from an empty build folder; the same layout as run W | `runs/release_1_2.rst` |
 
 ![Routed layout of run W with the spare cells marked](runs/layout_1_2.png)
 
-Routed layout of run W. Standard cells are coloured by unit, fill is not
+Routed layout of run W, which run Z repeats byte for byte. Standard cells are coloured by unit, fill is not
 drawn, and the SRAMs are light grey. The white squares are the 28 clusters
 of spare cells: 397 spares and their 56 tie cells.
 
@@ -79,8 +84,9 @@ of spare cells: 397 spares and their 56 tie cells.
 
 ## Targets
 
-Every row is measured on run W (section Building the release gives how it
-was built). "Sign-off" is the `signoff` command's run on it with
+Every row is measured on run W, whose final netlist, SPEF and GDS run Z,
+the one-chain release build, repeats byte for byte, and whose sign-off
+figures run Z's sign-off record repeats (section Building the release). "Sign-off" is the `signoff` command's run on it with
 `signoff/naos_ppe.toml`, "own check" one of the project's scripts that
 `make signoff` runs after it, and "views" the timing read-back of `make
 views`. Release 1.1's figures, on run K, are in `runs/eco_release.rst`, and
@@ -120,7 +126,7 @@ runs K, P and W are set side by side in `runs/release_1_2.rst`.
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants` |
 | Equivalence to the RTL | every register, output and macro input | 8,089 register next states, 145 outputs and 3,062 SRAM inputs proved against the synthesized netlist; 8,048 of 8,051 register next states proved against the RTL, the other 3 equal in 64 random runs of 20,000 cycles | sign-off `equiv`, `rtl` |
 | Spare cells | about 1% of the logic cells | 364 gates and 33 scan flops in 28 clusters, 1.26% of the logic cells, listed in `runs/spare_cells.tsv` | own check, `make spare-list` |
-| Repeatability | the same content from two builds at one thread count | runs N and O (the first attempt's scripts) the same at every stage, in DEF and reports, and in the final netlist, SPEF and GDS; runs S, U and W byte-identical from floorplan to detailed placement; run W itself not repeated | `scripts/compare_builds.sh`, `sha256sum` |
+| Repeatability | the same content from two builds at one thread count | runs N and O (the first attempt's scripts) the same at every stage, in DEF and reports, and in the final netlist, SPEF and GDS; runs W, X and Z (the second attempt's scripts) the same content at every stage, and the same final netlist, SPEF and GDS; run Y, of the same scripts, parted from them at the repair after the trees, where OpenROAD's mirroring step breaks a tie in an order set by memory addresses (section Status) | `scripts/compare_builds.sh`, `sha256sum` |
 
 ## Status
 
@@ -144,8 +150,9 @@ empty build folder. `signoff/pending` is empty. In release 1.2:
   have +44 ps in `shift` (run K: +0.8 ps);
 - clk_core skew through the root gate is 0.466 ns (run K 0.569 ns), its
   cause named and removed (plan, section clk_core skew);
-- two builds of the first attempt's scripts gave the same content at every
-  stage and the same final netlist, SPEF and GDS (`runs/repeatability.rst`).
+- two builds of the first attempt's scripts, and three of the second's
+  (runs W, X and Z), gave the same content at every stage and the same
+  final netlist, SPEF and GDS (`runs/repeatability.rst`).
 
 Open or thin, each written down in the records:
 
@@ -153,12 +160,17 @@ Open or thin, each written down in the records:
   The free-running clk_core domain's skew is 0.485 ns, since s_axil_phase's
   register is clocked 0.5 ns ahead of the rest of that tree; the limit is
   0.6 ns. Between registers, setup is +0.478 ns, against +0.762 ns in run P.
-- Run W was built in one chain up to the repair after routing; its hold
-  stage and everything after it ran from that database in a second `make
-  signoff`, after the first chain's sign-off run found one scan path 4.7 ps
-  short of hold and a script fault stopped the new stage once
-  (`runs/release_1_2.rst`, section Second attempt). No build ran the final
-  commit from an empty build folder in one go, and run W was not repeated.
+- The flow does not always repeat. Run Y, a fourth build of the same
+  scripts, took the other of two outcomes of the repair after the trees:
+  its `optimize_mirroring` mirrored the other of two delay cells whose nets
+  have the same length, since the command orders such nets by their memory
+  addresses, which follow the threads' history in that session. Its layout
+  then differed; it stopped once at the hold stage (fixed in 6900be8), was
+  then signed off as well, and met every limit (hold +23.7 ps, idle ratio
+  0.1935). Running that step in a session of its own would remove the cause
+  and was not done, since it changes the layout
+  (`runs/repeatability.rst`, section Release 1.2: the second attempt's
+  scripts).
 - Hold-cell counts of run K itself were not measured, since its database
   was lost with the machine that held it; run G's count at global route
   stands in.
@@ -211,8 +223,10 @@ command's function checks (lock, design, bench, coverage, mutants), the
 refusal run's bad-input tests, the flow through detailed placement, the early
 sign-off run on the placed database, and the floorplan check, the placement
 checks and the hold-cell check with their bad-input tests. `make place` runs
-the flow through detailed placement alone. Its last run, on commit 2f09da0 in a
-fresh clone with an empty HOME, passed all 13 steps in 761 s.
+the flow through detailed placement alone. Its last run, on commit e5b12e2 in a
+fresh clone with an empty HOME and only the system directories on the PATH
+(so that pytest came from the distribution's package), passed all 13 steps
+in 720 s.
 
 ## Building the release
 
@@ -223,22 +237,23 @@ fresh clone with an empty HOME, passed all 13 steps in 761 s.
 sign-off command on it with `signoff/naos_ppe.toml`, then the project's own
 checks, the hand-off views (`make views`) and the stop/restart test (`make
 stop-restart`), one after another, and exits with the status of the
-checks. The second line applies the release bars. Run W was built by the
-first line from an empty build folder through the repair after routing (at
-c5354d2, the stages before the hold stage being unchanged since), and by the
-same line again at b142591 from there on, the stages before being up to
-date. Times for run W, 7 threads, on a machine of 15 cores that ran run U
-beside it through that run's sign-off, and a landing check during the hold
-stage:
+checks. The second line applies the release bars. Run Z was built by the
+two lines in a fresh clone at 6900be8, from an empty build folder, in one
+chain; `make signoff` exited with status 0, and its `--record` run left
+`runs/signoff.csv` and `make spare-list` left `runs/spare_cells.tsv` as
+run W had written them. Times for run Z, 7 threads, on a machine of 15
+cores that ran run Y's hold stage, sign-off, checks and views beside it up
+to its global route, and a landing check during its global and detailed
+route:
 
 | Part | Time |
 |---|---|
-| flow, synthesis to GDS | 1 h 10 min (4,202 s): synthesis 39 s, floorplan to detailed placement with spares and scan stitching 176 s, trees and their repair 721 s, global route 636 s, detailed route 1,874 s, repair after routing with the antenna repair 366 s, hold stage 335 s, final database and GDS 55 s |
-| sign-off command (`--record`) | 15 min (886 s) |
-| own checks: floorplan, scan shift, four-state, clock tree, hold cells, idle power, power breakdown, spare list | 10 min (591 s; idle power 233 s, hold cells 124 s) |
-| `make views` | 208 s |
-| `make stop-restart` | 109 s |
-| sign-off command with `--release` | 14 min (852 s), beside the own checks, views and stop/restart |
+| flow, synthesis to GDS | 1 h 17 min (4,648 s): synthesis 33 s, floorplan to detailed placement with spares and scan stitching 166 s, trees and their repair 809 s, global route 732 s, detailed route 2,142 s, repair after routing with the antenna repair 363 s, hold stage 354 s, final database and GDS 49 s |
+| sign-off command (`--record`) | 14 min (814 s) |
+| own checks: floorplan, scan shift, four-state, clock tree, hold cells, idle power, power breakdown, spare list | 10 min (575 s; idle power 230 s, hold cells 116 s) |
+| `make views` | 219 s |
+| `make stop-restart` | 108 s |
+| sign-off command with `--release` | 14 min (811 s), beside the own checks, views and stop/restart |
 
 `SIGNOFF_ARGS=--record` also writes each sign-off run's main figures to
 `runs/signoff.csv`, which the command's `record` check compares later runs
