@@ -462,15 +462,18 @@ views-selftest:
 
 .PHONY: views views-selftest
 
-# Sources of a functional ECO: a copy of the RTL and testbench with the patches in eco/ applied
+# Sources of a functional ECO: a copy of the RTL, testbench, reference model and cases with the patches in
+# eco/ applied. The cases come along so that the model's tests run in the copy as they do here.
 ECO_SRC := build/eco/src
 ECO_PATCHES := $(wildcard eco/*.patch)
 
-$(ECO_SRC)/.applied: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*.svh)
+$(ECO_SRC)/.applied: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*.svh) $(wildcard model/*.py) \
+  $(wildcard tests/cases/*.py tests/cases/*/*.hex tests/cases/*/*.txt)
 	@[ -n "$(ECO_PATCHES)" ] || { echo "eco: no patch in eco/"; exit 1; }
 	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp -r rtl tb $(ECO_SRC)/
+	@mkdir -p $(ECO_SRC)/tests
+	@cp -r rtl tb model $(ECO_SRC)/
+	@cp -r tests/cases $(ECO_SRC)/tests/
 	@for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; \
 	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch; \

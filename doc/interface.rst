@@ -8,6 +8,10 @@ outcome wherever two requests meet on one address or resource. The testbench
 and the reference model are written from it. Cycle numbers count clk_core
 edges unless a clock is named.
 
+The document describes release 1.2. Release 1.3 adds a default verdict, and
+the text and rows marked "from release 1.3" hold for that release only. The
+changes are listed under Release 1.3 changes.
+
 Ports
 -----
 
@@ -299,7 +303,7 @@ Descriptor
      - stored byte count B
    * - 16:13
      - VERDICT
-     - result of the verdict rule, 0 when no rule was armed
+     - result of the verdict rule, 0 when no rule was armed (DEFAULT_VERDICT from release 1.3)
    * - 17
      - MATCH_HIT
      - some enabled match entry hit
@@ -522,7 +526,8 @@ Verdict rule
 
 ``desc_build`` applies the last rule armed in the frame to the end-of-frame
 flags: VERDICT = VERDICT_MATCH when (flags AND RULE_MASK) = RULE_VALUE, else
-VERDICT_MISS. With no rule armed VERDICT is 0.
+VERDICT_MISS. With no rule armed VERDICT is 0. From release 1.3 it is
+DEFAULT_VERDICT from CTRL, which resets to 0.
 
 .. list-table:: End-of-frame flags
    :header-rows: 1
@@ -591,7 +596,9 @@ All registers are 32 bits wide at 32-bit aligned addresses, and address bits
 1:0 are ignored. A write must have all four strobes set. A write with any
 strobe clear is ignored and answered with SLVERR, whatever its address. An access to an address outside the map is answered with DECERR
 and reads as zero. A write to a read-only register is ignored and answered
-with OKAY. Reserved bits read as zero.
+with OKAY. Reserved bits read as zero. Write every bit that is not in use as
+0, because a later release can give it a function (CTRL bits 19:16 from
+release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -603,11 +610,11 @@ with OKAY. Reserved bits read as zero.
    * - 0x0000
      - ID
      - RO
-     - 0x4E505001
+     - 0x4E505001, from release 1.3 0x4E505002; bits 7:0 are the revision
    * - 0x0004
      - CTRL
      - RW
-     - bit 0 RUN, bits 15:8 START_PC; reset 0
+     - bit 0 RUN, bits 15:8 START_PC, from release 1.3 bits 19:16 DEFAULT_VERDICT; reset 0
    * - 0x0008
      - STATUS
      - RO
@@ -781,3 +788,39 @@ Where requests meet
      - the ready outputs are low while the gate may be closed. A ready output rises only after the slave has sampled the valid input at a clocked edge, and the gate stays open until the response has been accepted.
    * - frame status entry and ring space
      - an entry's ring words count as occupied until the last word of its frame has been read from the ring, or until the frame has been skipped. Only then does the read pointer that the front end sees move past it.
+   * - CTRL write and a frame's verdict edge (from release 1.3)
+     - a frame without a rule takes DEFAULT_VERDICT as CTRL holds it in the cycle before its verdict edge, edge N + 5, so it takes the old or the new value whole. CTRL takes a write at the fourth clk_core edge after the clk_cfg edge at which the write is accepted (the later of its address and data handshakes), when no other access is in progress. A write that CTRL takes at edge N + 4 or earlier gives the frame the new value. One that CTRL takes at edge N + 5 itself, or later, leaves the frame the old value, and every later frame takes the new one. Clear RUN and wait for IDLE to change the default between two known frames.
+
+Release 1.3 changes
+-------------------
+
+Release 1.3 adds a default verdict for frames whose program arms no rule.
+In release 1.2 such a frame leaves with VERDICT 0, so a program that
+classifies only some frames must arm a catch-all rule on every path through
+its microcode to give the other frames a verdict. That costs control words
+and entries of the branch table, which has 16 in all. From release 1.3 the
+frame takes DEFAULT_VERDICT from CTRL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - ID
+     - 0x4E505001
+     - 0x4E505002 (revision 2)
+   * - CTRL bits 19:16
+     - reserved, read as 0
+     - DEFAULT_VERDICT, RW, reset 0
+   * - VERDICT of a frame with no rule armed
+     - 0
+     - DEFAULT_VERDICT
+   * - CTRL write at a frame's verdict edge
+     -
+     - under Where requests meet
+
+Software that leaves CTRL bits 19:16 at 0 sees the release 1.2 behaviour.
+The release 1.2 interface said only that reserved bits read as zero, so
+software that wrote ones into those bits now sets a default verdict. Read ID
+to tell the releases apart, and write bits that are not in use as 0.
