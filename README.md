@@ -219,10 +219,12 @@ module. The IHP SG13G2 PDK with its SRAM views must be in `$PDK_ROOT`.
 
 It installs what it needs, then runs `make ci`: the model's tests, the
 four-state check and the stop/restart check's bad-input test, the sign-off
-command's function checks (lock, design, bench, coverage, mutants), the
-refusal run's bad-input tests, the flow through detailed placement, the early
-sign-off run on the placed database, and the floorplan check, the placement
-checks and the hold-cell check with their bad-input tests. `make place` runs
+command's function checks (lock, design, bench, coverage, mutants), the same
+checks and the model's tests on the release 1.3 sources that `make
+eco-sources` patches (about 3 min more), the refusal run's bad-input tests,
+the flow through detailed placement, the early sign-off run on the placed
+database, and the floorplan check, the placement checks and the hold-cell
+check with their bad-input tests. `make place` runs
 the flow through detailed placement alone. Its last run, on commit e5b12e2 in a
 fresh clone with an empty HOME and only the system directories on the PATH
 (so that pytest came from the distribution's package), passed all 13 steps
