@@ -789,7 +789,7 @@ Where requests meet
    * - frame status entry and ring space
      - an entry's ring words count as occupied until the last word of its frame has been read from the ring, or until the frame has been skipped. Only then does the read pointer that the front end sees move past it.
    * - CTRL write and a frame's verdict edge (from release 1.3)
-     - a frame without a rule takes DEFAULT_VERDICT as CTRL holds it in the cycle before its verdict edge, edge N + 5, so it takes the old or the new value whole. CTRL takes a write at the fourth clk_core edge after the clk_cfg edge at which the write is accepted (the later of its address and data handshakes), when no other access is in progress. A write that CTRL takes at edge N + 4 or earlier gives the frame the new value. One that CTRL takes at edge N + 5 itself, or later, leaves the frame the old value, and every later frame takes the new one. Clear RUN and wait for IDLE to change the default between two known frames.
+     - a frame without a rule takes DEFAULT_VERDICT at edge N + 5, where the verdict rule is applied, as CTRL holds it in the cycle before that edge. It therefore takes the old or the new value whole. CTRL takes a write at the fourth clk_core edge after the clk_cfg edge at which the write is accepted (the later of its address and data handshakes), when no other access is in progress. A write that CTRL takes at edge N + 4 or earlier gives the frame the new value. One that CTRL takes at edge N + 5 itself, or later, leaves the frame the old value, and the frames after it take the new one. Clear RUN and wait for IDLE to change the default between two known frames.
 
 Release 1.3 changes
 -------------------
