@@ -649,6 +649,196 @@ eco-views:
 .PHONY: eco eco-check-floorplan eco-scan-shift eco-xcheck eco-clock-tree-report eco-power-ratio eco-stop-restart \
   eco-views eco-selftest
 
+# Metal-only ECO on the spare cells of release 1.2
+# The stage starts from the routed, filled 1.2 database once its cells and GDS base layers match
+# release 1.2's record, maps the patched RTL's changes onto free spares, and routes only branches
+# from the new pins to their nets on Metal1 to Metal4, in a scratch session with every other wire held.
+ECO13_FLOW := build/eco13/flow
+ECO13_RECORD := runs/base_1_2
+ECO13_BOUND_UM := 1000
+ECO13_ROUTE_ITERATIONS ?= 6
+ECO13_CONFIG := signoff/naos_ppe_eco.toml
+ECO13_SIGNOFF_SCRIPTS ?= eco13-check-floorplan eco13-scan-shift eco13-xcheck eco13-clock-tree-report eco13-hold-cells \
+  eco13-power-ratio eco13-power-breakdown eco13-spare-list
+
+# Start: the 1.2 database, checked against the record of its base layers
+$(ECO13_FLOW)/start.odb: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(ECO13_RECORD)/cells.tsv \
+  $(ECO13_RECORD)/base_layers.txt flow/eco13/fingerprint.py flow/eco13/start_check.py scripts/base_layers.py
+	@echo "=== eco13 start check"
+	@mkdir -p $(ECO13_FLOW)/reports
+	@rm -f $@
+	@$(OPENROAD_PY) flow/eco13/fingerprint.py $(FLOW_DIR)/final.odb $(ECO13_FLOW)/start_cells.tsv 2>&1 \
+	  | grep -v '^\[WARNING ORD-0039\]'
+	@$(PYTHON_EXE) scripts/base_layers.py $(FLOW_DIR)/final.gds > $(ECO13_FLOW)/start_base_layers.txt
+	@python3 flow/eco13/start_check.py --record $(ECO13_RECORD) --cells $(ECO13_FLOW)/start_cells.tsv \
+	  --base $(ECO13_FLOW)/start_base_layers.txt | tee $(ECO13_FLOW)/reports/start_check.txt
+	@cp $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef $(ECO13_FLOW)/
+	@mv $(ECO13_FLOW)/final.odb $@; mv $(ECO13_FLOW)/final.def $(ECO13_FLOW)/start.def; \
+	  mv $(ECO13_FLOW)/final.spef $(ECO13_FLOW)/start.spef
+	@cp $(FLOW_DIR)/final.gds $(ECO13_FLOW)/start.gds
+
+# Refuse a start whose base layers differ: one cell's orientation flipped in a copy
+eco13-start-selftest: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+	@mkdir -p build/eco13/selftest
+	@$(OPENROAD_PY) flow/eco13/flip_cell.py $(FLOW_DIR)/final.odb build/eco13/selftest/flipped.odb 2>&1 \
+	  | grep -v '^\[WARNING ORD-0039\]'
+	@$(OPENROAD_PY) flow/eco13/fingerprint.py build/eco13/selftest/flipped.odb build/eco13/selftest/cells.tsv 2>&1 \
+	  | grep -v '^\[WARNING ORD-0039\]'
+	@$(PYTHON_EXE) scripts/base_layers.py $(FLOW_DIR)/final.gds > build/eco13/selftest/base_layers.txt
+	@status=0; python3 flow/eco13/start_check.py --record $(ECO13_RECORD) --cells build/eco13/selftest/cells.tsv \
+	  --base build/eco13/selftest/base_layers.txt > build/eco13/selftest/start_check.txt || status=$$?; \
+	cat build/eco13/selftest/start_check.txt; \
+	if [ $$status -ne 0 ] && grep -q '^start check: FAIL' build/eco13/selftest/start_check.txt; then \
+	  echo "eco13 start self-test: the flipped copy is refused"; \
+	else echo "eco13 start self-test: the flipped copy was NOT refused"; exit 1; fi
+
+# Plan, edits, branch routing and the splice back, in rounds
+# The patched RTL is synthesized as the flow does and compared with the start by register. Each round
+# maps the changes onto free spares, moves their pins, routes the branches in a scratch session with
+# every other wire held, and splices them in. A spare or a branch target beside a routing violation,
+# and a spare whose pin breaks an antenna rule, is left out of the next round.
+$(ECO13_FLOW)/5_5_spares.odb: $(ECO_SYNTH_ODB) $(ECO13_FLOW)/start.odb flow/eco13/rounds.py flow/eco13/plan_spares.py \
+  flow/eco/plan_patch.py flow/eco/dump_netlist.py flow/eco13/apply_edits.py flow/eco13/wires.py \
+  flow/eco13/scratch_route.py flow/eco13/splice.py flow/eco13/antennas.tcl $(FLOW_DIR)/stream.sh
+	@echo "=== eco13 spares"
+	@. $(FLOW_DIR)/stream.sh; \
+	start=$$(date +%s); \
+	rm -f $@; \
+	$(OPENROAD_PY) flow/eco/dump_netlist.py $(ECO_SYNTH_ODB) $(ECO13_FLOW)/patched_cells.json 2>&1 | grep -v '^\[WARNING ORD-0039\]'; \
+	$(OPENROAD_PY) flow/eco/dump_netlist.py $(ECO13_FLOW)/start.odb $(ECO13_FLOW)/start_cells.json 2>&1 | grep -v '^\[WARNING ORD-0039\]'; \
+	OPENROAD_PY="$(OPENROAD_PY)" ECO_ROUTE_ITERATIONS=$(ECO13_ROUTE_ITERATIONS) python3 flow/eco13/rounds.py \
+	  --flow $(ECO13_FLOW) --start $(ECO13_FLOW)/start.odb --liberty $(ECO_LIBERTY) --bound-um $(ECO13_BOUND_UM) \
+	  | tee $(ECO13_FLOW)/reports/eco_rounds.txt; \
+	cp $(ECO13_FLOW)/plan_*.log $(ECO13_FLOW)/reports/; \
+	printf "eco13_spares\t%d s\n" $$(( $$(date +%s) - start )) | tee -a $(ECO13_FLOW)/runtimes.txt
+	@test -f $@
+
+# Final database, extraction checks in sessions of their own, and the record against the start
+$(ECO13_FLOW)/final.odb: $(ECO13_FLOW)/5_5_spares.odb flow/eco13/eco13_final.tcl flow/eco/eco_timing.tcl \
+  flow/eco/eco_report.py $(FLOW_DIR)/views.sh
+	@echo "=== eco13 final"
+	@. $(FLOW_DIR)/views.sh; \
+	start=$$(date +%s); \
+	rm -f $@; \
+	cp $(FLOW_DIR)/reports/scan_chains.tsv $(ECO13_FLOW)/reports/start_scan_chains.tsv; \
+	FLOW_DIR=$(ECO13_FLOW) openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/eco13/eco13_final.tcl 2>&1 \
+	  | tee $(ECO13_FLOW)/final.log; \
+	test -f $(ECO13_FLOW)/final.spef; \
+	FLOW_DIR=$(ECO13_FLOW) REROUTE_EXTRACT=final openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  flow/scripts/reroute.tcl 2>&1 | tee $(ECO13_FLOW)/final_check.log; \
+	for list in open_nets slow_clock_drivers; do \
+	  if grep -q . $(ECO13_FLOW)/reports/final_$$list.txt; then \
+	    echo "ECO: FAIL, $(ECO13_FLOW)/reports/final_$$list.txt is not empty"; mv $@ $@.failed; exit 1; \
+	  fi; \
+	done; \
+	for side in start eco; do \
+	  if [ $$side = start ]; then odb=$(ECO13_FLOW)/start.odb; spef=$(ECO13_FLOW)/start.spef; \
+	  else odb=$@; spef=$(ECO13_FLOW)/final.spef; fi; \
+	  for job in "shift fast" "func fast" "func slow" "shift slow"; do \
+	    set -- $$job; \
+	    ( MODE=$$1 CORNER=$$2 REPORT_ODB=$$odb REPORT_SPEF=$$spef FLOW_DIR=$(ECO13_FLOW) NUM_THREADS=1 \
+	      openroad -no_init -no_splash -exit -threads 1 flow/eco/eco_timing.tcl \
+	      > $(ECO13_FLOW)/reports/timing_$${side}_$$1_$$2.log 2>&1 ) & \
+	  done; \
+	  ( mkdir -p $(ECO13_FLOW)/clock_$$side; CLOCK_TREE_ODB=$$odb CLOCK_PARASITICS=$$spef \
+	    CLOCK_REPORT_DIR=$(ECO13_FLOW)/clock_$$side openroad -no_init -no_splash -exit -threads 1 \
+	    scripts/clock_tree_report.tcl > $(ECO13_FLOW)/clock_$$side/report.log 2>&1 ) & \
+	done; \
+	status=0; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	python3 -c "import json,sys; print('\n'.join(json.load(open(sys.argv[1]))['nets_touched']))" $(ECO13_FLOW)/plan.json \
+	  > $(ECO13_FLOW)/reports/eco_touched_nets.txt; \
+	python3 flow/eco/eco_report.py --plan $(ECO13_FLOW)/plan.json --start-def $(ECO13_FLOW)/start.def \
+	  --eco-def $(ECO13_FLOW)/final.def --start-chains $(ECO13_FLOW)/reports/start_scan_chains.tsv \
+	  --eco-chains $(ECO13_FLOW)/reports/scan_chains.tsv \
+	  --start-timing $(ECO13_FLOW)/reports/timing_start_*.log --eco-timing $(ECO13_FLOW)/reports/timing_eco_*.log \
+	  --start-skew $(ECO13_FLOW)/clock_start/report.log --eco-skew $(ECO13_FLOW)/clock_eco/report.log \
+	  --report $(ECO13_FLOW)/reports/eco_report.txt || { mv $@ $@.failed; exit 1; }; \
+	$(OPENROAD_PY) flow/eco/dump_netlist.py $@ $(ECO13_FLOW)/eco_cells.json 2>&1 | grep -v '^\[WARNING ORD-0039\]'; \
+	python3 flow/eco/plan_patch.py --patched $(ECO13_FLOW)/patched_cells.json --database $(ECO13_FLOW)/eco_cells.json \
+	  --liberty $(ECO_LIBERTY) --out $(ECO13_FLOW)/verify.json --verify | tee $(ECO13_FLOW)/reports/eco_verify.txt \
+	  || { mv $@ $@.failed; exit 1; }; \
+	printf "eco13_final\t%d s\n" $$(( $$(date +%s) - start )) | tee -a $(ECO13_FLOW)/runtimes.txt
+
+$(ECO13_FLOW)/final.gds: $(ECO13_FLOW)/final.odb $(FLOW_DIR)/stream.sh $(FLOW_DIR)/views.sh
+	@echo "=== eco13 gds"
+	@$(call stream_gds,$(ECO13_FLOW))
+
+# Layers of the ECO's stream that differ from release 1.2's
+$(ECO13_FLOW)/reports/layers.txt: $(ECO13_FLOW)/final.gds $(ECO13_FLOW)/start.gds scripts/compare_layers.py
+	@$(PYTHON_EXE) scripts/compare_layers.py $(ECO13_FLOW)/start.gds $(ECO13_FLOW)/final.gds | tee $@.partial
+	@mv $@.partial $@
+
+eco13: $(ECO13_FLOW)/final.gds $(ECO13_FLOW)/reports/layers.txt
+
+# Sign-off of the metal-only ECO, then the own checks on its database
+signoff-eco13: $(FLOW_DIR)/final.odb
+	@mkdir -p $(ECO13_FLOW)
+	@status=0; $(MAKE) --no-print-directory eco13 || status=1; echo $$status > $(ECO13_FLOW)/eco.status
+	@echo "=== signoff of the metal-only ECO"
+	@status=0; \
+	start=$$(date +%s); \
+	signoff run $(ECO13_CONFIG) $(SIGNOFF_ARGS) > $(ECO13_FLOW)/signoff.log 2>&1 || status=$$?; \
+	printf "signoff_eco13\t%d s\n" $$(( $$(date +%s) - start )) | tee -a $(ECO13_FLOW)/runtimes.txt; \
+	tail -5 $(ECO13_FLOW)/signoff.log; \
+	echo $$status > $(ECO13_FLOW)/signoff.status
+	@status=$$(cat $(ECO13_FLOW)/signoff.status 2>/dev/null || echo 1); \
+	for target in $(ECO13_SIGNOFF_SCRIPTS); do \
+	  echo "=== $$target"; \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	  printf "%s\t%d s\n" $$target $$(( $$(date +%s) - start )) | tee -a $(ECO13_FLOW)/runtimes.txt; \
+	done; \
+	[ "$$(cat $(ECO13_FLOW)/eco.status)" = 0 ] || status=1; \
+	echo $$status > $(ECO13_FLOW)/own_checks.status; \
+	exit $$status
+
+ECO13_CHECKS := build/own_checks/eco13
+
+eco13-check-floorplan: $(FLOW_DIR)/2_5_power_grid.odb $(FLOW_DIR)/3_5_place_dp.odb
+	$(OPENROAD_PY) scripts/check_floorplan.py -- $(FLOW_DIR)/2_5_power_grid.odb $(FLOW_DIR)/3_5_place_dp.odb 2>&1 \
+	  | grep -v '^\[WARNING ORD-0039\]'
+	$(OPENROAD_PY) scripts/check_floorplan.py -- --spares $(ECO13_FLOW)/final.odb 2>&1 | grep -v '^\[WARNING ORD-0039\]'
+
+eco13-scan-shift:
+	@$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO13_FLOW)/final.odb \
+	  SCAN_CHAINS=$(ECO13_FLOW)/reports/scan_chains.tsv OWN_CHECKS=$(ECO13_CHECKS)
+
+eco13-xcheck: $(ECO_SRC)/.applied
+	@$(MAKE) --no-print-directory xcheck RTL_DIR=$(ECO_SRC)/rtl OWN_CHECKS=$(ECO13_CHECKS)
+
+eco13-clock-tree-report:
+	@$(MAKE) --no-print-directory clock-tree-report CLOCK_TREE_ODB=$(ECO13_FLOW)/final.odb \
+	  CLOCK_PARASITICS=$(ECO13_FLOW)/final.spef OWN_CHECKS=$(ECO13_CHECKS)
+
+eco13-hold-cells:
+	@$(MAKE) --no-print-directory hold-cells HOLD_ODB=$(ECO13_FLOW)/final.odb HOLD_SPEF=$(ECO13_FLOW)/final.spef \
+	  OWN_CHECKS=$(ECO13_CHECKS)
+
+eco13-power-ratio: $(ECO_SRC)/.applied
+	python3 scripts/power_ratio.py --odb $(ECO13_FLOW)/final.odb --spef $(ECO13_FLOW)/final.spef \
+	  --propagated-clocks --bench $(ECO_SRC)/tb/naos_ppe_tb.sv --source $(ECO_SRC)/rtl/naos_pkg.sv \
+	  --work build/eco13/power_final
+
+eco13-power-breakdown:
+	python3 scripts/power_breakdown.py --odb $(ECO13_FLOW)/final.odb --spef $(ECO13_FLOW)/final.spef \
+	  --work build/eco13/power_breakdown
+
+eco13-spare-list:
+	$(OPENROAD_PY) scripts/spare_list.py -- $(ECO13_FLOW)/final.odb $(SPARE_LIST) 2>&1 | grep -v '^\[WARNING ORD-0039\]'
+
+eco13-stop-restart: $(ECO_SRC)/.applied
+	python3 scripts/stop_restart.py --netlist $(ECO13_FLOW)/final.v --design $(ECO_DESIGN) \
+	  --bench $(ECO_SRC)/tb/naos_ppe_tb.sv --work build/eco13/stop_restart --timeout $(STOP_RESTART_TIMEOUT)
+
+eco13-views:
+	@cp $(FLOW_DIR)/views.sh $(FLOW_DIR)/stream.sh $(ECO13_FLOW)/
+	@$(MAKE) --no-print-directory views FLOW_DIR=$(ECO13_FLOW) VIEWS_DIR=build/eco13/views
+
+.PHONY: eco13 eco13-start-selftest signoff-eco13 eco13-check-floorplan eco13-scan-shift eco13-xcheck \
+  eco13-clock-tree-report eco13-hold-cells eco13-power-ratio eco13-power-breakdown eco13-spare-list \
+  eco13-stop-restart eco13-views
+
 # Landing checks
 ci:
 	bash scripts/ci.sh

@@ -1328,3 +1328,81 @@ expectations change with the patch anyway. The other ten runs are unchanged.
        verdict without a rule (0, 1, 6 and 15), an armed rule that gives 0
        under a default of 15, CTRL's writable bits, and the ID with its
        revision.
+
+Metal-only ECO of release 1.3
+-----------------------------
+
+Release 1.3 keeps every base layer of release 1.2: the function change is
+made in Metal1 to Metal4 and Via1 to Via3 alone, on the spare cells that
+release 1.2 placed for it (section Spare cells). ``make eco13`` builds it
+on the routed, filled 1.2 database, in these steps:
+
+#. The start is checked against release 1.2's record in ``runs/base_1_2``:
+   every cell's master, place and orientation, a digest of the fill cells,
+   and a digest of the GDS base layers (every layer but the routing metals
+   and cuts). A rebuild that took another outcome at the repair after the
+   trees (section Repeatability in the run records) differs, and the stage
+   stops before any edit. The checked database is ``start.odb``, which the
+   frozen check of the sign-off compares the result with.
+#. The patched RTL is synthesized as the flow does and compared with the
+   start register by register, on random signatures of 4,096 bits, as the
+   release 1.1 stage does. Clock gates that synthesis inserted are paired
+   by tracing each register's clock, never by name.
+#. Each changed register input is rectified: the stage finds the smallest
+   set of existing nets (three at most) of which the new function is a
+   function together with the old input net, and maps that function onto
+   the spare kinds, by search over one- and two-gate networks and by ABC
+   with the other cells barred. A condition of several nets that more than
+   one register needs is built once. A net whose loads would pass the
+   fanout limit of 8 is copied through a spare buf_2 or an inverter pair.
+#. A new register takes a free spare flop under the root gate, as CTRL's
+   other bits are. Synthesis puts CTRL on a clock gate of its own, which no
+   spare shares, so the new bits hold their value through their D input (a
+   multiplexer from their own output, with the gate's enable as select).
+   D and RESET_B leave their ties for the new cone and for CTRL's reset.
+   Clock, scan input and scan output stay as they were.
+#. Each new gate takes the free spare of its kind nearest the gates and
+   registers that it drives, within the distance bound below of each net
+   that it joins. The stage stops when no spare fits.
+#. Pins are moved in the database. At each pin that leaves a net, the wire
+   pieces that led only to it are cut, on Metal1 to Metal4 and within 8 um
+   of the pin.
+#. The new connections are routed in a scratch session read from the DEF.
+   Every other net is held as special wiring, a net that gains a pin is
+   held likewise and gets a target on the nearest segment of its route on
+   Metal2 to Metal4, and routing stops at Metal4, so no Via4 or higher
+   layer is drawn. A branch that meets the held route of its own net joins
+   it in the layout, and such reports of the scratch router are not
+   violations. Any other violation leaves the spares beside it, or the
+   target, out of the next round, for three rounds at most.
+#. The routed branches are spliced into the database. Every net that the
+   change does not touch must keep every shape, every changed net its
+   shapes on Via4 and above, and the supplies every shape. Extraction, the
+   open-net and clock-edge checks, timing at both corners in both modes and
+   the clock trees follow, as in release 1.1, with the stop rule of
+   release 1.2 (section Hold cells into clk_cfg).
+
+Distance bound
+~~~~~~~~~~~~~~
+
+A spare gate drives about 4.3 kOhm at the slow corner (sg13g2_nand2_1,
+cell_rise from 23 fF to 108 fF), and Metal2 to Metal4 carry about 0.176 fF
+a micron, 0.256 fF with the slow corner's scale of 1.456 (wire parasitics
+of the flow). Each micron between a spare and what it joins therefore adds
+about 1.1 ps at the slow corner. A bound of 1,000 um keeps that under
+1.1 ns, and the wire under 0.26 pF, within the cells' 0.3 pF limit with a
+few pin loads. The paths that the ECO touches have about 5 ns of slow
+setup slack or more (runs/release_1_3.rst), so the timing check after
+routing, and not the bound, decides where slack is short.
+
+Tie nets of the used spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 routed the spares' tie nets before any other pin of the spares
+had a net, and their Metal2 runs over the spares' own pins. The first
+scratch route left 18 shorts between new pins and the remaining tie wiring
+of their clusters. The tie nets that the change cuts are therefore routed
+again in full in the scratch session, inside their clusters. This departs
+from the rule that no existing wire is ripped up, for those tie nets alone,
+and the record lists them. At the next implementation, the spares' tie nets
+should be kept on Metal1 or their pins left clear of Metal2.

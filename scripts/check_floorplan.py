@@ -162,18 +162,33 @@ def check_spares(block):
     check(low <= share <= high,
           f"{len(gates)} spare gates and {len(flops)} spare flops are {share:.2f}% of {logic} logic cells "
           f"({low} to {high}%)")
-    untied = [inst.getName() for inst in gates
+    # A spare that an ECO has taken drives a net, and its inputs have left their ties
+    def used(inst):
+        if inst in flops:
+            return tie_kind(inst.findITerm("D").getNet()) != "low"
+        return any(iterm.isOutputSignal() and iterm.getNet() is not None for iterm in inst.getITerms())
+
+    used_gates = [inst for inst in gates if used(inst)]
+    used_flops = [inst for inst in flops if used(inst)]
+    free_gates = [inst for inst in gates if not used(inst)]
+    free_flops = [inst for inst in flops if not used(inst)]
+    print(f"    spares in use: {len(used_gates)} gates and {len(used_flops)} flops; unused: {len(free_gates)} gates "
+          f"and {len(free_flops)} flops")
+    untied = [inst.getName() for inst in free_gates
               if any(tie_kind(iterm.getNet()) != "low" for iterm in inst.getITerms()
                      if iterm.isInputSignal() and iterm.getSigType() not in ("POWER", "GROUND"))]
-    check(not untied, f"every spare gate input is tied low ({len(untied)} not: {untied[:3]})")
-    driving = [inst.getName() for inst in gates
-               if any(iterm.isOutputSignal() and iterm.getNet() is not None for iterm in inst.getITerms())]
-    check(not driving, f"every spare gate output is open ({len(driving)} connected)")
+    check(not untied, f"every unused spare gate input is tied low ({len(untied)} not: {untied[:3]})")
+    loose = [inst.getName() for inst in used_gates
+             if any(iterm.getNet() is None or tie_kind(iterm.getNet()) in ("low", "high") for iterm in inst.getITerms()
+                    if iterm.isInputSignal() and iterm.getSigType() not in ("POWER", "GROUND"))]
+    check(not loose, f"every input of a spare gate in use is on a signal net ({len(loose)} not: {loose[:3]})")
     free = [inst.getName() for inst in gates if not inst.isDoNotTouch()]
     check(not free, f"every spare gate is dont_touch ({len(free)} not)")
-    wrong = [inst.getName() for inst in flops
+    wrong = [inst.getName() for inst in free_flops
              if tie_kind(inst.findITerm("D").getNet()) != "low" or tie_kind(inst.findITerm("RESET_B").getNet()) != "high"]
-    check(not wrong, f"every spare flop has data tied low and reset tied off ({len(wrong)} not)")
+    check(not wrong, f"every unused spare flop has data tied low and reset tied off ({len(wrong)} not)")
+    reset = [inst.getName() for inst in used_flops if tie_kind(inst.findITerm("RESET_B").getNet()) in ("low", "high", None)]
+    check(not reset, f"every spare flop in use has its reset on a reset net ({len(reset)} not)")
     domains = {}
     for inst in flops:
         domain = gate_domain(inst.findITerm("CLK"))
@@ -404,8 +419,18 @@ def check_chains(block):
 
 def main():
     args = [arg for arg in sys.argv[1:] if arg != "--"]
+    # A metal-only ECO keeps every cell where it was, so only its spares are checked again
+    if len(args) == 2 and args[0] == "--spares":
+        print(f"check_floorplan: spares of {args[1]}")
+        check_spares(load(args[1]))
+        print(f"check_floorplan: {checks - len(failures)} of {checks} checks passed")
+        if failures:
+            print("check_floorplan: FAIL")
+            sys.exit(1)
+        print("check_floorplan: PASS")
+        return
     if len(args) != 2:
-        raise SystemExit("usage: check_floorplan.py START.odb PLACED.odb")
+        raise SystemExit("usage: check_floorplan.py START.odb PLACED.odb, or --spares FINAL.odb")
     start = load(args[0])
     placed = load(args[1])
     print(f"check_floorplan: start {args[0]}, placed {args[1]}")

@@ -87,3 +87,33 @@ reason = "rst_n asserts asynchronously and is released through a two-stage synch
 # one run and 5 h 13 min in the next. Every run prints that the extra rules were not run.
 [decks]
 extra_rules = false
+
+# The metal-only ECO against the 1.2 database that it starts from, once the start check has matched it
+# with release 1.2's record. No exception: every cell, fill cell and the clock tree stay as they were,
+# and the vias and metals from Via4 up keep their masks.
+[frozen]
+start = "build/eco13/flow/start.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# Bounds on the ECO: no cell added, removed, resized or moved, and no more nets routed than the change
+# touches, as the plan's section on release 1.3 derives it from the patch
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 92

@@ -1,0 +1,159 @@
+#!/usr/bin/env python3
+# Plan, edit and route the ECO in rounds, leaving out what an earlier round could not reach
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+
+
+def say(text):
+    print(text, flush=True)
+
+
+def run(command, log, env=None):
+    say(f"rounds: {' '.join(command[:3])} ... > {log}")
+    with open(log, "w") as stream:
+        return subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=env).returncode
+
+
+def antenna_misses(path):
+    """Gate pins over a ratio limit in check_antennas' verbose report."""
+    misses = []
+    net = pin = layer = None
+    ratio = None
+    for line in open(path):
+        text = line.strip()
+        if text.startswith("Net:"):
+            net = text.split()[1]
+        elif text.startswith("Pin:"):
+            pin = text.split()[1]
+        elif text.startswith("Layer:"):
+            layer = text.split()[1]
+        elif text.startswith("Partial area ratio:") or text.startswith("Cumulative area ratio:"):
+            ratio = float(text.split()[-1])
+        elif text.startswith("Required ratio:"):
+            limit = float(text.split()[2])
+            if limit > 0 and ratio is not None and ratio > limit and (net, pin) not in {(m[0], m[1]) for m in misses}:
+                misses.append((net, pin, layer, ratio, limit))
+    return misses
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--flow", required=True)
+    parser.add_argument("--start", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--bound-um", required=True)
+    parser.add_argument("--rounds", type=int, default=6)
+    arguments = parser.parse_args()
+    flow = arguments.flow
+    openroad = os.environ["OPENROAD_PY"].split()
+    here = os.path.dirname(os.path.abspath(__file__))
+    exclude = os.path.join(flow, "excluded_spares.txt")
+    avoid = os.path.join(flow, "avoided_targets.json")
+    open(exclude, "w").close()
+    json.dump([], open(avoid, "w"))
+    scratch = os.path.join(flow, "scratch")
+    os.makedirs(scratch, exist_ok=True)
+
+    for number in range(1, arguments.rounds + 1):
+        say(f"rounds: round {number}")
+        status = run(["python3", f"{here}/plan_spares.py", "--patched", f"{flow}/patched_cells.json",
+                      "--database", f"{flow}/start_cells.json", "--liberty", arguments.liberty,
+                      "--bound-um", arguments.bound_um, "--exclude", exclude, "--edits", f"{flow}/edits.json",
+                      "--record", f"{flow}/plan.json"], f"{flow}/plan_{number}.log")
+        subprocess.run(["tail", "-1", f"{flow}/plan_{number}.log"])
+        if status:
+            say("ECO rounds: FAIL, the plan found no spares")
+            sys.exit(1)
+        status = run(openroad + [f"{here}/apply_edits.py", arguments.start, f"{flow}/edits.json", f"{flow}/edited.odb",
+                                 f"{flow}/edited.def", f"{flow}/route.json"], f"{flow}/edits_{number}.log")
+        subprocess.run(["tail", "-1", f"{flow}/edits_{number}.log"])
+        if status:
+            say("ECO rounds: FAIL, the edits did not apply")
+            sys.exit(1)
+        status = run(openroad + [f"{here}/scratch_route.py", f"{flow}/edited.def", f"{flow}/route.json", scratch],
+                     f"{flow}/scratch_{number}.log", env=dict(os.environ, ECO_AVOID=avoid))
+        subprocess.run(["grep", "-E", "^(violations|ECO scratch)", f"{flow}/scratch_{number}.log"])
+        if status == 0:
+            # Splice, and read the antenna rules on the result, since no diode can mend a miss
+            status = run(openroad + [f"{here}/splice.py", arguments.start, f"{flow}/edited.odb", f"{flow}/route.json",
+                                     f"{scratch}/branches.json", f"{flow}/5_5_spares.odb",
+                                     f"{flow}/reports/splice.txt"], f"{flow}/splice_{number}.log")
+            subprocess.run(["grep", "-E", "^(ECO splice|nets left)", f"{flow}/splice_{number}.log"])
+            if status:
+                say("ECO rounds: FAIL, the splice found a net that differs from the start")
+                sys.exit(1)
+            report = f"{flow}/reports/antennas_{number}.txt"
+            run(["openroad", "-no_init", "-no_splash", "-exit", f"{here}/antennas.tcl"], f"{flow}/antennas_{number}.log",
+                env=dict(os.environ, ANTENNA_ODB=f"{flow}/5_5_spares.odb", ANTENNA_REPORT=report))
+            if not os.path.exists(report):
+                say("ECO rounds: FAIL, the antenna check wrote no report")
+                sys.exit(1)
+            misses = antenna_misses(report)
+            say(f"rounds: round {number} routed clean; {len(misses)} gate pins over an antenna limit")
+            if not misses:
+                say(f"ECO rounds: routed in round {number}")
+                return
+            edits = json.load(open(f"{flow}/edits.json"))
+            drivers = {item["net"]: item["cell"] for item in edits["connect"] if item["pin"] in ("X", "Y")}
+            left_out = set(line.strip() for line in open(exclude) if line.strip())
+            for net, pin, layer, ratio, limit in misses:
+                cell = pin.rsplit("/", 1)[0]
+                say(f"  {pin} on {net}: {layer} ratio {ratio:.1f} over {limit:.0f}")
+                # A spare's own pin leaves the spare out, and a register's pin the spare that drives it
+                left_out.add(cell if cell.startswith("spare_") else drivers.get(net, cell))
+            open(exclude, "w").write("\n".join(sorted(left_out)) + "\n")
+            continue
+        report = os.path.join(scratch, "scratch_drc.rpt")
+        if not os.path.exists(report):
+            say("ECO rounds: FAIL, the scratch route stopped without a violation report")
+            sys.exit(1)
+
+        # Leave out each spare beside a violation, and each target where a branch met another net
+        cells = json.load(open(f"{flow}/start_cells.json"))["cells"]
+        edits = json.load(open(f"{flow}/edits.json"))
+        if not os.path.exists(os.path.join(scratch, "branches.json")):
+            say("ECO rounds: FAIL, the scratch route stopped before it wrote its branches")
+            sys.exit(1)
+        routed = json.load(open(os.path.join(scratch, "branches.json")))
+        targets, holders = routed["targets"], routed["holders"]
+        spares = sorted({item["cell"] for item in edits["connect"] if item["cell"].startswith("spare_")})
+        left_out = set(line.strip() for line in open(exclude) if line.strip())
+        avoided = json.load(open(avoid))
+        found = 0
+        for entry in open(report).read().split("violation type:")[1:]:
+            sources = re.findall(r"net:(\S+)", entry.split("bbox")[0])
+            owners = [holders.get(source, source) for source in sources]
+            # A branch that meets the held route of its own net joins it in the layout
+            if len(sources) == 2 and any(holders.get(a) == b for a, b in (sources, sources[::-1])):
+                continue
+            box = re.search(r"bbox = \(\s*([\d.]+),\s*([\d.]+)\s*\) - \(\s*([\d.]+),\s*([\d.]+)\s*\) on Layer (\S+)",
+                            entry)
+            if not box:
+                say(f"ECO rounds: FAIL, unparsed violation: {entry[:120]!r}")
+                sys.exit(1)
+            x, y = float(box.group(1)) * 1000, float(box.group(2)) * 1000
+            found += 1
+            near = [name for name in spares
+                    if abs(cells[name]["x"] - x) <= 4000 and abs(cells[name]["y"] - y) <= 4000]
+            if near:
+                left_out.update(near)
+                continue
+            for pin, target in targets.items():
+                if "layer" in target and target["net"] in owners and abs(target["point"][0] - x) <= 4000 \
+                        and abs(target["point"][1] - y) <= 4000:
+                    avoided.append({"net": target["net"], "layer": target["layer"], "point": target["point"]})
+        open(exclude, "w").write("\n".join(sorted(left_out)) + "\n")
+        json.dump(avoided, open(avoid, "w"), indent=1)
+        say(f"rounds: round {number} left {found} violations; {len(left_out)} spares left out, "
+            f"{len(avoided)} targets avoided for the next round")
+    say(f"ECO rounds: FAIL, violations remain after {arguments.rounds} rounds")
+    sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()

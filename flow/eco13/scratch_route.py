@@ -1,0 +1,244 @@
+# Route the ECO's branches with every other wire held
+
+import json
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import wires  # noqa: E402
+
+def_path, route_path, work = sys.argv[-3:]
+tech = Tech()
+for lef in [os.environ["STREAM_TECH_LEF"], os.environ["STREAM_SC_LEF"]] + os.environ["STREAM_LEFS"].split():
+    tech.readLef(lef)
+design = Design(tech)
+design.readDef(def_path)
+block = design.getBlock()
+route = json.load(open(route_path))
+threads = int(os.environ.get("NUM_THREADS", "1"))
+margin = 60 * block.getDbUnitsPerMicron()
+
+
+def fail(text):
+    print(f"ECO scratch route: FAIL, {text}", flush=True)
+    sys.exit(1)
+
+
+def add_boxes(swire, pieces):
+    for piece in pieces:
+        if piece["kind"] == "via":
+            via = block.findVia(piece["via"]) if piece["block_via"] else block.getTech().findVia(piece["via"])
+            odb.dbSBox_create(swire, via, piece["point"][0], piece["point"][1], "NONE")
+            continue
+        for layer, x1, y1, x2, y2 in wires.piece_boxes(block, piece):
+            if x2 <= x1 or y2 <= y1:
+                continue
+            direction = odb.dbSBox.HORIZONTAL if x2 - x1 >= y2 - y1 else odb.dbSBox.VERTICAL
+            odb.dbSBox_create(swire, block.getTech().findLayer(layer), x1, y1, x2, y2, "STRIPE", direction)
+
+
+def hold(net):
+    """Turn a net's wire into special wires, so that the router keeps it."""
+    pieces = wires.decode(net)
+    if pieces:
+        add_boxes(odb.dbSWire_create(net, "ROUTED"), pieces)
+        odb.dbWire_destroy(net.getWire())
+    return len(pieces)
+
+
+routed = set(route["branch"]) | set(route["new"]) | set(route["reroute"])
+avoid = json.load(open(os.environ["ECO_AVOID"])) if os.environ.get("ECO_AVOID") and \
+    os.path.exists(os.environ["ECO_AVOID"]) else []
+for name in routed:
+    if block.findNet(name) is None:
+        fail(f"net {name} is not in the scratch design")
+
+# Give each branch a target at the nearest point of its net's route
+# The route itself is held as a special net of its own, with a gap under each target, since the
+# router reads no special wires of a net that it routes. The branch lands in the middle of the
+# target and so on the route.
+dbu = block.getDbUnitsPerMicron()
+target_length = 2 * dbu
+grid = block.getTech().getManufacturingGrid()
+targets = {}
+holders = {}
+for name, pins in sorted(route["branch"].items()):
+    net = block.findNet(name)
+    pieces = wires.decode(net)
+    keep = {(cell, pin) for cell, pin in pins}
+    old_pins = [iterm for iterm in net.getITerms() if (iterm.getInst().getName(), iterm.getMTerm().getName()) not in keep]
+    for iterm in list(net.getITerms()):
+        if (iterm.getInst().getName(), iterm.getMTerm().getName()) not in keep:
+            iterm.disconnect()
+    for bterm in list(net.getBTerms()):
+        bterm.disconnect()
+    chosen = {}
+    for index, (cell, pin) in enumerate(pins):
+        box = block.findInst(cell).findITerm(pin).getBBox()
+        cx, cy = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+        best = None
+        for number, piece in enumerate(pieces):
+            if piece["kind"] != "segment" or piece["layer"] not in ("Metal2", "Metal3", "Metal4") or number in chosen:
+                continue
+            (x1, y1, _), (x2, y2, _) = piece["start"], piece["end"]
+            # Skip a segment where an earlier round's target met another net
+            if any(item["net"] == name and item["layer"] == piece["layer"]
+                   and min(x1, x2) - 3 * dbu <= item["point"][0] <= max(x1, x2) + 3 * dbu
+                   and min(y1, y2) - 3 * dbu <= item["point"][1] <= max(y1, y2) + 3 * dbu for item in avoid):
+                continue
+            x1, x2, y1, y2 = min(x1, x2), max(x1, x2), min(y1, y2), max(y1, y2)
+            reach = min(target_length, max(x2 - x1, y2 - y1) // 2 - dbu // 5) // 2 // grid * grid
+            if reach < dbu // 4:
+                continue
+            if y1 == y2:
+                px, py = min(max(cx, x1 + reach + dbu // 10), x2 - reach - dbu // 10), y1
+            else:
+                px, py = x1, min(max(cy, y1 + reach + dbu // 10), y2 - reach - dbu // 10)
+            px, py = px // grid * grid, py // grid * grid
+            distance = abs(px - cx) + abs(py - cy)
+            if best is None or (distance, number) < best[0]:
+                best = ((distance, number), (px, py, reach))
+        if best is None:
+            # A short net is joined at its nearest old pin instead
+            if not old_pins:
+                fail(f"net {name} has no segment on Metal2 to Metal4 long enough to branch from, and no pin")
+            nearest = min(old_pins, key=lambda item: abs(item.getBBox().xCenter() - cx) + abs(item.getBBox().yCenter() - cy))
+            nearest.connect(net)
+            gap = abs(nearest.getBBox().xCenter() - cx) + abs(nearest.getBBox().yCenter() - cy)
+            targets[f"{cell}/{pin}"] = {"net": name, "pin": nearest.getInst().getName() + "/" + nearest.getMTerm().getName(),
+                                        "point": [nearest.getBBox().xCenter(), nearest.getBBox().yCenter()],
+                                        "distance_um": gap / dbu}
+            print(f"branch {cell}/{pin} -> {name}: joined at pin {targets[f'{cell}/{pin}']['pin']}, {gap / dbu:.1f} um away")
+            continue
+        (distance, number), (px, py, reach) = best
+        chosen[number] = (index, cell, pin, px, py, distance, reach)
+    held_pieces = []
+    target_boxes = []
+    for number, piece in enumerate(pieces):
+        if number not in chosen:
+            held_pieces.append(piece)
+            continue
+        index, cell, pin, px, py, distance, reach = chosen[number]
+        layer = piece["layer"]
+        half = block.getTech().findLayer(layer).getWidth() // 2
+        (x1, y1, e1), (x2, y2, e2) = piece["start"], piece["end"]
+        horizontal = y1 == y2
+        low, high = (px - reach, px + reach) if horizontal else (py - reach, py + reach)
+        start, end = sorted([(x1, y1, e1), (x2, y2, e2)])
+        if horizontal:
+            rest = [((start[0], py, start[2]), (low, py, 0)), ((high, py, 0), (end[0], py, end[2]))]
+            rect = (low, py - half, high, py + half)
+        else:
+            rest = [((px, start[1], start[2]), (px, low, 0)), ((px, high, 0), (px, end[1], end[2]))]
+            rect = (px - half, low, px + half, high)
+        for a, b in rest:
+            held_pieces.append(dict(piece, start=a, end=b))
+        target_boxes.append((index, cell, pin, layer, rect, px, py, distance))
+    holder = odb.dbNet_create(block, f"eco_hold_{len(holders)}")
+    holders[holder.getName()] = name
+    holder.setSpecial()
+    add_boxes(odb.dbSWire_create(holder, "ROUTED"), held_pieces)
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    for index, cell, pin, layer, rect, px, py, distance in target_boxes:
+        bterm = odb.dbBTerm_create(net, f"eco_target_{len(targets)}")
+        bterm.setIoType("INOUT")
+        bterm.setSigType("SIGNAL")
+        bpin = odb.dbBPin_create(bterm)
+        odb.dbBox_create(bpin, block.getTech().findLayer(layer), *rect)
+        bpin.setPlacementStatus("FIRM")
+        targets[f"{cell}/{pin}"] = {"net": name, "layer": layer, "point": [px, py], "distance_um": distance / dbu}
+        print(f"branch {cell}/{pin} -> {name}: nearest point of its route on {layer} at "
+              f"({px / dbu:.3f}, {py / dbu:.3f}), {distance / dbu:.1f} um away")
+
+# Route the tie nets again from their pins; one left with its tie cell alone keeps no wire
+for name in list(route["reroute"]):
+    net = block.findNet(name)
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    if len(list(net.getITerms())) + len(list(net.getBTerms())) < 2:
+        print(f"tie net {name} keeps only its tie cell and gets no wire")
+        routed.discard(name)
+        route["reroute"].remove(name)
+
+# Window around the pins to route
+xs, ys = [], []
+for pins in list(route["branch"].values()) + list(route["new"].values()):
+    for cell, pin in pins:
+        box = block.findInst(cell).findITerm(pin).getBBox()
+        xs += [box.xMin(), box.xMax()]
+        ys += [box.yMin(), box.yMax()]
+for target in targets.values():
+    xs.append(target["point"][0])
+    ys.append(target["point"][1])
+window = (min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin)
+
+
+def in_window(net):
+    box = net.getTermBBox()
+    return box.xMin() <= window[2] and window[0] <= box.xMax() and box.yMin() <= window[3] and window[1] <= box.yMax()
+
+
+# Hold every other net: near the window as special wires, elsewhere only marked special
+held = dropped = 0
+for net in block.getNets():
+    if net.getName() in routed or net.isSpecial():
+        continue
+    if net.getWire() is not None and in_window(net):
+        hold(net)
+        held += 1
+    elif net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+        dropped += 1
+    net.setSpecial()
+print(f"held {held} nets as special wires near the branches, {dropped} far nets left out of the scratch design")
+
+# Route on Metal1 to Metal4 only
+drc = os.path.join(work, "scratch_drc.rpt")
+iterations = int(os.environ.get("ECO_ROUTE_ITERATIONS", "64"))
+commands = [
+    f"set_thread_count {threads}",
+    "set_routing_layers -signal Metal2-Metal4",
+    "global_route -verbose",
+    # Long branches to small spare gates break the antenna ratio on Metal2 and Metal3, and no diode
+    # can be added, so the repair may only hop the wire up a layer beside the gate
+    "repair_antennas -jumper_only -ratio_margin 80 -iterations 3",
+    f"detailed_route -output_drc {drc} -verbose 1 -droute_end_iter {iterations}",
+]
+for command in commands:
+    print(f"scratch: {command}", flush=True)
+    design.evalTclString(command)
+
+# Collect the new wiring
+result = {"targets": targets, "holders": holders, "nets": {}}
+for name in sorted(routed):
+    net = block.findNet(name)
+    pieces = wires.decode(net)
+    if not pieces:
+        fail(f"net {name} was not routed")
+    for piece in pieces:
+        if not wires.is_lower(piece, block):
+            fail(f"net {name} was routed on {sorted(wires.piece_layers(piece))}")
+    result["nets"][name] = pieces
+# Count the violations, leaving out those between a branch and the held route of its own net
+violations = 0
+benign = 0
+if os.path.exists(drc):
+    text = open(drc).read()
+    for entry in text.split("violation type:")[1:]:
+        sources = re.findall(r"net:(\S+)", entry.split("bbox")[0])
+        if len(sources) == 2 and any(holders.get(a) == b for a, b in (sources, sources[::-1])):
+            benign += 1
+        else:
+            violations += 1
+print(f"violations between a branch and its own net's held route, which join in the layout: {benign}")
+result["violations"] = violations
+json.dump(result, open(os.path.join(work, "branches.json"), "w"), indent=1)
+odb.write_def(block, os.path.join(work, "scratch_routed.def"))
+print(f"ECO scratch route: {len(result['nets'])} nets routed, {violations} violations")
+if violations:
+    fail(f"{violations} routing violations, see {drc}")
