@@ -715,7 +715,7 @@ $(ECO13_FLOW)/5_5_spares.odb: $(ECO_SYNTH_ODB) $(ECO13_FLOW)/start.odb flow/eco1
 
 # Final database, extraction checks in sessions of their own, and the record against the start
 $(ECO13_FLOW)/final.odb: $(ECO13_FLOW)/5_5_spares.odb flow/eco13/eco13_final.tcl flow/eco/eco_timing.tcl \
-  flow/eco/eco_report.py $(FLOW_DIR)/views.sh
+  flow/eco/eco_report.py flow/eco13/verify.py flow/eco13/eco_paths.tcl $(FLOW_DIR)/views.sh
 	@echo "=== eco13 final"
 	@. $(FLOW_DIR)/views.sh; \
 	start=$$(date +%s); \
@@ -731,6 +731,9 @@ $(ECO13_FLOW)/final.odb: $(ECO13_FLOW)/5_5_spares.odb flow/eco13/eco13_final.tcl
 	    echo "ECO: FAIL, $(ECO13_FLOW)/reports/final_$$list.txt is not empty"; mv $@ $@.failed; exit 1; \
 	  fi; \
 	done; \
+	python3 -c "import json,sys; p=json.load(open(sys.argv[1])); print('\n'.join([c['register'] + '/' + c['pin'] \
+	  for c in p['changes']] + [r['spare'] + '/' + pin for r in p['new_registers'].values() for pin in ('D', 'RESET_B')]))" \
+	  $(ECO13_FLOW)/plan.json > $(ECO13_FLOW)/reports/eco_endpoints.txt; \
 	for side in start eco; do \
 	  if [ $$side = start ]; then odb=$(ECO13_FLOW)/start.odb; spef=$(ECO13_FLOW)/start.spef; \
 	  else odb=$@; spef=$(ECO13_FLOW)/final.spef; fi; \
@@ -743,6 +746,11 @@ $(ECO13_FLOW)/final.odb: $(ECO13_FLOW)/5_5_spares.odb flow/eco13/eco13_final.tcl
 	  ( mkdir -p $(ECO13_FLOW)/clock_$$side; CLOCK_TREE_ODB=$$odb CLOCK_PARASITICS=$$spef \
 	    CLOCK_REPORT_DIR=$(ECO13_FLOW)/clock_$$side openroad -no_init -no_splash -exit -threads 1 \
 	    scripts/clock_tree_report.tcl > $(ECO13_FLOW)/clock_$$side/report.log 2>&1 ) & \
+	  for corner in slow fast; do \
+	    ( MODE=func CORNER=$$corner ENDPOINTS=$(ECO13_FLOW)/reports/eco_endpoints.txt REPORT_ODB=$$odb REPORT_SPEF=$$spef \
+	      FLOW_DIR=$(ECO13_FLOW) NUM_THREADS=1 openroad -no_init -no_splash -exit -threads 1 flow/eco13/eco_paths.tcl \
+	      > $(ECO13_FLOW)/reports/paths_$${side}_$$corner.log 2>&1 ) & \
+	  done; \
 	done; \
 	status=0; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
@@ -755,8 +763,8 @@ $(ECO13_FLOW)/final.odb: $(ECO13_FLOW)/5_5_spares.odb flow/eco13/eco13_final.tcl
 	  --start-skew $(ECO13_FLOW)/clock_start/report.log --eco-skew $(ECO13_FLOW)/clock_eco/report.log \
 	  --report $(ECO13_FLOW)/reports/eco_report.txt || { mv $@ $@.failed; exit 1; }; \
 	$(OPENROAD_PY) flow/eco/dump_netlist.py $@ $(ECO13_FLOW)/eco_cells.json 2>&1 | grep -v '^\[WARNING ORD-0039\]'; \
-	python3 flow/eco/plan_patch.py --patched $(ECO13_FLOW)/patched_cells.json --database $(ECO13_FLOW)/eco_cells.json \
-	  --liberty $(ECO_LIBERTY) --out $(ECO13_FLOW)/verify.json --verify | tee $(ECO13_FLOW)/reports/eco_verify.txt \
+	python3 flow/eco13/verify.py --patched $(ECO13_FLOW)/patched_cells.json --database $(ECO13_FLOW)/eco_cells.json \
+	  --plan $(ECO13_FLOW)/plan.json --liberty $(ECO_LIBERTY) | tee $(ECO13_FLOW)/reports/eco_verify.txt \
 	  || { mv $@ $@.failed; exit 1; }; \
 	printf "eco13_final\t%d s\n" $$(( $$(date +%s) - start )) | tee -a $(ECO13_FLOW)/runtimes.txt
 

@@ -16,6 +16,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import plan_patch as base  # noqa: E402
 
 MASK = base.MASK
+NEAR_DRIVER = 150000
 FANOUT_LIMIT = base.FANOUT_LIMIT
 OUTPUT_PINS = ("Y", "X", "Q")
 
@@ -302,10 +303,7 @@ def plan(arguments):
             raise PlanError(f"new register {flop} shares its clock with no register of the database")
         sibling = sorted(siblings)[0]
         wanted = base.gate_chain(old, sibling)
-        readers = [change["register"] for change in changes
-                   if f"reg:{flop}" in support_of(new_sim, change["new_net"])]
-        points = [position(cell) for cell in readers + [sibling]]
-        centre = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+        centre = position(sibling)
         candidates = []
         for name, cell in spare_flops.items():
             chain = base.gate_chain(old, name)
@@ -514,7 +512,9 @@ def plan(arguments):
                 if (local.startswith("n") or local == "y") and local not in inner:
                     inner[local] = f"eco13_net{next(counter)}"
                     edits["new_nets"].append(inner[local])
-        names = {f"i{bit}": net for bit, net in enumerate(inputs)}
+        names = {f"i{bit}": local_copy(net, [position(spare) for gate, spare in assignment
+                                             if f"i{bit}" in gate["pins"].values()])
+                 for bit, net in enumerate(inputs)}
         names.update(inner)
         sims = simulate(mapping, [new_nets[n]["value"] if n in new_nets else old_sim.value(n) for n in inputs])
         if sims["y"] != target["value"]:
@@ -536,6 +536,58 @@ def plan(arguments):
         return inner["y"]
 
     results = []
+    copies = {}
+
+    # A net of the database that new loads reach from far away is taken from a spare buffer beside its
+    # driver, so that the long branch does not load a driver that is sized for its own net
+    def local_copy(net, loads):
+        driver = old.driver.get(net)
+        if net in new_nets or driver is None or driver[0] == "port" or not loads:
+            return net
+        source = position(driver[0])
+        if all(distance(point, source) <= NEAR_DRIVER for point in loads):
+            return net
+        if net in copies:
+            return copies[net]
+        free = sorted((distance(position(name), source), name) for name, cell in spare_gates.items()
+                      if cell["master"] == "sg13g2_buf_2" and distance(position(name), source) <= NEAR_DRIVER)
+        if not free:
+            return net
+        spare = free[0][1]
+        del spare_gates[spare]
+        copy = f"eco13_net{next(counter)}"
+        edits["new_nets"].append(copy)
+        edits["connect"].append({"cell": spare, "pin": "A", "net": net})
+        edits["connect"].append({"cell": spare, "pin": "X", "net": copy})
+        extra_loads[net] += 1
+        new_nets[copy] = {"value": old_sim.value(net), "point": position(spare)}
+        copies[net] = copy
+        used.append({"spare": spare, "master": "sg13g2_buf_2", "x_um": position(spare)[0] / dbu,
+                     "y_um": position(spare)[1] / dbu, "for": f"a buffered copy of {net} beside its driver",
+                     "pins": {"A": net, "X": copy}})
+        say(f"  {net} taken through {spare} (buf_2) beside its driver {driver[0]}, "
+            f"{free[0][0] / dbu:.0f} um from it")
+        return copy
+
+    # Gate levels from the old input to the output, or from any input where there is no old input. A
+    # level costs about as much delay at the slow corner as 250 um of wire on a unit drive, and the old
+    # input carries the register's own path, which had its slack before the change.
+    def depth(mapping, base_count):
+        if "gates" not in mapping:
+            return 0
+        sources = {f"i{bit}" for bit in range(base_count)} if base_count else None
+        levels = {}
+        pending = list(mapping["gates"])
+        while pending:
+            for gate in list(pending):
+                pins = [gate["pins"][pin] for pin in library[gate["master"]]["inputs"]]
+                if any(not local.startswith("i") and local not in levels for local in pins):
+                    continue
+                reach = [levels[local] for local in pins if not local.startswith("i")]
+                reach += [0 for local in pins if local.startswith("i") and (sources is None or local in sources)]
+                levels[gate["pins"][output_pin(library, gate)]] = (max(reach) + 1) if reach else 0
+                pending.remove(gate)
+        return levels.get("y", 0)
 
     # Loads that a mapping adds to nets of the database, which are scarce under the fanout limit
     def old_loads(mapping, inputs):
@@ -686,7 +738,8 @@ def plan(arguments):
                     continue
                 gap, assignment = placed
                 gates_count = len(mapping["gates"])
-                cost = (gap + 30 * dbu * gates_count + 20 * dbu * old_loads(mapping, inputs), gates_count)
+                cost = (gap + 250 * dbu * depth(mapping, len(target["base"])) + 30 * dbu * gates_count
+                        + 20 * dbu * old_loads(mapping, inputs), gates_count)
                 if best is None or cost < best[0]:
                     best = (cost, inputs, mapping, assignment)
             for variant in variants:
@@ -700,7 +753,8 @@ def plan(arguments):
                     continue
                 gap, assignment = placed
                 gates_count = len(mapping.get("gates", []))
-                cost = (gap + 30 * dbu * gates_count + 20 * dbu * old_loads(mapping, inputs), gates_count)
+                cost = (gap + 250 * dbu * depth(mapping, len(target["base"])) + 30 * dbu * gates_count
+                        + 20 * dbu * old_loads(mapping, inputs), gates_count)
                 if best is None or cost < best[0]:
                     best = (cost, inputs, mapping, assignment)
         if best is None:
