@@ -136,7 +136,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stream.sh $(FLOW_DIR)/v
 	@$(call stream_gds,$(FLOW_DIR))
 
 # Sign-off, from a clean checkout to GDS, then the project's own checks, the hand-off views and the
-# stop/restart test
+# stop/restart test, then the metal-only ECO of release 1.3 on the same database with its sign-off and checks
 # Every check of the sign-off command runs however the run ends, and the targets in SIGNOFF_SCRIPTS
 # run after it, so that one pass shows all that is open.
 SIGNOFF_SCRIPTS ?= check-floorplan scan-shift xcheck clock-tree-report hold-cells power-ratio-final power-breakdown \
@@ -162,6 +162,8 @@ signoff: $(SYNTH_ODB) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	  printf "%s\t%d s\n" $$target $$(( $$(date +%s) - start )) | tee -a $(FLOW_DIR)/runtimes.txt; \
 	done; \
 	echo $$status > $(FLOW_DIR)/own_checks.status; \
+	echo "=== release 1.3: the metal-only ECO on this database"; \
+	$(MAKE) --no-print-directory signoff-eco13 eco13-start-selftest eco13-views eco13-stop-restart || status=1; \
 	exit $$status
 
 # Continuous integration runs the flow through detailed placement

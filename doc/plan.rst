@@ -1352,13 +1352,18 @@ on the routed, filled 1.2 database, in these steps:
    set of existing nets (three at most) of which the new function is a
    function together with the old input net, and maps that function onto
    the spare kinds, by search over one- and two-gate networks and by ABC
-   with the other cells barred. A condition of several nets that more than
-   one register needs is built once. A net whose loads would pass the
-   fanout limit of 8 is copied through a spare buf_2 or an inverter pair.
-#. A new register takes a free spare flop under the root gate, as CTRL's
-   other bits are. Synthesis puts CTRL on a clock gate of its own, which no
-   spare shares, so the new bits hold their value through their D input (a
-   multiplexer from their own output, with the gate's enable as select).
+   with the other cells barred. Of the mappings that fit, it takes the one
+   with the fewest gate levels on the register's own path, then the
+   nearest spares. A condition of several nets that more than one register
+   needs is built once. A net whose loads would pass the fanout limit of 8
+   is copied through a spare buf_2 or an inverter pair, and a net that new
+   loads reach from more than 150 um is taken from a spare buf_2 beside its
+   driver, so that the long branch does not load a driver sized for its own
+   net.
+#. A new register takes the free spare flop under the root gate nearest
+   CTRL's other bits. Synthesis puts CTRL on a clock gate of its own, which
+   no spare shares, so the new bits hold their value through their D input
+   (a multiplexer from their own output, with the gate's enable as select).
    D and RESET_B leave their ties for the new cone and for CTRL's reset.
    Clock, scan input and scan output stay as they were.
 #. Each new gate takes the free spare of its kind nearest the gates and
@@ -1367,20 +1372,38 @@ on the routed, filled 1.2 database, in these steps:
 #. Pins are moved in the database. At each pin that leaves a net, the wire
    pieces that led only to it are cut, on Metal1 to Metal4 and within 8 um
    of the pin.
-#. The new connections are routed in a scratch session read from the DEF.
-   Every other net is held as special wiring, a net that gains a pin is
-   held likewise and gets a target on the nearest segment of its route on
-   Metal2 to Metal4, and routing stops at Metal4, so no Via4 or higher
-   layer is drawn. A branch that meets the held route of its own net joins
-   it in the layout, and such reports of the scratch router are not
-   violations. Any other violation leaves the spares beside it, or the
-   target, out of the next round, for three rounds at most.
-#. The routed branches are spliced into the database. Every net that the
-   change does not touch must keep every shape, every changed net its
-   shapes on Via4 and above, and the supplies every shape. Extraction, the
-   open-net and clock-edge checks, timing at both corners in both modes and
-   the clock trees follow, as in release 1.1, with the stop rule of
-   release 1.2 (section Hold cells into clk_cfg).
+#. The new connections are routed in a scratch session read from the DEF,
+   on Metal2 and Metal3 with pin access on Metal1. Every other net is held
+   as special wiring, and a net that gains a pin is held likewise and gets
+   a target on the nearest segment of its route on Metal2 or Metal3,
+   preferring by up to 150 um the part that reaches its driver below
+   Metal4. No Via3 or higher cut is drawn. A branch that meets the held
+   route of its own net joins it in the layout, and such reports of the
+   scratch router are not violations.
+#. The branches are spliced into the database, which must keep every shape
+   of every net that the change does not touch, every shape of the
+   supplies, and every shape on Via4 and above of the nets it does touch.
+   The antenna rules are then checked. A spare beside a routing violation,
+   a target where a branch met another net, and a spare whose pin breaks
+   an antenna rule are left out of the next round, for six rounds at most.
+#. Extraction, the open-net and clock-edge checks, timing at both corners
+   in both modes, the slack of every changed endpoint and the clock trees
+   follow, as in release 1.1, with the stop rule of release 1.2 (section
+   Hold cells into clk_cfg), and a comparison with the patched synthesis
+   by register, with each new register on its spare flop.
+
+Why Metal2 and Metal3 alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No diode can be added, so the antenna rules must hold through the wiring
+alone. A first trial routed up to Metal4 and left 8 gate pins over the
+limit of 200 on Metal3 (ratios of 204 to 277): where a branch or a new net
+climbs to Metal4 between a new gate and its driver, the gate's Metal3 is
+left without the driver's diffusion while Metal3 is etched. The router's
+own jumper insertion changed none of those pins. With the branches on
+Metal2 and Metal3 every new net reaches its driver below Metal4, and a
+branch joins its net where possible on the part of the route that reaches
+the driver below Metal4.
 
 Distance bound
 ~~~~~~~~~~~~~~

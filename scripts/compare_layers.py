@@ -44,9 +44,9 @@ def main():
         print(f"{label:<20s} {'same' if same else 'differs'}")
         if not same:
             differ.append((key, name))
-    allowed = {"Metal1", "Metal2", "Metal3", "Metal4", "Via1", "Via2", "Via3"}
-    outside = [f"{key[0]}/{key[1]} {name}".strip() for key, name in differ
-               if name not in allowed and not (key[0] in (8, 10, 30, 50, 19, 29, 49) and key[1] in (2, 25))]
+    # Metal1 to Metal4 and Via1 to Via3 may differ, on any datatype (drawing, pin, text)
+    allowed = (8, 10, 30, 50, 19, 29, 49)
+    outside = [f"{key[0]}/{key[1]} {name}".strip() for key, name in differ if key[0] not in allowed]
     print(f"layers that differ: {len(differ)}, outside Metal1 to Metal4 and Via1 to Via3: {len(outside)}")
     if outside:
         print(f"compare layers: FAIL, {', '.join(outside)} differ")

@@ -56,6 +56,8 @@ def main():
     avoid = os.path.join(flow, "avoided_targets.json")
     open(exclude, "w").close()
     json.dump([], open(avoid, "w"))
+    guarded = os.path.join(flow, "driver_side_nets.json")
+    json.dump([], open(guarded, "w"))
     scratch = os.path.join(flow, "scratch")
     os.makedirs(scratch, exist_ok=True)
 
@@ -76,7 +78,7 @@ def main():
             say("ECO rounds: FAIL, the edits did not apply")
             sys.exit(1)
         status = run(openroad + [f"{here}/scratch_route.py", f"{flow}/edited.def", f"{flow}/route.json", scratch],
-                     f"{flow}/scratch_{number}.log", env=dict(os.environ, ECO_AVOID=avoid))
+                     f"{flow}/scratch_{number}.log", env=dict(os.environ, ECO_AVOID=avoid, ECO_DRIVER_SIDE=guarded))
         subprocess.run(["grep", "-E", "^(violations|ECO scratch)", f"{flow}/scratch_{number}.log"])
         if status == 0:
             # Splice, and read the antenna rules on the result, since no diode can mend a miss
@@ -99,14 +101,21 @@ def main():
                 say(f"ECO rounds: routed in round {number}")
                 return
             edits = json.load(open(f"{flow}/edits.json"))
+            branches = json.load(open(f"{flow}/route.json"))["branch"]
             drivers = {item["net"]: item["cell"] for item in edits["connect"] if item["pin"] in ("X", "Y")}
             left_out = set(line.strip() for line in open(exclude) if line.strip())
+            nets = set(json.load(open(guarded)))
             for net, pin, layer, ratio, limit in misses:
                 cell = pin.rsplit("/", 1)[0]
                 say(f"  {pin} on {net}: {layer} ratio {ratio:.1f} over {limit:.0f}")
-                # A spare's own pin leaves the spare out, and a register's pin the spare that drives it
-                left_out.add(cell if cell.startswith("spare_") else drivers.get(net, cell))
+                # A branch of an existing net joins it on its driver's side next time; otherwise a spare's
+                # own pin leaves the spare out, and a register's pin the spare that drives it
+                if net in branches and net not in nets:
+                    nets.add(net)
+                else:
+                    left_out.add(cell if cell.startswith("spare_") else drivers.get(net, cell))
             open(exclude, "w").write("\n".join(sorted(left_out)) + "\n")
+            json.dump(sorted(nets), open(guarded, "w"), indent=1)
             continue
         report = os.path.join(scratch, "scratch_drc.rpt")
         if not os.path.exists(report):

@@ -53,9 +53,36 @@ def hold(net):
 routed = set(route["branch"]) | set(route["new"]) | set(route["reroute"])
 avoid = json.load(open(os.environ["ECO_AVOID"])) if os.environ.get("ECO_AVOID") and \
     os.path.exists(os.environ["ECO_AVOID"]) else []
+guarded = set(json.load(open(os.environ["ECO_DRIVER_SIDE"]))) if os.environ.get("ECO_DRIVER_SIDE") and \
+    os.path.exists(os.environ["ECO_DRIVER_SIDE"]) else set()
 for name in routed:
     if block.findNet(name) is None:
         fail(f"net {name} is not in the scratch design")
+
+DRIVER_SIDE_BONUS = 150 * 1000
+
+
+def driver_side(net, pieces):
+    """Pieces joined to the net's driver through Metal1 to Metal3 alone."""
+    low = ("Metal1", "Metal2", "Metal3")
+    boxes = {}
+    for number, piece in enumerate(pieces):
+        if piece["kind"] == "via" and (piece["bottom"] not in low or piece["top"] not in low):
+            continue
+        if piece["kind"] != "via" and piece["layer"] not in low:
+            continue
+        boxes[number] = wires.piece_boxes(block, piece)
+    seeds = [box for iterm in net.getITerms() if iterm.isOutputSignal() for box in wires.iterm_boxes(iterm)]
+    reached = {number for number, found in boxes.items() if any(wires.touching(a, b) for a in found for b in seeds)}
+    todo = list(reached)
+    while todo:
+        current = todo.pop()
+        for number, found in boxes.items():
+            if number not in reached and any(wires.touching(a, b) for a in found for b in boxes[current]):
+                reached.add(number)
+                todo.append(number)
+    return reached
+
 
 # Give each branch a target at the nearest point of its net's route
 # The route itself is held as a special net of its own, with a gap under each target, since the
@@ -63,6 +90,8 @@ for name in routed:
 # target and so on the route.
 dbu = block.getDbUnitsPerMicron()
 target_length = 2 * dbu
+target_layers = ("Metal2", "Metal3", "Metal4") if os.environ.get("ECO_TOP_LAYER", "Metal3") == "Metal4" \
+    else ("Metal2", "Metal3")
 grid = block.getTech().getManufacturingGrid()
 targets = {}
 holders = {}
@@ -70,6 +99,9 @@ for name, pins in sorted(route["branch"].items()):
     net = block.findNet(name)
     pieces = wires.decode(net)
     keep = {(cell, pin) for cell, pin in pins}
+    reached = driver_side(net, pieces)
+    reached_segments = [number for number in reached if pieces[number]["kind"] == "segment"
+                        and pieces[number]["layer"] in target_layers]
     old_pins = [iterm for iterm in net.getITerms() if (iterm.getInst().getName(), iterm.getMTerm().getName()) not in keep]
     for iterm in list(net.getITerms()):
         if (iterm.getInst().getName(), iterm.getMTerm().getName()) not in keep:
@@ -82,7 +114,10 @@ for name, pins in sorted(route["branch"].items()):
         cx, cy = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
         best = None
         for number, piece in enumerate(pieces):
-            if piece["kind"] != "segment" or piece["layer"] not in ("Metal2", "Metal3", "Metal4") or number in chosen:
+            if piece["kind"] != "segment" or piece["layer"] not in target_layers or number in chosen:
+                continue
+            # A net whose branch broke an antenna rule in an earlier round joins on its driver's side
+            if name in guarded and reached_segments and number not in reached:
                 continue
             (x1, y1, _), (x2, y2, _) = piece["start"], piece["end"]
             # Skip a segment where an earlier round's target met another net
@@ -100,8 +135,11 @@ for name, pins in sorted(route["branch"].items()):
                 px, py = x1, min(max(cy, y1 + reach + dbu // 10), y2 - reach - dbu // 10)
             px, py = px // grid * grid, py // grid * grid
             distance = abs(px - cx) + abs(py - cy)
-            if best is None or (distance, number) < best[0]:
-                best = ((distance, number), (px, py, reach))
+            # Prefer the part of the route that reaches the driver below Metal4, whose diffusion then
+            # guards the new gate against the antenna rule
+            weighed = distance if number in reached else distance + DRIVER_SIDE_BONUS
+            if best is None or (weighed, number) < best[0]:
+                best = ((weighed, number), (px, py, reach, distance))
         if best is None:
             # A short net is joined at its nearest old pin instead
             if not old_pins:
@@ -114,7 +152,7 @@ for name, pins in sorted(route["branch"].items()):
                                         "distance_um": gap / dbu}
             print(f"branch {cell}/{pin} -> {name}: joined at pin {targets[f'{cell}/{pin}']['pin']}, {gap / dbu:.1f} um away")
             continue
-        (distance, number), (px, py, reach) = best
+        (_, number), (px, py, reach, distance) = best
         chosen[number] = (index, cell, pin, px, py, distance, reach)
     held_pieces = []
     target_boxes = []
@@ -200,13 +238,14 @@ print(f"held {held} nets as special wires near the branches, {dropped} far nets 
 # Route on Metal1 to Metal4 only
 drc = os.path.join(work, "scratch_drc.rpt")
 iterations = int(os.environ.get("ECO_ROUTE_ITERATIONS", "64"))
+# Branches stay on Metal2 and Metal3: where a route climbs to Metal4 between a new gate and its
+# driver, the gate's Metal3 is left without the driver's diffusion when that layer is etched, and no
+# diode can be added
+top_layer = os.environ.get("ECO_TOP_LAYER", "Metal3")
 commands = [
     f"set_thread_count {threads}",
-    "set_routing_layers -signal Metal2-Metal4",
+    f"set_routing_layers -signal Metal2-{top_layer}",
     "global_route -verbose",
-    # Long branches to small spare gates break the antenna ratio on Metal2 and Metal3, and no diode
-    # can be added, so the repair may only hop the wire up a layer beside the gate
-    "repair_antennas -jumper_only -ratio_margin 80 -iterations 3",
     f"detailed_route -output_drc {drc} -verbose 1 -droute_end_iter {iterations}",
 ]
 for command in commands:
