@@ -203,6 +203,7 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--bound-um", type=float, required=True, help="longest distance from a spare to what it joins")
     parser.add_argument("--exclude", help="spares that an earlier round could not route to, one a line")
+    parser.add_argument("--guarded", help="nets whose branches broke an antenna rule in an earlier round (JSON)")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--record", required=True)
     arguments = parser.parse_args()
@@ -248,6 +249,11 @@ def plan(arguments):
     new_sim = base.Simulator(new, new_leaf)
     old_sim = base.Simulator(old, old_leaf)
     spare_gates, spare_flops = spares(old)
+
+    # Gates on a net whose branch broke an antenna rule go beside its driver, so that the branch is short
+    # and the long wire is the new net, which its own driver's diffusion guards
+    guarded = set(json.load(open(arguments.guarded))) if arguments.guarded and os.path.exists(arguments.guarded) \
+        else set()
 
     # Leave out the spares whose pins an earlier round could not reach
     excluded = set()
@@ -455,6 +461,12 @@ def plan(arguments):
                 if output in [other["pins"][pin] for pin in library[other["master"]]["inputs"]]:
                     loads.append(position(spare))
             centre = (sum(p[0] for p in loads) // len(loads), sum(p[1] for p in loads) // len(loads))
+            for pin in library[gate["master"]]["inputs"]:
+                local = gate["pins"][pin]
+                net = inputs[int(local[1:])] if local.startswith("i") else None
+                driver = old.driver.get(net) if net in guarded else None
+                if driver is not None and driver[0] != "port":
+                    centre = position(driver[0])
             ends = list(loads)
             for pin in library[gate["master"]]["inputs"]:
                 local = gate["pins"][pin]

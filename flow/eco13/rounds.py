@@ -65,7 +65,8 @@ def main():
         say(f"rounds: round {number}")
         status = run(["python3", f"{here}/plan_spares.py", "--patched", f"{flow}/patched_cells.json",
                       "--database", f"{flow}/start_cells.json", "--liberty", arguments.liberty,
-                      "--bound-um", arguments.bound_um, "--exclude", exclude, "--edits", f"{flow}/edits.json",
+                      "--bound-um", arguments.bound_um, "--exclude", exclude, "--guarded", guarded,
+                      "--edits", f"{flow}/edits.json",
                       "--record", f"{flow}/plan.json"], f"{flow}/plan_{number}.log")
         subprocess.run(["tail", "-1", f"{flow}/plan_{number}.log"])
         if status:
