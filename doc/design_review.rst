@@ -435,6 +435,47 @@ layout (``runs/release_1_2.rst``).
        start database (5 ps), and setup of each group against 0.
      - ``make eco-selftest`` (doctored, missing and unreadable figures), and
        the rule applied to run I and run K, where it stops on rx_clk1's skew
+   * - M1
+     - reviewing the release 1.3 plan
+     - The [frozen] layer list named Metal1 to Metal4 and Via1 to Via3, the
+       layers that the ECO draws on, so that its own wires would fail and
+       Metal5 and the top metals, whose masks must stay, went unchecked.
+     - high
+     - ``layers`` names Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+       TopMetal2, with base_layers kept and no exception.
+     - the ECO's sign-off run, and the comparison of the 1.2 and 1.3
+       streams layer by layer (``scripts/compare_layers.py``)
+   * - M2
+     - reviewing the release 1.3 plan
+     - The release 1.1 method rips up and reroutes each changed net on
+       Metal2 to Metal5; the new bits load reg_wdata and the reset tree,
+       long nets with Metal5, and in run J the router moved 47 other nets.
+     - high
+     - No wire is ripped up but the spares' own tie nets (plan, section Tie
+       nets of the used spares): branches are routed from each new pin to
+       its net in a scratch session with every other wire held, on Metal2
+       and Metal3, and spliced back; the stage stops when a net that it did
+       not change differs.
+     - frozen in the ECO's sign-off run, nets_rerouted against the plan's
+       count, the splice check, and the clock tree check before and after
+   * - M3
+     - reviewing the release 1.3 plan
+     - A rebuild may take the other outcome of the mirroring tie (run Y),
+       and an ECO on it would be compared only with that same rebuild.
+     - high
+     - ``runs/base_1_2`` records run Z's cells and GDS base layers, and the
+       stage checks its start against them before any edit.
+     - ``make eco13-start-selftest`` (one cell flipped), and run AA, a clean
+       rebuild of release 1.2 that took run Y's outcome and is refused
+   * - M4
+     - reviewing the release 1.3 plan
+     - The bench expects ID 0x4E505001 and CTRL's writable bits as
+       0x0000FF01, so the reset and register runs fail on the patched RTL.
+     - medium
+     - The bench patch changes those expectations and the model's ID, and
+       the plan names each (section Release 1.3 function change).
+     - the 1.2 bench on the patched RTL, which fails at the ID and the
+       all-ones write; the patched bench with coverage and mutants
 
 Outcome of the release 1.2 findings on run P (``runs/release_1_2.rst``):
 P1 failed, with an idle ratio of 0.2145 against the limit of 0.20 and the

@@ -1383,9 +1383,13 @@ on the routed, filled 1.2 database, in these steps:
 #. The branches are spliced into the database, which must keep every shape
    of every net that the change does not touch, every shape of the
    supplies, and every shape on Via4 and above of the nets it does touch.
-   The antenna rules are then checked. A spare beside a routing violation,
-   a target where a branch met another net, and a spare whose pin breaks
-   an antenna rule are left out of the next round, for six rounds at most.
+   The antenna rules are then checked. A spare beside a routing violation
+   and a target where a branch met another net are left out of the next
+   round. A branch of an existing net that breaks an antenna rule joins
+   that net on its driver's side in the next round, with the gate placed
+   beside the driver, so that the long wire is the new net, which its own
+   driver's diffusion guards; a second miss, or a miss on a new net, leaves
+   the spare out. The stage stops after six rounds.
 #. Extraction, the open-net and clock-edge checks, timing at both corners
    in both modes, the slack of every changed endpoint and the clock trees
    follow, as in release 1.1, with the stop rule of release 1.2 (section

@@ -63,7 +63,7 @@ DRIVER_SIDE_BONUS = 150 * 1000
 
 
 def driver_side(net, pieces):
-    """Pieces joined to the net's driver through Metal1 to Metal3 alone."""
+    """Pieces joined to the net's driver, or to an antenna diode on it, through Metal1 to Metal3 alone."""
     low = ("Metal1", "Metal2", "Metal3")
     boxes = {}
     for number, piece in enumerate(pieces):
@@ -72,7 +72,9 @@ def driver_side(net, pieces):
         if piece["kind"] != "via" and piece["layer"] not in low:
             continue
         boxes[number] = wires.piece_boxes(block, piece)
-    seeds = [box for iterm in net.getITerms() if iterm.isOutputSignal() for box in wires.iterm_boxes(iterm)]
+    seeds = [box for iterm in net.getITerms()
+             if iterm.isOutputSignal() or iterm.getInst().getMaster().getName().startswith("sg13g2_antenna")
+             for box in wires.iterm_boxes(iterm)]
     reached = {number for number, found in boxes.items() if any(wires.touching(a, b) for a in found for b in seeds)}
     todo = list(reached)
     while todo:
