@@ -111,6 +111,7 @@ for name, pins in sorted(route["branch"].items()):
     for bterm in list(net.getBTerms()):
         bterm.disconnect()
     chosen = {}
+    via_targets = []
     for index, (cell, pin) in enumerate(pins):
         box = block.findInst(cell).findITerm(pin).getBBox()
         cx, cy = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
@@ -142,6 +143,27 @@ for name, pins in sorted(route["branch"].items()):
             weighed = distance if number in reached else distance + DRIVER_SIDE_BONUS
             if best is None or (weighed, number) < best[0]:
                 best = ((weighed, number), (px, py, reach, distance))
+        if best is None:
+            # A net with no such segment (its route climbs straight to Metal4 and beyond) is joined at the
+            # nearest via landing on Metal2 or Metal3, at its centre, which extraction takes as a junction
+            for number, piece in enumerate(pieces):
+                if piece["kind"] != "via" or number in chosen:
+                    continue
+                layer = piece["top"] if piece["top"] in target_layers else \
+                    piece["bottom"] if piece["bottom"] in target_layers else None
+                if layer is None:
+                    continue
+                px, py = piece["point"]
+                distance = abs(px - cx) + abs(py - cy)
+                weighed = distance if number in reached else distance + DRIVER_SIDE_BONUS
+                if best is None or (weighed, number) < best[0]:
+                    best = ((weighed, number), (px, py, 0, distance, layer))
+            if best is not None:
+                (_, number), (px, py, _, distance, layer) = best
+                half = block.getTech().findLayer(layer).getWidth() // 2
+                via_targets.append((index, cell, pin, layer, (px - half, py - half, px + half, py + half), px, py,
+                                    distance))
+                continue
         if best is None:
             # A short net is joined at its nearest old pin instead
             if not old_pins:
@@ -178,22 +200,28 @@ for name, pins in sorted(route["branch"].items()):
         for a, b in rest:
             held_pieces.append(dict(piece, start=a, end=b))
         target_boxes.append((index, cell, pin, layer, rect, px, py, distance))
+    target_boxes.extend(via_targets)
     holder = odb.dbNet_create(block, f"eco_hold_{len(holders)}")
     holders[holder.getName()] = name
     holder.setSpecial()
     add_boxes(odb.dbSWire_create(holder, "ROUTED"), held_pieces)
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
+    placed_boxes = set()
     for index, cell, pin, layer, rect, px, py, distance in target_boxes:
+        targets[f"{cell}/{pin}"] = {"net": name, "layer": layer, "point": [px, py], "distance_um": distance / dbu}
+        print(f"branch {cell}/{pin} -> {name}: nearest point of its route on {layer} at "
+              f"({px / dbu:.3f}, {py / dbu:.3f}), {distance / dbu:.1f} um away")
+        # Pins that share a via landing share its target, since two pins in one place stop the router
+        if (layer, rect) in placed_boxes:
+            continue
+        placed_boxes.add((layer, rect))
         bterm = odb.dbBTerm_create(net, f"eco_target_{len(targets)}")
         bterm.setIoType("INOUT")
         bterm.setSigType("SIGNAL")
         bpin = odb.dbBPin_create(bterm)
         odb.dbBox_create(bpin, block.getTech().findLayer(layer), *rect)
         bpin.setPlacementStatus("FIRM")
-        targets[f"{cell}/{pin}"] = {"net": name, "layer": layer, "point": [px, py], "distance_um": distance / dbu}
-        print(f"branch {cell}/{pin} -> {name}: nearest point of its route on {layer} at "
-              f"({px / dbu:.3f}, {py / dbu:.3f}), {distance / dbu:.1f} um away")
 
 # Route the tie nets again from their pins; one left with its tie cell alone keeps no wire
 for name in list(route["reroute"]):
