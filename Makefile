@@ -701,15 +701,17 @@ eco13-start-selftest: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 # and a spare whose pin breaks an antenna rule, is left out of the next round.
 $(ECO13_FLOW)/5_5_spares.odb: $(ECO_SYNTH_ODB) $(ECO13_FLOW)/start.odb flow/eco13/rounds.py flow/eco13/plan_spares.py \
   flow/eco/plan_patch.py flow/eco/dump_netlist.py flow/eco13/apply_edits.py flow/eco13/wires.py \
-  flow/eco13/scratch_route.py flow/eco13/splice.py flow/eco13/antennas.tcl $(FLOW_DIR)/stream.sh
+  flow/eco13/scratch_route.py flow/eco13/splice.py flow/eco13/antennas.tcl flow/eco13/extract.tcl \
+  flow/eco13/eco_paths.tcl $(FLOW_DIR)/stream.sh $(FLOW_DIR)/views.sh
 	@echo "=== eco13 spares"
-	@. $(FLOW_DIR)/stream.sh; \
+	@. $(FLOW_DIR)/stream.sh; . $(FLOW_DIR)/views.sh; \
 	start=$$(date +%s); \
 	rm -f $@; \
 	$(OPENROAD_PY) flow/eco/dump_netlist.py $(ECO_SYNTH_ODB) $(ECO13_FLOW)/patched_cells.json 2>&1 | grep -v '^\[WARNING ORD-0039\]'; \
 	$(OPENROAD_PY) flow/eco/dump_netlist.py $(ECO13_FLOW)/start.odb $(ECO13_FLOW)/start_cells.json 2>&1 | grep -v '^\[WARNING ORD-0039\]'; \
 	OPENROAD_PY="$(OPENROAD_PY)" ECO_ROUTE_ITERATIONS=$(ECO13_ROUTE_ITERATIONS) python3 flow/eco13/rounds.py \
-	  --flow $(ECO13_FLOW) --start $(ECO13_FLOW)/start.odb --liberty $(ECO_LIBERTY) --bound-um $(ECO13_BOUND_UM) \
+	  --flow $(ECO13_FLOW) --start $(ECO13_FLOW)/start.odb --start-spef $(ECO13_FLOW)/start.spef \
+	  --liberty $(ECO_LIBERTY) --bound-um $(ECO13_BOUND_UM) \
 	  | tee $(ECO13_FLOW)/reports/eco_rounds.txt; \
 	cp $(ECO13_FLOW)/plan_*.log $(ECO13_FLOW)/reports/; \
 	printf "eco13_spares\t%d s\n" $$(( $$(date +%s) - start )) | tee -a $(ECO13_FLOW)/runtimes.txt

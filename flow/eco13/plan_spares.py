@@ -17,6 +17,8 @@ import plan_patch as base  # noqa: E402
 
 MASK = base.MASK
 NEAR_DRIVER = 150000
+FAR_LOAD = 100000
+SHORT_SLACK = 2.5
 FANOUT_LIMIT = base.FANOUT_LIMIT
 OUTPUT_PINS = ("Y", "X", "Q")
 
@@ -204,6 +206,8 @@ def main():
     parser.add_argument("--bound-um", type=float, required=True, help="longest distance from a spare to what it joins")
     parser.add_argument("--exclude", help="spares that an earlier round could not route to, one a line")
     parser.add_argument("--guarded", help="nets whose branches broke an antenna rule in an earlier round (JSON)")
+    parser.add_argument("--slack", help="slow setup slack of each changed endpoint at the start, one per line")
+    parser.add_argument("--changes", help="write the changed endpoints here and stop")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--record", required=True)
     arguments = parser.parse_args()
@@ -283,6 +287,16 @@ def plan(arguments):
             raise PlanError(f"the enable of clock gate {old_gate} changes, which this stage does not do")
     for change in changes:
         say(f"changed: {change['register']} pin {change['pin']}")
+    if arguments.changes:
+        open(arguments.changes, "w").write("".join(f"{c['register']}/{c['pin']}\n" for c in changes))
+        say(f"ECO plan: {len(changes)} changed endpoints written to {arguments.changes}")
+        return
+    slack = {}
+    if arguments.slack:
+        for line in open(arguments.slack):
+            fields = line.split()
+            if len(fields) >= 6 and fields[0] == "ENDPOINT" and fields[4] == "setup" and fields[5] != "untimed":
+                slack[fields[1].replace("\\", "")] = float(fields[5])
 
     def position(cell):
         return old.cells[cell]["x"], old.cells[cell]["y"]
@@ -528,6 +542,7 @@ def plan(arguments):
                                              if f"i{bit}" in gate["pins"].values()])
                  for bit, net in enumerate(inputs)}
         names.update(inner)
+
         sims = simulate(mapping, [new_nets[n]["value"] if n in new_nets else old_sim.value(n) for n in inputs])
         if sims["y"] != target["value"]:
             raise PlanError(f"the gates mapped for {target.get('label', target['cell'])} do not give its new value")
@@ -544,11 +559,17 @@ def plan(arguments):
                          "pins": {pin: names[local] for pin, local in gate["pins"].items()}})
             say(f"  spare {spare} ({gate['master']}) at {distance(position(spare), here) / dbu:.1f} um")
         if target.get("pin"):
+            last = next((spare, gate) for gate, spare in assignment
+                        if gate["pins"][output_pin(library, gate)] == "y")
+            drivers_far.append({"target": target, "spare": last[0], "pin": output_pin(library, last[1]),
+                                "net": inner["y"], "levels": depth(mapping, len(target["base"])), "here": here})
+        if target.get("pin"):
             edits["connect"].append({"cell": target["cell"], "pin": target["pin"], "net": inner["y"]})
         return inner["y"]
 
     results = []
     copies = {}
+    drivers_far = []
 
     # A net of the database that new loads reach from far away is taken from a spare buffer beside its
     # driver, so that the long branch does not load a driver that is sized for its own net
@@ -622,8 +643,7 @@ def plan(arguments):
             if "pool" in target:
                 break
             if f"reg:{flop}" in support and record["q_net"] not in mandatory and target["cell"] != record["spare"]:
-                far = distance(position(record["spare"]), here) > bound and record.get("repeater")
-                mandatory.append(record["repeater"] if far else record["q_net"])
+                mandatory.append(record["q_net"])
         fixed = target["base"] + mandatory
         if "pool" in target:
             pool = list(target["pool"])
@@ -781,40 +801,46 @@ def plan(arguments):
         results.append({"cell": target["cell"], "pin": target["pin"], "label": target.get("label"), "inputs": inputs,
                         "gates": [g["master"] for g in mapping.get("gates", [])]})
 
-    # Repeat a new register's output towards readers beyond the bound
-    for flop, record in flop_records.items():
-        readers = [change["register"] for change in changes if f"reg:{flop}" in support_of(new_sim, change["new_net"])]
-        far = [position(cell) for cell in readers if distance(position(cell), position(record["spare"])) > bound]
-        if not far:
-            continue
-        end = (sum(p[0] for p in far) // len(far), sum(p[1] for p in far) // len(far))
-        start = position(record["spare"])
-        middle = ((start[0] + end[0]) // 2, (start[1] + end[1]) // 2)
-        free = [(distance(position(name), middle), name) for name, cell in spare_gates.items()
-                if cell["master"] == "sg13g2_buf_2" and distance(position(name), start) <= bound
-                and all(distance(position(name), p) <= bound for p in far)]
-        if not free:
-            say(f"no free buf_2 within {arguments.bound_um:.0f} um of both {record['spare']} and its far readers, "
-                f"so they take its output as it is")
-            continue
-        _, spare = min(free)
-        del spare_gates[spare]
-        net = f"eco13_net{next(counter)}"
-        edits["new_nets"].append(net)
-        edits["connect"].append({"cell": spare, "pin": "A", "net": record["q_net"]})
-        edits["connect"].append({"cell": spare, "pin": "X", "net": net})
-        extra_loads[record["q_net"]] += 1
-        new_nets[net] = {"value": old_sim.value(record["q_net"]), "point": position(spare)}
-        record["repeater"] = net
-        used.append({"spare": spare, "master": "sg13g2_buf_2", "x_um": position(spare)[0] / dbu,
-                     "y_um": position(spare)[1] / dbu, "for": f"{flop} towards {len(far)} far readers",
-                     "pins": {"A": record["q_net"], "X": net}})
-        say(f"repeater {spare} (buf_2) for {record['spare']}: {distance(position(spare), start) / dbu:.0f} um from it, "
-            f"{distance(position(spare), end) / dbu:.0f} um from its far readers")
-
-    # New registers first, since their hold multiplexers have the fewest choices
-    for target in sorted(targets, key=lambda item: 0 if item["cell"].startswith("spare_") else 1):
+    # New registers first, since their hold multiplexers have the fewest choices, then the changed
+    # registers from the least setup slack at the start
+    for target in sorted(targets, key=lambda item: (0 if item["cell"].startswith("spare_") else 1,
+                                                    slack.get(f"{item['cell']}/{item['pin']}".replace("\\", ""), 0.0))):
         solve(target)
+
+    # A gate far from the register that it drives drives it through a spare buf_2 beside the gate, since
+    # the spare gates are all of unit drive; the buffers go first to the registers whose paths are left
+    # with the least slack, estimated from the start's slack, the wire at about 5 ps a micron each way
+    # (a unit drive at the slow corner with the edge that the long wire leaves on the next gate), and
+    # 0.3 ns a gate level
+    def estimate(item):
+        key = f"{item['target']['cell']}/{item['target']['pin']}".replace("\\", "")
+        wire = 2 * distance(position(item["spare"]), item["here"]) / dbu
+        return slack.get(key, 0.0) - 0.005 * wire - 0.3 * item["levels"]
+
+    for item in sorted(drivers_far, key=estimate):
+        target, spare = item["target"], item["spare"]
+        if estimate(item) >= SHORT_SLACK or distance(position(spare), item["here"]) <= FAR_LOAD:
+            continue
+        free = sorted((distance(position(name), position(spare)), name) for name, cell in spare_gates.items()
+                      if cell["master"] == "sg13g2_buf_2" and distance(position(name), position(spare)) <= NEAR_DRIVER)
+        if not free:
+            say(f"no free buf_2 beside {spare} to drive {target['cell']}/{target['pin']} "
+                f"(estimated slack {estimate(item):.2f} ns)")
+            continue
+        buffer = free[0][1]
+        del spare_gates[buffer]
+        before = f"eco13_net{next(counter)}"
+        edits["new_nets"].append(before)
+        for entry in edits["connect"]:
+            if entry["cell"] == spare and entry["pin"] == item["pin"]:
+                entry["net"] = before
+        edits["connect"].append({"cell": buffer, "pin": "A", "net": before})
+        edits["connect"].append({"cell": buffer, "pin": "X", "net": item["net"]})
+        used.append({"spare": buffer, "master": "sg13g2_buf_2", "x_um": position(buffer)[0] / dbu,
+                     "y_um": position(buffer)[1] / dbu, "for": f"{target['cell']}/{target['pin']}, driving it",
+                     "pins": {"A": before, "X": item["net"]}})
+        say(f"{buffer} (buf_2) drives {target['cell']}/{target['pin']} for {spare}, "
+            f"{distance(position(spare), item['here']) / dbu:.0f} um away (estimated slack {estimate(item):.2f} ns)")
     for flop, record in flop_records.items():
         used.append({"spare": record["spare"], "master": old.cells[record["spare"]]["master"],
                      "x_um": position(record["spare"])[0] / dbu, "y_um": position(record["spare"])[1] / dbu,

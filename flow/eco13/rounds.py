@@ -41,10 +41,31 @@ def antenna_misses(path):
     return misses
 
 
+def timing(odb, spef, endpoints, corner, report, flow):
+    """Slack of each endpoint in func at one corner: [(endpoint, check, slack)]."""
+    here = os.path.dirname(os.path.abspath(__file__))
+    status = run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", f"{here}/eco_paths.tcl"], report,
+                 env=dict(os.environ, MODE="func", CORNER=corner, ENDPOINTS=endpoints, REPORT_ODB=odb,
+                          REPORT_SPEF=spef, FLOW_DIR=flow, NUM_THREADS="1"))
+    found = []
+    for line in open(report):
+        fields = line.split()
+        if fields[:1] == ["ENDPOINT"] and len(fields) >= 6 and fields[5] != "untimed":
+            found.append((fields[1], fields[4], float(fields[5])))
+        elif fields[:1] == ["ENDPOINT"] and fields[-1] == "missing":
+            say(f"ECO rounds: FAIL, endpoint {fields[1]} is not in the database")
+            sys.exit(1)
+    if status or not found:
+        say(f"ECO rounds: FAIL, no endpoint timed in {report}")
+        sys.exit(1)
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flow", required=True)
     parser.add_argument("--start", required=True)
+    parser.add_argument("--start-spef", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--bound-um", required=True)
     parser.add_argument("--rounds", type=int, default=6)
@@ -61,11 +82,23 @@ def main():
     scratch = os.path.join(flow, "scratch")
     os.makedirs(scratch, exist_ok=True)
 
+    # Read the setup slack of every changed endpoint at the start, so that the plan can rank them
+    status = run(["python3", f"{here}/plan_spares.py", "--patched", f"{flow}/patched_cells.json",
+                  "--database", f"{flow}/start_cells.json", "--liberty", arguments.liberty, "--bound-um",
+                  arguments.bound_um, "--changes", f"{flow}/changed_endpoints.txt", "--edits", f"{flow}/edits.json",
+                  "--record", f"{flow}/plan.json"], f"{flow}/changes.log")
+    if status:
+        say("ECO rounds: FAIL, the changed endpoints were not found")
+        sys.exit(1)
+    start_slack = f"{flow}/reports/start_endpoints.log"
+    timing(arguments.start, arguments.start_spef, f"{flow}/changed_endpoints.txt", "slow", start_slack, flow)
+
     for number in range(1, arguments.rounds + 1):
         say(f"rounds: round {number}")
         status = run(["python3", f"{here}/plan_spares.py", "--patched", f"{flow}/patched_cells.json",
                       "--database", f"{flow}/start_cells.json", "--liberty", arguments.liberty,
                       "--bound-um", arguments.bound_um, "--exclude", exclude, "--guarded", guarded,
+                      "--slack", start_slack,
                       "--edits", f"{flow}/edits.json",
                       "--record", f"{flow}/plan.json"], f"{flow}/plan_{number}.log")
         subprocess.run(["tail", "-1", f"{flow}/plan_{number}.log"])
@@ -99,8 +132,33 @@ def main():
             misses = antenna_misses(report)
             say(f"rounds: round {number} routed clean; {len(misses)} gate pins over an antenna limit")
             if not misses:
-                say(f"ECO rounds: routed in round {number}")
-                return
+                # Time the changed endpoints and the new registers on the spliced database
+                endpoints = f"{flow}/round_endpoints.txt"
+                plan = json.load(open(f"{flow}/plan.json"))
+                open(endpoints, "w").write("".join(f"{c['register']}/{c['pin']}\n" for c in plan["changes"]) + "".join(
+                    f"{r['spare']}/{pin}\n" for r in plan["new_registers"].values() for pin in ("D", "RESET_B")))
+                spef = f"{flow}/round_{number}.spef"
+                run(["openroad", "-no_init", "-no_splash", "-exit", f"{here}/extract.tcl"], f"{flow}/extract_{number}.log",
+                    env=dict(os.environ, EXTRACT_ODB=f"{flow}/5_5_spares.odb", EXTRACT_SPEF=spef))
+                late = []
+                for corner in ("slow", "fast"):
+                    report = f"{flow}/reports/round_{number}_{corner}.log"
+                    found = timing(f"{flow}/5_5_spares.odb", spef, endpoints, corner, report, flow)
+                    late += [(name, check, value) for name, check, value in found if value < 0.0]
+                if not late:
+                    say(f"ECO rounds: routed in round {number}, every changed endpoint meets setup and hold")
+                    return
+                left_out = set(line.strip() for line in open(exclude) if line.strip())
+                for name, check, value in late:
+                    say(f"  {name}: {check} slack {value:.3f} ns")
+                    cell = name.rsplit("/", 1)[0]
+                    # A miss leaves out the spares of the cone that drives the endpoint, so that the next
+                    # round chooses others
+                    for item in plan["spares_used"]:
+                        if item["for"].startswith(cell):
+                            left_out.add(item["spare"])
+                open(exclude, "w").write("\n".join(sorted(left_out)) + "\n")
+                continue
             edits = json.load(open(f"{flow}/edits.json"))
             branches = json.load(open(f"{flow}/route.json"))["branch"]
             drivers = {item["net"]: item["cell"] for item in edits["connect"] if item["pin"] in ("X", "Y")}
