@@ -1359,7 +1359,13 @@ on the routed, filled 1.2 database, in these steps:
    is copied through a spare buf_2 or an inverter pair, and a net that new
    loads reach from more than 150 um is taken from a spare buf_2 beside its
    driver, so that the long branch does not load a driver sized for its own
-   net.
+   net. The changed registers are taken from the least setup slack at the
+   start. Once all are mapped, a free buf_2 beside a gate that lies over
+   100 um from the register it drives is put between the two, first where
+   the estimated slack is least (the start's slack, less 5 ps a micron of
+   wire each way and 0.3 ns a gate level, a fit to the first trial, where
+   local_read[0] lost 2.27 ns to 340 um of wire on unit drives and one
+   level).
 #. A new register takes the free spare flop under the root gate nearest
    CTRL's other bits. Synthesis puts CTRL on a clock gate of its own, which
    no spare shares, so the new bits hold their value through their D input
@@ -1389,7 +1395,10 @@ on the routed, filled 1.2 database, in these steps:
    that net on its driver's side in the next round, with the gate placed
    beside the driver, so that the long wire is the new net, which its own
    driver's diffusion guards; a second miss, or a miss on a new net, leaves
-   the spare out. The stage stops after six rounds.
+   the spare out. Last, every changed endpoint and new register is timed
+   in ``func`` at both corners on the spliced database, and a setup or
+   hold miss leaves the spares of its cone out of the next round. The
+   stage stops after six rounds.
 #. Extraction, the open-net and clock-edge checks, timing at both corners
    in both modes, the slack of every changed endpoint and the clock trees
    follow, as in release 1.1, with the stop rule of release 1.2 (section
@@ -1418,9 +1427,10 @@ a micron, 0.256 fF with the slow corner's scale of 1.456 (wire parasitics
 of the flow). Each micron between a spare and what it joins therefore adds
 about 1.1 ps at the slow corner. A bound of 1,000 um keeps that under
 1.1 ns, and the wire under 0.26 pF, within the cells' 0.3 pF limit with a
-few pin loads. The paths that the ECO touches have about 5 ns of slow
-setup slack or more (runs/release_1_3.rst), so the timing check after
-routing, and not the bound, decides where slack is short.
+few pin loads. The register read-back paths that the ECO touches have
+only 1.4 to 2.0 ns of slow setup slack at the start (the verdict inputs
+about 4 ns), so the timing check of each round, and not the bound, decides
+where slack is short.
 
 Tie nets of the used spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -270,6 +270,28 @@ the final one, with the spares.
      - 31,537
      - 915,230
      - 2518.08 x 1670.76
+   * - 548a5fb (run AA, a clean build of release 1.2's scripts)
+     - GDS, not signed off; repeats run Y byte for byte, refused by the
+       release 1.3 start check
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not run
+     - 31,537
+     - not measured
+     - 2518.08 x 1670.76
+   * - e9e6f89 (run AB, the release 1.3 ECO on run Z's database)
+     - ECO and sign-off: SIGNOFF FAIL (routing, drc, lvs, slack, electrical,
+       goals), ``runs/release_1_3.rst``
+     - -0.079 at local_read[0]
+     - -0.087
+     - +0.0145 in func
+     - 0
+     - 51 M2.b markers
+     - 31,537
+     - 915,230
+     - 2518.08 x 1670.76
 
 Every run held utilization at the start of placement to 52.0%, and clk_cfg
 and the receive clocks had positive slack (clk_cfg +0.45 ns, rx_clkN over

@@ -24,10 +24,13 @@ def layer_digests(path):
         for cell_index in layout.each_cell_bottom_up():
             cell = layout.cell(cell_index)
             lines = sorted(str(shape) for shape in cell.shapes(index).each())
+            placed = []
             for instance in cell.each_inst():
                 child = digests.get(instance.cell_index)
                 if child is not None:
-                    lines.extend(sorted(f"{child} {trans}" for trans in instance.cell_inst.each_cplx_trans()))
+                    placed.extend(f"{child} {trans}" for trans in instance.cell_inst.each_cplx_trans())
+            # Placements are sorted as a whole, since two streams may list the same instances in another order
+            lines.extend(sorted(placed))
             if lines:
                 digests[cell_index] = hashlib.sha256("\n".join(lines).encode()).hexdigest()
         result[(info.layer, info.datatype)] = digests.get(layout.top_cell().cell_index(), "")

@@ -130,6 +130,22 @@ runs K, P and W are set side by side in `runs/release_1_2.rst`.
 
 ## Status
 
+Release 1.3 (DEFAULT_VERDICT in CTRL bits 19:16, ID 0x4E505002) is in work
+as a metal-only ECO on release 1.2's spare cells (`make eco13`, Naos-PPE
+plan, section Metal-only ECO of release 1.3). Its function checks pass on
+the patched copy in `build/eco/src` (`runs/release_1_3_function.rst`). Its
+first build, run AB at e9e6f89 on run Z's database, passed the stage's own
+checks (comparison with the patched synthesis, no cell added or moved, only
+Metal1 to Metal4 and Via1 to Via3 changed, no antenna miss, clock trees and
+hold as at the start, idle ratio 0.1947), and **failed sign-off** on
+routing, drc, lvs (3 shorts), slack (-0.079 ns at local_read[0]),
+electrical and goals; causes and the next attempt's work are in
+`runs/release_1_3.rst`. Release 1.2 stays the release. A clean rebuild of
+release 1.2 (run AA) took the other outcome of the mirroring tie, and the
+ECO's start check refuses it; `runs/review_1_2.rst` answers the review of
+release 1.2 (its worst register paths, where the spares' places depend on
+that tie, and where run AA parted).
+
 Closed: the specification and interface with the release 1.1 function,
 the reference model and cases, the RTL of every unit at full size, the
 testbench (twelve runs, with coverage and mutants above their bars), the
