@@ -2,8 +2,11 @@
 #
 # Run with: openroad -python -exit scripts/check_floorplan_selftest.py -- START.odb PLACED.odb OUT_FOLDER
 # Writes a copy of PLACED with a port 1 ring SRAM turned to R0, one MII pin moved
-# to the east edge, one scan chain cut and one spare gate input tied high, and
-# requires the floorplan check to fail on exactly those four faults.
+# to the east edge, one scan chain cut, one unused spare gate input tied high,
+# one spare gate taken into use (its output on a net) with its inputs left on
+# their ties, and one spare flop taken into use (its D on a logic net) with its
+# reset left tied off, and requires the floorplan check to fail on each of
+# those six faults.
 
 import os
 import subprocess
@@ -60,16 +63,39 @@ spare.findITerm("A").disconnect()
 spare.findITerm("A").connect(high.findITerm("L_HI").getNet())
 spare.setDoNotTouch(True)
 
+# Take a second spare gate into use without moving its inputs off their ties
+taken = next(inst for inst in block.getInsts()
+             if inst.getName().startswith("spare_") and inst.getName() != spare.getName()
+             and inst.getMaster().getName().startswith("sg13g2_nand2"))
+taken.setDoNotTouch(False)
+taken_out = odb.dbNet_create(block, "selftest_taken_out")
+taken.findITerm("Y").connect(taken_out)
+taken.setDoNotTouch(True)
+
+# Take a spare flop into use with its reset still tied off: its D goes to a logic net
+flop = next(inst for inst in block.getInsts()
+            if inst.getName().startswith("spare_") and inst.getMaster().getName() == "sg13g2_sdfrbpq_1")
+logic_net = next(iterm.getNet() for inst in block.getInsts()
+                 if not inst.getName().startswith("spare_") and inst.getMaster().getName().startswith("sg13g2_nand2")
+                 for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None)
+flop.setDoNotTouch(False)
+flop.findITerm("D").disconnect()
+flop.findITerm("D").connect(logic_net)
+flop.setDoNotTouch(True)
+
 odb.write_db(db, bad)
 print(f"selftest: wrote {bad} ({turned} turned to R0, mii2_rx_dv moved east, scan_in[7] cut, "
-      f"{spare.getName()} tied high)")
+      f"{spare.getName()} tied high, {taken.getName()} in use on its ties, "
+      f"{flop.getName()} in use with its reset tied off)")
 
 # Run the check on the bad copy
 command = ["openroad", "-python", "-exit", "scripts/check_floorplan.py", "--", start, bad]
 result = subprocess.run(command, capture_output=True, text=True)
 output = result.stdout + result.stderr
 expected = ["is R0, MX expected", "every signal pin on its edge (1 wrong)", "scan_in[7] drives one scan input",
-            "every spare gate input is tied low (1 not"]
+            "every unused spare gate input is tied low (1 not",
+            "every input of a spare gate in use is on a signal net (1 not",
+            "every spare flop in use has its reset on a reset net (1 not"]
 missing = [text for text in expected if f"FAIL: " not in output or text not in output]
 for line in output.splitlines():
     if "FAIL" in line:
