@@ -66,7 +66,32 @@ $(eval $(call stage,3_4_scan_stitch,$(FLOW_DIR)/3_3_place_gp.odb $(SDC_FUNC) flo
 $(eval $(call stage,3_5_place_dp,$(FLOW_DIR)/3_4_scan_stitch.odb $(SDC_FUNC),detail_place))
 
 $(eval $(call stage,4_1_cts,$(FLOW_DIR)/3_5_place_dp.odb flow/scripts/fanout.tcl flow/scripts/clock_figures.tcl,clock_tree))
-$(eval $(call stage,4_2_cts_repair,$(FLOW_DIR)/4_1_cts.odb $(SDC_FUNC) flow/scripts/fanout.tcl flow/scripts/timing_figures.tcl,cts_repair))
+# The repair after the trees ends in one of two outcomes of optimize_mirroring's tie (two nets of equal
+# length, ordered by address), which follow the threads' timing in that session. Release 1.2's base
+# layers are fixed, so the stage is run again until its database carries every cell as release 1.2's
+# did at this stage (runs/base_1_2/cts_repair_cells.tsv), at most CTS_REPAIR_TRIES times; a build that
+# ends with the other outcome goes on, and the ECO's start check then refuses it.
+CTS_REPAIR_RECORD := runs/base_1_2/cts_repair_cells.tsv
+CTS_REPAIR_TRIES ?= 6
+$(FLOW_DIR)/4_2_cts_repair.odb: $(FLOW_DIR)/4_1_cts.odb $(SDC_FUNC) flow/scripts/fanout.tcl flow/scripts/timing_figures.tcl \
+  flow/scripts/cts_repair.tcl flow/scripts/load.tcl $(FLOW_DIR)/views.sh $(CTS_REPAIR_RECORD) flow/eco13/fingerprint.py \
+  flow/eco13/start_check.py
+	@echo "=== cts_repair"
+	@. $(FLOW_DIR)/views.sh; \
+	for try in $$(seq 1 $(CTS_REPAIR_TRIES)); do \
+	  start=$$(date +%s); \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/cts_repair.tcl 2>&1 \
+	    | tee $(FLOW_DIR)/cts_repair.log; \
+	  printf "cts_repair\t%d s\n" $$(( $$(date +%s) - start )) | tee -a $(FLOW_DIR)/runtimes.txt; \
+	  test -f $@; \
+	  $(OPENROAD_PY) flow/eco13/fingerprint.py $@ $(FLOW_DIR)/cts_repair_cells.tsv 2>&1 | grep -v '^\[WARNING ORD-0039\]'; \
+	  if python3 flow/eco13/start_check.py --record runs/base_1_2 --cells-record cts_repair_cells.tsv \
+	      --cells $(FLOW_DIR)/cts_repair_cells.tsv --label "tree repair, try $$try" \
+	      | tee $(FLOW_DIR)/reports/cts_repair_check.txt; then break; fi; \
+	  if [ $$try -eq $(CTS_REPAIR_TRIES) ]; then \
+	    echo "tree repair: release 1.2's outcome not reached in $$try tries; the build goes on with the other"; \
+	  else cp $(FLOW_DIR)/cts_repair.log $(FLOW_DIR)/cts_repair_try$$try.log; fi; \
+	done
 $(eval $(call stage,5_1_grt,$(FLOW_DIR)/4_2_cts_repair.odb $(SDC_FUNC) flow/scripts/fanout.tcl flow/scripts/timing_figures.tcl,global_route))
 $(eval $(call stage,5_2_route,$(FLOW_DIR)/5_1_grt.odb,detail_route))
 $(eval $(call stage,5_3_reroute,$(FLOW_DIR)/5_2_route.odb,reroute))
@@ -679,6 +704,23 @@ $(ECO13_FLOW)/start.odb: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(ECO13_REC
 	  mv $(ECO13_FLOW)/final.spef $(ECO13_FLOW)/start.spef
 	@cp $(FLOW_DIR)/final.gds $(ECO13_FLOW)/start.gds
 
+# The tree repair's check against release 1.2 refuses a copy with one cell mirrored
+cts-repair-check-selftest: $(FLOW_DIR)/4_2_cts_repair.odb
+	@mkdir -p build/eco13/selftest
+	@$(OPENROAD_PY) flow/eco13/flip_cell.py $< build/eco13/selftest/cts_repair_flipped.odb 2>&1 \
+	  | grep -v '^\[WARNING ORD-0039\]'
+	@$(OPENROAD_PY) flow/eco13/fingerprint.py build/eco13/selftest/cts_repair_flipped.odb \
+	  build/eco13/selftest/cts_repair_cells.tsv 2>&1 | grep -v '^\[WARNING ORD-0039\]'
+	@status=0; python3 flow/eco13/start_check.py --record runs/base_1_2 --cells-record cts_repair_cells.tsv \
+	  --cells build/eco13/selftest/cts_repair_cells.tsv --label "tree repair" \
+	  > build/eco13/selftest/cts_repair_check.txt || status=$$?; \
+	cat build/eco13/selftest/cts_repair_check.txt; \
+	if [ $$status -ne 0 ] && grep -q '^tree repair: FAIL' build/eco13/selftest/cts_repair_check.txt; then \
+	  echo "tree repair check self-test: the flipped copy is refused"; \
+	else echo "tree repair check self-test: the flipped copy was NOT refused"; exit 1; fi
+
+.PHONY: cts-repair-check-selftest
+
 # Refuse a start whose base layers differ: one cell's orientation flipped in a copy
 eco13-start-selftest: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	@mkdir -p build/eco13/selftest
@@ -702,7 +744,7 @@ eco13-start-selftest: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 $(ECO13_FLOW)/5_5_spares.odb: $(ECO_SYNTH_ODB) $(ECO13_FLOW)/start.odb flow/eco13/rounds.py flow/eco13/plan_spares.py \
   flow/eco/plan_patch.py flow/eco/dump_netlist.py flow/eco13/apply_edits.py flow/eco13/wires.py \
   flow/eco13/scratch_route.py flow/eco13/splice.py flow/eco13/antennas.tcl flow/eco13/extract.tcl \
-  flow/eco13/eco_paths.tcl $(FLOW_DIR)/stream.sh $(FLOW_DIR)/views.sh
+  flow/eco13/eco_paths.tcl flow/eco13/scale_spef.py flow/eco13/drc_boxes.tcl $(FLOW_DIR)/stream.sh $(FLOW_DIR)/views.sh
 	@echo "=== eco13 spares"
 	@. $(FLOW_DIR)/stream.sh; . $(FLOW_DIR)/views.sh; \
 	start=$$(date +%s); \

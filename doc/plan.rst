@@ -1343,7 +1343,14 @@ on the routed, filled 1.2 database, in these steps:
    and cuts). A rebuild that took another outcome at the repair after the
    trees (section Repeatability in the run records) differs, and the stage
    stops before any edit. The checked database is ``start.odb``, which the
-   frozen check of the sign-off compares the result with.
+   frozen check of the sign-off compares the result with. So that a clean
+   build reaches that start, the 1.2 build runs the repair after the trees
+   again, up to six times (``CTS_REPAIR_TRIES``), until its database
+   carries every cell with the master, place and orientation that release
+   1.2 had at that stage (``runs/base_1_2/cts_repair_cells.tsv``). The
+   stage's scripts are unchanged; only which of the two outcomes of the
+   mirroring tie is kept is chosen, and a build that misses it in six
+   tries goes on and is refused at the ECO's start.
 #. The patched RTL is synthesized as the flow does and compared with the
    start register by register, on random signatures of 4,096 bits, as the
    release 1.1 stage does. Clock gates that synthesis inserted are paired
@@ -1371,16 +1378,28 @@ on the routed, filled 1.2 database, in these steps:
    no spare shares, so the new bits hold their value through their D input
    (a multiplexer from their own output, with the gate's enable as select).
    D and RESET_B leave their ties for the new cone and for CTRL's reset.
-   Clock, scan input and scan output stay as they were.
+   The reset comes from the nearest net of that reset which the registers
+   on the same clock take and which has room under the fanout limit of 8:
+   run AB put all four new registers on one leaf of the reset tree, which
+   then drove nine loads. Clock, scan input and scan output stay as they
+   were.
 #. Each new gate takes the free spare of its kind nearest the gates and
    registers that it drives, within the distance bound below of each net
    that it joins. The stage stops when no spare fits.
 #. Pins are moved in the database. At each pin that leaves a net, the wire
    pieces that led only to it are cut, on Metal1 to Metal4 and within 8 um
-   of the pin.
+   of the pin. A via that stays (beyond that reach, or a Via4, whose mask
+   is kept) and would be left with its landing alone on a layer keeps the
+   first part of the segment that landed on it, long enough for the
+   layer's minimum area (0.144 um2 on Metal2 to Metal4): in run AB such
+   landings gave 59 minimum-area markers on Metal2, 14 on Metal3 and 8 on
+   Metal4.
 #. The new connections are routed in a scratch session read from the DEF,
-   on Metal2 and Metal3 with pin access on Metal1. Every other net is held
-   as special wiring, and a net that gains a pin is held likewise and gets
+   on Metal2 and Metal3 with pin access on Metal1. Every other net of the
+   block is held as special wiring (run AB held only the nets near the new
+   pins, and a branch that ran beyond them crossed nets that the router did
+   not see: three shorts and 51 spacing markers on Metal2), and a net that
+   gains a pin is held likewise and gets
    a target on the nearest segment of its route on Metal2 or Metal3,
    preferring by up to 150 um the part that reaches its driver below
    Metal4. No Via3 or higher cut is drawn. A branch that meets the held
@@ -1389,16 +1408,27 @@ on the routed, filled 1.2 database, in these steps:
 #. The branches are spliced into the database, which must keep every shape
    of every net that the change does not touch, every shape of the
    supplies, and every shape on Via4 and above of the nets it does touch.
-   The antenna rules are then checked. A spare beside a routing violation
+   The detailed router's checker then reads boxes around every new wire
+   and every cut, on the spliced database and on the start, and a marker
+   that the start does not have on the same box counts as a routing
+   violation. The antenna rules are then checked. A spare beside a routing violation
    and a target where a branch met another net are left out of the next
    round. A branch of an existing net that breaks an antenna rule joins
    that net on its driver's side in the next round, with the gate placed
    beside the driver, so that the long wire is the new net, which its own
    driver's diffusion guards; a second miss, or a miss on a new net, leaves
    the spare out. Last, every changed endpoint and new register is timed
-   in ``func`` at both corners on the spliced database, and a setup or
-   hold miss leaves the spares of its cone out of the next round. The
-   stage stops after six rounds.
+   in ``func`` at both corners on the spliced database, with the extracted
+   capacitance scaled as sign-off scales it (1.12 at the slow corner, 0.88
+   at the fast one; run AB's stage read local_read[0] at +0.416 ns on the
+   unscaled extraction where sign-off read -0.079 ns). A setup slack under
+   0.03 ns or a hold slack under 0.01 ns leaves the spares of its cone out
+   of the next round. The slew, capacitance and fanout limits of the whole
+   block are read at the slow corner as well, and a pin over a limit that
+   was not over it at the start gives its net a buffered copy beside its
+   driver in the next round (a net of the database), one copy for each
+   gate that reads it (a copy that broke a limit), or leaves out the
+   spares on it (another new net). The stage stops after six rounds.
 #. Extraction, the open-net and clock-edge checks, timing at both corners
    in both modes, the slack of every changed endpoint and the clock trees
    follow, as in release 1.1, with the stop rule of release 1.2 (section

@@ -33,3 +33,19 @@ foreach endpoint $endpoints {
     puts [format "ENDPOINT %s %s %s %s %.4f" $endpoint $mode $corner $check [sta::time_sta_ui [$path slack]]]
   }
 }
+
+# Slew, capacitance and fanout limits of the whole block at this corner (the only one loaded), for the
+# rounds to compare with the start
+if {[info exists ::env(ELECTRICAL)] && $::env(ELECTRICAL) ne ""} {
+  set file $::env(ELECTRICAL)
+  file delete $file
+  foreach {kind flag} {slew -max_slew capacitance -max_capacitance fanout -max_fanout} {
+    set out [open $file a]
+    puts $out "SECTION $kind"
+    close $out
+    report_check_types $flag -violators -digits 4 -no_line_splits >> $file
+  }
+  set out [open $file a]
+  puts $out "SECTION end"
+  close $out
+}

@@ -206,6 +206,8 @@ def main():
     parser.add_argument("--bound-um", type=float, required=True, help="longest distance from a spare to what it joins")
     parser.add_argument("--exclude", help="spares that an earlier round could not route to, one a line")
     parser.add_argument("--guarded", help="nets whose branches broke an antenna rule in an earlier round (JSON)")
+    parser.add_argument("--copied", help="nets that an earlier round left over a slew, capacitance or fanout limit "
+                        "(JSON): their new loads take a buffered copy")
     parser.add_argument("--slack", help="slow setup slack of each changed endpoint at the start, one per line")
     parser.add_argument("--changes", help="write the changed endpoints here and stop")
     parser.add_argument("--edits", required=True)
@@ -258,6 +260,12 @@ def plan(arguments):
     # and the long wire is the new net, which its own driver's diffusion guards
     guarded = set(json.load(open(arguments.guarded))) if arguments.guarded and os.path.exists(arguments.guarded) \
         else set()
+
+    forced_copies = set(json.load(open(arguments.copied))) if arguments.copied and os.path.exists(arguments.copied) \
+        else set()
+    # A net whose one buffered copy broke a limit gets a copy for each gate that reads it
+    split_copies = {name[len("split:"):] for name in forced_copies if name.startswith("split:")}
+    forced_copies = {name for name in forced_copies if not name.startswith("split:")} | split_copies
 
     # Leave out the spares whose pins an earlier round could not reach
     excluded = set()
@@ -381,6 +389,15 @@ def plan(arguments):
 
     # Targets: each changed pin, and the data and reset of each new register
     targets = []
+    reset_taken = Counter()
+
+    def point_of_reset(net, near):
+        cells = [cell for cell, _ in old.loads.get(net, [])]
+        driver = old.driver.get(net)
+        if driver is not None and driver[0] != "port":
+            cells.append(driver[0])
+        return min((position(cell) for cell in cells), key=lambda point: distance(point, near)) if cells else (0, 0)
+
     for change in changes:
         targets.append({"cell": change["register"], "pin": change["pin"], "base": [change["old_net"]],
                         "value": new_sim.value(change["new_net"]), "support": support_of(new_sim, change["new_net"]),
@@ -406,7 +423,22 @@ def plan(arguments):
         sibling_reset = old.cells[record["sibling"]]["pins"]["RESET_B"]
         if old_sim.value(sibling_reset) != reset:
             raise PlanError(f"the reset of {flop} differs from that of {record['sibling']}")
-        targets.append({"cell": record["spare"], "pin": "RESET_B", "direct": sibling_reset})
+        # The reset comes from the nearest net of the same reset that its siblings on the clock take, and
+        # that has room under the fanout limit: four new registers on one leaf of the reset tree broke
+        # the limit in run AB
+        siblings = [old_flop for new_flop, old_flop in matched.items()
+                    if new.cells[new_flop]["pins"].get("CLK") == new.cells[flop]["pins"].get("CLK")]
+        reset_nets = sorted({old.cells[other]["pins"].get("RESET_B") for other in siblings} - {None})
+        room = [net for net in reset_nets if old_sim.value(net) == reset and net not in clock_nets
+                and old.fanout(net) + reset_taken[net] < FANOUT_LIMIT]
+        if not room:
+            raise PlanError(f"no net of the reset of {flop} has room for another load under the fanout limit")
+        spot = position(record["spare"])
+        chosen = min(room, key=lambda net: (distance(point_of_reset(net, spot), spot), net))
+        reset_taken[chosen] += 1
+        say(f"new register {flop}: reset from {chosen} ({old.fanout(chosen)} loads before, "
+            f"{distance(point_of_reset(chosen, spot), spot) / dbu:.0f} um from its nearest load or driver)")
+        targets.append({"cell": record["spare"], "pin": "RESET_B", "direct": chosen})
 
     # Rectify, map and place each target
     cache = {}
@@ -578,12 +610,14 @@ def plan(arguments):
         if net in new_nets or driver is None or driver[0] == "port" or not loads:
             return net
         source = position(driver[0])
-        if all(distance(point, source) <= NEAR_DRIVER for point in loads):
+        if all(distance(point, source) <= NEAR_DRIVER for point in loads) and net not in forced_copies:
             return net
-        if net in copies:
+        if net in copies and net not in split_copies:
             return copies[net]
+        # A net that an earlier round left over a limit takes the nearest free buffer within the bound
+        radius = bound if net in forced_copies else NEAR_DRIVER
         free = sorted((distance(position(name), source), name) for name, cell in spare_gates.items()
-                      if cell["master"] == "sg13g2_buf_2" and distance(position(name), source) <= NEAR_DRIVER)
+                      if cell["master"] == "sg13g2_buf_2" and distance(position(name), source) <= radius)
         if not free:
             return net
         spare = free[0][1]
@@ -803,8 +837,19 @@ def plan(arguments):
 
     # New registers first, since their hold multiplexers have the fewest choices, then the changed
     # registers from the least setup slack at the start
+    deferred = []
     for target in sorted(targets, key=lambda item: (0 if item["cell"].startswith("spare_") else 1,
                                                     slack.get(f"{item['cell']}/{item['pin']}".replace("\\", ""), 0.0))):
+        try:
+            solve(target)
+        except PlanError as error:
+            # A target that needs a condition that a later target builds waits for it: local_read[1]
+            # reads ID's revision bit through the condition that local_read[0] builds
+            if not str(error).startswith("no function") or "cell" not in target:
+                raise
+            say(f"{target['cell']}/{target['pin']}: no function yet, tried again after the others")
+            deferred.append(target)
+    for target in deferred:
         solve(target)
 
     # A gate far from the register that it drives drives it through a spare buf_2 beside the gate, since

@@ -20,7 +20,6 @@ design.readDef(def_path)
 block = design.getBlock()
 route = json.load(open(route_path))
 threads = int(os.environ.get("NUM_THREADS", "1"))
-margin = 60 * block.getDbUnitsPerMicron()
 
 
 def fail(text):
@@ -233,37 +232,17 @@ for name in list(route["reroute"]):
         routed.discard(name)
         route["reroute"].remove(name)
 
-# Window around the pins to route
-xs, ys = [], []
-for pins in list(route["branch"].values()) + list(route["new"].values()):
-    for cell, pin in pins:
-        box = block.findInst(cell).findITerm(pin).getBBox()
-        xs += [box.xMin(), box.xMax()]
-        ys += [box.yMin(), box.yMax()]
-for target in targets.values():
-    xs.append(target["point"][0])
-    ys.append(target["point"][1])
-window = (min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin)
-
-
-def in_window(net):
-    box = net.getTermBBox()
-    return box.xMin() <= window[2] and window[0] <= box.xMax() and box.yMin() <= window[3] and window[1] <= box.yMax()
-
-
-# Hold every other net: near the window as special wires, elsewhere only marked special
-held = dropped = 0
+# Hold every other net as special wires, over the whole block: a branch may run far from its pins, and
+# a net that the scratch design left out would be crossed unseen (run AB's shorts)
+held = 0
 for net in block.getNets():
     if net.getName() in routed or net.isSpecial():
         continue
-    if net.getWire() is not None and in_window(net):
+    if net.getWire() is not None:
         hold(net)
         held += 1
-    elif net.getWire() is not None:
-        odb.dbWire_destroy(net.getWire())
-        dropped += 1
     net.setSpecial()
-print(f"held {held} nets as special wires near the branches, {dropped} far nets left out of the scratch design")
+print(f"held {held} nets as special wires")
 
 # Route on Metal1 to Metal4 only
 drc = os.path.join(work, "scratch_drc.rpt")

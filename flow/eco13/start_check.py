@@ -28,16 +28,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--record", required=True, help="folder with the release's cells.tsv and base_layers.txt")
     parser.add_argument("--cells", required=True, help="fingerprint of the start database")
-    parser.add_argument("--base", required=True, help="base-layer digest of the start stream")
+    parser.add_argument("--base", help="base-layer digest of the start stream")
+    parser.add_argument("--cells-record", default="cells.tsv",
+                        help="the record's fingerprint file (cts_repair_cells.tsv for the tree repair's database)")
+    parser.add_argument("--label", default="start check")
     arguments = parser.parse_args()
 
     differences = []
-    fill, cells = read_cells(f"{arguments.record}/cells.tsv")
+    label = arguments.label
+    fill, cells = read_cells(f"{arguments.record}/{arguments.cells_record}")
     start_fill, start_cells = read_cells(arguments.cells)
     if not cells or fill is None:
-        print(f"start check: FAIL, {arguments.record}/cells.tsv holds no fingerprint")
+        print(f"{label}: FAIL, {arguments.record}/{arguments.cells_record} holds no fingerprint")
         sys.exit(1)
-    print(f"start check: {len(start_cells)} cells against {len(cells)} recorded")
+    print(f"{label}: {len(start_cells)} cells against {len(cells)} recorded")
     for name in sorted(set(cells) | set(start_cells)):
         if name not in start_cells:
             differences.append(f"{name} is missing")
@@ -45,12 +49,12 @@ def main():
             differences.append(f"{name} ({start_cells[name][0]}) is not in release 1.2")
         elif cells[name] != start_cells[name]:
             labels = ("master", "x", "y", "orientation")
-            changed = [f"{label} {a} -> {b}" for label, a, b in zip(labels, cells[name], start_cells[name]) if a != b]
+            changed = [f"{kind} {a} -> {b}" for kind, a, b in zip(labels, cells[name], start_cells[name]) if a != b]
             differences.append(f"{name}: {', '.join(changed)}")
     if start_fill != fill:
         differences.append(f"fill cells differ: {fill[0]} recorded, {start_fill[0] if start_fill else 'none'} at the start")
     recorded = read_digest(f"{arguments.record}/base_layers.txt")
-    found = read_digest(arguments.base)
+    found = read_digest(arguments.base) if arguments.base else recorded
     if recorded is None or found is None:
         differences.append("a base-layer digest is missing")
     elif recorded != found:
@@ -58,9 +62,12 @@ def main():
     if differences:
         for line in differences[:20]:
             print(f"  {line}")
-        print(f"start check: FAIL, {len(differences)} differences from release 1.2's base layers")
+        print(f"{label}: FAIL, {len(differences)} differences from release 1.2's base layers")
         sys.exit(1)
-    print("start check: every cell, fill cell and GDS base layer as in release 1.2")
+    if arguments.base:
+        print(f"{label}: every cell, fill cell and GDS base layer as in release 1.2")
+    else:
+        print(f"{label}: every cell and fill cell as in release 1.2")
 
 
 if __name__ == "__main__":

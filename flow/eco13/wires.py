@@ -266,10 +266,60 @@ def cut_stubs(block, net, freed, reach=8000):
             continue
         removed.add(i)
         todo.extend(live)
-    kept = [piece for i, piece in enumerate(pieces) if i not in removed]
+    stubs, restored = via_stubs(block, pieces, boxes, neighbours, removed, freed)
+    removed -= restored
+    kept = [piece for i, piece in enumerate(pieces) if i not in removed] + stubs
     gone = [piece for i, piece in enumerate(pieces) if i in removed]
     for piece in gone:
         if not is_lower(piece, block):
             raise WireError(f"net {net.getName()}: the piece beside a freed pin lies on {sorted(piece_layers(piece))}")
     encode(block, net, kept)
     return gone
+
+
+def via_stubs(block, pieces, boxes, neighbours, removed, freed):
+    """Short stubs of removed segments beside kept vias whose landing would otherwise stand alone.
+
+    A kept via (beyond the cut's reach, or Via4, whose mask is kept) loses the segment that landed on
+    it, and its landing alone breaks the layer's minimum area (run AB: 59 markers on Metal2, 14 on
+    Metal3 and 8 on Metal4). The part of that segment next to the via stays, long enough for the
+    minimum area.
+    """
+    tech = block.getTech()
+    stubs = []
+    restored = set()
+    for i, piece in enumerate(pieces):
+        if i in removed or piece["kind"] != "via":
+            continue
+        for layer in (piece["bottom"], piece["top"]):
+            if layer not in LOWER_METALS:
+                continue
+            pads = [box for box in boxes[i] if box[0] == layer]
+            covered = any(j not in removed and pieces[j]["kind"] != "via" and pieces[j]["layer"] == layer
+                          for j in neighbours[i])
+            lost = [j for j in neighbours[i] if j in removed and pieces[j]["kind"] == "segment"
+                    and pieces[j]["layer"] == layer and any(touching(a, b) for a in pads for b in boxes[j])]
+            if covered or not lost:
+                continue
+            segment = pieces[lost[0]]
+            width = layer_width(tech, layer)
+            area = tech.findLayer(layer).getArea()
+            need = int(area * block.getDbUnitsPerMicron() ** 2 / width) if area else 2 * width
+            length = need + width
+            x, y = piece["point"]
+            (x1, y1, _), (x2, y2, _) = segment["start"], segment["end"]
+            far = (x2, y2) if abs(x1 - x) + abs(y1 - y) <= abs(x2 - x) + abs(y2 - y) else (x1, y1)
+            span = abs(far[0] - x) + abs(far[1] - y)
+            if span <= length:
+                # A whole segment comes back unless it reaches the freed pin
+                if not any(touching(a, f) for a in boxes[lost[0]] for f in freed):
+                    restored.add(lost[0])
+                continue
+            step = (length if far[0] > x else -length if far[0] < x else 0,
+                    length if far[1] > y else -length if far[1] < y else 0)
+            grid = tech.getManufacturingGrid()
+            end = (x + step[0] // grid * grid, y + step[1] // grid * grid, None)
+            stub = dict(segment, start=(x, y, None), end=end)
+            if not any(touching(a, f) for a in piece_boxes(block, stub) for f in freed):
+                stubs.append(stub)
+    return stubs, restored
