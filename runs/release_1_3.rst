@@ -127,3 +127,80 @@ work; ``make eco13-start-selftest``, ``make eco13-views`` and ``make
 eco13-stop-restart`` were not reached in run AB, since make stops after the
 failed sign-off. The mirroring tie of release 1.2 stays open, and a clean
 build reaches release 1.3 only when it repeats run Z.
+
+Second attempt: runs AC and AD
+------------------------------
+
+Run AC rebuilt release 1.2 from an empty build folder (``runs/
+repeatability.rst``, section Run AC). Two of its three tree repair runs
+took run Z's outcome of the mirroring tie, and the build went on from one
+of them; the ECO's start check passed on its final database (44,823 cells,
+the fill cells and the GDS base layers as recorded). The build now runs
+that stage again until it matches release 1.2's record at that stage.
+
+Run AD is ``make eco13 NUM_CORES=7`` on run AC at commit 30aba56 with the
+changes that run AB's causes asked for: every net of the block held in the
+scratch route, stubs beside kept vias at the cuts, the router's checker on
+the spliced database against the start, timing with sign-off's capacitance
+scale, the slew, capacitance and fanout check, and reset nets with room
+under the fanout limit. Two fixes came out of its first trials: the box
+coordinates given to the checker must be database units, and a target that
+needs a condition that another target builds is tried again after the
+others (local_read[1], which the sign-off scale now puts ahead of
+local_read[0]). Run AD stopped: **ECO rounds: FAIL, violations remain after
+6 rounds**. No sign-off run was made.
+
+.. list-table:: Run AD, round by round
+   :header-rows: 1
+
+   * - Round
+     - Plan
+     - Outcome
+   * - 1
+     - 32 spare gates, 82 nets touched
+     - scratch route: 10 violations; 5 spares left out
+   * - 2
+     - 35 spare gates, 90 nets touched
+     - scratch route: 4 violations; 7 spares left out
+   * - 3
+     - 33 spare gates, 86 nets touched
+     - scratch route clean; splice clean (every other net as at the
+       start); the checker: 104 markers (40 Metal2 spacing, 64 minimum
+       area on Metal2 to Metal4), none on the start's same box
+   * - 4
+     - 43 spare gates, 109 nets touched
+     - scratch route: 10 violations
+   * - 5
+     - 43 spare gates, 111 nets touched
+     - scratch route: 2 violations
+   * - 6
+     - 43 spare gates, 111 nets touched
+     - scratch route clean; splice clean; the checker: 137 markers, none
+       on the start
+
+The reset choice worked as planned in every round: the four new registers
+took two reset nets, two loads on each (net13854 and net14449), where run
+AB had put four on one. The antenna, timing and electrical steps were not
+reached, since each round that routed clean stopped at the checker.
+
+What the checker's markers show, as far as they were read:
+
+* Some markers lie where the layout did not change. At (1848.96, 493.50)
+  net11862 has the same stacked Via1 and Via2 and the same Metal3 segment
+  on the start and on the spliced database, and the checker marks a
+  minimum area on Metal2 there on the spliced database only. The stage
+  writes every changed net's wire back with one path for each piece, and
+  the checker reads such a wire differently from the router's own
+  encoding. That the sign-off command's routing check would read it so too
+  is likely but was not run.
+* Which of the other markers come from new geometry (branch ends, the cut
+  stubs, the spacing markers) was not sorted out in this session.
+
+The next step is to write a changed net's kept wire back as the router
+wrote it (its own paths, with the branches added as paths of their own),
+so that the checker's comparison with the start reads only the new
+geometry, and then to read each remaining marker.
+
+The single box that the checker got in both rounds spanned 1,056 by 951 um:
+the boxes around the long new nets (the CTRL write enable, the reset nets)
+merge into one. Each check of it took about 6 minutes on one thread.

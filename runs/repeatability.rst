@@ -271,3 +271,47 @@ stage's ``optimize_mirroring`` in a session of its own that reads the
 written database (``exec openroad`` with one thread, as the repair after
 routing does for its extraction check), and show with two builds that the
 flow then repeats.
+
+Run AC: a rebuild that keeps release 1.2's outcome
+--------------------------------------------------
+
+Release 1.3 is made in metal alone on release 1.2's base layers, so a build
+of release 1.2 must reach run Z's outcome of the tie. Run AC rebuilt
+release 1.2 at commit 503130e (the 1.2 flow scripts, unchanged since
+6900be8) from an empty build folder, 7 threads, on a machine of 15 cores,
+with a landing check running beside it up to the trees. Three runs of the
+tree repair stage then started from its tree database (4_1): two in copies
+of the build folder and one in the build folder, all at once.
+
+.. list-table:: Run AC's tree repair runs
+   :header-rows: 1
+
+   * - Run of the stage
+     - delaybuf_43_tree_gated, delaybuf_44_tree_gated
+     - Outcome
+   * - first copy
+     - MX, R180
+     - run Z's
+   * - second copy
+     - MX, R180 (byte for byte as the first copy)
+     - run Z's
+   * - build folder
+     - R180, MX
+     - run Y's
+
+Run AC continued from the first copy's database to the final database and
+GDS. The ECO's start check passed on it: all 44,823 cells, the 472,498 fill
+cells and the GDS base layers as in run Z's record. Its stage times on this
+machine were longer than run Z's (trees 1,194 s, global route 1,356 s,
+detailed route 3,954 s, repair after routing 670 s, hold stage 677 s).
+
+Since then the build runs the tree repair stage again until its database
+carries every cell as run AC's first copy did (``runs/base_1_2/
+cts_repair_cells.tsv``, which ``flow/eco13/fingerprint.py`` wrote from that
+database), at most six times, and goes on with the other outcome if none
+matches. The same comparison refuses the build folder's run above (the two
+delay cells, two differences) and a copy of the matching database with
+u_desc_build/_0909_ mirrored (``make cts-repair-check-selftest``, one
+difference). This selects the outcome; it does not remove the cause, which
+stays open for the next new implementation as above. A clean build that
+uses the retry has not yet been run end to end.

@@ -292,6 +292,30 @@ the final one, with the spares.
      - 31,537
      - 915,230
      - 2518.08 x 1670.76
+   * - 503130e, tree repair from a matching run (run AC, a rebuild of
+       release 1.2)
+     - GDS, not signed off; passes the release 1.3 start check (run Z's
+       cells, fill and GDS base layers)
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not run
+     - 31,537
+     - not measured
+     - 2518.08 x 1670.76
+   * - 30aba56 (run AD, the release 1.3 ECO on run AC)
+     - ECO stage stopped after six rounds: the router's checker left 137
+       markers on the spliced database; no sign-off run
+       (``runs/release_1_3.rst``)
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 137 checker markers (Metal2 spacing, minimum area)
+     - 31,537
+     - 915,230
+     - 2518.08 x 1670.76
 
 Every run held utilization at the start of placement to 52.0%, and clk_cfg
 and the receive clocks had positive slack (clk_cfg +0.45 ns, rx_clkN over

@@ -144,7 +144,15 @@ electrical and goals; causes and the next attempt's work are in
 release 1.2 (run AA) took the other outcome of the mirroring tie, and the
 ECO's start check refuses it; `runs/review_1_2.rst` answers the review of
 release 1.2 (its worst register paths, where the spares' places depend on
-that tie, and where run AA parted).
+that tie, and where run AA parted). The build now runs the repair after the
+trees again until its database matches release 1.2's at that stage; run
+AC, a rebuild that way, passes the start check (`runs/repeatability.rst`,
+section Run AC). The second ECO build, run AD at 30aba56 on run AC, held
+every net in its scratch route and routed clean, but the router's checker
+then marked 137 places on the spliced database (Metal2 spacing, minimum
+area) that it does not mark on the start, some of them where the layout did
+not change; the stage stopped after six rounds and no sign-off run was made
+(`runs/release_1_3.rst`, section Second attempt).
 
 Closed: the specification and interface with the release 1.1 function,
 the reference model and cases, the RTL of every unit at full size, the
