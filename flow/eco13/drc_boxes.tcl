@@ -1,5 +1,5 @@
 # The detailed router's design-rule checker on boxes around the ECO's new wires, in a session of its own
-# DRC_ODB: database; DRC_BOXES: file of boxes in um, one "x1 y1 x2 y2" a line; DRC_REPORT: markers
+# DRC_ODB: database; DRC_BOXES: file of boxes in database units, one "x1 y1 x2 y2" a line; DRC_REPORT: markers
 
 read_db $::env(DRC_ODB)
 set stream [open $::env(DRC_BOXES)]

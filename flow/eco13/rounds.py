@@ -134,15 +134,17 @@ def wire_boxes(branches, route, path, margin_um=3.0):
                 if p[0] <= q[2] and q[0] <= p[2] and p[1] <= q[3] and q[1] <= p[3]:
                     grown = [min(p[0], q[0]), min(p[1], q[1]), max(p[2], q[2]), max(p[3], q[3])]
                     # Merge only where the union stays small, so that one check does not span the block
-                    if (grown[2] - grown[0]) * (grown[3] - grown[1]) <= 4 * ((p[2] - p[0]) * (p[3] - p[1])
-                                                                           + (q[2] - q[0]) * (q[3] - q[1])):
+                    if (grown[2] - grown[0]) * (grown[3] - grown[1]) <= 1.2 * ((p[2] - p[0]) * (p[3] - p[1])
+                                                                             + (q[2] - q[0]) * (q[3] - q[1])):
                         boxes[a] = grown
                         del boxes[b]
                         merged = True
                         break
             if merged:
                 break
-    open(path, "w").write("".join(f"{x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f}\n" for x1, y1, x2, y2 in boxes))
+    # The checker takes database units
+    open(path, "w").write("".join(f"{round(x1 * 1000)} {round(y1 * 1000)} {round(x2 * 1000)} {round(y2 * 1000)}\n"
+                                  for x1, y1, x2, y2 in boxes))
     return len(boxes)
 
 
@@ -247,8 +249,16 @@ def main():
             count = wire_boxes(routed, route, boxes_path)
             after = drc_markers(f"{flow}/5_5_spares.odb", boxes_path, f"{flow}/reports/drc_{number}.rpt",
                                 f"{flow}/drc_{number}.log")
-            before = drc_markers(arguments.start, boxes_path, f"{flow}/reports/drc_start_{number}.rpt",
-                                 f"{flow}/drc_start_{number}.log")
+            # The start is read on the boxes that hold a marker, since the checker also marks the edges of
+            # its tiles where nothing is wrong
+            marked = [line for line in open(boxes_path)
+                      if any(int(line.split()[0]) <= key[2] * 1000 <= int(line.split()[2])
+                             and int(line.split()[1]) <= key[3] * 1000 <= int(line.split()[3]) for key in after)]
+            before = {}
+            if marked:
+                open(f"{boxes_path}.marked", "w").write("".join(marked))
+                before = drc_markers(arguments.start, f"{boxes_path}.marked", f"{flow}/reports/drc_start_{number}.rpt",
+                                     f"{flow}/drc_start_{number}.log")
             new_markers = {key: entry for key, entry in after.items() if key not in before}
             say(f"rounds: round {number} checker on {count} boxes: {len(after)} markers, {len(before)} at the start "
                 f"on the same boxes, {len(new_markers)} new")
