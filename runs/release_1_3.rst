@@ -138,7 +138,7 @@ of them; the ECO's start check passed on its final database (44,823 cells,
 the fill cells and the GDS base layers as recorded). The build now runs
 that stage again until it matches release 1.2's record at that stage.
 
-Run AD is ``make eco13 NUM_CORES=7`` on run AC at commit 30aba56 with the
+Run AD is ``make eco13 NUM_CORES=7`` on run AC with the scripts of commit 4715f88 (30aba56 and its box fix), with the
 changes that run AB's causes asked for: every net of the block held in the
 scratch route, stubs beside kept vias at the cuts, the router's checker on
 the spliced database against the start, timing with sign-off's capacitance

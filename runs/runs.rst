@@ -304,7 +304,7 @@ the final one, with the spares.
      - 31,537
      - not measured
      - 2518.08 x 1670.76
-   * - 30aba56 (run AD, the release 1.3 ECO on run AC)
+   * - 4715f88 (run AD, the release 1.3 ECO on run AC)
      - ECO stage stopped after six rounds: the router's checker left 137
        markers on the spliced database; no sign-off run
        (``runs/release_1_3.rst``)

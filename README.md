@@ -147,7 +147,7 @@ release 1.2 (its worst register paths, where the spares' places depend on
 that tie, and where run AA parted). The build now runs the repair after the
 trees again until its database matches release 1.2's at that stage; run
 AC, a rebuild that way, passes the start check (`runs/repeatability.rst`,
-section Run AC). The second ECO build, run AD at 30aba56 on run AC, held
+section Run AC). The second ECO build, run AD at 4715f88 on run AC, held
 every net in its scratch route and routed clean, but the router's checker
 then marked 137 places on the spliced database (Metal2 spacing, minimum
 area) that it does not mark on the start, some of them where the layout did
