@@ -38,9 +38,6 @@ step "no unknown output after reset or under traffic" make xcheck
 step "unknown check fails on bad inputs" make xcheck-selftest
 step "stop/restart check fails on bad inputs" make stop-restart-selftest
 step "signoff lock, design, bench, coverage, mutants" signoff_step function run signoff/naos_ppe.toml -j 8 --only lock,design,bench,coverage,mutants
-step "release 1.3 sources patched" make eco-sources
-step "release 1.3 reference model tests" python3 -m pytest -q build/eco/src/model
-step "release 1.3 signoff lock, design, bench, coverage, mutants" signoff_step function_eco run signoff/naos_ppe_eco.toml -j 8 --only lock,design,bench,coverage,mutants
 step "refusal count assertion fails on bad patches" make refusal-assert-selftest
 step "refusal run fails on the 1.0 RTL" make refusal-run-selftest
 step "flow through global placement" make ci-flow

@@ -145,8 +145,16 @@ try {
 }
 
 # Judge each domain against its targets
+# clk_core's skew spans its gated and free-running sinks together, and each part keeps its own
+# insertion limit (a dash leaves the skew of a part unjudged).
+foreach part {clk_core_gated clk_core_free} {
+  if {[dict exists $latencies $part]} {
+    dict set latencies clk_core [concat [expr {[dict exists $latencies clk_core] ? [dict get $latencies clk_core] : {}}] \
+      [dict get $latencies $part]]
+  }
+}
 set targets {
-  clk_core_gated {3.0 0.6} clk_core_free {2.7 0.6} clk_cfg {2.7 0.6}
+  clk_core {3.0 0.6} clk_core_gated {3.0 -} clk_core_free {2.7 -} clk_cfg {2.7 0.6}
   rx_clk0 {2.7 0.6} rx_clk1 {2.7 0.6} rx_clk2 {2.7 0.6} rx_clk3 {2.7 0.6}
 }
 set failures 0
@@ -157,20 +165,20 @@ puts $summary $header
 dict for {domain limits} $targets {
   lassign $limits insertion_limit skew_limit
   if {![dict exists $latencies $domain]} {
-    set line [format "%-15s %6d %8s %8s %8s %10.2f %9.2f  FAIL (no sinks)" $domain 0 - - - $insertion_limit $skew_limit]
+    set line [format "%-15s %6d %8s %8s %8s %10.2f %9s  FAIL (no sinks)" $domain 0 - - - $insertion_limit $skew_limit]
     incr failures
   } else {
     set sorted [lsort -real -index 0 [dict get $latencies $domain]]
     lassign [lindex $sorted 0] earliest earliest_pin
     lassign [lindex $sorted end] latest latest_pin
     set skew [expr {$latest - $earliest}]
-    if {$latest <= $insertion_limit && $skew <= $skew_limit} {
+    if {$latest <= $insertion_limit && ($skew_limit eq "-" || $skew <= $skew_limit)} {
       set verdict "PASS"
     } else {
       set verdict "FAIL (latest $latest_pin, earliest $earliest_pin)"
       incr failures
     }
-    set line [format "%-15s %6d %8.3f %8.3f %8.3f %10.2f %9.2f  %s" $domain [llength $sorted] $latest $earliest \
+    set line [format "%-15s %6d %8.3f %8.3f %8.3f %10.2f %9s  %s" $domain [llength $sorted] $latest $earliest \
       $skew $insertion_limit $skew_limit $verdict]
   }
   puts $line

@@ -10,8 +10,9 @@ import time
 import odb
 
 REPORT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "clock_tree_report.tcl")
-DOMAIN = "rx_clk0"
-SINK_PREFIX = "g_port\\[0\\].u_port_rx/rx_toggle$"
+LATE_SINK_PREFIX = "g_port\\[0\\].u_port_rx/rx_toggle$"
+EARLY_SINK_PREFIX = "u_clock_reset/s_axil_phase"
+DOMAINS = 8
 DELAY_CELL = "sg13g2_dlygate4sd3_1"
 DELAY_CELLS = 4
 TIMEOUT = 1800
@@ -26,15 +27,24 @@ def stop(message):
     sys.exit(1)
 
 
-def plant_fault(good, bad):
+def read_block(good):
     db = odb.dbDatabase.create()
     if odb.read_db(db, good) is None:
         stop(f"cannot read {good}")
-    block = db.getChip().getBlock()
-    sinks = [inst for inst in block.getInsts() if inst.getName().startswith(SINK_PREFIX)]
+    return db, db.getChip().getBlock()
+
+
+def find_sink(block, prefix):
+    sinks = [inst for inst in block.getInsts()
+             if inst.getName().startswith(prefix) and inst.findITerm("CLK") is not None]
     if len(sinks) != 1:
-        stop(f"found {len(sinks)} instances named {SINK_PREFIX}*, expected one")
-    sink = sinks[0]
+        stop(f"found {len(sinks)} registers named {prefix}*, expected one")
+    return sinks[0]
+
+
+def plant_late_sink(good, bad):
+    db, block = read_block(good)
+    sink = find_sink(block, LATE_SINK_PREFIX)
     master = db.findMaster(DELAY_CELL)
     if master is None:
         stop(f"{DELAY_CELL} is not in the database's libraries")
@@ -55,7 +65,24 @@ def plant_fault(good, bad):
     odb.write_db(db, bad)
     name = sink.getName().replace("\\", "")
     log(f"planted fault: {DELAY_CELLS} x {DELAY_CELL} ahead of {name}/CLK, written to {bad}")
-    return f"{name}/CLK"
+    return f"latest {name}/CLK"
+
+
+def plant_early_sink(good, bad):
+    db, block = read_block(good)
+    sink = find_sink(block, EARLY_SINK_PREFIX)
+
+    # Clock one free-running register straight from the clk_core port
+    port = block.findBTerm("clk_core")
+    if port is None or port.getNet() is None:
+        stop("the clk_core port has no net")
+    clock_pin = sink.findITerm("CLK")
+    clock_pin.disconnect()
+    clock_pin.connect(port.getNet())
+    odb.write_db(db, bad)
+    name = sink.getName().replace("\\", "")
+    log(f"planted fault: {name}/CLK taken off its tree onto the clk_core port net, written to {bad}")
+    return f"earliest {name}/CLK"
 
 
 def start_report(database, folder):
@@ -78,7 +105,7 @@ def finish_report(process, stream, log_path):
         output = text.read()
     verdicts = {}
     for line in output.splitlines():
-        found = re.match(r"^(clk_core_gated|clk_core_free|clk_cfg|rx_clk[0-3])\s+\d+\s.*\s(PASS|FAIL)", line)
+        found = re.match(r"^(clk_core|clk_core_gated|clk_core_free|clk_cfg|rx_clk[0-3])\s+\d+\s.*\s(PASS|FAIL)", line)
         if found:
             verdicts[found.group(1)] = (found.group(2), line)
     return process.returncode, output, verdicts
@@ -93,36 +120,44 @@ def main():
         stop(f"{good} is missing")
     os.makedirs(folder, exist_ok=True)
     started = time.monotonic()
-    bad = os.path.join(folder, "clock_selftest.odb")
-    sink = plant_fault(good, bad)
 
-    # Report on both databases side by side
-    log("running the report on the good and the bad database")
-    good_run = start_report(good, os.path.join(folder, "good"))
-    bad_run = start_report(bad, os.path.join(folder, "bad"))
-    good_status, _, good_verdicts = finish_report(*good_run)
-    bad_status, bad_output, bad_verdicts = finish_report(*bad_run)
-    log(f"good database: exit {good_status}, "
-        + ", ".join(f"{domain} {verdict}" for domain, (verdict, _) in good_verdicts.items()))
-    log(f"bad database: exit {bad_status}, "
-        + ", ".join(f"{domain} {verdict}" for domain, (verdict, _) in bad_verdicts.items()))
+    # Plant a late MII sink, and a clk_core sink that is early against the gated tree alone
+    faults = {
+        "late": ("rx_clk0", plant_late_sink(good, os.path.join(folder, "late_sink.odb"))),
+        "early": ("clk_core", plant_early_sink(good, os.path.join(folder, "early_sink.odb"))),
+    }
 
-    # Require the fault to be found where it was planted, and nowhere else
+    # Report on the good and both bad databases side by side
+    log("running the report on the good database and the two bad ones")
+    runs = {"good": start_report(good, os.path.join(folder, "good"))}
+    for fault in faults:
+        runs[fault] = start_report(os.path.join(folder, f"{fault}_sink.odb"), os.path.join(folder, fault))
+    results = {name: finish_report(*run) for name, run in runs.items()}
+    for name, (status, _, verdicts) in results.items():
+        log(f"{name} database: exit {status}, "
+            + ", ".join(f"{domain} {verdict}" for domain, (verdict, _) in verdicts.items()))
+
+    # Require each fault to be found where it was planted, and nowhere else
     problems = []
-    if len(good_verdicts) != 7 or len(bad_verdicts) != 7:
-        problems.append("a report did not give all seven domains")
-    if bad_status == 0 or "clock tree: FAIL" not in bad_output:
-        problems.append("the report passed the bad database")
-    verdict, line = bad_verdicts.get(DOMAIN, ("none", ""))
-    if verdict != "FAIL" or f"latest {sink}" not in line:
-        problems.append(f"{DOMAIN} is not failed on {sink}: {line or 'no line'}")
-    for domain, (verdict, _) in good_verdicts.items():
-        if domain != DOMAIN and bad_verdicts.get(domain, ("none",))[0] != verdict:
-            problems.append(f"{domain} changed from {verdict} on the bad database")
+    good_status, _, good_verdicts = results["good"]
+    if len(good_verdicts) != DOMAINS:
+        problems.append(f"the report on the good database gave {len(good_verdicts)} of {DOMAINS} domains")
+    for fault, (domain, sink) in faults.items():
+        status, output, verdicts = results[fault]
+        if len(verdicts) != DOMAINS:
+            problems.append(f"the report on the {fault} database gave {len(verdicts)} of {DOMAINS} domains")
+        if status == 0 or "clock tree: FAIL" not in output:
+            problems.append(f"the report passed the {fault} database")
+        verdict, line = verdicts.get(domain, ("none", ""))
+        if verdict != "FAIL" or sink not in line:
+            problems.append(f"{domain} is not failed on {sink} in the {fault} database: {line or 'no line'}")
+        for other, (good_verdict, _) in good_verdicts.items():
+            if other != domain and verdicts.get(other, ("none",))[0] != good_verdict:
+                problems.append(f"{other} changed from {good_verdict} in the {fault} database")
     if problems:
         stop("; ".join(problems))
-    log(f"PASS, the report failed {DOMAIN} on the delayed sink and left the other domains as they were "
-        f"({time.monotonic() - started:.0f} s)")
+    log("PASS, the report failed rx_clk0 on the delayed sink and clk_core on the early free-running sink, "
+        f"and left the other domains as they were ({time.monotonic() - started:.0f} s)")
 
 
 main()

@@ -29,7 +29,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement, and the flow connects every clock gate's test enable to scan_en"
+reason = "scan chains are stitched after placement; the clock gates that synthesis inserts take scan_en as their test enable when the chains are stitched, and the RTL's own clock gates take test_mode"
 
 # Scan ports in func: the chains exist in the layout, so the ports keep the
 # shift budget rather than being left without one
@@ -42,7 +42,7 @@ output_pct = [0.0, 40.0]
 # The phase output's register is clocked early on purpose
 [[timing.offset]]
 name = ["u_clock_reset/s_axil_phase$_DFF_PN0_"]
-reason = "s_axil_phase's register sits at the clock hub beside its four loads, and its output crosses the core to the AXI4-Lite port as data; its clock leaf runs about 0.4 ns ahead of the other free-running registers so that the output wire's delay is taken off the clock (clock trees, free-running tree)"
+reason = "s_axil_phase's register sits at the clock hub beside its four loads, and its output crosses the core to the AXI4-Lite port as data; its clock leaf is set 0.3 ns ahead of the mean of the other free-running registers so that the output wire's delay is taken off the clock (clock trees, free-running tree)"
 
 # Reserved descriptor bits
 [[allow]]

@@ -745,10 +745,11 @@ proc clock_phase_early {lead} {
     [pin_latency $clock_pin] $cells]
 }
 
-# In a trial of the stages up to the repair after the trees, with a lead of 0.40 ns, the repair
-# stage read s_axil_phase at +0.486 ns, where run P's read +0.572 ns and sign-off +0.401 ns: the
-# data wire cost 0.38 ns and the lead gave back 0.25. The lead is 0.50 ns.
-clock_phase_early 0.50
+# The lead counts against clk_core's skew, which spans the gated and free-running sinks together.
+# Run W's 0.50 ns lead put s_axil_phase's register 0.743 ns before the gated tree's latest sink
+# (limit 0.6 ns), so the rest of clk_core spans about 0.24 ns above the lead. At 0.30 ns the
+# domain comes to about 0.55 ns, and the AXI4-Lite output, +0.779 ns in run W, keeps about 0.58.
+clock_phase_early 0.30
 
 # Give each far group of registers on a leaf clock net a buffer of its own
 # A leaf net can serve registers that lie far apart: in run D the builder's long-wire repeater on

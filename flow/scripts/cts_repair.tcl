@@ -159,8 +159,8 @@ foreach gate $rtl_gates {
 }
 
 # Legalize
+# Mirroring waits for a session of its own (mirror.tcl).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -171,4 +171,4 @@ report_checks -path_delay min -corner fast -group_path_count 3 -format full_cloc
   -fields {slew cap fanout} -digits 3 > $flow_dir/reports/timing_cts_hold.rpt
 report_design_area
 
-save_stage 4_2_cts_repair
+save_stage 4_2_cts_placed
