@@ -278,13 +278,14 @@ descriptor's output register, minus N. The first is 4 and the second is 6.
 Backpressure
 ------------
 
-Deasserting m_axis_pl_tready or m_axis_desc_tready never stalls a stage. A
-word is read from the ring only when the payload FIFO has a credit for it, and
-a frame is started only when the descriptor FIFO has an entry for it. Missing
-credits make bubbles at the ring, which travel down the chain. Every unit
-advances its state only on a cycle that carries a word, or on one of the four
-gap cycles. The classification of a frame, its descriptor and its payload
-are the same with or without backpressure.
+Deasserting m_axis_pl_tready or m_axis_desc_tready never stalls a stage, and
+no register access waits for either stream. A word is read from the ring only
+when the payload FIFO has a credit for it, and a frame is started only when
+the descriptor FIFO has an entry for it. Missing credits make bubbles at the
+ring, which travel down the chain. Every unit advances its state only on a
+cycle that carries a word, or on one of the four gap cycles. The
+classification of a frame, its descriptor and its payload are the same with or
+without backpressure.
 
 Descriptor
 ----------
@@ -579,15 +580,17 @@ XOR T[71:48] XOR T[95:72].
    * - 63:62
      - reserved
 
-The lookup hits when VALID is set and TAG equals the tag. CONN_IN_ORDER is
-set on a hit when field 3 equals EXPECTED_SEQ. On a hit with TRACK set, the
-entry is written back after the frame's last word with EXPECTED_SEQ = field 3
-+ S modulo 2^32, where S is the TCP segment length (total length - IHL x 4 -
-data offset x 4, modulo 2^16) for a TCP frame, and 0 for any other frame. The lookup uses
-the field registers as they are after the word that carries CONN_REQ. A
-request on word k > N - 3 is ignored, and so is every request after the first
-in a frame. The write-back uses field 3 as it was for the lookup. Lookups and write-backs are done in frame order, so a frame
-always sees the write-back of the frame before it.
+The lookup hits when VALID is set and TAG equals the tag. CONN_IN_ORDER is set
+on a hit when field 3 equals EXPECTED_SEQ. On a hit with TRACK set, the entry
+is written back after the frame's last word with EXPECTED_SEQ = field 3 + S
+modulo 2^32, where S is the TCP segment length (total length - IHL x 4 - data
+offset x 4, modulo 2^16) for a TCP frame, and 0 for any other frame. There is
+no write-back when the host has written the entry since the lookup read it
+(see Where requests meet). The lookup uses the field registers as they are
+after the word that carries CONN_REQ. A request on word k > N - 3 is ignored,
+and so is every request after the first in a frame. The write-back uses field
+3 as it was for the lookup. Lookups and write-backs are done in frame order,
+so a frame sees the write-back of the frame before it.
 
 Registers
 ---------
@@ -779,7 +782,7 @@ Where requests meet
    * - host access to the microcode while frames stream
      - ``read_ctrl`` makes one bubble at the ring for each access, and the access uses the microcode SRAM in that bubble's decision cycle. No control word is lost or replaced. A frame that reads an address after a write completes sees the new word, and the order of a write and a frame's read in the same frame is free. Each 64-bit word is written whole.
    * - host access to the connection table while frames stream
-     - the lookup has priority. From a lookup's read until its write-back, the host waits, so a host write to an entry is never lost. A host access delays a lookup by at most one cycle. Each 64-bit entry is written whole.
+     - the lookup's read and its write-back have priority, and a host access waits for them at most two cycles. A host access delays a lookup by at most one cycle. A host write to the entry of a lookup that has read it and not yet written it back cancels that write-back, so the host's entry stands and the next frame sees it. A host read in that time returns the entry from before the write-back. Each 64-bit entry is written whole.
    * - write and read accepted at the same clk_cfg edge
      - the write is done first, so the read returns the new value.
    * - access in the first cycle after a reset ends

@@ -221,12 +221,17 @@ Host access to the SRAMs
 The microcode and connection SRAMs are single-port and are shared with live
 traffic. A host command (UCODE_CMD or CONN_CMD) moves one whole 64-bit word
 between the staging registers and the SRAM, so no entry is ever seen half old.
-For the microcode, read_ctrl leaves one bubble at the ring for each access, and
-branch_unit uses the decision cycle of that bubble. For the connection table,
-the lookup has priority and the host is held off from a lookup's read until its
-write-back. reg_file acknowledges the AXI4-Lite write of a command only after
-the access has completed, so its B response follows the access. The outcomes
-that you can observe are listed in Naos-PPE interface, Where requests meet.
+For the microcode, read_ctrl leaves one bubble at the ring for each access,
+and branch_unit uses the decision cycle of that bubble. For the connection
+table, the lookup's read and write-back have priority and the host takes any
+other cycle, so a command never waits for a frame. conn_lookup compares the
+address of each host write with the index of a lookup in flight and cancels
+that lookup's write-back when they are equal. The write-back is built from the
+lookup's tag, its queue, the entry's reserved bits and the new sequence
+number, because host reads reload the entry register in the meantime. reg_file
+acknowledges the AXI4-Lite write of a command only after the access has
+completed, so its B response follows the access. The outcomes that you can
+observe are listed in Naos-PPE interface, Where requests meet.
 
 Pipeline and cycle budgets
 --------------------------
