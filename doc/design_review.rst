@@ -166,8 +166,9 @@ layout (``runs/release_1_2.rst``).
        read, a host write and the lookup's write-back lost the host's write.
        A 64-bit entry written as two 32-bit writes could be seen half old.
      - high
-     - read_ctrl inserts one bubble for each microcode access. The host is
-       held off between a lookup's read and its write-back. 64-bit staging
+     - read_ctrl inserts one bubble for each microcode access. A host write
+       to the entry of a lookup in flight cancels the lookup's write-back,
+       and the host is never held off for a frame. 64-bit staging
        registers are written to the SRAM whole by a command.
      - ``registers`` (collisions while frames stream)
    * - Q4
