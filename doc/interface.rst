@@ -393,7 +393,7 @@ from P + IHL x 4 to P + total length - 1, an odd last byte padded with a zero
 byte. It is good when it folds to 0xFFFF. A UDP checksum field of zero counts
 as good. The L4 checksum is checked only for protocol 6 (TCP) or 17 (UDP), and
 reads as bad for any other protocol. Both sums read as bad when the frame is
-not IPv4 or when P + total length > B.
+not IPv4, when P + total length > B or when P + IHL x 4 > B.
 
 Unit flags
 ~~~~~~~~~~

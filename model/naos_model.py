@@ -563,10 +563,10 @@ class Engine:
                 queue = (cw >> 48) & 0xF
 
         # checksums
-        in_frame = ipv4 and ip + total_length <= count
-        ip_good = in_frame and fold(halves_sum(data[ip:ip + 4 * ihl])) == 0xFFFF
-        l4_good = False
         header_bytes = 4 * ihl
+        in_frame = ipv4 and ip + total_length <= count and ip + header_bytes <= count
+        ip_good = in_frame and fold(halves_sum(data[ip:ip + header_bytes])) == 0xFFFF
+        l4_good = False
         if in_frame and protocol in (6, 17):
             l4_length = total_length - header_bytes
             if l4_length < 0:

@@ -257,6 +257,30 @@ def test_udp_zero_checksum_and_other_protocol():
     assert classify(icmp, writes).eof & EOF_L4_BAD
 
 
+@pytest.mark.parametrize("vlan", [None, 0x0064])
+def test_header_past_stored_bytes(vlan):
+    # IHL 15 with a total length of 40: the 60-byte header runs past B = 60
+    ip = 18 if vlan is not None else 14
+    source = fr.ipv4_address("10.0.0.1")
+    destination = fr.ipv4_address("10.0.0.2")
+    options = bytes(range(1, 41))
+    packet = bytearray(fr.ipv4(source, destination, 6, b"", options=options, total_length=40))
+    frame = bytearray(fr.ethernet(fr.BROADCAST, fr.BROADCAST, 0x0800, bytes(packet), vlan))
+    del frame[60:]
+    assert ip + 60 > len(frame) and ip + 40 <= len(frame)
+
+    # make the stored header bytes, with zeros for the rest, fold to 0xFFFF
+    frame[ip + 10:ip + 12] = bytes(2)
+    stored = model.fold(model.halves_sum(bytes(frame[ip:])))
+    frame[ip + 10:ip + 12] = (~stored & 0xFFFF).to_bytes(2, "big")
+    assert model.fold(model.halves_sum(bytes(frame[ip:]))) == 0xFFFF
+
+    writes = flat_program({0: control_word(csum_ip=True, csum_l4=True)})
+    eof = classify(bytes(frame), writes).eof
+    assert eof & (EOF_IP_OK | EOF_IP_BAD) == EOF_IP_BAD
+    assert eof & (EOF_L4_OK | EOF_L4_BAD) == EOF_L4_BAD
+
+
 # Connection hash
 def test_hash_and_tag_hand_values():
     assert connection_hash(0, 0, 0x1FF) == (0x1FF, 0x1FF)

@@ -151,6 +151,18 @@ def icmp_frame(payload_bytes, vlan=None, bad_ip=False, destination=STATION):
     return frame
 
 
+def long_header_frame(stored_bytes, ihl, total_length, vlan=None):
+    """IPv4 frame cut at stored_bytes, with a header checksum over the stored header bytes alone."""
+    ip = 18 if vlan is not None else 14
+    options = bytes(range(1, 4 * ihl - 19))
+    packet = fr.ipv4(fr.ipv4_address("10.0.5.1"), fr.ipv4_address("10.0.0.2"), fr.PROTO_UDP, b"",
+                     options=options, total_length=total_length)
+    frame = bytearray(fr.ethernet(STATION, PEER, fr.ETHERTYPE_IPV4, packet, vlan)[:stored_bytes])
+    frame[ip + 10:ip + 12] = bytes(2)
+    frame[ip + 10:ip + 12] = fr.checksum(bytes(frame[ip:])).to_bytes(2, "big")
+    return bytes(frame)
+
+
 def arp_frame(destination=fr.BROADCAST, vlan=None):
     body = fr.arp_request(PEER, fr.ipv4_address("10.0.0.9"), fr.ipv4_address("10.0.0.2"))
     return fr.ethernet(destination, PEER, fr.ETHERTYPE_ARP, body, vlan)
@@ -407,6 +419,8 @@ def case_mixed(root):
         udp_frame("10.0.5.1", "10.0.0.2", (1234, 2222), 20, total_length=300),
         icmp_frame(20, bad_ip=True),
         tcp_frame(other, 8, 1000 - 58),
+        long_header_frame(60, 12, 40),
+        long_header_frame(72, 14, 52, vlan=vlan100),
     ):
         s.frame(fr.with_fcs(frame))
 
@@ -465,7 +479,7 @@ def case_mixed(root):
         "port 0: tracked connections A and C (sequence wrap), tagged and untagged, in and out "
         "of order, TCP data offsets 5 to 8 and 15, giant of 1523 bytes",
         "port 1: UDP, ICMP, IPv4 header and L4 checksum errors, options, fragment, "
-        "untracked connection B, truncated IPv4",
+        "untracked connection B, truncated IPv4, IPv4 headers past the stored bytes",
         "port 2: ARP, IPv6, LLDP, multicast, dribble nibbles, rx_er, runts of 40 and 3 bytes, "
         "1518-byte frame, ignored rx_dv pulses that rise with 0x3 or 0xD, carry 0x7 in the "
         "preamble or have no start delimiter",
