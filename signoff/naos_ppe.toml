@@ -42,7 +42,7 @@ output_pct = [0.0, 40.0]
 # The phase output's register is clocked early on purpose
 [[timing.offset]]
 name = ["u_clock_reset/s_axil_phase$_DFF_PN0_"]
-reason = "s_axil_phase's register sits at the clock hub beside its four loads, and its output crosses the core to the AXI4-Lite port as data; its clock leaf is set 0.3 ns ahead of the mean of the other free-running registers so that the output wire's delay is taken off the clock (clock trees, free-running tree)"
+reason = "s_axil_phase's register sits at the clock hub beside its four loads, and its output crosses the core to the AXI4-Lite port as data; its clock leaf is set 0.2 ns ahead of the mean of the other free-running registers so that the output wire's delay is taken off the clock (clock trees, free-running tree)"
 
 # Reserved descriptor bits
 [[allow]]

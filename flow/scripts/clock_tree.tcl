@@ -747,9 +747,10 @@ proc clock_phase_early {lead} {
 
 # The lead counts against clk_core's skew, which spans the gated and free-running sinks together.
 # Run W's 0.50 ns lead put s_axil_phase's register 0.743 ns before the gated tree's latest sink
-# (limit 0.6 ns), so the rest of clk_core spans about 0.24 ns above the lead. At 0.30 ns the
-# domain comes to about 0.55 ns, and the AXI4-Lite output, +0.779 ns in run W, keeps about 0.58.
-clock_phase_early 0.30
+# (limit 0.6 ns). The lead is 0.20 ns, and the short trees below are delayed to 0.35 ns under
+# the gated tree's latest sink. In a trial of the tree stage a lead of 0.25 ns left the domain at
+# 0.570 ns, and 0.20 ns takes the register 0.05 ns closer.
+clock_phase_early 0.20
 
 # Give each far group of registers on a leaf clock net a buffer of its own
 # A leaf net can serve registers that lie far apart: in run D the builder's long-wire repeater on
@@ -850,7 +851,7 @@ proc add_tree_delay {tree master} {
 # run while the block is idle, so large steps take one dlygate4sd3 (about 0.6 ns) rather than
 # three dlygate4sd1; then dlygate4sd1 (about 0.2 ns) and buffers close the rest.
 lassign [tree_latency clk_gated slow] gated_low gated_mean gated_high
-set target [expr {min($gated_high - 0.45, 2.35)}]
+set target [expr {min($gated_high - 0.35, 2.5)}]
 puts [format "Gated tree %.3f to %.3f ns, target mean of the short trees %.3f ns" \
   $gated_low $gated_high $target]
 foreach tree {clk_free clk_slow clk_cfg} {
