@@ -267,9 +267,10 @@ holds the payload offset of 5.
 
 A frame of N words takes N + 4 cycles at the ring: N word reads and four gap
 cycles, during which the next frame is chosen. A frame that is skipped takes
-at most one cycle. Skipped frames count as served for the round robin, port 0
-is served first after reset, and nothing is started, skipped or counted while
-RUN is 0. The figures that the testbench reports are
+at most one cycle. Skipped frames count as served for the round robin, and
+port 0 is served first after reset. No frame is started or skipped while RUN
+is 0, so RX_FRAMES, FCS_ERRORS and LENGTH_ERRORS hold, and OVERFLOW_DROPS and
+LINK_DROPS count at all times. The figures that the testbench reports are
 ``frame_overhead_cycles``, the largest count of cycles between the first
 payload words of two frames of a burst, minus the first frame's N, and
 ``verdict_latency_cycles``, the largest count of cycles from edge 0 to the
@@ -368,8 +369,10 @@ start, the first byte most significant, in bits 8 LEN - 1 to 0, and zeros
 above. A byte is captured only when the control word of the word that holds it
 has the field's FIELD_EN bit set. The field register is cleared at the start of
 each frame, so bytes that were not captured, or that lie beyond the frame,
-read as zero. In a tagged frame an after-VLAN field captures no byte that
-lies before byte 12, so use the bit only for offsets of 8 or more.
+read as zero. The tag is detected at word 3, so words 0 to 2 capture an
+after-VLAN field from O, and in a tagged frame word 3 clears those bytes.
+After word 3 a tagged frame's after-VLAN field holds no byte that lies before
+byte 12, so use the bit only for offsets of 8 or more.
 
 Match unit
 ~~~~~~~~~~
@@ -587,10 +590,12 @@ modulo 2^32, where S is the TCP segment length (total length - IHL x 4 - data
 offset x 4, modulo 2^16) for a TCP frame, and 0 for any other frame. There is
 no write-back when the host has written the entry since the lookup read it
 (see Where requests meet). The lookup uses the field registers as they are
-after the word that carries CONN_REQ. A request on word k > N - 3 is ignored,
-and so is every request after the first in a frame. The write-back uses field
-3 as it was for the lookup. Lookups and write-backs are done in frame order,
-so a frame sees the write-back of the frame before it.
+after the word that carries CONN_REQ. A lookup on word 0, 1 or 2 uses an
+after-VLAN field as for an untagged frame, because the tag is not known before
+word 3. A request on word k > N - 3 is ignored, and so is every request after
+the first in a frame. The write-back uses field 3 as it was for the lookup.
+Lookups and write-backs are done in frame order, so a frame sees the
+write-back of the frame before it.
 
 Registers
 ---------
