@@ -779,7 +779,7 @@ Where requests meet
    * - register write and a frame on one branch entry
      - each decision uses the entry as it is in that cycle, so one frame can use the old entry for some words and the new one for later words. Clear ENABLE first, or stop the engine, to change a program atomically.
    * - register write and a frame on one field
-     - each word uses the configuration as it is in its capture cycle. Stop the engine to change fields for whole frames.
+     - each word uses the configuration as it is in its capture cycle. A byte lane of the field register that is captured again in the same frame replaces its earlier byte. Stop the engine to change fields for whole frames.
    * - RUN cleared while frames stream
      - the frame being read is finished. No frame is started while RUN is 0. IDLE is set once the last frame has left.
    * - counter read while it counts
@@ -788,8 +788,8 @@ Where requests meet
      - ``read_ctrl`` makes one bubble at the ring for each access, and the access uses the microcode SRAM in that bubble's decision cycle. No control word is lost or replaced. A frame that reads an address after a write completes sees the new word, and the order of a write and a frame's read in the same frame is free. Each 64-bit word is written whole.
    * - host access to the connection table while frames stream
      - the lookup's read and its write-back have priority, and a host access waits for them at most two cycles. A host access delays a lookup by at most one cycle. A host write to the entry of a lookup that has read it and not yet written it back cancels that write-back, so the host's entry stands and the next frame sees it. A host read in that time returns the entry from before the write-back. Each 64-bit entry is written whole.
-   * - write and read accepted at the same clk_cfg edge
-     - the write is done first, so the read returns the new value.
+   * - write and read of one register
+     - a read accepted at the same clk_cfg edge as the write, or later, returns the value after the write, because the write is done first. A write counts as accepted at the later of its address and data handshakes. A write of 2 to UCODE_CMD or CONN_CMD is done together with the table read that it starts, so a read of that table's data registers accepted at the same edge returns the word read from the table.
    * - access in the first cycle after a reset ends
      - an AXI4-Lite access presented at the first clk_cfg edge after both the clk_cfg and the clk_core domains have left reset is accepted, and so is a frame whose preamble starts in the first rx_clk cycle after a port leaves reset, once rx_dv has been low.
    * - AXI4-Lite request while the clk_cfg gate is closed
@@ -797,7 +797,7 @@ Where requests meet
    * - frame status entry and ring space
      - an entry's ring words count as occupied until the last word of its frame has been read from the ring, or until the frame has been skipped. Only then does the read pointer that the front end sees move past it.
    * - CTRL write and a frame's verdict edge (from release 1.3)
-     - a frame without a rule takes DEFAULT_VERDICT at edge N + 5, where the verdict rule is applied, as CTRL holds it in the cycle before that edge. It therefore takes the old or the new value whole. CTRL takes a write at the fourth clk_core edge after the clk_cfg edge at which the write is accepted (the later of its address and data handshakes), when no other access is in progress. A write that CTRL takes at edge N + 4 or earlier gives the frame the new value. One that CTRL takes at edge N + 5 itself, or later, leaves the frame the old value, and the frames after it take the new one. Clear RUN and wait for IDLE to change the default between two known frames.
+     - a frame without a rule takes DEFAULT_VERDICT at edge N + 5, where the verdict rule is applied, as CTRL holds it in the cycle before that edge. It therefore takes the old or the new value whole. CTRL takes a write at the fourth clk_core edge after the clk_cfg edge at which the write is accepted, when no other access is in progress. A write that CTRL takes at edge N + 4 or earlier gives the frame the new value. One that CTRL takes at edge N + 5 itself, or later, leaves the frame the old value, and the frames after it take the new one. Clear RUN and wait for IDLE to change the default between two known frames.
 
 Release 1.3 changes
 -------------------
