@@ -170,7 +170,8 @@ Each port receives standard MII: a preamble of 0x5 nibbles, the start
 delimiter nibble 0xD after at least one 0x5 nibble, then the frame bytes low
 nibble first, while rx_dv is high. A frame ends when rx_dv falls. A nibble
 left over after the last whole byte is discarded. A frame in which rx_er is
-high for any nibble after the start delimiter is received with a bad FCS.
+high for any nibble of its preamble, its start delimiter or its data is
+received with a bad FCS.
 After a reset of the port, the port waits for rx_dv low before it looks for
 a preamble. When rx_dv rises with a nibble other than 0x5, or a nibble other
 than 0x5 or 0xD comes before the start delimiter, the port ignores the rest of

@@ -234,6 +234,9 @@ def receive(port, events):
     behind = None
     paused = False
 
+    # rx_er on a preamble nibble or on the start delimiter marks the frame too.
+    marked = False
+
     def in_flight():
         return bool(waiting) and max(waiting) >= edge or behind is not None \
             or state == "data" and edge <= start_edge + 1 + max(ECHO_EDGES)
@@ -253,7 +256,7 @@ def receive(port, events):
             waiting, behind = behind, None
         state = "data"
         nibbles = []
-        error = False
+        error = marked
         start_ns = time
         start_edge = edge
 
@@ -283,7 +286,7 @@ def receive(port, events):
         waiting = after
 
     def cycle(valid, nibble, rx_er):
-        nonlocal time, state, nibbles, error, start_ns, last_end_ns, guard, seen_low, edge, paused
+        nonlocal time, state, nibbles, error, start_ns, last_end_ns, guard, seen_low, edge, paused, marked
         if paused and not in_flight():
             paused = False
         if guard:
@@ -298,13 +301,17 @@ def receive(port, events):
         elif state == "idle":
             if valid:
                 state = "preamble" if nibble == 0x5 else "wait_low"
+                marked = rx_er
         elif state == "preamble":
             if not valid:
                 state = "idle"
             elif nibble == 0xD:
+                marked |= rx_er
                 start_delimiter()
             elif nibble != 0x5:
                 state = "wait_low"
+            else:
+                marked |= rx_er
         elif state == "data":
             if valid:
                 nibbles.append(nibble)
