@@ -34,7 +34,7 @@ COMMIT_LATE_NS = 400
 SLACK_FREE_NS = 20000
 SLACK_HOLD_NS = 5000
 RING_MARGIN_WORDS = 4
-RESTART_GUARD_CYCLES = 8
+RESTART_GUARD_CYCLES = 10
 ORDER_WINDOW_NS = 5000
 
 # The open flag and its echo each cross two flops, two to three clk_slow periods
@@ -270,20 +270,14 @@ def receive(port, events):
             raise ModelError(f"port {port}: frame end at {time:.0f} ns may or may not wait "
                              f"behind the frame before it")
 
-        # A frame that ends behind a waiting one closes and opens the edge after its
-        # release. One that ends in the cycle of the release never opens.
+        # Every frame opens at the edge that samples its start delimiter. One that
+        # ends behind a waiting frame closes the edge after that frame's release.
         if deferred == {True}:
             behind = set()
             for released in pending:
-                behind |= release_edges(released + 1, released + 1)
+                behind |= release_edges(start_edge, released + 1)
             return
-        after = set()
-        for released in waiting or {-1}:
-            if released == edge:
-                after.add(edge + 2)
-            else:
-                after |= release_edges(max(start_edge, released) + 1, edge + 1)
-        waiting = after
+        waiting = release_edges(start_edge, edge + 1)
 
     def cycle(valid, nibble, rx_er):
         nonlocal time, state, nibbles, error, start_ns, last_end_ns, guard, seen_low, edge, paused, marked

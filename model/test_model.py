@@ -151,9 +151,9 @@ def test_refused_delimiter():
     assert refused == 0 and [frame.length for frame in frames] == [64, 0, 64]
 
 
-@pytest.mark.parametrize("nibbles, refused", [(1, 1), (4, 1), (5, None), (6, None), (7, 0)])
+@pytest.mark.parametrize("nibbles, refused", [(1, 1), (3, 1), (4, None), (5, None), (6, 0)])
 def test_refusal_behind_runts(nibbles, refused):
-    # A runt without bytes waits 9 to 11 edges for its echo, up and down, so the
+    # A runt without bytes waits 8 to 10 edges for its echo, up and down, so the
     # window for a third delimiter is longer than behind a full frame.
     events = [(model.OP_IDLE, 24)] + short_frame(1) + short_frame(1)
     events += short_frame(nibbles, bytes(20), 40) + [(model.OP_END, 0)]
