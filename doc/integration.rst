@@ -134,9 +134,7 @@ OVERFLOW_DROPS of a port now also counts a frame whose start delimiter the
 port refused: a delimiter that arrives while one finished frame waits for
 its echo and a second has ended behind it. Only runts with gaps and
 preambles of a few nibbles come that close, so a standard link never
-changes the count. A runt that waits behind a frame when the receive clock
-stops can still be lost without a count (Naos-PPE interface, section
-Clocks, resets and link loss).
+changes the count.
 
 The ports, pin shapes, pin order and outline are those of release 1.0, as
 the sign-off command's frozen check confirmed against run I's database. The
@@ -548,9 +546,8 @@ the ports:
 
 * LINK_UP of that port clears in STATUS.
 * The open frame, if there was one, is dropped and counted once in the port's
-  LINK_DROPS counter. A runt that had ended behind a frame still waiting to
-  be committed is not open, and can be lost without a count (release 1.1
-  lists this as a known limitation).
+  LINK_DROPS counter. A frame that started behind a frame still waiting to
+  be committed is open too, so a stop can add two to the counter.
 * The port's committed frames are still streamed, and its status FIFO, ring
   pointers and overflow count are kept.
 * The other ports, the streams and the AXI4-Lite port run normally.

@@ -752,12 +752,10 @@ be lost to it, and is then counted in LINK_DROPS. A frame whose end was seen
 before a stop can be committed after the restart, but a frame that was still
 receiving at the stop never is.
 
-Every frame is either streamed or counted once, with one exception. When the
-clock stops while a runt waits behind a frame that is still to be committed,
-the runt is not a link drop, and it can be lost without a count. The frame
-before it is streamed or counted as usual, and so is a start delimiter
-refused in the same wait. Naos-PPE plan gives the timing under Port clear on
-link loss.
+Every frame is either streamed or counted once. A stop can drop two frames,
+one still to be committed and one that started behind it, and LINK_DROPS
+then counts both. Naos-PPE plan gives the timing under Port clear on link
+loss.
 
 Where requests meet
 -------------------

@@ -442,8 +442,9 @@ pointers and ring words that must survive. The sequence is:
 #. port_monitor sees no change of the synchronized rx_toggle for 16 clk_core
    cycles, counted at its quarter rate, so a stop of 16 to 20 cycles can go
    either way. It asserts link_loss, clears LINK_UP, and raises a pending link
-   drop if the synchronized frame_open was set. reg_file counts the drop in
-   LINK_DROPS when it takes it.
+   drop for each of the two frame_open flags that was set, synchronized or in
+   its echo. reg_file counts a drop in LINK_DROPS when it takes it, and a
+   second drop is raised once the first has been taken.
 #. While the clock is stopped the port does nothing, and its committed frames
    are still streamed.
 #. When the clock runs again, link_loss reaches port_rx through sync_2ff at
@@ -451,8 +452,9 @@ pointers and ring words that must survive. The sequence is:
    CRC and delimiter state, writes nothing, and returns the open frame's
    write address to the end of the last committed frame. It still commits a
    frame whose close the monitor echoed before the loss, because the monitor
-   did not count that frame as a link drop. loss_ack
-   follows the synchronized value.
+   did not count that frame as a link drop. loss_ack is set one edge after
+   the synchronized value is high and both open flags are clear, so that a
+   second stop right after the acknowledge finds no open flag to count again.
 #. port_monitor deasserts link_loss only after it has seen the clock again
    and the synchronized loss_ack. This handshake makes sure that port_rx sees
    every loss, however short the restart.
@@ -461,19 +463,22 @@ pointers and ring words that must survive. The sequence is:
 
 The write pointer, the status entries, the overflow count and rx_toggle are
 kept. A frame end is committed no earlier than four rx_clkN edges after the
-edge that sampled rx_dv low. port_rx raises an open flag at the start
-delimiter and waits for port_monitor to echo it back closed before it commits,
-and the monitor freezes the echo when it declares a loss. A frame is therefore
-either committed or counted as a link drop, never both, even when the clock
-restarts a few nanoseconds before the timeout fires.
+edge that sampled rx_dv low. port_rx raises an open flag at the edge that
+samples the start delimiter on the MII pins, one edge before the frame
+starts, and waits for port_monitor to echo it back closed before it commits. The monitor freezes the echoes when it declares a loss. A frame is
+therefore either committed or counted as a link drop, never both, even when
+the clock restarts a few nanoseconds before the timeout fires.
 
-While one finished frame waits for its echo, a second can end and wait behind
-it (end_deferred). The second frame closes in the cycle after the first is
-released, and only then raises its open flag. A start delimiter that arrives
-while a frame waits behind another is refused. The port ignores the rest of
-that rx_dv pulse and counts the frame in its overflow count, which reaches
-OVERFLOW_DROPS like a drop. This takes runts sent with a gap and a preamble of
-a few nibbles, far below the standard's minimum.
+port_rx has two open flags (frame_open[1:0]), each with its own echo. A frame
+takes the flag that the frame waiting for release does not hold, so a frame
+that starts behind a waiting one is open from its own delimiter. While one
+finished frame waits for its echo, a second can end and wait behind it
+(end_deferred). The second frame closes in the cycle after the first is
+released, unless the loss has reached the port, which drops it. A start
+delimiter that arrives while a frame waits behind another is refused. The
+port ignores the rest of that rx_dv pulse and counts the frame in its overflow
+count, which reaches OVERFLOW_DROPS like a drop. This takes runts sent with a
+gap and a preamble of a few nibbles, far below the standard's minimum.
 
 The overflow count crosses into clk_gated as a Gray code with one sync_2ff
 per bit, so it must move at most one step per rx_clkN edge. A drop is counted
@@ -495,12 +500,6 @@ Known limitations of the port clear:
   a gap and a preamble in that time.
 * A frame stopped before its start delimiter was never open and is not
   counted.
-* A frame that waits behind another when the clock stops was never open, so
-  the monitor does not count it as a link drop. The loss clears its deferred
-  end, or cancels it just after it closes, and it is lost without a count.
-  It is committed only when the first frame is released at the edge at which
-  the loss reaches the port, because it then closes with the loss already
-  high. A delimiter refused in the same window is counted as usual.
 
 Modes
 -----
@@ -782,8 +781,8 @@ Crossings
 Every crossing between rx_clkN and clk_core goes through sync_2ff, either as
 a single bit (link_loss, loss_ack, rx_toggle, frame_open) or as a Gray pointer
 (the status write pointer into clk_gated and into clk_slow, the release
-pointer into rx_clkN, the overflow count into clk_gated). The frame's open
-flag crosses into clk_slow and its echo back into rx_clkN, each through
+pointer into rx_clkN, the overflow count into clk_gated). The two open
+flags cross into clk_slow and their echoes back into rx_clkN, each through
 sync_2ff. Status entries cross as qualified data. An
 entry is read only after the write pointer that covers it has been
 synchronized, so it is stable when it is used.

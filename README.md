@@ -12,10 +12,7 @@ is implemented flat, as one level `naos_ppe`, on IHP SG13G2, with about
 This is release 1.2. Its function is that of release 1.1, which is
 unchanged: a start delimiter that a port refuses, because one finished frame
 waits for its echo and a second has ended behind it, is counted in that
-port's OVERFLOW_DROPS (release 1.0 lost the frame without a count). A runt
-that waits behind a frame when the clock stops remains a known limitation
-(Naos-PPE plan, section Port clear on link loss; Naos-PPE interface,
-sections Counters and Clocks, resets and link loss).
+port's OVERFLOW_DROPS (release 1.0 lost the frame without a count).
 
 Release 1.2 is a new implementation of that function, from synthesis to the
 filled GDS, with these flow changes (Naos-PPE plan, section Release 1.2
