@@ -170,7 +170,8 @@ Each port receives standard MII: a preamble of 0x5 nibbles, the start
 delimiter nibble 0xD after at least one 0x5 nibble, then the frame bytes low
 nibble first, while rx_dv is high. A frame ends when rx_dv falls. A nibble
 left over after the last whole byte is discarded. A frame in which rx_er is
-high for any nibble after the start delimiter is received with a bad FCS.
+high for any nibble of its preamble, its start delimiter or its data is
+received with a bad FCS.
 After a reset of the port, the port waits for rx_dv low before it looks for
 a preamble. When rx_dv rises with a nibble other than 0x5, or a nibble other
 than 0x5 or 0xD comes before the start delimiter, the port ignores the rest of
@@ -759,12 +760,10 @@ be lost to it, and is then counted in LINK_DROPS. A frame whose end was seen
 before a stop can be committed after the restart, but a frame that was still
 receiving at the stop never is.
 
-Every frame is either streamed or counted once, with one exception. When the
-clock stops while a runt waits behind a frame that is still to be committed,
-the runt is not a link drop, and it can be lost without a count. The frame
-before it is streamed or counted as usual, and so is a start delimiter
-refused in the same wait. Naos-PPE plan gives the timing under Port clear on
-link loss.
+Every frame is either streamed or counted once. A stop can drop two frames,
+one still to be committed and one that started behind it, and LINK_DROPS
+then counts both. Naos-PPE plan gives the timing under Port clear on link
+loss.
 
 Where requests meet
 -------------------
