@@ -552,14 +552,13 @@ the ports:
   pointers and overflow count are kept.
 * The other ports, the streams and the AXI4-Lite port run normally.
 
-When the clock runs again, the port clears its receive state within six of its
-own clock cycles and, within 1 us, waits for rx_dv low and then receives
-normally. A frame whose start delimiter arrives in the first five rx_clkN
-cycles after the restart is lost without a count, which a standard link
-cannot cause because its gap and preamble are longer. A port whose clock is
-stopped when rst_n rises stays in reset until its clock runs, and its monitor
-reports the link as lost meanwhile. Naos-PPE interface, section Clocks, resets
-and link loss, gives the exact outcome for a frame near a stop.
+When the clock runs again, the port clears its receive state. A frame whose
+rx_dv rises in the first rx_clkN cycles after the restart is ignored and not
+counted, so a standard frame that starts right at the restart is lost, and
+later frames are received. A port whose clock is stopped when rst_n rises
+stays in reset until its clock runs, and its monitor reports the link as lost
+meanwhile. Naos-PPE interface, section Clocks, resets and link loss, gives the
+number of cycles and the exact outcome for a frame near a stop.
 
 Port timing
 -----------

@@ -749,16 +749,23 @@ or more is therefore always a loss, and one of 80 ns or less never is. The
 port then drops its open frame, if it had one, and counts it in LINK_DROPS.
 Its committed frames, its status FIFO, its ring pointers and its overflow
 count are kept, and its committed frames are still streamed. No other port is
-disturbed. When the clock runs again, the port clears its receive state within
-six of its own clock cycles, and within 1 us it waits for rx_dv low and then
-receives normally. A short stop leaves the frame in progress to continue.
+disturbed. A short stop leaves the frame in progress to continue.
+
+When the clock runs again, the port clears its receive state within six of
+its own clock cycles. A frame whose rx_dv is high at any of the first six
+rx_clkN edges after the restart is ignored and not counted. A frame whose
+rx_dv is first high at the seventh edge can be ignored too, and so can one
+first high at the eighth or ninth edge after a stop of less than 250 ns,
+because such a stop can be declared a loss only after the restart. Frames
+whose rx_dv rises later are received.
 
 A frame is open from its start delimiter, so a loss during a preamble drops
 nothing. A frame is committed only after its clock has run for four to seven
-edges after rx_dv falls, so a frame that ends within seven edges of a stop can
-be lost to it, and is then counted in LINK_DROPS. A frame whose end was seen
-before a stop can be committed after the restart, but a frame that was still
-receiving at the stop never is.
+edges after rx_dv falls, or up to nine edges for a runt that ends before its
+first whole byte. A frame that ends within that many edges of a stop can
+therefore be lost to it, and is then counted in LINK_DROPS. A frame whose end
+was seen before a stop can be committed after the restart, but a frame that
+was still receiving at the stop never is.
 
 Every frame is either streamed or counted once. A stop can drop two frames,
 one still to be committed and one that started behind it, and LINK_DROPS

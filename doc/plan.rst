@@ -498,11 +498,11 @@ changes at each rx_clkN edge.
 
 Known limitations of the port clear:
 
-* A frame whose start delimiter arrives in the first five rx_clkN cycles
-  after a restart, while the loss is still being declared, is dropped
-  without a count. The loss is declared up to 70 ns after a restart and then
-  needs two rx_clkN edges, about 190 ns in all. A standard link sends at least
-  a gap and a preamble in that time.
+* A frame whose rx_dv rises before link_loss has fallen at the port is
+  ignored and not counted, because port_rx then waits for rx_dv low.
+  link_loss falls only after loss_ack has crossed to port_monitor and back,
+  so a standard frame that starts right at a restart is lost. Naos-PPE
+  interface, section Clocks, resets and link loss, gives the edges.
 * A frame stopped before its start delimiter was never open and is not
   counted.
 
