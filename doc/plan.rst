@@ -465,20 +465,22 @@ The write pointer, the status entries, the overflow count and rx_toggle are
 kept. A frame end is committed no earlier than four rx_clkN edges after the
 edge that sampled rx_dv low. port_rx raises an open flag at the edge that
 samples the start delimiter on the MII pins, one edge before the frame
-starts, and waits for port_monitor to echo it back closed before it commits. The monitor freezes the echoes when it declares a loss. A frame is
-therefore either committed or counted as a link drop, never both, even when
-the clock restarts a few nanoseconds before the timeout fires.
+starts, and waits for port_monitor to echo it back closed before it commits.
+When the monitor declares a loss, it sets the echo of each frame that it
+counts and holds the echoes until the loss is released. A frame is therefore
+either committed or counted as a link drop, never both, even when the clock
+restarts a few nanoseconds before the timeout fires.
 
 port_rx has two open flags (frame_open[1:0]), each with its own echo. A frame
 takes the flag that the frame waiting for release does not hold, so a frame
 that starts behind a waiting one is open from its own delimiter. While one
 finished frame waits for its echo, a second can end and wait behind it
 (end_deferred). The second frame closes in the cycle after the first is
-released, unless the loss has reached the port, which drops it. A start
-delimiter that arrives while a frame waits behind another is refused. The
-port ignores the rest of that rx_dv pulse and counts the frame in its overflow
-count, which reaches OVERFLOW_DROPS like a drop. This takes runts sent with a
-gap and a preamble of a few nibbles, far below the standard's minimum.
+released. A start delimiter that arrives
+while a frame waits behind another is refused. The port ignores the rest of
+that rx_dv pulse and counts the frame in its overflow count, which reaches
+OVERFLOW_DROPS like a drop. This takes runts sent with a gap and a preamble of
+a few nibbles, far below the standard's minimum.
 
 The overflow count crosses into clk_gated as a Gray code with one sync_2ff
 per bit, so it must move at most one step per rx_clkN edge. A drop is counted
