@@ -40,9 +40,10 @@ rx_er on the preamble or the delimiter.
 Checks
 ------
 
-The stop sweep of the stop_restart run has six more rounds: stops behind a
-waiting frame (kind 0), at the delimiter (kind 1) and twice in one frame
-(kind 2). The refusal run requires the runt behind a waiting frame to be
+The stop sweep of the stop_restart run has seven more rounds: stops behind a
+waiting frame (kind 0, where round 2 stops while a runt without bytes and the
+frame behind it are both open, so that one stop counts two), at the delimiter
+(kind 1) and twice in one frame (kind 2). The refusal run requires the runt behind a waiting frame to be
 counted once, as a link drop or a length error. The mixed run sends three
 good frames a port with rx_er on a preamble nibble or on the delimiter.
 
@@ -53,10 +54,11 @@ command's Verilator options, one run at a time (``+test=stop_restart``,
 
     [  938852.3 ns] ERROR: start stop kind 0 round 0: port 0 LENGTH_ERRORS moved by 1, expected 0
     [  939095.8 ns] ERROR: start stop kind 0 round 0: port 0 LINK_DROPS moved by 0, expected 1
+    [  975601.6 ns] ERROR: start stop kind 0 round 2: port 0 LINK_DROPS moved by 1, expected 2
     [  976036.4 ns] ERROR: start stop kind 1 round 0: port 0 LINK_DROPS moved by 0, expected 1
     [ 1003081.0 ns] ERROR: start stop kind 1 round 1: port 0 LINK_DROPS moved by 0, expected 1
     [ 1041934.7 ns] ERROR: start stop kind 2 round 0: port 0 LINK_DROPS moved by 2, expected 1
-    BENCH FAIL: 32 errors in run stop_restart
+    BENCH FAIL: 36 errors in run stop_restart
 
     [  182048.2 ns] ERROR: port 0: one runt moved LENGTH_ERRORS by 0 and LINK_DROPS by 0
     BENCH FAIL: 13 errors in run refusal
@@ -72,8 +74,9 @@ Results on the repaired RTL
 ---------------------------
 
 ``signoff run signoff/naos_ppe.toml --only design,bench -j 4`` passes all
-twelve runs, and ``--only coverage,mutants`` gives 99.54% of lines, 99.17% of
-branches, 27 of 30 mutants and 20 of 20 control mutants. The RTL part of the
+twelve runs, and ``--only coverage,mutants`` gives 99.77% of lines, 99.34% of
+branches, 27 of 30 mutants and 20 of 20 control mutants, with the same three
+survivors as the release 1.2 RTL. The RTL part of the
 stop/restart test (``scripts/stop_restart.py --part rtl``) passes with 45,079
 clk_core cycles of traffic, as before.
 
