@@ -55,9 +55,9 @@ command's Verilator options, one run at a time (``+test=stop_restart``,
     [  938852.3 ns] ERROR: start stop kind 0 round 0: port 0 LENGTH_ERRORS moved by 1, expected 0
     [  939095.8 ns] ERROR: start stop kind 0 round 0: port 0 LINK_DROPS moved by 0, expected 1
     [  975601.6 ns] ERROR: start stop kind 0 round 2: port 0 LINK_DROPS moved by 1, expected 2
-    [  976036.4 ns] ERROR: start stop kind 1 round 0: port 0 LINK_DROPS moved by 0, expected 1
-    [ 1003081.0 ns] ERROR: start stop kind 1 round 1: port 0 LINK_DROPS moved by 0, expected 1
-    [ 1041934.7 ns] ERROR: start stop kind 2 round 0: port 0 LINK_DROPS moved by 2, expected 1
+    [  995115.5 ns] ERROR: start stop kind 1 round 0: port 0 LINK_DROPS moved by 0, expected 1
+    [ 1021568.7 ns] ERROR: start stop kind 1 round 1: port 0 LINK_DROPS moved by 0, expected 1
+    [ 1060596.3 ns] ERROR: start stop kind 2 round 0: port 0 LINK_DROPS moved by 2, expected 1
     BENCH FAIL: 36 errors in run stop_restart
 
     [  182048.2 ns] ERROR: port 0: one runt moved LENGTH_ERRORS by 0 and LINK_DROPS by 0
