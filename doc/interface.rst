@@ -170,7 +170,8 @@ Each port receives standard MII: a preamble of 0x5 nibbles, the start
 delimiter nibble 0xD after at least one 0x5 nibble, then the frame bytes low
 nibble first, while rx_dv is high. A frame ends when rx_dv falls. A nibble
 left over after the last whole byte is discarded. A frame in which rx_er is
-high for any nibble after the start delimiter is received with a bad FCS.
+high for any nibble of its preamble, its start delimiter or its data is
+received with a bad FCS.
 After a reset of the port, the port waits for rx_dv low before it looks for
 a preamble. When rx_dv rises with a nibble other than 0x5, or a nibble other
 than 0x5 or 0xD comes before the start delimiter, the port ignores the rest of
@@ -267,9 +268,10 @@ holds the payload offset of 5.
 
 A frame of N words takes N + 4 cycles at the ring: N word reads and four gap
 cycles, during which the next frame is chosen. A frame that is skipped takes
-at most one cycle. Skipped frames count as served for the round robin, port 0
-is served first after reset, and nothing is started, skipped or counted while
-RUN is 0. The figures that the testbench reports are
+at most one cycle. Skipped frames count as served for the round robin, and
+port 0 is served first after reset. No frame is started or skipped while RUN
+is 0, so RX_FRAMES, FCS_ERRORS and LENGTH_ERRORS hold, and OVERFLOW_DROPS and
+LINK_DROPS count at all times. The figures that the testbench reports are
 ``frame_overhead_cycles``, the largest count of cycles between the first
 payload words of two frames of a burst, minus the first frame's N, and
 ``verdict_latency_cycles``, the largest count of cycles from edge 0 to the
@@ -368,8 +370,10 @@ start, the first byte most significant, in bits 8 LEN - 1 to 0, and zeros
 above. A byte is captured only when the control word of the word that holds it
 has the field's FIELD_EN bit set. The field register is cleared at the start of
 each frame, so bytes that were not captured, or that lie beyond the frame,
-read as zero. In a tagged frame an after-VLAN field captures no byte that
-lies before byte 12, so use the bit only for offsets of 8 or more.
+read as zero. The tag is detected at word 3, so words 0 to 2 capture an
+after-VLAN field from O, and in a tagged frame word 3 clears those bytes.
+After word 3 a tagged frame's after-VLAN field holds no byte that lies before
+byte 12, so use the bit only for offsets of 8 or more.
 
 Match unit
 ~~~~~~~~~~
@@ -587,10 +591,12 @@ modulo 2^32, where S is the TCP segment length (total length - IHL x 4 - data
 offset x 4, modulo 2^16) for a TCP frame, and 0 for any other frame. There is
 no write-back when the host has written the entry since the lookup read it
 (see Where requests meet). The lookup uses the field registers as they are
-after the word that carries CONN_REQ. A request on word k > N - 3 is ignored,
-and so is every request after the first in a frame. The write-back uses field
-3 as it was for the lookup. Lookups and write-backs are done in frame order,
-so a frame sees the write-back of the frame before it.
+after the word that carries CONN_REQ. A lookup on word 0, 1 or 2 uses an
+after-VLAN field as for an untagged frame, because the tag is not known before
+word 3. A request on word k > N - 3 is ignored, and so is every request after
+the first in a frame. The write-back uses field 3 as it was for the lookup.
+Lookups and write-backs are done in frame order, so a frame sees the
+write-back of the frame before it.
 
 Registers
 ---------
@@ -743,23 +749,28 @@ or more is therefore always a loss, and one of 80 ns or less never is. The
 port then drops its open frame, if it had one, and counts it in LINK_DROPS.
 Its committed frames, its status FIFO, its ring pointers and its overflow
 count are kept, and its committed frames are still streamed. No other port is
-disturbed. When the clock runs again, the port clears its receive state within
-six of its own clock cycles, and within 1 us it waits for rx_dv low and then
-receives normally. A short stop leaves the frame in progress to continue.
+disturbed. A short stop leaves the frame in progress to continue.
+
+When the clock runs again, the port clears its receive state within six of
+its own clock cycles. A frame whose rx_dv is high at any of the first six
+rx_clkN edges after the restart is ignored and not counted. A frame whose
+rx_dv is first high at the seventh edge can be ignored too, and so can one
+first high at the eighth or ninth edge after a stop of less than 250 ns,
+because such a stop can be declared a loss only after the restart. Frames
+whose rx_dv rises later are received.
 
 A frame is open from its start delimiter, so a loss during a preamble drops
 nothing. A frame is committed only after its clock has run for four to seven
-edges after rx_dv falls, so a frame that ends within seven edges of a stop can
-be lost to it, and is then counted in LINK_DROPS. A frame whose end was seen
-before a stop can be committed after the restart, but a frame that was still
-receiving at the stop never is.
+edges after rx_dv falls, or up to nine edges for a runt that ends before its
+first whole byte. A frame that ends within that many edges of a stop can
+therefore be lost to it, and is then counted in LINK_DROPS. A frame whose end
+was seen before a stop can be committed after the restart, but a frame that
+was still receiving at the stop never is.
 
-Every frame is either streamed or counted once, with one exception. When the
-clock stops while a runt waits behind a frame that is still to be committed,
-the runt is not a link drop, and it can be lost without a count. The frame
-before it is streamed or counted as usual, and so is a start delimiter
-refused in the same wait. Naos-PPE plan gives the timing under Port clear on
-link loss.
+Every frame is either streamed or counted once. A stop can drop two frames,
+one still to be committed and one that started behind it, and LINK_DROPS
+then counts both. Naos-PPE plan gives the timing under Port clear on link
+loss.
 
 Where requests meet
 -------------------
@@ -774,7 +785,7 @@ Where requests meet
    * - register write and a frame on one branch entry
      - each decision uses the entry as it is in that cycle, so one frame can use the old entry for some words and the new one for later words. Clear ENABLE first, or stop the engine, to change a program atomically.
    * - register write and a frame on one field
-     - each word uses the configuration as it is in its capture cycle. Stop the engine to change fields for whole frames.
+     - each word uses the configuration as it is in its capture cycle. A byte lane of the field register that is captured again in the same frame replaces its earlier byte. Stop the engine to change fields for whole frames.
    * - RUN cleared while frames stream
      - the frame being read is finished. No frame is started while RUN is 0. IDLE is set once the last frame has left.
    * - counter read while it counts
@@ -783,8 +794,8 @@ Where requests meet
      - ``read_ctrl`` makes one bubble at the ring for each access, and the access uses the microcode SRAM in that bubble's decision cycle. No control word is lost or replaced. A frame that reads an address after a write completes sees the new word, and the order of a write and a frame's read in the same frame is free. Each 64-bit word is written whole.
    * - host access to the connection table while frames stream
      - the lookup's read and its write-back have priority, and a host access waits for them at most two cycles. A host access delays a lookup by at most one cycle. A host write to the entry of a lookup that has read it and not yet written it back cancels that write-back, so the host's entry stands and the next frame sees it. A host read in that time returns the entry from before the write-back. Each 64-bit entry is written whole.
-   * - write and read accepted at the same clk_cfg edge
-     - the write is done first, so the read returns the new value.
+   * - write and read of one register
+     - a read accepted at the same clk_cfg edge as the write, or later, returns the value after the write, because the write is done first. A write counts as accepted at the later of its address and data handshakes. A write of 2 to UCODE_CMD or CONN_CMD is done together with the table read that it starts, so a read of that table's data registers accepted at the same edge returns the word read from the table.
    * - access in the first cycle after a reset ends
      - an AXI4-Lite access presented at the first clk_cfg edge after both the clk_cfg and the clk_core domains have left reset is accepted, and so is a frame whose preamble starts in the first rx_clk cycle after a port leaves reset, once rx_dv has been low.
    * - AXI4-Lite request while the clk_cfg gate is closed
@@ -792,7 +803,7 @@ Where requests meet
    * - frame status entry and ring space
      - an entry's ring words count as occupied until the last word of its frame has been read from the ring, or until the frame has been skipped. Only then does the read pointer that the front end sees move past it.
    * - CTRL write and a frame's verdict edge (from release 1.3)
-     - a frame without a rule takes DEFAULT_VERDICT at edge N + 5, where the verdict rule is applied, as CTRL holds it in the cycle before that edge. It therefore takes the old or the new value whole. CTRL takes a write at the fourth clk_core edge after the clk_cfg edge at which the write is accepted (the later of its address and data handshakes), when no other access is in progress. A write that CTRL takes at edge N + 4 or earlier gives the frame the new value. One that CTRL takes at edge N + 5 itself, or later, leaves the frame the old value, and the frames after it take the new one. Clear RUN and wait for IDLE to change the default between two known frames.
+     - a frame without a rule takes DEFAULT_VERDICT at edge N + 5, where the verdict rule is applied, as CTRL holds it in the cycle before that edge. It therefore takes the old or the new value whole. CTRL takes a write at the fourth clk_core edge after the clk_cfg edge at which the write is accepted, when no other access is in progress. A write that CTRL takes at edge N + 4 or earlier gives the frame the new value. One that CTRL takes at edge N + 5 itself, or later, leaves the frame the old value, and the frames after it take the new one. Clear RUN and wait for IDLE to change the default between two known frames.
 
 Release 1.3 changes
 -------------------

@@ -447,8 +447,9 @@ pointers and ring words that must survive. The sequence is:
 #. port_monitor sees no change of the synchronized rx_toggle for 16 clk_core
    cycles, counted at its quarter rate, so a stop of 16 to 20 cycles can go
    either way. It asserts link_loss, clears LINK_UP, and raises a pending link
-   drop if the synchronized frame_open was set. reg_file counts the drop in
-   LINK_DROPS when it takes it.
+   drop for each of the two frame_open flags that was set, synchronized or in
+   its echo. reg_file counts a drop in LINK_DROPS when it takes it, and a
+   second drop is raised once the first has been taken.
 #. While the clock is stopped the port does nothing, and its committed frames
    are still streamed.
 #. When the clock runs again, link_loss reaches port_rx through sync_2ff at
@@ -456,8 +457,9 @@ pointers and ring words that must survive. The sequence is:
    CRC and delimiter state, writes nothing, and returns the open frame's
    write address to the end of the last committed frame. It still commits a
    frame whose close the monitor echoed before the loss, because the monitor
-   did not count that frame as a link drop. loss_ack
-   follows the synchronized value.
+   did not count that frame as a link drop. loss_ack is set one edge after
+   the synchronized value is high and both open flags are clear, so that a
+   second stop right after the acknowledge finds no open flag to count again.
 #. port_monitor deasserts link_loss only after it has seen the clock again
    and the synchronized loss_ack. This handshake makes sure that port_rx sees
    every loss, however short the restart.
@@ -466,15 +468,20 @@ pointers and ring words that must survive. The sequence is:
 
 The write pointer, the status entries, the overflow count and rx_toggle are
 kept. A frame end is committed no earlier than four rx_clkN edges after the
-edge that sampled rx_dv low. port_rx raises an open flag at the start
-delimiter and waits for port_monitor to echo it back closed before it commits,
-and the monitor freezes the echo when it declares a loss. A frame is therefore
+edge that sampled rx_dv low. port_rx raises an open flag at the edge that
+samples the start delimiter on the MII pins, one edge before the frame
+starts, and waits for port_monitor to echo it back closed before it commits.
+When the monitor declares a loss, it sets the echo of each frame that it
+counts and holds the echoes until the loss is released. A frame is therefore
 either committed or counted as a link drop, never both, even when the clock
 restarts a few nanoseconds before the timeout fires.
 
-While one finished frame waits for its echo, a second can end and wait behind
-it (end_deferred). The second frame closes in the cycle after the first is
-released, and only then raises its open flag. A start delimiter that arrives
+port_rx has two open flags (frame_open[1:0]), each with its own echo. A frame
+takes the flag that the frame waiting for release does not hold, so a frame
+that starts behind a waiting one is open from its own delimiter. While one
+finished frame waits for its echo, a second can end and wait behind it
+(end_deferred). The second frame closes in the cycle after the first is
+released. A start delimiter that arrives
 while a frame waits behind another is refused. The port ignores the rest of
 that rx_dv pulse and counts the frame in its overflow count, which reaches
 OVERFLOW_DROPS like a drop. This takes runts sent with a gap and a preamble of
@@ -493,19 +500,13 @@ changes at each rx_clkN edge.
 
 Known limitations of the port clear:
 
-* A frame whose start delimiter arrives in the first five rx_clkN cycles
-  after a restart, while the loss is still being declared, is dropped
-  without a count. The loss is declared up to 70 ns after a restart and then
-  needs two rx_clkN edges, about 190 ns in all. A standard link sends at least
-  a gap and a preamble in that time.
+* A frame whose rx_dv rises before link_loss has fallen at the port is
+  ignored and not counted, because port_rx then waits for rx_dv low.
+  link_loss falls only after loss_ack has crossed to port_monitor and back,
+  so a standard frame that starts right at a restart is lost. Naos-PPE
+  interface, section Clocks, resets and link loss, gives the edges.
 * A frame stopped before its start delimiter was never open and is not
   counted.
-* A frame that waits behind another when the clock stops was never open, so
-  the monitor does not count it as a link drop. The loss clears its deferred
-  end, or cancels it just after it closes, and it is lost without a count.
-  It is committed only when the first frame is released at the edge at which
-  the loss reaches the port, because it then closes with the loss already
-  high. A delimiter refused in the same window is counted as usual.
 
 Modes
 -----
@@ -787,8 +788,8 @@ Crossings
 Every crossing between rx_clkN and clk_core goes through sync_2ff, either as
 a single bit (link_loss, loss_ack, rx_toggle, frame_open) or as a Gray pointer
 (the status write pointer into clk_gated and into clk_slow, the release
-pointer into rx_clkN, the overflow count into clk_gated). The frame's open
-flag crosses into clk_slow and its echo back into rx_clkN, each through
+pointer into rx_clkN, the overflow count into clk_gated). The two open
+flags cross into clk_slow and their echoes back into rx_clkN, each through
 sync_2ff. Status entries cross as qualified data. An
 entry is read only after the write pointer that covers it has been
 synchronized, so it is stable when it is used.

@@ -34,7 +34,7 @@ COMMIT_LATE_NS = 400
 SLACK_FREE_NS = 20000
 SLACK_HOLD_NS = 5000
 RING_MARGIN_WORDS = 4
-RESTART_GUARD_CYCLES = 8
+RESTART_GUARD_CYCLES = 10
 ORDER_WINDOW_NS = 5000
 
 # The open flag and its echo each cross two flops, two to three clk_slow periods
@@ -234,6 +234,9 @@ def receive(port, events):
     behind = None
     paused = False
 
+    # rx_er on a preamble nibble or on the start delimiter marks the frame too.
+    marked = False
+
     def in_flight():
         return bool(waiting) and max(waiting) >= edge or behind is not None \
             or state == "data" and edge <= start_edge + 1 + max(ECHO_EDGES)
@@ -253,7 +256,7 @@ def receive(port, events):
             waiting, behind = behind, None
         state = "data"
         nibbles = []
-        error = False
+        error = marked
         start_ns = time
         start_edge = edge
 
@@ -267,23 +270,17 @@ def receive(port, events):
             raise ModelError(f"port {port}: frame end at {time:.0f} ns may or may not wait "
                              f"behind the frame before it")
 
-        # A frame that ends behind a waiting one closes and opens the edge after its
-        # release. One that ends in the cycle of the release never opens.
+        # Every frame opens at the edge that samples its start delimiter. One that
+        # ends behind a waiting frame closes the edge after that frame's release.
         if deferred == {True}:
             behind = set()
             for released in pending:
-                behind |= release_edges(released + 1, released + 1)
+                behind |= release_edges(start_edge, released + 1)
             return
-        after = set()
-        for released in waiting or {-1}:
-            if released == edge:
-                after.add(edge + 2)
-            else:
-                after |= release_edges(max(start_edge, released) + 1, edge + 1)
-        waiting = after
+        waiting = release_edges(start_edge, edge + 1)
 
     def cycle(valid, nibble, rx_er):
-        nonlocal time, state, nibbles, error, start_ns, last_end_ns, guard, seen_low, edge, paused
+        nonlocal time, state, nibbles, error, start_ns, last_end_ns, guard, seen_low, edge, paused, marked
         if paused and not in_flight():
             paused = False
         if guard:
@@ -298,13 +295,17 @@ def receive(port, events):
         elif state == "idle":
             if valid:
                 state = "preamble" if nibble == 0x5 else "wait_low"
+                marked = rx_er
         elif state == "preamble":
             if not valid:
                 state = "idle"
             elif nibble == 0xD:
+                marked |= rx_er
                 start_delimiter()
             elif nibble != 0x5:
                 state = "wait_low"
+            else:
+                marked |= rx_er
         elif state == "data":
             if valid:
                 nibbles.append(nibble)
