@@ -793,7 +793,7 @@ Where requests meet
    * - host access to the microcode while frames stream
      - ``read_ctrl`` makes one bubble at the ring for each access, and the access uses the microcode SRAM in that bubble's decision cycle. No control word is lost or replaced. A frame that reads an address after a write completes sees the new word, and the order of a write and a frame's read in the same frame is free. Each 64-bit word is written whole.
    * - host access to the connection table while frames stream
-     - the lookup's read and its write-back have priority, and a host access waits for them at most two cycles. A host access delays a lookup by at most one cycle. A host write to the entry of a lookup that has read it and not yet written it back cancels that write-back, so the host's entry stands and the next frame sees it. A host read in that time returns the entry from before the write-back. Each 64-bit entry is written whole.
+     - the lookup's read and its write-back have priority, and a host access waits for them at most two cycles. A host access never delays a lookup. A host write to the entry of a lookup that has read it and not yet written it back cancels that write-back, so the host's entry stands and the next frame sees it. A host read in that time returns the entry from before the write-back. Each 64-bit entry is written whole.
    * - write and read of one register
      - a read accepted at the same clk_cfg edge as the write, or later, returns the value after the write, because the write is done first. A write counts as accepted at the later of its address and data handshakes. A write of 2 to UCODE_CMD or CONN_CMD is done together with the table read that it starts, so a read of that table's data registers accepted at the same edge returns the word read from the table.
    * - access in the first cycle after a reset ends

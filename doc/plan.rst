@@ -205,9 +205,9 @@ Connection lookup and output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 conn_lookup hashes fields 0 to 2 when the first CONN_REQ word reaches s0 and
-reads the table at the next edge, or one edge later when a host access is in
-progress. The SRAM output is registered at its pins, and hit and in-order are
-registered by edge N + 4 at the latest. A hit on a tracked entry is written
+reads the table at the next edge, whatever the host does. The SRAM output is
+registered at its pins, and hit and in-order are registered by edge N + 4 at
+the latest. A hit on a tracked entry is written
 back after the checksum unit has given the segment length.
 
 desc_build collects the rule, class, queue and PROGRAM flag from the control
