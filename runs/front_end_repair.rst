@@ -80,9 +80,19 @@ survivors as the release 1.2 RTL. The RTL part of the
 stop/restart test (``scripts/stop_restart.py --part rtl``) passes with 45,079
 clk_core cycles of traffic, as before.
 
-The port now receives normally up to 8 rx_clkN edges after a restart, where
-it took 5 or 6 before, because loss_ack comes one or two edges later. The
-model's restart guard is 10 cycles for that reason. A runt behind a runt is
-refused one nibble earlier, because its open flag rises one edge earlier, and
-the model's refusal test follows. The commit of a frame stays four to seven
-edges after rx_dv falls.
+The restart window moves one edge later, because loss_ack comes one or two
+edges later. A simulation of port 0 over random clock phases, stops with
+edge gaps of 140 to 300 ns and of 1 and 20 us, and preambles of 1 to 19
+nibbles gave these figures on the repaired RTL (release 1.2 in brackets):
+a frame whose rx_dv is high at any of the first six edges after the restart
+(five) is ignored, one first high at the seventh edge (sixth) in about 70%
+of phases, one at the eighth or ninth edge (up to the eighth) only after
+stops of less than 250 ns, and every later frame is received. No ignored
+frame was counted. The model's restart guard is 10 cycles for that reason.
+A runt behind a runt is refused one nibble earlier, because its open flag
+rises one edge earlier, and the model's refusal test follows. The commit
+edge after rx_dv falls is one edge earlier for a frame that ends before its
+third nibble: 8 to 9 edges with no nibble after the delimiter (9 to 10), 7
+to 8 with one nibble (8 to 9), 6 to 7 with one byte (7 to 8), and 5 to 6
+from three nibbles on, as before. Naos-PPE interface, section Clocks, resets
+and link loss, states the bounds.
