@@ -327,13 +327,15 @@ layout (``runs/release_1_2.rst``).
        after it closes. It is neither streamed nor counted, while a refused
        frame 3 in the same window now is.
      - low
-     - None in the RTL. Frame 2 is not counted, and the plan and the
-       interface list it as a known limitation. The run found that frame 2
-       is committed instead when frame 1 is released at the edge at which
-       the loss reaches the port, and the limitation says so.
+     - port_rx has two open flags, each with its own echo, and a frame that
+       starts behind a waiting one takes the free flag, so frame 2 is open
+       from its delimiter. The monitor counts every flag that is set at a
+       loss, and frame 2 is counted once in LINK_DROPS, or committed if its
+       echo came before the loss.
      - ``refusal`` (a 1 us stop after a refused delimiter, where frame 2 is
-       lost and the refusal counted on every port, and a stop just after
-       frame 2's end, where it is lost or committed but never counted twice)
+       counted once and the refusal counted on every port, and a stop just
+       after frame 2's end, where it is counted or committed but never
+       both), ``stop_restart`` (stops behind a waiting frame)
    * - P1
      - reviewing the release 1.2 plan
      - The power aim allowed an idle ratio over 0.20: full load 10% below
