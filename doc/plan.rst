@@ -1241,14 +1241,59 @@ more scan bit whose function the test patterns are made for. A register on
 another domain than any nearby spare, or one that must sit on a given leaf,
 needs a new cell and is no metal-only change.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is a new implementation of release 1.2's function with seven
+repairs in the RTL, from synthesis to the filled GDS. What you see at the
+ports is stated in Naos-PPE interface, and Naos-PPE integration,
+section Release 1.2.1, lists it. The repairs are:
+
+* port_rx opens a frame at the edge that samples its start delimiter, and a
+  frame that starts behind one still to be committed takes the second open
+  flag, so a clock stop drops and counts every frame that was receiving
+  (section Port clear on link loss). loss_ack waits until both flags are
+  clear.
+* rx_er with rx_dv on a preamble nibble or on the delimiter marks the frame
+  with a bad FCS.
+* conn_lookup no longer locks the table from a tracked lookup's read until
+  its write-back, so no register access waits for a stream (section Host
+  access to the SRAMs).
+* csum_check reads both sums as bad when the IPv4 header runs past the
+  stored bytes.
+* desc_build's payload-offset assertion is disabled across a reset, since
+  the gated clock stops while rst_n is low.
+
+The implementation keeps release 1.2's flow, outline, pins and constraints,
+with three changes:
+
+* clk_core's skew is judged over all of its sinks, gated and free-running
+  together (``scripts/clock_tree_report.tcl``). s_axil_phase's register
+  leads the other free-running registers by 0.2 ns in place of 0.5 ns, and
+  the free-running and clk_slow trees are delayed to 0.35 ns under the
+  gated tree's latest sink (at most 2.5 ns) in place of 0.45 ns (at most
+  2.35 ns). Run W's register came 0.743 ns before the gated tree's latest
+  sink, where the limit is 0.6 ns.
+* The repair after the trees legalizes and saves its database, and
+  ``optimize_mirroring`` runs in a one-thread session of its own that reads
+  that database (``flow/scripts/mirror.tcl``). In the repair session the
+  command broke a tie between two nets of equal length in an order set by
+  memory addresses, and the stage gave either of two layouts from one input
+  (run Y against run W).
+* The release 1.3 ECO below is not part of the build.
+
 Release 1.3 function change
 ---------------------------
 
 Release 1.3 gives a frame whose program arms no rule the verdict in
 DEFAULT_VERDICT, CTRL bits 19:16, where release 1.2 gives 0, and its ID
-reads 0x4E505002 (Naos-PPE interface, section Release 1.3 changes). rtl/,
-tb/ and model/ keep the release 1.2 sources, so that release stays buildable
-with its checks unchanged. The change is carried by three patches in
+reads 0x4E505002 (Naos-PPE interface, section Release 1.3 changes). The
+change was planned as a metal-only ECO on release 1.2's layout, and it is
+not part of release 1.2.1. Its patches in ``eco/``, its sign-off
+configuration ``signoff/naos_ppe_eco.toml`` and the stage's scripts in
+``flow/eco13`` are kept as they ran at commit 2cae317, on release 1.2's
+sources and database, with the make targets of that commit. The build and
+continuous integration no longer run them. The change is carried by three patches in
 ``eco/``, on the RTL, the testbench and the reference model. ``make
 eco-sources`` applies them to a copy in ``build/eco/src``, which also holds
 the case files, and ``signoff/naos_ppe_eco.toml`` runs the sign-off command
