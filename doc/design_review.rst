@@ -15,7 +15,9 @@ plan for release 1.2 (power and area recovery, spare cells) against the flow
 scripts, the constraints and the release records. S1 to S4 are findings on
 the release 1.1 layout that release 1.2 takes up. Runs named in the last
 column are testbench runs unless stated otherwise; run P is release 1.2's
-layout (``runs/release_1_2.rst``).
+layout (``runs/release_1_2.rst``). The ECO targets named there (``make
+eco``, ``make eco-selftest``, ``make eco13-start-selftest``) are those of
+commit 2cae317, the last with the ECO stages in the build.
 
 .. list-table::
    :header-rows: 1

@@ -177,7 +177,8 @@ gate-enable logic, and removed 13 gates of the old logic in each port.
      - 0.364 ns (port 2); port 1 grew from 0.284 to 0.317 ns
 
 The hand-off views of release 1.1 are written from run K's database by
-``make eco-views`` (626 s), with the same files and read-back as below. Their
+``make eco-views`` (626 s; the ECO targets named in this section are those
+of commit a4cb178), with the same files and read-back as below. Their
 port figures in ``func``, worst of the two corners, as setup / hold:
 
 .. list-table:: Worst port slack in ``func``, run K (ns)
@@ -1021,7 +1022,8 @@ What was not checked
   check on the final database alone.
 * Current density in the power grid and on signal wires was not judged.
 * The stop/restart test on the netlist is zero-delay, without SDF.
-* The repair stage on the routed layout (``make eco``) is out of the flow. It
+* The repair stage on the routed layout (``make eco`` up to commit 2cae317)
+  is out of the flow. It
   converged once on run F's routed database (record Repair stage on the
   routed layout), and no GDS or sign-off run was made from its result. Run G
   used the re-route stage of ``make signoff`` instead.
