@@ -9,17 +9,38 @@ east edge, clk_core, rst_n and the test controls enter on the north edge, and
 the scan chain ends are on the south edge. The supply is taken from TopMetal2
 straps across the whole core.
 
-This guide describes release 1.2. Its function is that of release 1.1, and
-its layout is run W (built again in one chain as run Z, with the same
-netlist, SPEF and GDS), a new implementation from synthesis to the filled GDS
-with smaller clock buffers, a hold repair that no longer places cells that
-only a two-corner view needs, s_axil_phase's register at the clock hub, and
-spare cells for the next change in metal alone. The section Release 1.2 below gives what changed for you. Pins, pin
-order, outline, supply straps and the SDC of both modes are those of
-releases 1.0 and 1.1. Where a later section gives a figure of an earlier
-layout (run G for release 1.0, run K for release 1.1), it says so; the
-sign-off figures of release 1.2 are in the section below and in the
-README's targets table.
+This guide describes release 1.2.1: release 1.2's function with the
+repairs listed below, implemented again from synthesis to the filled GDS
+(run AE). The section Release 1.2.1 below gives what changed for you. Pins,
+pin order, outline, supply straps and the SDC of both modes are those of
+releases 1.0 to 1.2. Where a later section gives a figure of an earlier
+layout (run G for release 1.0, run K for release 1.1, run W for release
+1.2), it says so; the sign-off figures of release 1.2.1 are in the section
+below and in the README's targets table.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 has the ports, registers, formats and ID (0x4E505001) of
+release 1.2, so software cannot tell the two apart by ID. Software needs no
+change. What changes at the ports:
+
+* A receive clock stop drops and counts every frame that was receiving. A
+  frame is open from the edge that samples its start delimiter, and a frame
+  that starts behind one still to be committed is open too, so one stop can
+  add two to LINK_DROPS. A frame open across two close stops is counted
+  once.
+* rx_er with rx_dv on a preamble nibble or on the start delimiter marks the
+  frame with a bad FCS, as IEEE 802.3 clause 22 asks.
+* No register access waits for the payload or descriptor stream. A host
+  write to a connection entry whose tracked lookup is in flight cancels that
+  lookup's write-back, and the host's entry stands.
+* Both checksums read as bad when the IPv4 header runs past the stored
+  bytes (P + IHL x 4 > B).
+* The window after a receive clock restart in which a frame is ignored is
+  one edge longer (section Receive clock stop).
+
+RELEASE_1_2_1_FIGURES
 
 Release 1.2
 -----------
