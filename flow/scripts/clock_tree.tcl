@@ -208,8 +208,8 @@ proc delay_master {gap cells} {
 # gates below it, and overshoots by up to 0.4 ns. The chain is replaced by one that matches the
 # mean latencies of both branches, or their latest registers where that needs less delay. The
 # register branch spreads wider than the gates' branches, and on the gated tree its far registers
-# set the insertion delay when the means are matched.
-proc rebalance_register_branch {top} {
+# set the insertion delay when the means are matched. A branch may stay up to short ns early.
+proc rebalance_register_branch {top short} {
   global block
   set top_inst [$block findInst $top]
   set load [$top_inst findITerm A]
@@ -257,7 +257,7 @@ proc rebalance_register_branch {top} {
     while {1} {
       set gap [expr {min([mean_latency $others] - [mean_latency $branch],
         [latest_latency $others] - [latest_latency $branch])}]
-      if {$gap < 0.06} break
+      if {$gap < $short} break
       set master [delay_master $gap $added]
       add_driver_cell ${top}_delay_[incr added] $master $place $source [list [$head findITerm A]] CLOCK
       set head [$block findInst ${top}_delay_$added]
@@ -371,8 +371,11 @@ foreach inner {1 0} {
     set driver [$source getFirstOutput]
     set behind_gate [expr {$driver ne "NULL" && [[$driver getInst] getName] ni
       [lmap gate $trunk_gates {$gate getName}]}]
+    # Leave the MII trees' register branches up to 0.15 ns early
+    # Their chains run while the block is idle, and the MII trees have most of the 0.6 ns skew
+    # limit to spare (0.163 to 0.317 ns in run AE).
     if {$behind_gate == $inner} {
-      rebalance_register_branch $top
+      rebalance_register_branch $top [expr {[string match *rx_clk* $top] ? 0.15 : 0.06}]
     }
   }
 }
@@ -387,7 +390,8 @@ foreach inner {1 0} {
 # the mean latency of the tree's registers that no chain delays. A chain inside another (an
 # SRAM's behind a clock gate's) starts once the outer one is done. All chains take a step in
 # the same round, with one estimate of the parasitics per round: one estimate per cell made the
-# tree stage take 47 minutes.
+# tree stage take 47 minutes. A chain stops within 0.15 ns of the reference, since most of these
+# chains run while the block is idle: with 0.05 ns they drew 0.077 mW of run AE's 0.698 mW idle.
 proc replace_delay_chains {pattern} {
   global block
   set chains {}
@@ -488,7 +492,7 @@ proc replace_delay_chains {pattern} {
       if {$waiting} continue
       set own [dict get $item own]
       set gap [expr {[llength $own] ? $reference([dict get $item port]) - [mean_latency $own] : 0.0}]
-      if {$gap < 0.05} {
+      if {$gap < 0.15} {
         dict set item done 1
         puts [format "%s: %d cells, %d own registers, %.3f ns short of the reference" \
           [dict get $item name] [dict get $item cells] [llength $own] $gap]
@@ -849,13 +853,16 @@ proc add_tree_delay {tree master} {
 # at their roots bring their registers within 0.6 ns of every gated register, which keeps hold
 # repair between the trees small, while each stays under 2.7 ns. The free-running root's cells
 # run while the block is idle, so large steps take one dlygate4sd3 (about 0.6 ns) rather than
-# three dlygate4sd1; then dlygate4sd1 (about 0.2 ns) and buffers close the rest.
+# three dlygate4sd1; then dlygate4sd1 (about 0.2 ns) and buffers close the rest. The free-running
+# tree goes nearer the gated tree's latest sink than the others, for s_axil_phase's register.
 lassign [tree_latency clk_gated slow] gated_low gated_mean gated_high
-set target [expr {min($gated_high - 0.35, 2.5)}]
-puts [format "Gated tree %.3f to %.3f ns, target mean of the short trees %.3f ns" \
-  $gated_low $gated_high $target]
+set targets [list clk_free [expr {min($gated_high - 0.35, 2.5)}] \
+  clk_slow [expr {min($gated_high - 0.45, 2.35)}] clk_cfg [expr {min($gated_high - 0.45, 2.35)}]]
+puts [format "Gated tree %.3f to %.3f ns, target means of the short trees %s" \
+  $gated_low $gated_high $targets]
 foreach tree {clk_free clk_slow clk_cfg} {
   set ::delay_cells($tree) 0
+  set target [dict get $targets $tree]
   while {[lindex [tree_latency $tree slow] 1] < $target - 0.8} {
     add_tree_delay $tree sg13g2_dlygate4sd3_1
   }
