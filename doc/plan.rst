@@ -621,8 +621,12 @@ whenever the netlist changes. Before synthesis the estimate was about
 about 0.1 mm2), for a core of about 4.17 mm2. The synthesized netlist has
 8,084 flops and 0.737 mm2 of cells after scan replacement, which gives a core
 of 4.206 mm2, 2517.60 x 1670.76 um on the site grid, and a die of
-2537.76 x 1693.44 um. The floorplan stage computes these figures from the
-netlist on every run.
+2537.76 x 1693.44 um. The outline was then fixed at a core of 2518.08 x
+1670.76 um and a die of 2538.24 x 1693.44 um, which every release keeps with
+its pins, and the floorplan stage reports the utilization that the netlist
+gives in it. Release 1.2.1's netlist (8,127 flops, 0.748 mm2 of cells after
+scan replacement) starts placement at 52.2%, within the floorplan check's
+52 +/- 0.5%.
 
 Regions
 ~~~~~~~

@@ -33,18 +33,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for 52% at the start of placement, with the die at 1.5:1
-# The margins keep the core corner on the site and row grid and on the Metal1 and Metal2 tracks.
-set utilization 0.52
+# Keep the outline fixed at RTL freeze
+# Run D sized the core for 52% at the start of placement with the die at 1.5:1, and every release
+# keeps that outline and its pins. The margins keep the core corner on the site and row grid and on
+# the Metal1 and Metal2 tracks. The floorplan check holds the start of placement to 52 +/- 0.5%.
 set margin_x 10.08
 set margin_y 11.34
-set site_width 0.48
-set row_height 3.78
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set linear [expr {2.0 * $margin_x + 3.0 * $margin_y}]
-set die_height [expr {($linear + sqrt($linear ** 2 - 6.0 * (4.0 * $margin_x * $margin_y - $core_target))) / 3.0}]
-set core_width [expr {round((1.5 * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
+set core_width 2518.08
+set core_height 1670.76
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
