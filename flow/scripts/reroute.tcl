@@ -108,6 +108,53 @@ proc check_stage {stage} {
   return $lists
 }
 
+# Give the far registers of a clock branch net a buffer of their own
+# A register can hang on a branch net beside the leaf buffers that the net drives. In run AG two
+# spare flops sat 650 um from their branch buffer (0.33 ns edges), where a buf_16 left 0.31 ns,
+# since the wire sets the edge. The registers over 150 um from the driver get a buf_8 at their
+# centroid, one stage later, as a leaf buffer would give them.
+proc split_far_registers {driver} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set output [$driver getFirstOutput]
+  set net [$output getNet]
+  lassign [$driver getLocation] dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ![regexp {dfrbp} [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > 150.0} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    error "[$driver getName] is a [[$driver getMaster] getName] with no register over 150 um away"
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set name [$driver getName]_far
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block $name]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  puts [format "%s: %d registers over 150 um away moved to %s" [$driver getName] [llength $far] $name]
+  return $name
+}
+
 load_stage 5_2_route
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -265,23 +312,26 @@ for {set round 1} {1} {incr round} {
     foreach inst [$block getInsts] {
       dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
     }
+    set new_cells {}
     foreach name $slow_drivers {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} {
         error "no cell $name in the database"
       }
       set master [[$inst getMaster] getName]
-      if {![dict exists $larger_buffer $master]} {
-        error "$name is a $master, which has no larger buffer to take its place"
+      if {[dict exists $larger_buffer $master]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $larger_buffer $master]]
+        puts "$name: $master replaced by [dict get $larger_buffer $master]"
+        continue
       }
-      $inst swapMaster [[ord::get_db] findMaster [dict get $larger_buffer $master]]
-      puts "$name: $master replaced by [dict get $larger_buffer $master]"
+      lappend new_cells [split_far_registers $inst]
     }
 
-    # Legalize the resized cells alone
+    # Legalize the resized and new cells alone
     set locked {}
     foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $slow_drivers [$inst getName]] >= 0} continue
+      if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $slow_drivers [$inst getName]] >= 0
+          || [lsearch -exact $new_cells [$inst getName]] >= 0} continue
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
