@@ -1269,7 +1269,7 @@ section Release 1.2.1, lists it. The repairs are:
   the gated clock stops while rst_n is low.
 
 The implementation keeps release 1.2's flow, outline, pins and constraints,
-with three changes:
+with these changes:
 
 * clk_core's skew is judged over all of its sinks, gated and free-running
   together (``scripts/clock_tree_report.tcl``). s_axil_phase's register
@@ -1284,6 +1284,14 @@ with three changes:
   command broke a tie between two nets of equal length in an order set by
   memory addresses, and the stage gave either of two layouts from one input
   (run Y against run W).
+* The MII trees' delay chains and register branches stop within 0.15 ns of
+  their reference in place of 0.05 and 0.06 ns. Most of them run while the
+  block is idle, and the repair's new free-running registers cost about
+  0.033 mW there (``runs/release_1_2_1.rst``).
+* Where a slow clock edge remains at a driver that is already a buf_16, the
+  repair after routing moves the driver's registers over 150 um away onto a
+  buf_8 at their centroid and routes the two nets again.
+* The floorplan keeps the outline fixed at RTL freeze (section Die size).
 * The release 1.3 ECO below is not part of the build.
 
 Release 1.3 function change

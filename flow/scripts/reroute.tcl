@@ -143,7 +143,9 @@ proc split_far_registers {driver} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
   $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $buffer setPlacementStatus PLACED
-  set leaf [odb::dbNet_create $block $name]
+  # The net takes a name of its own, since SPEF reads a net node named after a cell as that
+  # cell's pin, and the net then reads as open.
+  set leaf [odb::dbNet_create $block ${name}_net]
   $leaf setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $leaf
