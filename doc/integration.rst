@@ -11,7 +11,7 @@ straps across the whole core.
 
 This guide describes release 1.2.1: release 1.2's function with the
 repairs listed below, implemented again from synthesis to the filled GDS
-(run AE). The section Release 1.2.1 below gives what changed for you. Pins,
+(run AG). The section Release 1.2.1 below gives what changed for you. Pins,
 pin order, outline, supply straps and the SDC of both modes are those of
 releases 1.0 to 1.2. Where a later section gives a figure of an earlier
 layout (run G for release 1.0, run K for release 1.1, run W for release
@@ -40,7 +40,76 @@ change. What changes at the ports:
 * The window after a receive clock restart in which a frame is ignored is
   one edge longer (section Receive clock stop).
 
-RELEASE_1_2_1_FIGURES
+.. list-table:: Release 1.2 (run W) and release 1.2.1 (run AG)
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.2.1
+   * - standard-cell power at full load, typical corner
+     - 3.408 mW
+     - 3.449 mW
+   * - standard-cell power at idle, links up, no traffic
+     - 0.664 mW
+     - 0.679 mW
+   * - idle to full-load ratio (limit 0.20)
+     - 0.1948
+     - 0.1968
+   * - power on sign-off's workload, SRAMs included
+     - 4.170 mW
+     - 4.220 mW
+   * - cell area, with the spares
+     - 915,230 um2
+     - 924,615 um2
+   * - setup, slow corner: s_axil_phase; between registers
+     - +0.779 ns; +0.478 ns
+     - +0.361 ns; +0.606 ns
+   * - hold, fast corner, ``func`` and ``shift``
+     - +0.0145 ns in both; MII inputs in ``shift`` +0.044 ns
+     - +0.0279 ns in both; MII inputs in ``shift`` +0.082 ns
+   * - clk_core skew over all of its sinks, insertion
+     - 0.743 ns, 2.612 ns
+     - 0.502 ns, 2.534 ns
+   * - receive clock skew, worst port
+     - 0.355 ns
+     - 0.312 ns
+   * - clk_cfg latest arrival
+     - 2.566 ns
+     - 2.653 ns
+   * - scan chains 0 to 3 (rx_clkN), chain 4 (clk_cfg), longest
+     - 368 each, 118
+     - 373 each, 118, 596
+   * - spare cells
+     - 397 in 28 clusters
+     - 411 in 29 clusters
+
+s_axil_phase's register now runs 0.2 ns ahead of the other free-running
+registers in place of 0.5 ns, so that clk_core meets its skew limit over all
+of its sinks, and its output keeps its 7.0 ns budget with +0.361 ns of setup
+and +0.158 ns of hold. The hand-off views of release 1.2.1 are written by
+``make views`` from run AG's database (288 s), with the files and read-back
+of the section Hand-off views below. Their port figures in ``func``, worst
+of the two corners, as setup / hold:
+
+.. list-table:: Worst port slack in ``func``, run AG (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Inputs
+     - Outputs
+   * - MII
+     - +17.265 / +8.600
+     -
+   * - AXI4-Stream
+     - +1.553 / +0.064
+     - +3.134 / +0.104
+   * - AXI4-Lite
+     - +8.161 / +0.028
+     - +0.361 / +0.158
+
+``make stop-restart`` passed on the RTL and on run AG's netlist in 45,079
+traffic cycles with no frame lost. ``runs/spare_cells.tsv`` lists run AG's
+spares.
 
 Release 1.2
 -----------

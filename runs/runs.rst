@@ -16,8 +16,9 @@ rebuild of release 1.0 from a fresh clone, is described in
 ``repeatability.rst``, and runs J and K, the release 1.1 ECO on run G and on
 run I, in ``eco_release.rst``; their cell counts are those of the patched
 synthesis, and the stage that they reached is the ECO's. Runs L to Z, the
-release 1.2 builds, are described in ``release_1_2.rst``; their cell area is
-the final one, with the spares.
+release 1.2 builds, are described in ``release_1_2.rst``, and runs AE to AG,
+the release 1.2.1 builds, in ``release_1_2_1.rst``; their cell area is the
+final one, with the spares.
 
 .. list-table::
    :header-rows: 1
@@ -315,6 +316,42 @@ the final one, with the spares.
      - 137 checker markers (Metal2 spacing, minimum area)
      - 31,537
      - 915,230
+     - 2518.08 x 1670.76
+   * - e89ea3d (run AE, the first release 1.2.1 build)
+     - GDS, full sign-off run: SIGNOFF PASS with ``--record``; the idle
+       ratio check failed (0.2026), and the die had moved to 2544.00 x
+       1697.22 um (``runs/release_1_2_1.rst``)
+     - +0.314
+     - 0
+     - +0.0239 in func
+     - 0
+     - main decks clean
+     - 32,554
+     - 923,141
+     - 2523.84 x 1674.54
+   * - e89ea3d (run AF, ``make gds`` beside run AE)
+     - GDS; the same content as run AE at every stage and the same final
+       netlist, SPEF and GDS
+     - as run AE
+     - as run AE
+     - as run AE
+     - as run AE
+     - not run
+     - 32,554
+     - 923,141
+     - 2523.84 x 1674.54
+   * - f0ef0bd (run AG, release 1.2.1; begun at c734f2c, taken on from its
+       routed database)
+     - GDS, full sign-off run: SIGNOFF PASS with ``--record`` and
+       ``--release``; every own check, ``make views`` and ``make
+       stop-restart`` passed
+     - +0.361
+     - 0
+     - +0.0279 in func
+     - 0
+     - main decks clean, extra rules left out
+     - 32,554
+     - 924,615
      - 2518.08 x 1670.76
 
 Every run held utilization at the start of placement to 52.0%, and clk_cfg
