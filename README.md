@@ -193,8 +193,8 @@ refusal run's bad-input tests, the flow through detailed placement, the
 early sign-off run on the placed database, and the floorplan check, the
 placement checks and the hold-cell check with their bad-input tests. `make
 place` runs the flow through detailed placement alone. Its last run, on
-commit c734f2c in a fresh clone with an empty HOME and only the system
-directories on the PATH, passed all 13 steps in about 13 minutes.
+commit fae6769 in a fresh clone with an empty HOME and only the system
+directories on the PATH, passed all 13 steps in about 17 minutes.
 
 ## Building the release
 
