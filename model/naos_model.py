@@ -577,6 +577,10 @@ class Engine:
             l4_good = fold(total) == 0xFFFF
             if protocol == 17 and field16(ip + header_bytes + 6) == 0:
                 l4_good = True
+            # a checksum field that is not all in the stored bytes is not in the frame
+            checksum_end = ip + header_bytes + (8 if protocol == 17 else 18)
+            if checksum_end > count:
+                l4_good = False
 
         # connection lookup
         conn_hit = False
@@ -603,7 +607,7 @@ class Engine:
                 if not stable:
                     raise ModelError("field 3 changes after the lookup word of a tracked frame")
                 segment = 0
-                if ipv4 and protocol == 6:
+                if ipv4 and protocol == 6 and ip + header_bytes + 13 <= count:
                     data_offset = byte(ip + header_bytes + 12) >> 4
                     segment = total_length - header_bytes - 4 * data_offset
                     if segment < 0:

@@ -63,7 +63,7 @@ reason = "Gray-coded status and release pointers of each receive ring, one bit i
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_port[*].u_port_monitor.link_loss", "g_port[*].u_port_monitor.open_echo",
-  "g_port[*].u_port_rx.frame_open", "g_port[*].u_port_rx.rx_toggle", "g_port[*].u_port_rx.loss_ack"]
+  "g_port[*].u_port_rx.frame_open", "g_port[*].u_port_rx.rx_toggle", "g_port[*].u_port_rx.u_loss_sync.q"]
 reason = "link-loss request and acknowledge, the two frame-open levels and their echoes, and the receive-clock toggle, each a level held until the other side has synchronized it"
 
 # Status words of the receive rings
