@@ -398,7 +398,9 @@ from P + IHL x 4 to P + total length - 1, an odd last byte padded with a zero
 byte. It is good when it folds to 0xFFFF. A UDP checksum field of zero counts
 as good. The L4 checksum is checked only for protocol 6 (TCP) or 17 (UDP), and
 reads as bad for any other protocol. Both sums read as bad when the frame is
-not IPv4, when P + total length > B or when P + IHL x 4 > B.
+not IPv4, when P + total length > B or when P + IHL x 4 > B. The L4 sum also
+reads as bad when the checksum field is not all in the stored bytes, that is
+when P + IHL x 4 + 8 > B for UDP or P + IHL x 4 + 18 > B for TCP.
 
 Unit flags
 ~~~~~~~~~~
@@ -588,7 +590,8 @@ The lookup hits when VALID is set and TAG equals the tag. CONN_IN_ORDER is set
 on a hit when field 3 equals EXPECTED_SEQ. On a hit with TRACK set, the entry
 is written back after the frame's last word with EXPECTED_SEQ = field 3 + S
 modulo 2^32, where S is the TCP segment length (total length - IHL x 4 - data
-offset x 4, modulo 2^16) for a TCP frame, and 0 for any other frame. There is
+offset x 4, modulo 2^16) for a TCP frame whose data offset byte (P + IHL x 4 +
+12) is within the stored bytes, and 0 for any other frame. There is
 no write-back when the host has written the entry since the lookup read it
 (see Where requests meet). The lookup uses the field registers as they are
 after the word that carries CONN_REQ. A lookup on word 0, 1 or 2 uses an

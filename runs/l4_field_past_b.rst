@@ -133,7 +133,7 @@ The bench of this branch was run on a copy of the tree in which
 rtl/csum_check.sv was replaced by ``git show e4d4c0c:rtl/csum_check.sv``,
 from the copy's root::
 
-    signoff run signoff/naos_ppe.toml --only design,bench --out /var/cache/naos_l4field/so_bench121 -j 4
+    signoff run signoff/naos_ppe.toml --only design,bench --out build/so_bench_1_2_1 -j 4
 
 late_flags fails and stops at the bench's limit of 40 errors, and registers
 fails with 4 errors. The other ten runs pass. In the descriptors, bit 30
@@ -170,6 +170,11 @@ TCP data offset past B, where EXPECTED_SEQ moves on by the whole L4 length
 Result after the repair
 -----------------------
 
-On this branch all twelve runs end with BENCH PASS. The checksum step of
+With the repair all twelve runs end with BENCH PASS. The checksum step of
 late_flags reports 90 frames, and the run takes 359 us of simulated time
 (262 us before the new kinds).
+
+The model's rules for these fields are not exercised by a generated case: the
+default program sends IPv4 frames with options down a path without a
+connection lookup, and no generated frame has a cut L4 header. The bench
+checks above compare the RTL with expectations of their own.
