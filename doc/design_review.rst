@@ -267,11 +267,12 @@ commit 2cae317, the last with the ECO stages in the build.
    * - C6
      - reviewing the clock change
      - The loss window is 16 to 20 core cycles at the quarter rate, and a
-       start delimiter up to five rx_clkN cycles after a restart is lost, not
-       two or three.
+       frame whose rx_dv rises up to six rx_clkN edges after a restart is
+       lost, not two or three.
      - low
-     - Figures corrected in the plan and the interface.
-     - ``resets``
+     - Figures corrected in the plan and the interface. Frames from the
+       seventh edge on are received after every stop of 200 ns or more.
+     - ``resets``, ``stop_restart`` (restart rounds)
    * - E1
      - reviewing the release 1.1 change
      - Frame 1 ends and is dropped, frame 2 ends behind it, and frame 3's

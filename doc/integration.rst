@@ -644,9 +644,10 @@ the ports:
 * The other ports, the streams and the AXI4-Lite port run normally.
 
 When the clock runs again, the port clears its receive state. A frame whose
-rx_dv rises in the first rx_clkN cycles after the restart is ignored and not
-counted, so a standard frame that starts right at the restart is lost, and
-later frames are received. A port whose clock is stopped when rst_n rises
+rx_dv rises in the first five rx_clkN cycles after the restart, and often one
+that rises in the sixth, is ignored and not counted, so a standard frame that
+starts right at the restart is lost. After a stop of 200 ns or more every
+frame whose rx_dv rises at the seventh edge or later is received. A port whose clock is stopped when rst_n rises
 stays in reset until its clock runs, and its monitor reports the link as lost
 meanwhile. Naos-PPE interface, section Clocks, resets and link loss, gives the
 number of cycles and the exact outcome for a frame near a stop.

@@ -755,12 +755,13 @@ count are kept, and its committed frames are still streamed. No other port is
 disturbed. A short stop leaves the frame in progress to continue.
 
 When the clock runs again, the port clears its receive state within six of
-its own clock cycles. A frame whose rx_dv is high at any of the first six
-rx_clkN edges after the restart is ignored and not counted. A frame whose
-rx_dv is first high at the seventh edge can be ignored too, and so can one
-first high at the eighth or ninth edge after a stop of less than 250 ns,
-because such a stop can be declared a loss only after the restart. Frames
-whose rx_dv rises later are received.
+its own clock cycles. A frame whose rx_dv is high at any of the first five
+rx_clkN edges after the restart is ignored and not counted, and so can be a
+frame whose rx_dv is first high at the sixth edge. After a stop of 200 ns or
+more, every frame whose rx_dv is first high at the seventh edge or later is
+received, whether the stop cut a frame or not. A shorter stop can be declared
+a loss only after the restart, and a frame first high at the seventh or
+eighth edge can then be ignored too.
 
 A frame is open from its start delimiter, so a loss during a preamble drops
 nothing. A frame is committed only after its clock has run for four to seven

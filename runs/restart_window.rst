@@ -126,3 +126,39 @@ synchronized loss rises, one edge early. On the release 1.2.1 RTL that hides
 the second edge that an open flag added to the acknowledge, and its
 frame-cutting stops measure like its idle stops. The repaired acknowledge
 does not depend on the open flags, and its figures are not affected.
+
+Short stops
+-----------
+
+A stop shorter than 200 ns is not always a loss, and one that is can be
+declared only after the clock has restarted. The window after such stops was
+measured on the repaired RTL with the measurement mode above in a scratch copy
+of the tree whose restart rounds stop only at idle, for 80 to 250 ns
+(``stop_units[p] = random_range(8, 25)`` in ``restart_window_round``). Eight
+seeds of 224 stops (11 to 18) and four of 112 (1 to 4) gave the largest edge
+at which a frame was ignored:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stop
+     - Stops
+     - Largest edge ignored
+     - Frames ignored at edge 7 or 8
+   * - 100 ns
+     - 89
+     - 3
+     - 0
+   * - 110 to 190 ns
+     - 893
+     - 8
+     - 55
+   * - 200 to 250 ns
+     - 629
+     - 6
+     - 0
+
+The counts are from seeds 11 to 18, whose stops were drawn from 80 to 250 ns
+and are grouped here by length. Seeds 1 to 4 gave no larger edge in any of
+the three groups. After a stop of 200 ns or more no frame from edge 7 on was
+ignored.
