@@ -201,7 +201,7 @@ runs/layout_placed.png: $(FLOW_DIR)/3_5_place_dp.odb scripts/plot_layout.py
 
 # Picture of the final layout with the spare cells marked
 layout-spares: $(FLOW_DIR)/final.odb scripts/plot_layout.py
-	$(OPENROAD_PY) scripts/plot_layout.py -- $< runs/layout_1_2_1.png 900 --mark '^spare_' 2>&1 \
+	$(OPENROAD_PY) scripts/plot_layout.py -- $< runs/layout_1_2_2.png 900 --mark '^spare_' 2>&1 \
 	  | grep -v '^\[WARNING ORD-0039\]'
 
 .PHONY: layout-spares

@@ -448,8 +448,9 @@ pointers and ring words that must survive. The sequence is:
    cycles, counted at its quarter rate, so a stop of 16 to 20 cycles can go
    either way. It asserts link_loss, clears LINK_UP, and raises a pending link
    drop for each of the two frame_open flags that was set, synchronized or in
-   its echo. reg_file counts a drop in LINK_DROPS when it takes it, and a
-   second drop is raised once the first has been taken.
+   its echo. A flag that an earlier loss counted raises no drop until the
+   monitor has seen it low. reg_file counts a drop in LINK_DROPS when it takes
+   it, and a second drop is raised once the first has been taken.
 #. While the clock is stopped the port does nothing, and its committed frames
    are still streamed.
 #. When the clock runs again, link_loss reaches port_rx through sync_2ff at
@@ -457,9 +458,11 @@ pointers and ring words that must survive. The sequence is:
    CRC and delimiter state, writes nothing, and returns the open frame's
    write address to the end of the last committed frame. It still commits a
    frame whose close the monitor echoed before the loss, because the monitor
-   did not count that frame as a link drop. loss_ack is set one edge after
-   the synchronized value is high and both open flags are clear, so that a
-   second stop right after the acknowledge finds no open flag to count again.
+   did not count that frame as a link drop. loss_ack is the synchronized
+   value itself, and the open flags clear one edge later. The monitor can
+   therefore still read a counted flag high for a few samples after the
+   release, and a second stop in that time does not count its frame again
+   (step 1).
 #. port_monitor deasserts link_loss only after it has seen the clock again
    and the synchronized loss_ack. This handshake makes sure that port_rx sees
    every loss, however short the restart.
@@ -1256,8 +1259,7 @@ section Release 1.2.1, lists it. The repairs are:
 * port_rx opens a frame at the edge that samples its start delimiter, and a
   frame that starts behind one still to be committed takes the second open
   flag, so a clock stop drops and counts every frame that was receiving
-  (section Port clear on link loss). loss_ack waits until both flags are
-  clear.
+  (section Port clear on link loss).
 * rx_er with rx_dv on a preamble nibble or on the delimiter marks the frame
   with a bad FCS.
 * conn_lookup no longer locks the table from a tracked lookup's read until
