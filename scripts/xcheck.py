@@ -14,7 +14,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 TESTBENCH = ROOT / "tb" / "xcheck" / "xcheck_tb.sv"
 TOP = "xcheck_tb"
+INCLUDE = ROOT / "tb" / "include"
 DESIGN = "naos_ppe"
+PREFIX = "xcheck"
 
 # Outputs that must be known at every sample
 CONTROL = ["m_axis_pl_tvalid", "m_axis_pl_tlast", "m_axis_pl_tkeep", "m_axis_desc_tvalid",
@@ -52,7 +54,7 @@ class CheckError(Exception):
 
 
 def log(message):
-    print(f"xcheck: {message}", flush=True)
+    print(f"{PREFIX}: {message}", flush=True)
 
 
 def require_file(path, what):
@@ -129,7 +131,7 @@ def design_outputs(text):
     return set(re.findall(r"^\s*output\s+(?:\[[^\]]+\]\s*)?(\w+);", module.group(0), re.MULTILINE))
 
 
-def compile_bench(elaborated, macros, sram_dir, cells, work, name):
+def compile_bench(elaborated, macros, sram_dir, cells, work, name, testbench=TESTBENCH, top=TOP):
     models = [require_file(sram_dir / f"{macro}.v", "SRAM model") for macro in macros]
     if any(macro.startswith("RM_IHPSG13_1P_") for macro in macros):
         models.append(require_file(sram_dir / "RM_IHPSG13_1P_core_behavioral_bm_bist.v", "SRAM model"))
@@ -137,8 +139,8 @@ def compile_bench(elaborated, macros, sram_dir, cells, work, name):
         models.append(require_file(sram_dir / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "SRAM model"))
     models.append(require_file(cells, "cell models"))
     binary = work / f"{name}.vvp"
-    command = [require_tool("iverilog"), "-g2012", "-DFUNCTIONAL", "-o", str(binary), "-s", TOP,
-               str(require_file(TESTBENCH, "testbench")), str(elaborated)]
+    command = [require_tool("iverilog"), "-g2012", "-DFUNCTIONAL", "-o", str(binary), "-s", top, f"-I{INCLUDE}",
+               str(require_file(testbench, "testbench")), str(elaborated)]
     for model in models:
         command += ["-l", str(model)]
     log("compiling with iverilog")
