@@ -140,8 +140,8 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stream.sh $(FLOW_DIR)/v
 # stop/restart test
 # Every check of the sign-off command runs however the run ends, and the targets in SIGNOFF_SCRIPTS
 # run after it, so that one pass shows all that is open.
-SIGNOFF_SCRIPTS ?= check-floorplan scan-shift xcheck clock-tree-report hold-cells power-ratio-final power-breakdown \
-  spare-list views stop-restart
+SIGNOFF_SCRIPTS ?= check-floorplan scan-shift xcheck front-end-order clock-tree-report hold-cells power-ratio-final \
+  power-breakdown spare-list views stop-restart
 SIGNOFF_ARGS ?=
 
 # The command's call and the checks' calls are separate recipe lines: make -n runs every line that
@@ -253,6 +253,13 @@ xcheck:
 xcheck-selftest:
 	python3 scripts/xcheck.py --selftest --rtl-dir $(RTL_DIR) --work $(OWN_CHECKS)/xcheck_selftest
 
+# Receive clock stops in event order with Icarus, and the check's bad-input test
+front-end-order:
+	python3 scripts/front_end_order.py --rtl-dir $(RTL_DIR) --work $(OWN_CHECKS)/front_end_order
+
+front-end-order-selftest:
+	python3 scripts/front_end_order.py --selftest --rtl-dir $(RTL_DIR) --work $(OWN_CHECKS)/front_end_order_selftest
+
 clock-tree-report: $(FLOW_DIR)/views.sh
 	@mkdir -p $(OWN_CHECKS)/clock_tree
 	@. $(FLOW_DIR)/views.sh; \
@@ -321,12 +328,12 @@ hold-cells-selftest: $(FLOW_DIR)/views.sh
 
 .PHONY: hold-cells hold-cells-selftest
 
-own-checks: scan-shift xcheck clock-tree-report
+own-checks: scan-shift xcheck front-end-order clock-tree-report
 
-own-checks-selftest: scan-shift-selftest xcheck-selftest clock-tree-selftest
+own-checks-selftest: scan-shift-selftest xcheck-selftest front-end-order-selftest clock-tree-selftest
 
-.PHONY: scan-shift scan-shift-selftest xcheck xcheck-selftest clock-tree-report clock-tree-selftest \
-  own-checks own-checks-selftest
+.PHONY: scan-shift scan-shift-selftest xcheck xcheck-selftest front-end-order front-end-order-selftest \
+  clock-tree-report clock-tree-selftest own-checks own-checks-selftest
 
 # Stop/restart test on the RTL and on the final netlist, and the check's bad-input test
 # final.v is not a prerequisite, so these targets never start a flow stage.

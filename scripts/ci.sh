@@ -36,6 +36,8 @@ signoff_step() {
 step "reference model tests" python3 -m pytest -q model
 step "no unknown output after reset or under traffic" make xcheck
 step "unknown check fails on bad inputs" make xcheck-selftest
+step "receive clock stops in event order" make front-end-order
+step "event-order check fails on bad inputs" make front-end-order-selftest
 step "stop/restart check fails on bad inputs" make stop-restart-selftest
 step "signoff lock, design, bench, coverage, mutants" signoff_step function run signoff/naos_ppe.toml -j 8 --only lock,design,bench,coverage,mutants
 step "refusal count assertion fails on bad patches" make refusal-assert-selftest
