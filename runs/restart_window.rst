@@ -120,9 +120,9 @@ The largest edge at which a frame is ever ignored is 6 on the repaired RTL,
 as on release 1.2, whose runs gave the same outcome for every stop. It is 7
 on release 1.2.1.
 
-Verilator clocks port_rx's gated registers after the registers on rx_clkN at
-the same edge, so in this bench the open flags clear at the edge at which the
-synchronized loss rises, one edge early. On the release 1.2.1 RTL that hides
-the second edge that an open flag added to the acknowledge, and its
-frame-cutting stops measure like its idle stops. The repaired acknowledge
-does not depend on the open flags, and its figures are not affected.
+Verilator clocks port_rx's gated registers in hardware order, after the
+same edge's rx_clkN registers have been sampled (Receive clock stops in event
+order, section Ordering in the sign-off bench). The release 1.2.1 RTL's
+frame-cutting stops measure like its idle stops because the stop ends the
+frame's rx_dv, and the open flag then clears through the close handshake at
+the edge at which the synchronized loss rises.
