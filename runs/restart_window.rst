@@ -120,13 +120,12 @@ The largest edge at which a frame is ever ignored is 6 on the repaired RTL,
 as on release 1.2, whose runs gave the same outcome for every stop. It is 7
 on release 1.2.1.
 
-<<<<<<< HEAD
-Verilator clocks port_rx's gated registers after the registers on rx_clkN at
-the same edge, so in this bench the open flags clear at the edge at which the
-synchronized loss rises, one edge early. On the release 1.2.1 RTL that hides
-the second edge that an open flag added to the acknowledge, and its
-frame-cutting stops measure like its idle stops. The repaired acknowledge
-does not depend on the open flags, and its figures are not affected.
+Verilator clocks port_rx's gated registers in hardware order, after the
+same edge's rx_clkN registers have been sampled (Receive clock stops in event
+order, section Ordering in the sign-off bench). The release 1.2.1 RTL's
+frame-cutting stops measure like its idle stops because the stop ends the
+frame's rx_dv, and the open flag then clears through the close handshake at
+the edge at which the synchronized loss rises.
 
 Short stops
 -----------
@@ -163,11 +162,3 @@ The counts are from seeds 11 to 18, whose stops were drawn from 80 to 250 ns
 and are grouped here by length. Seeds 1 to 4 gave no larger edge in any of
 the three groups. After a stop of 200 ns or more no frame from edge 7 on was
 ignored.
-=======
-Verilator clocks port_rx's gated registers in hardware order, after the
-same edge's rx_clkN registers have been sampled (Receive clock stops in event
-order, section Ordering in the sign-off bench). The release 1.2.1 RTL's
-frame-cutting stops measure like its idle stops because the stop ends the
-frame's rx_dv, and the open flag then clears through the close handshake at
-the edge at which the synchronized loss rises.
->>>>>>> fix-events
