@@ -123,3 +123,76 @@ proc spare_gates {} {
     set inst
   }
 }
+
+# Find chains of repair buffers
+# repair_timing can isolate the side load of a critical net by buffering it again in each pass,
+# which strings dozens of rebuffer cells in a row and then makes the side path the worst one
+# (run AH at global route: 50 in a row, -1.063 ns). The chain is a buffer whose only load is
+# the next buffer; the cells of each chain of min_length or more are returned.
+proc rebuffer_chains {min_length} {
+  set next_of [dict create]
+  set has_previous [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set loads [net_loads $net]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] != 0} continue
+    set load [[lindex $loads 0] getInst]
+    if {![string match *rebuffer* [$load getName]] || ![string match sg13g2_buf_* [[$load getMaster] getName]]} {
+      continue
+    }
+    dict set next_of $inst $load
+    dict set has_previous $load 1
+  }
+  set chains {}
+  dict for {head load} $next_of {
+    if {[dict exists $has_previous $head]} continue
+    set chain [list $head]
+    set inst $head
+    while {[dict exists $next_of $inst]} {
+      set inst [dict get $next_of $inst]
+      lappend chain $inst
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+
+# Remove the chains of repair buffers and report them
+# remove_buffers with no instance removes every buffer, the clock trees too, so an empty list
+# returns before the call.
+proc remove_rebuffer_chains {min_length} {
+  set chains [rebuffer_chains $min_length]
+  set names {}
+  foreach chain $chains {
+    set first [lindex $chain 0]
+    set driver [[[$first findITerm A] getNet] getName]
+    puts "Rebuffer chain of [llength $chain] cells on $driver"
+    foreach inst $chain {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names] == 0} {
+    puts "No rebuffer chain of $min_length cells or more"
+    return 0
+  }
+  # Look up each cell in the timer by its unescaped name and require that exact cell
+  set cells {}
+  foreach name $names {
+    set plain [string map {\\ {}} $name]
+    set found [get_cells -quiet $plain]
+    if {[llength $found] != 1 || [get_full_name $found] ne $plain} {
+      error "rebuffer chains: $name is not one cell in the timer"
+    }
+    lappend cells $found
+  }
+  remove_buffers {*}$cells
+  puts "Removed [llength $names] rebuffer cells in [llength $chains] chains"
+  return [llength $names]
+}

@@ -36,6 +36,11 @@ foreach gate $rtl_gates {
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
 set_cfg_setup_latency
 repair_timing -setup -repair_tns 100 -max_utilization 75
+
+# Take out chains of repair buffers and repair again without new buffers
+if {[remove_rebuffer_chains 4] > 0} {
+  repair_timing -setup -repair_tns 100 -max_utilization 75 -skip_buffering
+}
 release_cfg_setup_latency
 add_sram_hold_margin 0.15
 add_shift_input_hold
