@@ -8,7 +8,7 @@ outcome wherever two requests meet on one address or resource. The testbench
 and the reference model are written from it. Cycle numbers count clk_core
 edges unless a clock is named.
 
-The document describes release 1.2.1. Release 1.3, which adds a default
+The document describes release 1.2.2. Release 1.3, which adds a default
 verdict, is not made, and the text and rows marked "from release 1.3" hold
 for that release only. Its changes are listed under Release 1.3 changes.
 

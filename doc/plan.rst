@@ -1296,6 +1296,28 @@ with these changes:
 * The floorplan keeps the outline fixed at RTL freeze (section Die size).
 * The release 1.3 ECO below is not part of the build.
 
+Release 1.2.2
+-------------
+
+Release 1.2.2 is a new implementation of release 1.2.1 with two more repairs
+in the RTL, from synthesis to the filled GDS. The ports, registers, formats
+and ID are those of release 1.2.1, and Naos-PPE integration, section Release
+1.2.2, lists what you see at the ports. The repairs are:
+
+* port_rx returns the synchronized loss as loss_ack again, and port_monitor
+  does not count a frame again that an earlier loss counted until it has
+  seen that frame's open flag low (section Port clear on link loss). Release
+  1.2.1's acknowledge waited for both open flags to be clear, which added one
+  or two edges to the window after a restart in which a frame is ignored.
+* csum_check reads the L4 sum as bad when the UDP or TCP checksum field is
+  not all in the stored bytes, and gives a segment length of 0 when the TCP
+  data offset lies past them (Naos-PPE interface, section Checksum unit).
+
+The implementation keeps release 1.2.1's flow, outline, pins and
+constraints. The global route stage takes out chains of four or more
+rebuffer cells that its setup repair leaves, and repairs again without new
+buffers.
+
 Release 1.3 function change
 ---------------------------
 
@@ -1303,7 +1325,7 @@ Release 1.3 gives a frame whose program arms no rule the verdict in
 DEFAULT_VERDICT, CTRL bits 19:16, where release 1.2 gives 0, and its ID
 reads 0x4E505002 (Naos-PPE interface, section Release 1.3 changes). The
 change was planned as a metal-only ECO on release 1.2's layout, and it is
-not part of release 1.2.1. Its patches in ``eco/``, its sign-off
+not part of release 1.2.1 or 1.2.2. Its patches in ``eco/``, its sign-off
 configuration ``signoff/naos_ppe_eco.toml`` and the stage's scripts in
 ``flow/eco13`` are kept as they ran at commit 2cae317, on release 1.2's
 sources and database, with the make targets of that commit. The build and
