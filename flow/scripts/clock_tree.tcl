@@ -603,6 +603,51 @@ downsize_running_buffers [lmap port {0 1 2 3} {
 
 replace_delay_chains *delaybuf_*_rx_clk*
 
+# Join each group of fewer than eight sinks to the nearest group of eight or more
+# A small group gets a chain of its own from the gate, and delay cells to come as late as the
+# others, all of which run while the block is idle. In run AH, clk_slow's groups of one and five
+# sinks (port_monitor registers that placement drew towards the hub) drew 14 uW at idle with
+# the heavier load on the gate, and the idle ratio read 0.2011. Joined, their sinks share the
+# leaves of the larger group, which has room for them while it stays within 64 sinks.
+proc join_small_groups {groups} {
+  set large {}
+  set small {}
+  foreach group $groups {
+    if {[llength $group] >= 8} {
+      lappend large $group
+    } else {
+      lappend small $group
+    }
+  }
+  if {![llength $large]} {
+    return $groups
+  }
+  set kept {}
+  foreach group $small {
+    lassign [centroid $group] x y
+    set best -1
+    set best_distance 0.0
+    for {set i 0} {$i < [llength $large]} {incr i} {
+      set other [lindex $large $i]
+      if {[llength $other] + [llength $group] > 64} continue
+      lassign [centroid $other] ox oy
+      set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    if {$best < 0} {
+      lappend kept $group
+      continue
+    }
+    puts [format "Group of %d sinks around %.0f %.0f um joins the group of %d, %.0f um away" \
+      [llength $group] $x $y [llength [lindex $large $best]] $best_distance]
+    lset large $best [concat [lindex $large $best] $group]
+  }
+  concat $large $kept
+}
+
 # Build a sparse tree by hand: a chain to each group of nearby sinks and a leaf per eight sinks
 # The builder spreads such sinks, which lie in both channels, beside the root and at the east
 # edge, over leaves up to a millimetre wide. The chains run whenever clk_core does, clk_slow's
@@ -611,7 +656,7 @@ replace_delay_chains *delaybuf_*_rx_clk*
 proc build_group_tree {tree source} {
   set from [location_um [[$source getFirstOutput] getInst]]
   set index 0
-  foreach group [near_groups [net_loads $source] 150.0] {
+  foreach group [join_small_groups [near_groups [net_loads $source] 150.0]] {
     set prefix clock_[string range $tree 4 end]_group_[incr index]
     set net [add_clock_chain $prefix $source $from [centroid $group] $group 300.0 sg13g2_buf_8]
     puts [format "%s group %d: %d sinks around %.0f %.0f um" $tree $index [llength $group] \
