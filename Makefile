@@ -72,7 +72,8 @@ $(eval $(call stage,5_1_grt,$(FLOW_DIR)/4_2_cts_repair.odb $(SDC_FUNC) flow/scri
 $(eval $(call stage,5_2_route,$(FLOW_DIR)/5_1_grt.odb,detail_route))
 $(eval $(call stage,5_3_reroute,$(FLOW_DIR)/5_2_route.odb,reroute))
 $(eval $(call stage,5_4_hold_eco,$(FLOW_DIR)/5_3_reroute.odb constraints/naos_ppe_func.sdc constraints/naos_ppe_shift.sdc flow/scripts/fanout.tcl,hold_eco))
-$(eval $(call stage,final,$(FLOW_DIR)/5_4_hold_eco.odb flow/scripts/clock_figures.tcl,final))
+$(eval $(call stage,5_5_setup_eco,$(FLOW_DIR)/5_4_hold_eco.odb constraints/naos_ppe_func.sdc constraints/naos_ppe_shift.sdc flow/scripts/fanout.tcl flow/scripts/reroute.tcl,setup_eco))
+$(eval $(call stage,final,$(FLOW_DIR)/5_5_setup_eco.odb flow/scripts/clock_figures.tcl,final))
 
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
 scan-replace: $(FLOW_DIR)/2_2_scan_replace.odb
@@ -89,10 +90,11 @@ global-route: $(FLOW_DIR)/5_1_grt.odb
 detail-route: $(FLOW_DIR)/5_2_route.odb
 reroute: $(FLOW_DIR)/5_3_reroute.odb
 hold-eco: $(FLOW_DIR)/5_4_hold_eco.odb
+setup-eco: $(FLOW_DIR)/5_5_setup_eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
-.PHONY: cts cts-repair global-route detail-route eco reroute hold-eco final gds timing-final signoff
+.PHONY: cts cts-repair global-route detail-route eco reroute hold-eco setup-eco final gds timing-final signoff
 
 # Timing of the final layout, one session for each mode and corner as sign-off times it
 timing-final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views.sh

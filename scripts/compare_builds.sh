@@ -8,7 +8,7 @@ set -euo pipefail
 a=$1; b=$2; out=$3
 mkdir -p "$out"
 stages="2_1_floorplan 2_2_scan_replace 2_3_macro_place 2_4_pin_place 2_5_power_grid 3_3_place_gp
-3_4_scan_stitch 3_5_place_dp 4_1_cts 4_2_cts_repair 5_1_grt 5_2_route 5_3_reroute 5_4_hold_eco final"
+3_4_scan_stitch 3_5_place_dp 4_1_cts 4_2_cts_repair 5_1_grt 5_2_route 5_3_reroute 5_4_hold_eco 5_5_setup_eco final"
 printf "stage\tbytes\tdef\n" > "$out/compare.tsv"
 status=0
 for stage in $stages; do

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_figures.tcl]
 
-load_stage 5_4_hold_eco
+load_stage 5_5_setup_eco
 global_connect
 check_placement -verbose
 
