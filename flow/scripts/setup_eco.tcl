@@ -3,7 +3,8 @@
 # places. Run AI's sign-off found one path short, port[0] to sel_word[15] in read_ctrl at
 # -0.293 ns, where a nand2_1, two buf_1 and an and2_1 drove 110 to 190 fF of routed wire with
 # edges of 0.7 to 1.8 ns. This stage times the routed database as sign-off does, one mode a
-# session at the slow corner on the extraction of the stage before, and gives each cell on a path
+# session at the slow corner on the extraction of the stage before with its capacitance scaled to
+# that corner, and gives each cell on a path
 # under the margin whose output edge is slower than the edge limit the next drive strength of its
 # function, until every path meets the margin. Only the resized cells move, and only their nets
 # are routed again.
@@ -20,6 +21,7 @@ set spef $flow_dir/reports/${stage}_check.spef
 set margin 0.05
 set edge_limit 0.3
 set rounds 6
+set slow_cap_scale 1.12
 
 # Next drive strength of a cell's function, or nothing
 proc larger_master {name} {
@@ -45,7 +47,20 @@ if {[info exists ::env(SETUP_ECO_MODE)]} {
   read_db $flow_dir/$stage.odb
   set ::clock_tree_built 1
   read_sdc constraints/naos_ppe_$mode.sdc
-  read_spef $spef
+
+  # Scale the nominal extraction's capacitance to the slow corner, as sign-off's slow view does
+  # Run AI's path read +0.05 ns or more on the nominal wires and -0.293 ns at sign-off.
+  set stream [open $spef]
+  set text [read $stream]
+  close $stream
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $slow_cap_scale PF" text]} {
+    error "$spef has no *C_UNIT 1 PF line"
+  }
+  set slow_spef $flow_dir/reports/setup_eco_slow_$mode.spef
+  set stream [open $slow_spef w]
+  puts -nonewline $stream $text
+  close $stream
+  read_spef $slow_spef
   set block [ord::get_db_block]
   set swaps {}
   for {set round 1} {$round <= $rounds} {incr round} {
