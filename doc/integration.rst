@@ -9,14 +9,100 @@ east edge, clk_core, rst_n and the test controls enter on the north edge, and
 the scan chain ends are on the south edge. The supply is taken from TopMetal2
 straps across the whole core.
 
-This guide describes release 1.2.1: release 1.2's function with the
-repairs listed below, implemented again from synthesis to the filled GDS
-(run AG). The section Release 1.2.1 below gives what changed for you. Pins,
-pin order, outline, supply straps and the SDC of both modes are those of
-releases 1.0 to 1.2. Where a later section gives a figure of an earlier
-layout (run G for release 1.0, run K for release 1.1, run W for release
-1.2), it says so; the sign-off figures of release 1.2.1 are in the section
-below and in the README's targets table.
+This guide describes release 1.2.2: release 1.2's function with the repairs
+of releases 1.2.1 and 1.2.2, implemented again from synthesis to the filled
+GDS (run AH). The sections Release 1.2.2 and Release 1.2.1 below give what
+changed for you. Pins, pin order, outline, supply straps and the SDC of both
+modes are those of releases 1.0 to 1.2.1. Where a later section gives a
+figure of an earlier layout (run G for release 1.0, run K for release 1.1,
+run W for release 1.2, run AG for release 1.2.1), it says so; the sign-off
+figures of release 1.2.2 are in the section below and in the README's
+targets table.
+
+Release 1.2.2
+-------------
+
+Release 1.2.2 has the ports, registers, formats and ID (0x4E505001) of
+releases 1.2 and 1.2.1, so software cannot tell them apart by ID. Software
+needs no change. What changes at the ports against release 1.2.1:
+
+* The window after a receive clock restart in which a frame is ignored is
+  release 1.2's again. After a stop of 200 ns or more, every frame whose
+  rx_dv is first high at the seventh rx_clkN edge after the restart or later
+  is received (section Receive clock stop). A frame open across two close
+  stops is still counted once.
+* The L4 sum reads as bad when the UDP checksum field (P + IHL x 4 + 8 > B)
+  or the TCP checksum field (P + IHL x 4 + 18 > B) is not all in the stored
+  bytes. A tracked TCP frame whose data offset byte lies past B advances
+  EXPECTED_SEQ by 0.
+
+.. list-table:: Release 1.2.1 (run AG) and release 1.2.2 (run AH)
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2.1
+     - Release 1.2.2
+   * - standard-cell power at full load, typical corner
+     - 3.449 mW
+     - @@full@@
+   * - standard-cell power at idle, links up, no traffic
+     - 0.679 mW
+     - @@idle@@
+   * - idle to full-load ratio (limit 0.20)
+     - 0.1968
+     - @@ratio@@
+   * - power on sign-off's workload, SRAMs included
+     - 4.220 mW
+     - @@power@@
+   * - cell area, with the spares
+     - 924,615 um2
+     - @@area@@
+   * - setup, slow corner: s_axil_phase; between registers
+     - +0.361 ns; +0.606 ns
+     - @@setup@@
+   * - hold, fast corner, ``func`` and ``shift``
+     - +0.0279 ns in both; MII inputs in ``shift`` +0.082 ns
+     - @@hold@@
+   * - clk_core skew over all of its sinks, insertion
+     - 0.502 ns, 2.534 ns
+     - @@skew@@
+   * - receive clock skew, worst port
+     - 0.312 ns
+     - @@rxskew@@
+   * - clk_cfg latest arrival
+     - 2.653 ns
+     - @@cfg@@
+   * - scan chains 0 to 3 (rx_clkN), chain 4 (clk_cfg), longest
+     - 373 each, 118, 596
+     - @@scan@@
+   * - spare cells
+     - 411 in 29 clusters
+     - @@spares@@
+
+The hand-off views of release 1.2.2 are written by ``make views`` from run
+AH's database (@@views_s@@ s), with the files and read-back of the section
+Hand-off views below. Their port figures in ``func``, worst of the two
+corners, as setup / hold:
+
+.. list-table:: Worst port slack in ``func``, run AH (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Inputs
+     - Outputs
+   * - MII
+     - @@mii_in@@
+     -
+   * - AXI4-Stream
+     - @@axis_in@@
+     - @@axis_out@@
+   * - AXI4-Lite
+     - @@axil_in@@
+     - @@axil_out@@
+
+``make stop-restart`` passed on the RTL and on run AH's netlist in
+@@stop_cycles@@ traffic cycles with no frame lost. ``runs/spare_cells.tsv``
+lists run AH's spares.
 
 Release 1.2.1
 -------------
@@ -37,8 +123,9 @@ change. What changes at the ports:
   lookup's write-back, and the host's entry stands.
 * Both checksums read as bad when the IPv4 header runs past the stored
   bytes (P + IHL x 4 > B).
-* The window after a receive clock restart in which a frame is ignored is
-  one edge longer (section Receive clock stop).
+* The window after a receive clock restart in which a frame is ignored was
+  one or two edges longer than release 1.2's. Release 1.2.2 restores
+  release 1.2's window.
 
 .. list-table:: Release 1.2 (run W) and release 1.2.1 (run AG)
    :header-rows: 1
@@ -85,31 +172,7 @@ change. What changes at the ports:
 
 s_axil_phase's register now runs 0.2 ns ahead of the other free-running
 registers in place of 0.5 ns, so that clk_core meets its skew limit over all
-of its sinks, and its output keeps its 7.0 ns budget with +0.361 ns of setup
-and +0.158 ns of hold. The hand-off views of release 1.2.1 are written by
-``make views`` from run AG's database (288 s), with the files and read-back
-of the section Hand-off views below. Their port figures in ``func``, worst
-of the two corners, as setup / hold:
-
-.. list-table:: Worst port slack in ``func``, run AG (ns)
-   :header-rows: 1
-
-   * - Ports
-     - Inputs
-     - Outputs
-   * - MII
-     - +17.265 / +8.600
-     -
-   * - AXI4-Stream
-     - +1.553 / +0.064
-     - +3.134 / +0.104
-   * - AXI4-Lite
-     - +8.161 / +0.028
-     - +0.361 / +0.158
-
-``make stop-restart`` passed on the RTL and on run AG's netlist in 45,079
-traffic cycles with no frame lost. ``runs/spare_cells.tsv`` lists run AG's
-spares.
+of its sinks, and its output keeps its 7.0 ns budget.
 
 Release 1.2
 -----------

@@ -16,9 +16,10 @@ rebuild of release 1.0 from a fresh clone, is described in
 ``repeatability.rst``, and runs J and K, the release 1.1 ECO on run G and on
 run I, in ``eco_release.rst``; their cell counts are those of the patched
 synthesis, and the stage that they reached is the ECO's. Runs L to Z, the
-release 1.2 builds, are described in ``release_1_2.rst``, and runs AE to AG,
-the release 1.2.1 builds, in ``release_1_2_1.rst``; their cell area is the
-final one, with the spares.
+release 1.2 builds, are described in ``release_1_2.rst``, runs AE to AG,
+the release 1.2.1 builds, in ``release_1_2_1.rst``, and runs AH and AI, the
+release 1.2.2 builds, in ``release_1_2_2.rst``; their cell area is the final
+one, with the spares.
 
 .. list-table::
    :header-rows: 1
@@ -352,6 +353,18 @@ final one, with the spares.
      - main decks clean, extra rules left out
      - 32,554
      - 924,615
+     - 2518.08 x 1670.76
+   * - 22bada1 (run AH; begun at c5ce34e, taken on from its tree stage)
+     - GDS, full sign-off run: SIGNOFF PASS with ``--record``; every own
+       check passed but the idle ratio (0.2011, limit 0.20); ``make views``
+       and ``make stop-restart`` passed
+     - +0.4275
+     - 0
+     - +0.0230 in func
+     - 0
+     - main decks clean, extra rules left out
+     - 31,943
+     - 922,671
      - 2518.08 x 1670.76
 
 Every run held utilization at the start of placement to 52.0%, and clk_cfg

@@ -155,7 +155,7 @@ dict for {name master} $swaps {
   lappend moved $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm isSignal]} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
   }

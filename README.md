@@ -9,44 +9,37 @@ descriptor on another. Configuration and counters are on AXI4-Lite. The block
 is implemented flat, as one level `naos_ppe`, on IHP SG13G2, with about
 32,000 cells and ten SRAM macros.
 
-This is release 1.2.1: release 1.2's function with seven repairs in the RTL,
-implemented again from synthesis to the filled GDS with release 1.2's
-outline, pins and constraints (Naos-PPE plan, section Release 1.2.1; Naos-PPE
-integration, section Release 1.2.1):
+This is release 1.2.2: release 1.2's function with the repairs of releases
+1.2.1 and 1.2.2 in the RTL, implemented again from synthesis to the filled
+GDS with release 1.2's outline, pins and constraints (Naos-PPE plan,
+sections Release 1.2.1 and Release 1.2.2; Naos-PPE integration, sections
+Release 1.2.2 and Release 1.2.1). Against release 1.2.1:
 
-- a receive clock stop drops and counts every frame that was receiving: a
-  frame is open from the edge that samples its start delimiter, a frame that
-  starts behind one still to be committed is open too, and a frame open
-  across two close stops is counted once;
-- rx_er with rx_dv on a preamble nibble or on the start delimiter marks the
-  frame with a bad FCS;
-- no register access waits for the payload or descriptor stream; a host
-  write to a connection entry whose tracked lookup is in flight cancels that
-  lookup's write-back;
-- both checksums read as bad when the IPv4 header runs past the stored bytes;
-- desc_build's payload-offset assertion holds across a reset.
+- after a receive clock stop of 200 ns or more, every frame whose rx_dv is
+  first high at the seventh rx_clkN edge after the restart or later is
+  received, as in release 1.2, and a frame open across two close stops is
+  still counted once;
+- the L4 sum reads as bad when the UDP or TCP checksum field is not all in
+  the stored bytes, and a tracked TCP frame whose data offset lies past them
+  advances EXPECTED_SEQ by 0.
 
-The flow changes are three: clk_core's skew is judged over all of its sinks,
-gated and free-running together, with s_axil_phase's register 0.2 ns ahead
-of the other free-running registers in place of 0.5 ns; the repair after the
-trees mirrors cells in a one-thread session of its own, so the flow repeats;
-and the MII trees' delay chains, which run while the block is idle, stop
-within 0.15 ns of their reference. The floorplan keeps the outline fixed at
-RTL freeze.
+Release 1.2.1's repairs stay: a receive clock stop drops and counts every
+frame that was receiving, rx_er on the preamble or delimiter marks the
+frame, no register access waits for a stream, both checksums read as bad
+when the IPv4 header runs past the stored bytes, and desc_build's
+payload-offset assertion holds across a reset.
 
-Run AG, the release 1.2.1 build, is `make signoff NUM_CORES=7
+The flow changes are two: the global route stage takes out chains of four
+or more rebuffer cells that its setup repair leaves and repairs again
+without new buffers, and the hand-built clk_slow and free-running trees join
+a group of fewer than eight sinks to the nearest larger group in place of
+giving it a chain and delay cells of its own.
+
+Run AI, the release 1.2.2 build, is `make signoff NUM_CORES=7
 SIGNOFF_ARGS=--record` from an empty build folder in a fresh clone at
-c734f2c, taken on from its routed database at f0ef0bd after two fixes to the
-repair after routing (`runs/release_1_2_1.rst`, section Run AG). It passed
-the sign-off command (**SIGNOFF PASS**) with `--record` (29 checks) and
-again with the release bars (`--release`, 30 checks, the record check
-included), and every one of the project's own checks passed on it, with
-`make views` and `make stop-restart`; `make signoff` exited with status 0.
-Its idle to full-load ratio is 0.1968, under the specification's limit of
-0.20; the project's aim of 0.195 is missed by 0.0018, since the front-end
-repair adds registers that run while the block is idle (about 0.033 mW).
-Run AE, the first 1.2.1 build, failed that limit (0.2026) and moved the
-outline; its record stays in `runs/release_1_2_1.rst`.
+a0545d3 (`runs/release_1_2_2.rst`, section Run AI). @@ai_result@@
+Run AH, the first 1.2.2 build, passed the sign-off command and failed the
+idle ratio (0.2011); its record stays in `runs/release_1_2_2.rst`.
 
 | Release | Commit | Command, from an empty build folder | Layout | Record |
 |---|---|---|---|---|
@@ -54,10 +47,11 @@ outline; its record stays in `runs/release_1_2_1.rst`.
 | 1.1 | a4cb178 | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record`: the 1.0 flow, then the ECO with the patches now kept in `runs/release_1_1/`, and `make signoff-eco` for the second half alone | run K (the ECO on run I) | `runs/eco_release.rst` |
 | 1.2 | 6900be8 | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` | run Z, in one chain from an empty build folder; the same layout as run W | `runs/release_1_2.rst` |
 | 1.2.1 | f0ef0bd | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record`, then `signoff run signoff/naos_ppe.toml --release --out build/signoff/release` | run AG (begun at c734f2c, taken on from its routed database at f0ef0bd) | `runs/release_1_2_1.rst` |
+| 1.2.2 | a0545d3 | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record`, then `signoff run signoff/naos_ppe.toml --release --out build/signoff/release` | run AI | `runs/release_1_2_2.rst` |
 
-![Routed layout of run AG with the spare cells marked](runs/layout_1_2_1.png)
+![Routed layout of run AI with the spare cells marked](runs/layout_1_2_2.png)
 
-Routed layout of run AG. Standard cells are coloured by unit, fill is not
+Routed layout of run AI. Standard cells are coloured by unit, fill is not
 drawn, and the SRAMs are light grey. The white squares are the 29 clusters
 of spare cells: 411 spares and their ties.
 
@@ -117,7 +111,7 @@ runs W, AE and AG are set side by side in `runs/release_1_2_1.rst`.
 
 ## Status
 
-Closed: the specification and interface with the release 1.2.1 function,
+Closed: the specification and interface with the release 1.2.2 function,
 the reference model and cases, the RTL of every unit at full size, the
 testbench (twelve runs, with coverage and mutants above their bars), the
 constraints of both modes, the clock-domain crossings, the flow from
@@ -135,14 +129,21 @@ Open or thin, each written down in the records:
   commit 2cae317 (`make eco13`, `make signoff-eco13`), on release 1.2's
   sources and database; the build and CI no longer run them. Its last build,
   run AD, stopped at the router's checker (`runs/release_1_3.rst`).
-- The ID register reads 0x4E505001 as in release 1.2, so software cannot
-  tell release 1.2.1 from 1.2.
-- A UDP datagram whose total length ends inside its UDP header, with the
-  checksum field past the stored bytes, reads that field as zero, so its
-  UDP sum passes; the RTL and the model agree, and no run covers it.
-- A frame whose rx_dv rises in the first six to nine rx_clkN cycles after a
-  receive clock restart is ignored and not counted (Naos-PPE interface,
-  section Clocks, resets and link loss).
+- The ID register reads 0x4E505001 as in releases 1.2 and 1.2.1, so
+  software cannot tell release 1.2.2 from them.
+- A frame whose rx_dv rises in the first five rx_clkN cycles after a
+  receive clock restart, and often one that rises in the sixth, is ignored
+  and not counted; after a stop shorter than 200 ns that is declared a loss,
+  one that rises in the seventh or eighth can be too (Naos-PPE interface,
+  section Clocks, resets and link loss; `runs/restart_window.rst`).
+- The reference model's rules for a UDP or TCP checksum field and a TCP data
+  offset past the stored bytes are exercised by no generated case; the
+  late_flags and registers runs check the RTL against expectations of their
+  own (`runs/l4_field_past_b.rst`).
+- Hold cells on a few scan links from registers that run while the block is
+  idle (s_axil_phase and the receive clock synchronizers) draw a few uW
+  while idle; the scan order follows placement and was not changed for them
+  (`runs/release_1_2_2.rst`).
 - Density is not checked on the block: it carries filler cells and no metal
   fill (TopMetal1 and TopMetal2 hold about 6% against a 25% minimum), and
   metal fill is added at chip level, where the density windows span the
@@ -159,8 +160,8 @@ The runs that decided something are recorded under `runs/`, with
 
 - `doc/plan.rst`: the specification, with the floorplan, clocking, the
   release 1.1 layout change, the release 1.2 implementation (power
-  breakdown, recovery plan, trees, hold repair, spares) and release 1.2.1's
-  repairs and flow changes.
+  breakdown, recovery plan, trees, hold repair, spares) and the repairs and
+  flow changes of releases 1.2.1 and 1.2.2.
 - `doc/interface.rst`: ports, formats, register map and the outcome of
   colliding requests.
 - `doc/integration.rst`: notes for the chip integrator, with the hand-off
@@ -170,7 +171,7 @@ The runs that decided something are recorded under `runs/`, with
   change and of the release 1.2 plan, and the test or run that covers each
   finding.
 - `runs/`: the records of the runs that decided something,
-  `runs/spare_cells.tsv` (every spare cell of run AG, written by
+  `runs/spare_cells.tsv` (every spare cell of run AI, written by
   `make spare-list`), and `runs/signoff.csv`, which the sign-off command
   writes.
 
