@@ -1313,10 +1313,24 @@ and ID are those of release 1.2.1, and Naos-PPE integration, section Release
   not all in the stored bytes, and gives a segment length of 0 when the TCP
   data offset lies past them (Naos-PPE interface, section Checksum unit).
 
-The implementation keeps release 1.2.1's flow, outline, pins and
-constraints. The global route stage takes out chains of four or more
-rebuffer cells that its setup repair leaves, and repairs again without new
-buffers.
+The implementation keeps release 1.2.1's outline, pins and constraints,
+with these changes to the flow:
+
+* The global route stage takes out chains of four or more rebuffer cells
+  that its setup repair leaves, and repairs again without new buffers.
+* The hand-built clk_slow and free-running trees join a group of fewer than
+  eight sinks to the nearest group of eight or more (up to 64 sinks), in
+  place of a chain and delay cells of its own that run while the block is
+  idle.
+* A stage after the hold repair (``flow/scripts/setup_eco.tcl``) times the
+  routed database at the slow corner, on the extraction with its
+  capacitance scaled by 1.12 as in sign-off's slow view, and gives each
+  cell on a path under 0.05 ns of setup slack whose output edge is over
+  0.3 ns the next drive strength of its function. Only those cells move,
+  and only their nets are routed again.
+* The same stage puts an and2 with scan_en ahead of s_axil_phase's scan
+  link. The register toggles at every clk_core edge, and the link's hold
+  cell then runs only in shift.
 
 Release 1.3 function change
 ---------------------------

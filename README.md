@@ -29,17 +29,23 @@ frame, no register access waits for a stream, both checksums read as bad
 when the IPv4 header runs past the stored bytes, and desc_build's
 payload-offset assertion holds across a reset.
 
-The flow changes are two: the global route stage takes out chains of four
+The flow changes are four: the global route stage takes out chains of four
 or more rebuffer cells that its setup repair leaves and repairs again
-without new buffers, and the hand-built clk_slow and free-running trees join
-a group of fewer than eight sinks to the nearest larger group in place of
-giving it a chain and delay cells of its own.
+without new buffers; the hand-built clk_slow and free-running trees join a
+group of fewer than eight sinks to the nearest larger group in place of
+giving it a chain and delay cells of its own; a stage after the hold repair
+repairs setup on the routed database at the slow corner, with the extracted
+capacitance scaled as in sign-off's slow view; and that stage gates
+s_axil_phase's scan link with scan_en, so that its hold cell runs only in
+shift.
 
 Run AI, the release 1.2.2 build, is `make signoff NUM_CORES=7
 SIGNOFF_ARGS=--record` from an empty build folder in a fresh clone at
-a0545d3 (`runs/release_1_2_2.rst`, section Run AI). @@ai_result@@
-Run AH, the first 1.2.2 build, passed the sign-off command and failed the
-idle ratio (0.2011); its record stays in `runs/release_1_2_2.rst`.
+a0545d3, taken on from its hold repair's database at dda1067 after its
+first sign-off run found one path 0.293 ns short and an idle ratio of
+0.2002 (`runs/release_1_2_2.rst`, section Run AI). @@ai_result@@ Run AH,
+the first 1.2.2 build, passed the sign-off command and failed the idle
+ratio (0.2011); its record stays in `runs/release_1_2_2.rst`.
 
 | Release | Commit | Command, from an empty build folder | Layout | Record |
 |---|---|---|---|---|
@@ -47,7 +53,7 @@ idle ratio (0.2011); its record stays in `runs/release_1_2_2.rst`.
 | 1.1 | a4cb178 | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record`: the 1.0 flow, then the ECO with the patches now kept in `runs/release_1_1/`, and `make signoff-eco` for the second half alone | run K (the ECO on run I) | `runs/eco_release.rst` |
 | 1.2 | 6900be8 | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` | run Z, in one chain from an empty build folder; the same layout as run W | `runs/release_1_2.rst` |
 | 1.2.1 | f0ef0bd | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record`, then `signoff run signoff/naos_ppe.toml --release --out build/signoff/release` | run AG (begun at c734f2c, taken on from its routed database at f0ef0bd) | `runs/release_1_2_1.rst` |
-| 1.2.2 | a0545d3 | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record`, then `signoff run signoff/naos_ppe.toml --release --out build/signoff/release` | run AI | `runs/release_1_2_2.rst` |
+| 1.2.2 | dda1067 | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record`, then `signoff run signoff/naos_ppe.toml --release --out build/signoff/release` | run AI (begun at a0545d3, taken on from its hold repair database at dda1067) | `runs/release_1_2_2.rst` |
 
 ![Routed layout of run AI with the spare cells marked](runs/layout_1_2_2.png)
 
