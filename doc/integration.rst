@@ -44,43 +44,43 @@ needs no change. What changes at the ports against release 1.2.1:
      - Release 1.2.2
    * - standard-cell power at full load, typical corner
      - 3.449 mW
-     - @@full@@
+     - 3.453 mW
    * - standard-cell power at idle, links up, no traffic
      - 0.679 mW
-     - @@idle@@
+     - 0.687 mW
    * - idle to full-load ratio (limit 0.20)
      - 0.1968
-     - @@ratio@@
+     - 0.1989
    * - power on sign-off's workload, SRAMs included
      - 4.220 mW
-     - @@power@@
+     - 4.227 mW
    * - cell area, with the spares
      - 924,615 um2
-     - @@area@@
+     - 922,746 um2
    * - setup, slow corner: s_axil_phase; between registers
      - +0.361 ns; +0.606 ns
-     - @@setup@@
+     - +0.333 ns; +0.437 ns
    * - hold, fast corner, ``func`` and ``shift``
      - +0.0279 ns in both; MII inputs in ``shift`` +0.082 ns
-     - @@hold@@
+     - +0.0229 ns in both; MII inputs in ``shift`` +0.034 ns
    * - clk_core skew over all of its sinks, insertion
      - 0.502 ns, 2.534 ns
-     - @@skew@@
+     - 0.490 ns, 2.604 ns
    * - receive clock skew, worst port
      - 0.312 ns
-     - @@rxskew@@
+     - 0.339 ns
    * - clk_cfg latest arrival
      - 2.653 ns
-     - @@cfg@@
+     - 2.584 ns
    * - scan chains 0 to 3 (rx_clkN), chain 4 (clk_cfg), longest
      - 373 each, 118, 596
-     - @@scan@@
+     - 372 each, 118, 597
    * - spare cells
      - 411 in 29 clusters
-     - @@spares@@
+     - 411 in 29 clusters
 
 The hand-off views of release 1.2.2 are written by ``make views`` from run
-AH's database (@@views_s@@ s), with the files and read-back of the section
+AH's database (229 s), with the files and read-back of the section
 Hand-off views below. Their port figures in ``func``, worst of the two
 corners, as setup / hold:
 
@@ -91,17 +91,17 @@ corners, as setup / hold:
      - Inputs
      - Outputs
    * - MII
-     - @@mii_in@@
+     - +17.478 / +8.526
      -
    * - AXI4-Stream
-     - @@axis_in@@
-     - @@axis_out@@
+     - +1.171 / +0.167
+     - +3.054 / +0.091
    * - AXI4-Lite
-     - @@axil_in@@
-     - @@axil_out@@
+     - +8.152 / +0.023
+     - +0.333 / +0.184
 
 ``make stop-restart`` passed on the RTL and on run AH's netlist in
-@@stop_cycles@@ traffic cycles with no frame lost. ``runs/spare_cells.tsv``
+45,079 traffic cycles with no frame lost. ``runs/spare_cells.tsv``
 lists run AH's spares.
 
 Release 1.2.1

@@ -127,3 +127,60 @@ and the stage now does the same. With the gate alone (that first version)
 the idle ratio read 0.1989. The stage then resized five cells on the path
 (nand2_1 to nand2_2, inv_1 to inv_2, two buf_1 to buf_2, and2_1 to and2_2),
 and ``make signoff`` went on from the hold repair's database.
+
+Results of run AI after the setup stage:
+
+* SIGNOFF PASS with ``--record`` (29 checks, 811 s), then with
+  ``--release`` (30 checks, the record check included, 849 s).
+* Own checks: floorplan (utilization at the start of placement 52.13%),
+  scan shift (16 chains, 8,168 flops, longest 597), four-state, event
+  order (496 scenarios), clock tree, hold cells (843, 23 into clk_cfg, none
+  with over 0.6 ns of slack; no delay cell on s_axil_phase's data path),
+  idle power, power breakdown and spare list all passed, and ``make
+  signoff`` exited with status 0.
+* ``make views`` passed (229 s) and ``make stop-restart`` passed on the RTL
+  and on the netlist in 45,079 traffic cycles with no frame lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run AG (release 1.2.1)
+     - Run AH
+     - Run AI
+   * - idle / full load, standard cells, typical (own check)
+     - 0.679 / 3.449 mW, 0.1968
+     - 0.696 / 3.459 mW, 0.2011
+     - 0.687 / 3.453 mW, 0.1989
+   * - clk_core skew over all of its sinks, insertion (own check)
+     - 0.502 ns, 2.534 ns
+     - 0.489 ns
+     - 0.490 ns, 2.604 ns
+   * - s_axil_phase setup, slow corner (sign-off)
+     - +0.361 ns
+     - +0.4275 ns, the worst setup
+     - +0.333 ns
+   * - setup between registers, slow corner (sign-off)
+     - +0.606 ns
+     - not read
+     - +0.437 ns
+   * - hold, fast corner, ``func`` and ``shift`` (sign-off)
+     - +0.0279 ns
+     - +0.0230 ns
+     - +0.0229 ns
+   * - hold cells
+     - 786
+     - 856
+     - 843
+   * - logic cells, cell area with the spares
+     - 32,554, 924,615 um2
+     - 31,943, 922,671 um2
+     - 31,943, 922,746 um2
+
+The idle ratio meets the limit of 0.20 and misses the project's aim of
+0.195 by 0.0039. The clk_slow tree is back to two groups, as in run AG.
+Most of the step against run AG is the two registers of the counted mask in
+each port_monitor (about 8.6 uW) and the hold cells on the five other scan
+links from registers that run while idle (about 2.8 uW in run AI's first
+sign-off). Those links carry signals that toggle at the receive clock rate
+or below, and were left as they are.

@@ -366,6 +366,20 @@ one, with the spares.
      - 31,943
      - 922,671
      - 2518.08 x 1670.76
+   * - dda1067 (run AI, release 1.2.2; begun at a0545d3, taken on from its
+       hold repair's database)
+     - GDS, full sign-off run: SIGNOFF PASS with ``--record`` and
+       ``--release``; every own check, ``make views`` and ``make
+       stop-restart`` passed. Its first sign-off run at a0545d3 failed
+       slack (-0.293 ns) and the idle ratio (0.2002)
+     - +0.333
+     - 0
+     - +0.0229 in func
+     - 0
+     - main decks clean, extra rules left out
+     - 31,943
+     - 922,746
+     - 2518.08 x 1670.76
 
 Every run held utilization at the start of placement to 52.0%, and clk_cfg
 and the receive clocks had positive slack (clk_cfg +0.45 ns, rx_clkN over

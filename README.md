@@ -43,7 +43,12 @@ Run AI, the release 1.2.2 build, is `make signoff NUM_CORES=7
 SIGNOFF_ARGS=--record` from an empty build folder in a fresh clone at
 a0545d3, taken on from its hold repair's database at dda1067 after its
 first sign-off run found one path 0.293 ns short and an idle ratio of
-0.2002 (`runs/release_1_2_2.rst`, section Run AI). @@ai_result@@ Run AH,
+0.2002 (`runs/release_1_2_2.rst`, section Run AI). It passed the sign-off command (**SIGNOFF PASS**) with `--record` (29
+checks) and again with the release bars (`--release`, 30 checks, the record
+check included), and every one of the project's own checks passed on it,
+with `make views` and `make stop-restart`; `make signoff` exited with status
+0. Its idle to full-load ratio is 0.1989, under the specification's limit of
+0.20; the project's aim of 0.195 is missed by 0.0039. Run AH,
 the first 1.2.2 build, passed the sign-off command and failed the idle
 ratio (0.2011); its record stays in `runs/release_1_2_2.rst`.
 
@@ -73,47 +78,48 @@ of spare cells: 411 spares and their ties.
 
 ## Targets
 
-Every row is measured on run AG. "Sign-off" is the `signoff` command's run
+Every row is measured on run AI. "Sign-off" is the `signoff` command's run
 on it with `signoff/naos_ppe.toml`, "own check" one of the project's scripts
 that `make signoff` runs after it, and "views" the timing read-back of `make
 views`. Release 1.2's figures, on run W, are in `runs/release_1_2.rst`, and
-runs W, AE and AG are set side by side in `runs/release_1_2_1.rst`.
+runs W, AE and AG are set side by side in `runs/release_1_2_1.rst`; runs AG, AH and AI in
+`runs/release_1_2_2.rst`.
 
-| Target | Limit | Run AG | Source |
+| Target | Limit | Run AI | Source |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 115 MHz, 8.695 ns | setup met: +0.606 ns between registers; s_axil_phase +0.361 ns, no delay cell in its data path | sign-off, own check `hold-cells` |
+| Core clock, slow corner (1.08 V, 125 C) | 115 MHz, 8.695 ns | setup met: +0.437 ns between registers; s_axil_phase +0.333 ns, no delay cell in its data path | sign-off, own check `hold-cells` |
 | Clock uncertainty | setup 3% of each period, hold 50 ps | 0.261, 0.522 and 1.2 ns setup, 0.05 ns hold, in both modes' SDC | sign-off `sdc` |
-| Hold | 0 (the project keeps +10 ps) | +0.0279 ns in `func` and in `shift` (s_axil_araddr[9] into axil_slave); MII inputs in `shift` +0.082 ns; fast corner | sign-off, views |
-| MII inputs | 20 ns max, 10 ns min after rx_clk | worst slack +17.265 ns setup, +8.600 ns hold in `func` | views |
-| Host streams | 3.9 ns input, 4.3 ns output delay | inputs +1.553 / +0.064 ns, outputs +3.134 / +0.104 ns (setup / hold) | views |
-| AXI4-Lite | 7.0 ns each way | inputs +8.161 / +0.028 ns, outputs +0.361 / +0.158 ns (setup / hold) | views |
-| Recovery and removal | met at every reset pin, both corners | recovery +2.759 ns, removal +0.165 ns, worst of three corners | sign-off |
-| Skew per domain | 0.6 ns (the project aims at 0.55 ns for clk_core) | 0.502 ns clk_core over all of its sinks, gated and free-running, with s_axil_phase's register clocked 0.2 ns ahead of the other free-running registers; 0.312 ns at most on the MII trees; 0.103 ns clk_cfg | own check |
-| Insertion delay | 3.0 ns clk_core through the root gate, 2.7 ns elsewhere | 2.534 ns; 2.653 ns at most elsewhere (clk_cfg) | own check |
-| Clock edges, typical corner | 150 ps | 85 ps | sign-off |
-| Idle to full-load standard-cell power | 0.20 (the project aims at 0.195) | **0.1968**: idle 0.679 mW, full load 3.449 mW, on the final netlist with its extraction, typical corner, SRAMs left out; the aim is missed by 0.0018 | own check |
-| Hold cells into clk_cfg with over 0.6 ns of fast slack | none (the project's aim) | none; 31 of the 786 hold cells go into clk_cfg | own check `hold-cells` |
-| Outline | rectangle, 1.5:1, die area at most 4,340,000 um2 | 2538.24 x 1693.44 um, 1.499:1, 4,298,357 um2, as in 1.0 to 1.2 | sign-off `goals`, own check |
-| Starting utilization | 52% | 52.21%, before the spares (the check allows 52 +/- 0.5%) | own check |
+| Hold | 0 (the project keeps +10 ps) | +0.0229 ns in `func` and in `shift` (s_axil_wdata[10] into axil_slave); MII inputs in `shift` +0.034 ns; fast corner | sign-off, views |
+| MII inputs | 20 ns max, 10 ns min after rx_clk | worst slack +17.478 ns setup, +8.526 ns hold in `func` | views |
+| Host streams | 3.9 ns input, 4.3 ns output delay | inputs +1.171 / +0.167 ns, outputs +3.054 / +0.091 ns (setup / hold) | views |
+| AXI4-Lite | 7.0 ns each way | inputs +8.152 / +0.023 ns, outputs +0.333 / +0.184 ns (setup / hold) | views |
+| Recovery and removal | met at every reset pin, both corners | recovery +3.559 ns, removal +0.164 ns, worst of three corners | sign-off |
+| Skew per domain | 0.6 ns (the project aims at 0.55 ns for clk_core) | 0.490 ns clk_core over all of its sinks, gated and free-running, with s_axil_phase's register clocked 0.2 ns ahead of the other free-running registers; 0.339 ns at most on the MII trees; 0.081 ns clk_cfg | own check |
+| Insertion delay | 3.0 ns clk_core through the root gate, 2.7 ns elsewhere | 2.604 ns; 2.584 ns at most elsewhere (clk_cfg) | own check |
+| Clock edges, typical corner | 150 ps | 136 ps (a spare flop's clock pin) | sign-off |
+| Idle to full-load standard-cell power | 0.20 (the project aims at 0.195) | **0.1989**: idle 0.687 mW, full load 3.453 mW, on the final netlist with its extraction, typical corner, SRAMs left out; the aim is missed by 0.0039 | own check |
+| Hold cells into clk_cfg with over 0.6 ns of fast slack | none (the project's aim) | none; 23 of the 843 hold cells go into clk_cfg | own check `hold-cells` |
+| Outline | rectangle, 1.5:1, die area at most 4,340,000 um2 | 2538.24 x 1693.44 um, 1.499:1, 4,298,357 um2, as in 1.0 to 1.2.1 | sign-off `goals`, own check |
+| Starting utilization | 52% | 52.13%, before the spares (the check allows 52 +/- 0.5%) | own check |
 | Pin sides | MII west in port order, streams and AXI4-Lite east, clock and reset north | as required, from release 1.2's pin script on the same outline; scan chain ends south | own check |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing above | sign-off `routing` |
 | Grid layers | Metal5, TopMetal1, TopMetal2 | Metal5 stripes over the rails and across the SRAMs, TopMetal1 straps, TopMetal2 straps as the supply pins | flow, sign-off `grid` |
 | Static IR drop | 3% per rail | 0.037% | sign-off `ir` |
-| Branch selection | one cycle | next program counter registered every cycle; loop slack +2.136 ns to the microcode address, +2.400 ns back to the PC | views |
+| Branch selection | one cycle | next program counter registered every cycle; loop slack +2.139 ns to the microcode address, +2.317 ns back to the PC | views |
 | Frame overhead | N + 4 cycles | 4 | sign-off `goals` |
 | Verdict latency | N + 8 cycles | 6 | sign-off `goals` |
-| Stop/restart test | under 50,000 core cycles, no loss | 45,079 traffic cycles on the RTL and on run AG's netlist, no frame lost | `make stop-restart` |
-| Cells | about 32,000 | 32,554 logic cells (34,569 synthesized, 45,825 placed with trees, repair, ties, taps and 411 spares) | sign-off `size`, views |
-| Cell area | below run K's 964,299 um2 without the spares (the project's aim) | 924,615 um2 with the spares | sign-off `placement` |
-| Full-load power | at least 10% below run K's 4.263 mW (the project's aim) | 3.449 mW, 19.1% below; 4.220 mW on sign-off's workload with the SRAMs (run K 5.301 mW) | own check, sign-off `power` |
+| Stop/restart test | under 50,000 core cycles, no loss | 45,079 traffic cycles on the RTL and on run AI's netlist, no frame lost | `make stop-restart` |
+| Cells | about 32,000 | 31,943 logic cells (34,003 synthesized, 45,331 placed with trees, repair, ties, taps and 411 spares) | sign-off `size`, views |
+| Cell area | below run K's 964,299 um2 without the spares (the project's aim) | 922,746 um2 with the spares | sign-off `placement` |
+| Full-load power | at least 10% below run K's 4.263 mW (the project's aim) | 3.453 mW, 19.0% below; 4.227 mW on sign-off's workload with the SRAMs (run K 5.301 mW) | own check, sign-off `power` |
 | DRC | no marker | the kit's main decks clean; extra rule sets not run; density not checked on the block, which carries no metal fill (section Status) | sign-off `drc` |
-| LVS | match | clean, 516,004 instances and 46,459 nets compared | sign-off `lvs` |
-| Scan | 16 chains, shift at 25 MHz | all 16 chains (8,161 flops with 34 spares, the four rx chains 373 each, longest 596) shift their pattern in exactly their length on the final database, at 40 ns | own check |
+| LVS | match | clean, 515,886 instances and 45,949 nets compared | sign-off `lvs` |
+| Scan | 16 chains, shift at 25 MHz | all 16 chains (8,168 flops with 34 spares, the four rx chains 372 each, longest 597) shift their pattern in exactly their length on the final database, at 40 ns | own check |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants` |
-| Equivalence to the RTL | every register, output and macro input | 8,128 register next states, 145 outputs and 3,062 SRAM inputs proved against the synthesized netlist; 8,087 of 8,090 register next states proved against the RTL, the other 3 equal in 64 random runs of 20,000 cycles | sign-off `equiv`, `rtl` |
+| Equivalence to the RTL | every register, output and macro input | 8,135 register next states, 145 outputs and 3,062 SRAM inputs proved against the synthesized netlist; 8,094 of 8,097 register next states proved against the RTL, the other 3 equal in 64 random runs of 20,000 cycles | sign-off `equiv`, `rtl` |
 | Spare cells | about 1% of the logic cells | 377 gates and 34 scan flops in 29 clusters, listed in `runs/spare_cells.tsv` | own check, `make spare-list` |
-| Repeatability | the same content from two builds at one thread count | runs AE and AF (the 1.2.1 flow before the idle and outline changes) the same at every stage as DEF and in every report, and the same final netlist, SPEF and GDS; the tree repair's mirroring now runs in a session of its own | `scripts/compare_builds.sh` |
+| Repeatability | the same content from two builds at one thread count | runs AE and AF (the 1.2.1 flow before the idle and outline changes) the same at every stage as DEF and in every report, and the same final netlist, SPEF and GDS; the tree repair's mirroring now runs in a session of its own. Run AH's tree, tree repair and global route stages, built twice at two commits whose change did not reach them, gave the same slack figures in every report (not compared as bytes) | `scripts/compare_builds.sh`, stage logs |
 
 ## Status
 
@@ -194,39 +200,40 @@ module. The IHP SG13G2 PDK with its SRAM views must be in `$PDK_ROOT`.
     bash .ci/run
 
 It installs what it needs, then runs `make ci`: the model's tests, the
-four-state check and the stop/restart check's bad-input test, the sign-off
-command's function checks (lock, design, bench, coverage, mutants), the
-refusal run's bad-input tests, the flow through detailed placement, the
-early sign-off run on the placed database, and the floorplan check, the
-placement checks and the hold-cell check with their bad-input tests. `make
-place` runs the flow through detailed placement alone. Its last run, on
-commit fae6769 in a fresh clone with an empty HOME and only the system
-directories on the PATH, passed all 13 steps in about 17 minutes.
+four-state check and its bad-input test, the event-ordered check of receive
+clock stops and its bad-input test, the stop/restart check's bad-input
+test, the sign-off command's function checks (lock, design, bench,
+coverage, mutants), the refusal run's bad-input tests, the flow through
+detailed placement, the early sign-off run on the placed database, and the
+floorplan check, the placement checks and the hold-cell check with their
+bad-input tests. `make place` runs the flow through detailed placement
+alone. Its last run, on commit 1949138 in a fresh clone with an empty HOME
+and only the system directories on the PATH, passed all 15 steps in about 14 minutes.
 
 ## Building the release
 
     make signoff NUM_CORES=7 SIGNOFF_ARGS=--record
     signoff run signoff/naos_ppe.toml --release --out build/signoff/release
 
-`make signoff` builds release 1.2.1 from synthesis to the filled GDS, runs
+`make signoff` builds release 1.2.2 from synthesis to the filled GDS, runs
 the sign-off command on it with `signoff/naos_ppe.toml`, then the project's
 own checks, the hand-off views (`make views`) and the stop/restart test
 (`make stop-restart`), one after another, and exits with the status of the
-checks. The second line applies the release bars. Run AG was built by these
-lines in a fresh clone, with the repair after routing and everything after
-it run at f0ef0bd (`runs/release_1_2_1.rst`); its `--record` run left
-`runs/signoff.csv`, and `make spare-list` left `runs/spare_cells.tsv`.
-Times for run AG, 7 threads, on a machine of 15 cores that ran a landing
-check during its placement and tree stages:
+checks. The second line applies the release bars. Run AI was built by these
+lines in a fresh clone, with the setup repair after routing and everything
+after it run at dda1067 (`runs/release_1_2_2.rst`); its `--record` run left
+`runs/signoff.csv`, `make spare-list` left `runs/spare_cells.tsv` and `make
+layout-spares` the layout picture. Times for run AI, 7 threads, on a
+machine of 15 cores that ran other builds and checks beside it:
 
 | Part | Time |
 |---|---|
-| flow, synthesis to GDS | 1 h 18 min (4,714 s): synthesis 44 s, floorplan to detailed placement with spares and scan stitching 199 s, trees, their repair and mirroring 707 s, global route 628 s, detailed route 2,004 s, repair after routing with the antenna repair 816 s, hold stage 319 s, final database and GDS 53 s |
-| sign-off command (`--record`) | 17 min (1,025 s) |
-| own checks: floorplan, scan shift, four-state, clock tree, hold cells, idle power, power breakdown, spare list | 12 min (722 s; idle power 285 s, hold cells 137 s) |
-| `make views` | 288 s |
-| `make stop-restart` | 140 s |
-| sign-off command with `--release` | 17 min (about 1,050 s, 30 checks), beside the own checks, views and stop/restart |
+| flow, synthesis to GDS | 1 h 12 min (4,339 s): synthesis 33 s, floorplan to detailed placement with spares and scan stitching 170 s, trees, their repair and mirroring 611 s, global route 665 s, detailed route 1,772 s, repair after routing with the antenna repair 278 s, hold stage 375 s, setup stage after routing 391 s, final database and GDS 44 s |
+| sign-off command (`--record`) | 14 min (811 s) |
+| own checks: floorplan, scan shift, four-state, event order, clock tree, hold cells, idle power, power breakdown, spare list | 10 min (614 s; idle power 266 s, power breakdown 100 s) |
+| `make views` | 229 s |
+| `make stop-restart` | 128 s |
+| sign-off command with `--release` | 14 min (849 s, 30 checks), beside the own checks, views and stop/restart |
 
 `SIGNOFF_ARGS=--record` also writes each sign-off run's main figures to
 `runs/signoff.csv`, which the command's `record` check compares later runs
