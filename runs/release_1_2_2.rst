@@ -21,7 +21,7 @@ within 40 um of the pointer register, so it was the repair and not the
 wire that made it. The build was stopped in detailed routing. The global
 route stage now takes out chains of four or more rebuffer cells after its
 setup repair and repairs again without new buffers (commit 22bada1), and
-run AH went on from the tree stage at that commit, since the helper file
+run AH went on from the tree stage at that commit, since the file of fanout procedures
 that both stages read had changed. The tree and its repair came out as
 before (-1.771 ns at global route before repair, as in the first pass), and
 the global route stage removed the 46 cells and left -0.325 ns at the
