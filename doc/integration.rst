@@ -11,7 +11,7 @@ straps across the whole core.
 
 This guide describes release 1.2.2: release 1.2's function with the repairs
 of releases 1.2.1 and 1.2.2, implemented again from synthesis to the filled
-GDS (run AH). The sections Release 1.2.2 and Release 1.2.1 below give what
+GDS (run AI). The sections Release 1.2.2 and Release 1.2.1 below give what
 changed for you. Pins, pin order, outline, supply straps and the SDC of both
 modes are those of releases 1.0 to 1.2.1. Where a later section gives a
 figure of an earlier layout (run G for release 1.0, run K for release 1.1,
@@ -36,7 +36,7 @@ needs no change. What changes at the ports against release 1.2.1:
   bytes. A tracked TCP frame whose data offset byte lies past B advances
   EXPECTED_SEQ by 0.
 
-.. list-table:: Release 1.2.1 (run AG) and release 1.2.2 (run AH)
+.. list-table:: Release 1.2.1 (run AG) and release 1.2.2 (run AI)
    :header-rows: 1
 
    * - Item
@@ -80,11 +80,11 @@ needs no change. What changes at the ports against release 1.2.1:
      - 411 in 29 clusters
 
 The hand-off views of release 1.2.2 are written by ``make views`` from run
-AH's database (229 s), with the files and read-back of the section
+AI's database (229 s), with the files and read-back of the section
 Hand-off views below. Their port figures in ``func``, worst of the two
 corners, as setup / hold:
 
-.. list-table:: Worst port slack in ``func``, run AH (ns)
+.. list-table:: Worst port slack in ``func``, run AI (ns)
    :header-rows: 1
 
    * - Ports
@@ -100,9 +100,9 @@ corners, as setup / hold:
      - +8.152 / +0.023
      - +0.333 / +0.184
 
-``make stop-restart`` passed on the RTL and on run AH's netlist in
+``make stop-restart`` passed on the RTL and on run AI's netlist in
 45,079 traffic cycles with no frame lost. ``runs/spare_cells.tsv``
-lists run AH's spares.
+lists run AI's spares.
 
 Release 1.2.1
 -------------
