@@ -61,19 +61,19 @@ $(eval $(call stage,2_2_scan_replace,$(FLOW_DIR)/2_1_floorplan.odb,scan_replace)
 $(eval $(call stage,2_3_macro_place,$(FLOW_DIR)/2_2_scan_replace.odb,macro_place))
 $(eval $(call stage,2_4_pin_place,$(FLOW_DIR)/2_3_macro_place.odb,pin_place))
 $(eval $(call stage,2_5_power_grid,$(FLOW_DIR)/2_4_pin_place.odb,power_grid))
-$(eval $(call stage,3_3_place_gp,$(FLOW_DIR)/2_5_power_grid.odb $(SDC_FUNC),global_place))
+$(eval $(call stage,3_3_place_gp,$(FLOW_DIR)/2_5_power_grid.odb $(SDC_FUNC) flow/scripts/macro_diodes.tcl,global_place))
 $(eval $(call stage,3_4_scan_stitch,$(FLOW_DIR)/3_3_place_gp.odb $(SDC_FUNC) flow/scripts/spare_cells.tcl,scan_stitch))
 $(eval $(call stage,3_5_place_dp,$(FLOW_DIR)/3_4_scan_stitch.odb $(SDC_FUNC),detail_place))
 
 $(eval $(call stage,4_1_cts,$(FLOW_DIR)/3_5_place_dp.odb flow/scripts/fanout.tcl flow/scripts/clock_figures.tcl,clock_tree))
 $(eval $(call stage,4_2_cts_placed,$(FLOW_DIR)/4_1_cts.odb $(SDC_FUNC) flow/scripts/fanout.tcl flow/scripts/timing_figures.tcl,cts_repair))
 $(eval $(call stage,4_2_cts_repair,$(FLOW_DIR)/4_2_cts_placed.odb,mirror))
-$(eval $(call stage,5_1_grt,$(FLOW_DIR)/4_2_cts_repair.odb $(SDC_FUNC) flow/scripts/fanout.tcl flow/scripts/timing_figures.tcl,global_route))
+$(eval $(call stage,5_1_grt,$(FLOW_DIR)/4_2_cts_repair.odb $(SDC_FUNC) flow/scripts/fanout.tcl flow/scripts/timing_figures.tcl flow/scripts/macro_diodes.tcl,global_route))
 $(eval $(call stage,5_2_route,$(FLOW_DIR)/5_1_grt.odb,detail_route))
-$(eval $(call stage,5_3_reroute,$(FLOW_DIR)/5_2_route.odb,reroute))
-$(eval $(call stage,5_4_hold_eco,$(FLOW_DIR)/5_3_reroute.odb constraints/naos_ppe_func.sdc constraints/naos_ppe_shift.sdc flow/scripts/fanout.tcl,hold_eco))
-$(eval $(call stage,5_5_setup_eco,$(FLOW_DIR)/5_4_hold_eco.odb constraints/naos_ppe_func.sdc constraints/naos_ppe_shift.sdc flow/scripts/fanout.tcl flow/scripts/reroute.tcl,setup_eco))
-$(eval $(call stage,final,$(FLOW_DIR)/5_5_setup_eco.odb flow/scripts/clock_figures.tcl,final))
+$(eval $(call stage,5_3_reroute,$(FLOW_DIR)/5_2_route.odb flow/scripts/macro_diodes.tcl,reroute))
+$(eval $(call stage,5_4_hold_eco,$(FLOW_DIR)/5_3_reroute.odb constraints/naos_ppe_func.sdc constraints/naos_ppe_shift.sdc flow/scripts/fanout.tcl flow/scripts/macro_diodes.tcl,hold_eco))
+$(eval $(call stage,5_5_setup_eco,$(FLOW_DIR)/5_4_hold_eco.odb constraints/naos_ppe_func.sdc constraints/naos_ppe_shift.sdc flow/scripts/fanout.tcl flow/scripts/reroute.tcl flow/scripts/macro_diodes.tcl,setup_eco))
+$(eval $(call stage,final,$(FLOW_DIR)/5_5_setup_eco.odb flow/scripts/clock_figures.tcl flow/scripts/macro_diodes.tcl,final))
 
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
 scan-replace: $(FLOW_DIR)/2_2_scan_replace.odb
@@ -143,7 +143,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stream.sh $(FLOW_DIR)/v
 # Every check of the sign-off command runs however the run ends, and the targets in SIGNOFF_SCRIPTS
 # run after it, so that one pass shows all that is open.
 SIGNOFF_SCRIPTS ?= check-floorplan scan-shift xcheck front-end-order clock-tree-report hold-cells power-ratio-final \
-  power-breakdown spare-list views stop-restart
+  power-breakdown spare-list views stop-restart antenna-gds
 SIGNOFF_ARGS ?=
 
 # The command's call and the checks' calls are separate recipe lines: make -n runs every line that
@@ -166,6 +166,47 @@ signoff: $(SYNTH_ODB) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	done; \
 	echo $$status > $(FLOW_DIR)/own_checks.status; \
 	exit $$status
+
+# Antennas in the final GDS, with the metal and gates inside the SRAMs, by a stricter copy of the
+# kit's antenna deck that counts a driver or diode only from the metal that joins it; and the
+# check's bad-input test on a small layout of its own
+ANTENNA_DIR := build/antenna
+ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_GDS ?= $(FLOW_DIR)/final.gds
+
+$(ANTENNA_DIR)/strict.drc: $(ANTENNA_KIT_DECK) scripts/strict_antenna_deck.py
+	@mkdir -p $(ANTENNA_DIR)
+	python3 scripts/strict_antenna_deck.py $< $@
+
+define antenna_deck
+test -f $(1); \
+start=$$(date +%s); \
+klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$$(realpath $(1)) -rd topcell=$(2) \
+  -rd report=$$(realpath $(ANTENNA_DIR))/$(3).lyrdb -rd threads=$(NUM_CORES) > $(ANTENNA_DIR)/$(3).log 2>&1 \
+  || { tail -5 $(ANTENNA_DIR)/$(3).log; echo "antenna-gds: FAIL: the deck stopped"; exit 1; }; \
+echo "antenna-gds: deck ran in $$(( $$(date +%s) - start )) s"; \
+python3 scripts/antenna_report.py $(ANTENNA_DIR)/$(3).lyrdb $(2) $(ANTENNA_DIR)/$(3).tsv
+endef
+
+antenna-gds: $(ANTENNA_DIR)/strict.drc
+	@rm -f $(ANTENNA_DIR)/final.lyrdb $(ANTENNA_DIR)/final.tsv
+	@$(call antenna_deck,$(ANTENNA_GDS),naos_ppe,final)
+
+antenna-gds-selftest: $(ANTENNA_DIR)/strict.drc
+	@rm -f $(ANTENNA_DIR)/selftest.*
+	@test -n "$(PYTHON_EXE)" || { echo "antenna-gds-selftest: PYTHON_EXE names no Python with the klayout module"; exit 1; }
+	@$(PYTHON_EXE) scripts/antenna_selftest.py $(ANTENNA_DIR)/selftest.gds
+	@if ( $(call antenna_deck,$(ANTENNA_DIR)/selftest.gds,TOP,selftest) ); then \
+	  echo "antenna-gds-selftest: FAIL: the check passed a layout with two gates over the limit"; exit 1; \
+	fi; \
+	verdicts=$$(grep -v '^#' $(ANTENNA_DIR)/selftest.tsv | cut -f4,7 | sort | tr '\t\n' ': '); \
+	if [ "$$verdicts" != "0.500:fails 10.500:stands 30.500:fails " ]; then \
+	  echo "antenna-gds-selftest: FAIL: gates and verdicts $$verdicts, expected 0.500:fails 10.500:stands 30.500:fails"; \
+	  exit 1; \
+	fi; \
+	echo "antenna-gds-selftest: the check failed the bad layout, on the gates over the limit and on the diode that only Metal2 joins"
+
+.PHONY: antenna-gds antenna-gds-selftest
 
 # Continuous integration runs the flow through detailed placement
 ci-flow: place

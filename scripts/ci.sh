@@ -47,6 +47,7 @@ step "signoff early on the placed database" signoff_step early run signoff/naos_
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check fails on a bad input" make check-floorplan-selftest
 step "placement checks fail on bad inputs" make place-check-selftest
+step "GDS antenna check fails on a bad input" make antenna-gds-selftest
 step "hold cell check fails on a bad input" make hold-cells-selftest HOLD_ODB=build/flow/3_5_place_dp.odb HOLD_SPEF=placement
 
 for name in "${failures[@]}"; do

@@ -3,9 +3,14 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clock_figures.tcl]
 
+source [file join [file dirname [info script]] macro_diodes.tcl]
+
 load_stage 5_5_setup_eco
 global_connect
 check_placement -verbose
+
+# Every SRAM input and every gate that an SRAM drives has a diode beside it
+check_macro_diodes $flow_dir/reports/sram_diodes.txt
 
 # Write the routed database, the DEF for streaming and the routed netlist
 # Both are written ahead of extraction, which drops the router's patches from the database.

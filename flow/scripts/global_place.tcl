@@ -22,6 +22,13 @@ set report [open $flow_dir/reports/utilization.txt w]
 puts $report [format "utilization at the start of placement (%%): %.1f" $utilization]
 close $report
 
+# Put a diode beside each SRAM input before the placer fills the rows beside the pins
+# The diodes are FIRM, so that no later legalization moves them off their pins. The gates that the
+# SRAMs drive get theirs at global route, once the repairs have placed them.
+source [file join [file dirname [info script]] macro_diodes.tcl]
+place_macro_diodes sram_diode_in FIRM input
+global_connect
+
 # Place
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 

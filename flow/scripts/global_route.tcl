@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] fanout.tcl]
 source [file join [file dirname [info script]] timing_figures.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 load_stage 4_2_cts_repair
 set ::clock_tree_built 1
@@ -49,7 +50,14 @@ repair_timing -hold -hold_margin 0.03 -max_utilization 75
 release_cfg_hold_latency
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800
 global_route -start_incremental
+
 detailed_placement
+
+# Put a diode beside each gate that an SRAM drives, and beside any SRAM input whose net the
+# repairs changed, on the free sites nearest to the pin, once the repairs are done
+place_macro_diodes sram_diode_grt
+global_connect
+check_macro_diodes $flow_dir/reports/sram_diodes_grt.txt
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
 estimate_routed_parasitics
 

@@ -91,6 +91,7 @@ foreach mode {func shift} {
 
 load_stage $stage
 source [file join [file dirname [info script]] fanout.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
@@ -152,6 +153,13 @@ if {[llength $pins]} {
     dict set touched [$output getName] $output
     lappend added $name
     puts "[$inst getName]/[[$iterm getMTerm] getName]: $delay_master $name ahead of it"
+  }
+
+  # A delay cell ahead of an SRAM input takes the pin to a new net, which needs a diode of its own
+  foreach diode [place_macro_diodes sram_diode_hold] {
+    lappend added [$diode getName]
+    set net [[$diode findITerm A] getNet]
+    dict set touched [$net getName] $net
   }
 
   # Legalize the new cells alone

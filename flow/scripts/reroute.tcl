@@ -158,6 +158,7 @@ proc split_far_registers {driver} {
 }
 
 load_stage 5_2_route
+source [file join [file dirname [info script]] macro_diodes.tcl]
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
@@ -327,6 +328,11 @@ for {set round 1} {1} {incr round} {
         continue
       }
       lappend new_cells [split_far_registers $inst]
+    }
+
+    # A split clock net that reaches an SRAM's clock pin needs a diode beside the pin again
+    foreach diode [place_macro_diodes sram_diode_reroute_$round] {
+      lappend new_cells [$diode getName]
     }
 
     # Legalize the resized and new cells alone

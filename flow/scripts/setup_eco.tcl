@@ -132,6 +132,7 @@ puts "Cells resized for setup: [dict size $swaps]"
 
 load_stage $stage
 source [file join [file dirname [info script]] fanout.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -204,6 +205,13 @@ foreach net [list $phase_net $enable_net $gated] {
   dict set touched [$net getName] $net
 }
 puts "s_axil_phase's scan link to [[[lindex $link 0] getInst] getName] gated with scan_en"
+
+# Diodes for any SRAM pin net that the stage changed (resizing changes none)
+foreach diode [place_macro_diodes sram_diode_setup] {
+  lappend moved [$diode getName]
+  set net [[$diode findITerm A] getNet]
+  dict set touched [$net getName] $net
+}
 
 # Legalize the resized and new cells alone
 set locked {}
