@@ -18,6 +18,11 @@ export FLOW_DIR
 export SDC_FUNC := constraints/naos_ppe_func.sdc
 export SYNTH_ODB := $(SYNTH_RESULTS)/1_synth.odb
 
+# The stricter antenna deck that the sign-off command runs as its own (target below)
+ANTENNA_DIR := build/antenna
+ANTENNA_DECK := $(ANTENNA_DIR)/antenna_strict.drc
+ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+
 .PHONY: all synth floorplan scan-replace macro-place pin-place power-grid global-place \
   scan-stitch detail-place place ci-flow place-check-selftest clean-flow
 
@@ -143,12 +148,12 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stream.sh $(FLOW_DIR)/v
 # Every check of the sign-off command runs however the run ends, and the targets in SIGNOFF_SCRIPTS
 # run after it, so that one pass shows all that is open.
 SIGNOFF_SCRIPTS ?= check-floorplan scan-shift xcheck front-end-order clock-tree-report hold-cells power-ratio-final \
-  power-breakdown spare-list views stop-restart antenna-gds
+  power-breakdown spare-list views stop-restart
 SIGNOFF_ARGS ?=
 
 # The command's call and the checks' calls are separate recipe lines: make -n runs every line that
 # names $(MAKE), and in one line with them the command ran too and emptied a running sign-off's log.
-signoff: $(SYNTH_ODB) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+signoff: $(SYNTH_ODB) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(ANTENNA_DECK)
 	@echo "=== signoff"
 	@status=0; \
 	start=$$(date +%s); \
@@ -167,46 +172,27 @@ signoff: $(SYNTH_ODB) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	echo $$status > $(FLOW_DIR)/own_checks.status; \
 	exit $$status
 
-# Antennas in the final GDS, with the metal and gates inside the SRAMs, by a stricter copy of the
-# kit's antenna deck that counts a driver or diode only from the metal that joins it; and the
-# check's bad-input test on a small layout of its own
-ANTENNA_DIR := build/antenna
-ANTENNA_KIT_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-ANTENNA_GDS ?= $(FLOW_DIR)/final.gds
+# A stricter copy of the kit's antenna deck, which counts a driver or diode only from the metal
+# that joins it, written at build time; the sign-off command runs it on the final GDS with the
+# metal and gates inside the SRAMs ([decks] own in signoff/naos_ppe.toml). The bad-input test runs
+# it on a small layout of its own.
 
-$(ANTENNA_DIR)/strict.drc: $(ANTENNA_KIT_DECK) scripts/strict_antenna_deck.py
+$(ANTENNA_DECK): $(ANTENNA_KIT_DECK) scripts/strict_antenna_deck.py
 	@mkdir -p $(ANTENNA_DIR)
 	python3 scripts/strict_antenna_deck.py $< $@
 
-define antenna_deck
-test -f $(1); \
-start=$$(date +%s); \
-klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$$(realpath $(1)) -rd topcell=$(2) \
-  -rd report=$$(realpath $(ANTENNA_DIR))/$(3).lyrdb -rd threads=$(NUM_CORES) > $(ANTENNA_DIR)/$(3).log 2>&1 \
-  || { tail -5 $(ANTENNA_DIR)/$(3).log; echo "antenna-gds: FAIL: the deck stopped"; exit 1; }; \
-echo "antenna-gds: deck ran in $$(( $$(date +%s) - start )) s"; \
-python3 scripts/antenna_report.py $(ANTENNA_DIR)/$(3).lyrdb $(2) $(ANTENNA_DIR)/$(3).tsv
-endef
+antenna-deck: $(ANTENNA_DECK)
 
-antenna-gds: $(ANTENNA_DIR)/strict.drc
-	@rm -f $(ANTENNA_DIR)/final.lyrdb $(ANTENNA_DIR)/final.tsv
-	@$(call antenna_deck,$(ANTENNA_GDS),naos_ppe,final)
-
-antenna-gds-selftest: $(ANTENNA_DIR)/strict.drc
-	@rm -f $(ANTENNA_DIR)/selftest.*
+antenna-gds-selftest: $(ANTENNA_DECK)
 	@test -n "$(PYTHON_EXE)" || { echo "antenna-gds-selftest: PYTHON_EXE names no Python with the klayout module"; exit 1; }
-	@$(PYTHON_EXE) scripts/antenna_selftest.py $(ANTENNA_DIR)/selftest.gds
-	@if ( $(call antenna_deck,$(ANTENNA_DIR)/selftest.gds,TOP,selftest) ); then \
-	  echo "antenna-gds-selftest: FAIL: the check passed a layout with two gates over the limit"; exit 1; \
-	fi; \
-	verdicts=$$(grep -v '^#' $(ANTENNA_DIR)/selftest.tsv | cut -f4,7 | sort | tr '\t\n' ': '); \
-	if [ "$$verdicts" != "0.500:fails 10.500:stands 30.500:fails " ]; then \
-	  echo "antenna-gds-selftest: FAIL: gates and verdicts $$verdicts, expected 0.500:fails 10.500:stands 30.500:fails"; \
-	  exit 1; \
-	fi; \
-	echo "antenna-gds-selftest: the check failed the bad layout, on the gates over the limit and on the diode that only Metal2 joins"
+	@rm -f $(ANTENNA_DIR)/selftest.*
+	@$(PYTHON_EXE) scripts/antenna_selftest.py write $(ANTENNA_DIR)/selftest.gds
+	@klayout -b -r $(ANTENNA_DECK) -rd input=$$(realpath $(ANTENNA_DIR)/selftest.gds) -rd top_cell=TOP \
+	  -rd report=$$(realpath $(ANTENNA_DIR))/selftest.lyrdb -rd threads=2 > $(ANTENNA_DIR)/selftest.log 2>&1 \
+	  || { tail -5 $(ANTENNA_DIR)/selftest.log; exit 1; }
+	@python3 scripts/antenna_selftest.py check $(ANTENNA_DIR)/selftest.lyrdb
 
-.PHONY: antenna-gds antenna-gds-selftest
+.PHONY: antenna-deck antenna-gds-selftest
 
 # Continuous integration runs the flow through detailed placement
 ci-flow: place

@@ -84,3 +84,10 @@ reason = "rst_n asserts asynchronously and is released through a two-stage synch
 # one run and 5 h 13 min in the next. Every run prints that the extra rules were not run.
 [decks]
 extra_rules = false
+# The kit's antenna deck judges a gate against the with-diode ratio wherever its net holds any
+# diffusion, and check_antennas sees neither the SRAMs' own metal nor where their gates and
+# drivers join the pins. This stricter copy of the kit's deck, written by
+# scripts/strict_antenna_deck.py when make signoff starts, counts a driver or diode only from the
+# metal that joins it, on the whole GDS with the SRAMs' layout. Its items are
+# own/antenna_strict/RULE.
+own = ["build/antenna/antenna_strict.drc"]
