@@ -156,8 +156,8 @@ if {[llength $pins]} {
   }
 
   # A delay cell ahead of an SRAM input takes the pin to a new net, which needs a diode of its own
+  # The diodes go on free sites and stay where they are put while the delay cells are legalized.
   foreach diode [place_macro_diodes sram_diode_hold] {
-    lappend added [$diode getName]
     set net [[$diode findITerm A] getNet]
     dict set touched [$net getName] $net
   }

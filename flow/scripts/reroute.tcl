@@ -331,9 +331,8 @@ for {set round 1} {1} {incr round} {
     }
 
     # A split clock net that reaches an SRAM's clock pin needs a diode beside the pin again
-    foreach diode [place_macro_diodes sram_diode_reroute_$round] {
-      lappend new_cells [$diode getName]
-    }
+    # The diodes go on free sites and stay where they are put while the new cells are legalized.
+    place_macro_diodes sram_diode_reroute_$round
 
     # Legalize the resized and new cells alone
     set locked {}

@@ -207,8 +207,8 @@ foreach net [list $phase_net $enable_net $gated] {
 puts "s_axil_phase's scan link to [[[lindex $link 0] getInst] getName] gated with scan_en"
 
 # Diodes for any SRAM pin net that the stage changed (resizing changes none)
+# The diodes go on free sites and stay where they are put while the resized cells are legalized.
 foreach diode [place_macro_diodes sram_diode_setup] {
-  lappend moved [$diode getName]
   set net [[$diode findITerm A] getNet]
   dict set touched [$net getName] $net
 }
