@@ -22,9 +22,10 @@ set report [open $flow_dir/reports/utilization.txt w]
 puts $report [format "utilization at the start of placement (%%): %.1f" $utilization]
 close $report
 
-# Put a diode beside each SRAM input before the placer fills the rows beside the pins
-# The diodes are FIRM, so that no later legalization moves them off their pins. The gates that the
-# SRAMs drive get theirs at global route, once the repairs have placed them.
+# Put a diode beside each SRAM input but the clock pins before the placer fills the rows beside
+# the pins. The diodes are FIRM, so that no later legalization moves them off their pins. The clock
+# pins get theirs at global route, once the trees are built, and so do the gates that the SRAMs
+# drive, once the repairs have placed them.
 source [file join [file dirname [info script]] macro_diodes.tcl]
 place_macro_diodes sram_diode_in FIRM input
 global_connect

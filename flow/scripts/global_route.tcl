@@ -53,8 +53,8 @@ global_route -start_incremental
 
 detailed_placement
 
-# Put a diode beside each gate that an SRAM drives, and beside any SRAM input whose net the
-# repairs changed, on the free sites nearest to the pin, once the repairs are done
+# Put a diode beside each SRAM clock pin, each gate that an SRAM drives, and any SRAM input whose
+# net the repairs changed, on the free sites nearest to the pin, once the repairs are done
 place_macro_diodes sram_diode_grt
 global_connect
 check_macro_diodes $flow_dir/reports/sram_diodes_grt.txt

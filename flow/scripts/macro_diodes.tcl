@@ -5,15 +5,20 @@
 # net across an SRAM's edge can break the technology LEF's cumulative ratio of 200 in the GDS while
 # check_antennas passes: behind an input, the SRAM's own wire takes up to 41% of the limit, and a
 # gate that an SRAM output drives can carry the whole route above the layer that joins the driver.
-# make antenna-gds measures this on the GDS.
+# The sign-off command measures this on the GDS with a stricter copy of the kit's antenna deck
+# ([decks] own in signoff/naos_ppe.toml).
 # place_macro_diodes puts an sg13g2_antennanp on the net beside each SRAM input pin and beside each
 # standard-cell input that an SRAM output drives, one diode for each such pin, on the free sites
-# nearest to it and within macro_diode_reach um. The SRAM inputs get theirs before global
-# placement, the gates at global route, and the repair after routing, the hold stage and the setup
-# stage give one to any such pin that their edits leave without one; check_macro_diodes stops the
-# global route and final stages if any such pin has none.
+# nearest to it and within macro_diode_reach um. The SRAM inputs but the clock pins get theirs
+# before global placement; the clock pins and the gates get theirs at global route. The repair
+# after routing, the hold stage and the setup stage give one to any such pin that their edits leave
+# without one, and check_macro_diodes stops the global route and final stages if any such pin has
+# none.
 
 set ::macro_diode_master sg13g2_antennanp
+# The SRAMs' clock pins get their diodes once the trees are built: the tree builder's latency
+# balancing stops with a segmentation fault on a clock net that holds a diode.
+set ::macro_diode_clock_pins {A_CLK B_CLK}
 # Reach from the pin to the diode's pin, Manhattan: the rows stop 10 um from an SRAM's edge, and
 # the rows beside its pins hold the registers and drivers of its nets.
 set ::macro_diode_reach 40.0
@@ -25,7 +30,8 @@ proc macro_diode_point {iterm} {
 }
 
 # Every pin that needs a diode beside it: {net x y name kind} with x and y in database units, and
-# kind input (an SRAM input) or output (a gate that an SRAM output drives)
+# kind input (an SRAM input), clock (an SRAM clock pin) or output (a gate that an SRAM output
+# drives)
 proc macro_diode_targets {} {
   set targets {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -35,8 +41,9 @@ proc macro_diode_targets {} {
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       set io [[$iterm getMTerm] getIoType]
       if {$io eq "INPUT"} {
+        set kind [expr {[[$iterm getMTerm] getName] in $::macro_diode_clock_pins ? "clock" : "input"}]
         lappend targets [list $net {*}[macro_diode_point $iterm] \
-          "[$inst getName]/[[$iterm getMTerm] getName]" input]
+          "[$inst getName]/[[$iterm getMTerm] getName]" $kind]
       } elseif {$io eq "OUTPUT"} {
         foreach sink [$net getITerms] {
           if {![$sink isInputSignal]} continue
@@ -153,7 +160,7 @@ proc macro_diode_free_sites {} {
 # Put a diode beside each target of the given kinds without one of its own in reach, named
 # <prefix>_<n>, on the free sites nearest to the pin; returns the new cells. The cells are placed
 # legally with the given status: the caller connects their supplies and routes their nets.
-proc place_macro_diodes {prefix {status PLACED} {kinds {input output}}} {
+proc place_macro_diodes {prefix {status PLACED} {kinds {input clock output}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $::macro_diode_master]
