@@ -101,6 +101,8 @@ foreach inst [$block getInsts] {
   set cell_loads {}
   set sram_loads {}
   foreach load [net_loads $net] {
+    # An SRAM pin's diode stays on the tie net; the global route stage puts it back on its pin's net
+    if {[[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
     if {[macro_pin $load]} {
       dict lappend sram_loads [[$load getInst] getName] $load
     } else {

@@ -62,8 +62,12 @@ proc macro_diode_targets {} {
 }
 
 # Distance in um from each target to a diode of its own on its net, or -1 where it has none in
-# reach; a diode serves one target, the nearest pairs first
+# reach. A diode serves one target: the nearest pairs are taken first, and a target left without
+# one then takes a diode from a target that has another in reach (augmenting paths), so that as
+# many targets as possible have one. ::macro_diode_used then holds the names of the diodes that
+# serve one.
 proc macro_diode_assign {targets} {
+  set ::macro_diode_used {}
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set by_net {}
   set index 0
@@ -75,33 +79,66 @@ proc macro_diode_assign {targets} {
   dict for {name indices} $by_net {
     set net [lindex $targets [lindex $indices 0] 0]
     set diodes {}
+    set names {}
     foreach iterm [$net getITerms] {
       if {[[[$iterm getInst] getMaster] getName] eq $::macro_diode_master} {
         lappend diodes [macro_diode_point $iterm]
+        lappend names [[$iterm getInst] getName]
       }
     }
+    if {![llength $diodes]} continue
     set pairs {}
+    set ::macro_diode_reachable {}
     foreach i $indices {
       lassign [lindex $targets $i] - x y
       set d 0
+      set near {}
       foreach point $diodes {
         lassign $point dx dy
         set distance [expr {double(abs($dx - $x) + abs($dy - $y)) / $dbu}]
         if {$distance <= $::macro_diode_reach} {
           lappend pairs [list $distance $i $d]
+          lappend near [list $distance $d]
         }
         incr d
       }
+      dict set ::macro_diode_reachable $i [lmap pair [lsort -real -index 0 $near] {lindex $pair 1}]
     }
-    set used {}
+    set ::macro_diode_target_of {}
+    set ::macro_diode_of {}
     foreach pair [lsort -real -index 0 $pairs] {
       lassign $pair distance i d
-      if {[lindex $distances $i] >= 0 || [dict exists $used $d]} continue
-      lset distances $i $distance
-      dict set used $d 1
+      if {[dict exists $::macro_diode_of $i] || [dict exists $::macro_diode_target_of $d]} continue
+      dict set ::macro_diode_of $i $d
+      dict set ::macro_diode_target_of $d $i
+    }
+    foreach i $indices {
+      if {[dict exists $::macro_diode_of $i]} continue
+      set ::macro_diode_visited {}
+      macro_diode_augment $i
+    }
+    dict for {i d} $::macro_diode_of {
+      lassign [lindex $targets $i] - x y
+      lassign [lindex $diodes $d] dx dy
+      lset distances $i [expr {double(abs($dx - $x) + abs($dy - $y)) / $dbu}]
+      dict set ::macro_diode_used [lindex $names $d] 1
     }
   }
   return $distances
+}
+
+# One augmenting path from target i, over the diodes in reach of each target
+proc macro_diode_augment {i} {
+  foreach d [dict get $::macro_diode_reachable $i] {
+    if {[dict exists $::macro_diode_visited $d]} continue
+    dict set ::macro_diode_visited $d 1
+    if {![dict exists $::macro_diode_target_of $d] || [macro_diode_augment [dict get $::macro_diode_target_of $d]]} {
+      dict set ::macro_diode_of $i $d
+      dict set ::macro_diode_target_of $d $i
+      return 1
+    }
+  }
+  return 0
 }
 
 # Free sites of every row, as a string of 0 (free) and 1 (taken) a site, keyed by the row's y
@@ -174,8 +211,53 @@ proc place_macro_diodes {prefix {status PLACED} {kinds {input clock output}}} {
       lappend needed $target
     }
   }
+
+  # A repair that moves an SRAM pin to a new net, or a tie split, leaves the pin's diode beside it
+  # on the old net: such a diode, serving no pin, goes back to the nearest pin in reach that has
+  # none
+  set grid [expr {round($::macro_diode_reach * $dbu)}]
+  set spare {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::macro_diode_master || ![string match sram_diode_* [$inst getName]]
+        || [dict exists $::macro_diode_used [$inst getName]]} continue
+    set iterm [$inst findITerm A]
+    lassign [macro_diode_point $iterm] dx dy
+    dict lappend spare "[expr {$dx / $grid}] [expr {$dy / $grid}]" [list $iterm $dx $dy]
+  }
+  set moved 0
+  set left {}
+  foreach target $needed {
+    lassign $target net x y name
+    set best {}
+    set gx [expr {$x / $grid}]
+    set gy [expr {$y / $grid}]
+    foreach cx [list [expr {$gx - 1}] $gx [expr {$gx + 1}]] {
+      foreach cy [list [expr {$gy - 1}] $gy [expr {$gy + 1}]] {
+        if {![dict exists $spare "$cx $cy"]} continue
+        set k 0
+        foreach entry [dict get $spare "$cx $cy"] {
+          lassign $entry iterm dx dy
+          set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+          if {$iterm ne "" && $distance <= $grid && ($best eq "" || $distance < [lindex $best 0])} {
+            set best [list $distance "$cx $cy" $k $iterm]
+          }
+          incr k
+        }
+      }
+    }
+    if {$best eq ""} {
+      lappend left $target
+      continue
+    }
+    lassign $best - cell k iterm
+    dict set spare $cell [lreplace [dict get $spare $cell] $k $k [list "" 0 0]]
+    $iterm disconnect
+    $iterm connect $net
+    incr moved
+  }
+  set needed $left
   if {![llength $needed]} {
-    puts "SRAM pin diodes ($prefix): [llength $targets] pins, no new diode"
+    puts "SRAM pin diodes ($prefix): [llength $targets] pins, $moved diodes moved back to their pins' nets, no new diode"
     return {}
   }
   lassign [macro_diode_free_sites] site_width height rows
@@ -222,7 +304,8 @@ proc place_macro_diodes {prefix {status PLACED} {kinds {input clock output}}} {
     [$inst findITerm A] connect $net
     lappend added $inst
   }
-  puts "SRAM pin diodes ($prefix): [llength $targets] pins, [llength $added] new diodes"
+  puts "SRAM pin diodes ($prefix): [llength $targets] pins, $moved diodes moved back to their pins' nets,\
+    [llength $added] new diodes"
   return $added
 }
 
