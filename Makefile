@@ -78,7 +78,7 @@ $(eval $(call stage,5_2_route,$(FLOW_DIR)/5_1_grt.odb,detail_route))
 $(eval $(call stage,5_3_reroute,$(FLOW_DIR)/5_2_route.odb flow/scripts/macro_diodes.tcl,reroute))
 $(eval $(call stage,5_4_hold_eco,$(FLOW_DIR)/5_3_reroute.odb constraints/naos_ppe_func.sdc constraints/naos_ppe_shift.sdc flow/scripts/fanout.tcl flow/scripts/macro_diodes.tcl,hold_eco))
 $(eval $(call stage,5_5_setup_eco,$(FLOW_DIR)/5_4_hold_eco.odb constraints/naos_ppe_func.sdc constraints/naos_ppe_shift.sdc flow/scripts/fanout.tcl flow/scripts/reroute.tcl flow/scripts/macro_diodes.tcl,setup_eco))
-$(eval $(call stage,final,$(FLOW_DIR)/5_5_setup_eco.odb flow/scripts/clock_figures.tcl flow/scripts/macro_diodes.tcl,final))
+$(eval $(call stage,final,$(FLOW_DIR)/5_6_antenna_eco.odb flow/scripts/clock_figures.tcl flow/scripts/macro_diodes.tcl,final))
 
 floorplan: $(FLOW_DIR)/2_1_floorplan.odb
 scan-replace: $(FLOW_DIR)/2_2_scan_replace.odb
@@ -96,10 +96,11 @@ detail-route: $(FLOW_DIR)/5_2_route.odb
 reroute: $(FLOW_DIR)/5_3_reroute.odb
 hold-eco: $(FLOW_DIR)/5_4_hold_eco.odb
 setup-eco: $(FLOW_DIR)/5_5_setup_eco.odb
+antenna-eco: $(FLOW_DIR)/5_6_antenna_eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
-.PHONY: cts cts-repair global-route detail-route eco reroute hold-eco setup-eco final gds timing-final signoff
+.PHONY: cts cts-repair global-route detail-route eco reroute hold-eco setup-eco antenna-eco final gds timing-final signoff
 
 # Timing of the final layout, one session for each mode and corner as sign-off times it
 timing-final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views.sh
@@ -138,6 +139,42 @@ klayout -zz -rd design_name=naos_ppe -rd in_def=$(1)/final.def -rd in_files="$(S
 printf "gds\t%d s\n" $$(( $$(date +%s) - start )) | tee -a $(1)/runtimes.txt; \
 test -f $(1)/final.gds
 endef
+
+# Antenna repair from the strict deck's markers (flow/scripts/antenna_eco.tcl)
+# Each round streams the stage's database, runs the strict deck on it and puts a diode beside
+# each marked gate; the stage ends once the deck marks nothing, once a round adds no diode, or
+# after three repairs, and the sign-off command's run of the deck judges what is left.
+ANTENNA_ECO_DIR := $(FLOW_DIR)/antenna_eco
+ANTENNA_ECO_RUN = openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/antenna_eco.tcl
+
+$(FLOW_DIR)/5_6_antenna_eco.odb: $(FLOW_DIR)/5_5_setup_eco.odb flow/scripts/antenna_eco.tcl flow/scripts/load.tcl \
+  flow/scripts/macro_diodes.tcl scripts/antenna_markers.py $(ANTENNA_DECK) $(FLOW_DIR)/stream.sh $(FLOW_DIR)/views.sh
+	@echo "=== antenna_eco"
+	@start=$$(date +%s); \
+	rm -rf $(ANTENNA_ECO_DIR) $(FLOW_DIR)/reports/antenna_eco.txt $@; \
+	mkdir -p $(ANTENNA_ECO_DIR); \
+	. $(FLOW_DIR)/views.sh; \
+	stage=5_5_setup_eco; \
+	for round in 1 2 3 4; do \
+	  ANTENNA_ECO_IN=$$stage ANTENNA_ECO_DEF=$(ANTENNA_ECO_DIR)/final.def $(ANTENNA_ECO_RUN) \
+	    > $(ANTENNA_ECO_DIR)/def_$$round.log 2>&1 || { tail -5 $(ANTENNA_ECO_DIR)/def_$$round.log; exit 1; }; \
+	  ( $(call stream_gds,$(ANTENNA_ECO_DIR)) ) > $(ANTENNA_ECO_DIR)/gds_$$round.log 2>&1 \
+	    || { tail -5 $(ANTENNA_ECO_DIR)/gds_$$round.log; exit 1; }; \
+	  klayout -b -r $(ANTENNA_DECK) -rd input=$$(realpath $(ANTENNA_ECO_DIR)/final.gds) -rd top_cell=naos_ppe \
+	    -rd report=$$(realpath $(ANTENNA_ECO_DIR))/markers_$$round.lyrdb -rd threads=$(NUM_CORES) \
+	    > $(ANTENNA_ECO_DIR)/deck_$$round.log 2>&1 || { tail -5 $(ANTENNA_ECO_DIR)/deck_$$round.log; exit 1; }; \
+	  python3 scripts/antenna_markers.py $(ANTENNA_ECO_DIR)/markers_$$round.lyrdb $(ANTENNA_ECO_DIR)/markers_$$round.tsv; \
+	  marked=$$(grep -vc '^#' $(ANTENNA_ECO_DIR)/markers_$$round.tsv || true); \
+	  if [ "$$marked" -eq 0 ] || [ $$round -eq 4 ]; then break; fi; \
+	  ANTENNA_ECO_IN=$$stage ANTENNA_ECO_OUT=5_6_antenna_eco ANTENNA_ECO_MARKERS=$(ANTENNA_ECO_DIR)/markers_$$round.tsv \
+	    $(ANTENNA_ECO_RUN) 2>&1 | tee $(ANTENNA_ECO_DIR)/repair_$$round.log; \
+	  stage=5_6_antenna_eco; \
+	  if grep -q "0 diodes added$$" $(ANTENNA_ECO_DIR)/repair_$$round.log; then break; fi; \
+	done; \
+	if [ $$stage = 5_5_setup_eco ]; then cp $(FLOW_DIR)/5_5_setup_eco.odb $@; fi; \
+	echo "antenna_eco: $$marked gates marked at the last check, round $$round"; \
+	printf "antenna_eco\t%d s\n" $$(( $$(date +%s) - start )) | tee -a $(FLOW_DIR)/runtimes.txt
+	@test -f $@
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stream.sh $(FLOW_DIR)/views.sh
 	@echo "=== gds"
@@ -230,7 +267,7 @@ runs/layout_placed.png: $(FLOW_DIR)/3_5_place_dp.odb scripts/plot_layout.py
 
 # Picture of the final layout with the spare cells marked
 layout-spares: $(FLOW_DIR)/final.odb scripts/plot_layout.py
-	$(OPENROAD_PY) scripts/plot_layout.py -- $< runs/layout_1_2_2.png 900 --mark '^spare_' 2>&1 \
+	$(OPENROAD_PY) scripts/plot_layout.py -- $< runs/layout_1_2_3.png 900 --mark '^spare_' 2>&1 \
 	  | grep -v '^\[WARNING ORD-0039\]'
 
 .PHONY: layout-spares

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] clock_figures.tcl]
 
 source [file join [file dirname [info script]] macro_diodes.tcl]
 
-load_stage 5_5_setup_eco
+load_stage 5_6_antenna_eco
 global_connect
 check_placement -verbose
 

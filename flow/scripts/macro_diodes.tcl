@@ -260,6 +260,25 @@ proc place_macro_diodes {prefix {status PLACED} {kinds {input clock output}}} {
     puts "SRAM pin diodes ($prefix): [llength $targets] pins, $moved diodes moved back to their pins' nets, no new diode"
     return {}
   }
+  set added [macro_diode_put $prefix $status [lmap target $needed {lrange $target 0 3}]]
+  puts "SRAM pin diodes ($prefix): [llength $targets] pins, $moved diodes moved back to their pins' nets,\
+    [llength $added] new diodes"
+  return $added
+}
+
+# Put a diode on each {net x y name} of points, on the free sites nearest to (x, y) in database
+# units and within reach of it, named <prefix>_<n>, with the given placement status; returns the
+# new cells
+proc macro_diode_put {prefix status points} {
+  if {![llength $points]} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::macro_diode_master]
+  if {$master eq "NULL"} {
+    error "no $::macro_diode_master in the libraries"
+  }
   lassign [macro_diode_free_sites] site_width height rows
   set ys [lsort -integer [dict keys $rows]]
   set span [expr {[$master getWidth] / $site_width}]
@@ -268,8 +287,8 @@ proc place_macro_diodes {prefix {status PLACED} {kinds {input clock output}}} {
   set reach [expr {round(($::macro_diode_reach - 2.0) * $dbu)}]
   set added {}
   set index 0
-  foreach target $needed {
-    lassign $target net x y name
+  foreach point $points {
+    lassign $point net x y name
     # Nearest run of free sites, with the diode's centre taken as its pin
     set best {}
     foreach row_y $ys {
@@ -304,8 +323,6 @@ proc place_macro_diodes {prefix {status PLACED} {kinds {input clock output}}} {
     [$inst findITerm A] connect $net
     lappend added $inst
   }
-  puts "SRAM pin diodes ($prefix): [llength $targets] pins, $moved diodes moved back to their pins' nets,\
-    [llength $added] new diodes"
   return $added
 }
 
