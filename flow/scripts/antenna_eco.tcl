@@ -7,9 +7,9 @@
 # database, runs the deck (build/antenna/antenna_strict.drc) and lists its markers
 # (scripts/antenna_markers.py); this script puts a diode on the free sites beside each marked
 # gate's pin, on the pin's net, and routes those nets again. A marker inside an SRAM takes the
-# SRAM input pin nearest to it. A pin that already has a diode within 5 um is not given another:
-# it is listed in reports/antenna_eco.txt as left, and the sign-off command's run of the deck
-# judges it.
+# SRAM input pin nearest to it. A pin that already has a diode within 5 um (an SRAM pin, within the
+# 40 um of macro_diodes.tcl) is not given another: it is listed in reports/antenna_eco.txt as left,
+# and the sign-off command's run of the deck judges it.
 #
 # ANTENNA_ECO_IN names the stage read, ANTENNA_ECO_OUT the stage written; with ANTENNA_ECO_DEF set,
 # the script writes the DEF of ANTENNA_ECO_IN there and stops. ANTENNA_ECO_MARKERS is the list of
@@ -80,16 +80,18 @@ foreach marker $markers {
   if {[dict exists $seen $pin]} continue
   dict set seen $pin 1
   set net [$iterm getNet]
+  # An SRAM pin's diode stands at least 10 um off, beyond the rows' halo
+  set limit [expr {[[$found getMaster] isBlock] ? $::macro_diode_reach : 5.0}]
   set near 0
   foreach other [$net getITerms] {
     if {[[[$other getInst] getMaster] getName] ne $::macro_diode_master} continue
     lassign [macro_diode_point $other] dx dy
-    if {abs($dx - $px) + abs($dy - $py) <= 5 * $dbu} {
+    if {abs($dx - $px) + abs($dy - $py) <= $limit * $dbu} {
       set near 1
     }
   }
   if {$near} {
-    puts $report "$where\t$pin on [$net getName]: has a diode within 5 um\tleft"
+    puts $report "$where\t$pin on [$net getName]: has a diode within $limit um\tleft"
     continue
   }
   puts $report "$where\t$pin on [$net getName]\tdiode added"
