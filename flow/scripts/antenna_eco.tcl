@@ -7,7 +7,7 @@
 # database, runs the deck (build/antenna/antenna_strict.drc) and lists its markers
 # (scripts/antenna_markers.py); this script puts a diode on the free sites beside each marked
 # gate's pin, on the pin's net, and routes those nets again. A marker inside an SRAM takes the
-# SRAM input pin nearest to it. A pin that already has a diode within 5 um (an SRAM pin, within the
+# SRAM input pin whose net holds the marked gate in the SRAM's own layout. A pin that already has a diode within 5 um (an SRAM pin, within the
 # 40 um of macro_diodes.tcl) is not given another: it is listed in reports/antenna_eco.txt as left,
 # and the sign-off command's run of the deck judges it.
 #
@@ -42,7 +42,35 @@ foreach line [split [string trim [read $stream]] \n] {
 }
 close $stream
 
-# The cell under each marker, and its input pin nearest to the marker
+# The input pin of an SRAM whose net, inside the SRAM's own layout, holds the gate under a point in
+# database units (scripts/sram_pin_probe.py), or nothing
+proc sram_pin_behind {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient eq "R0"} {
+    set local_y [expr {double($y - [$box yMin]) / $dbu}]
+  } elseif {$orient eq "MX"} {
+    set local_y [expr {double([$box yMax] - $y) / $dbu}]
+  } else {
+    error "[$inst getName] is placed $orient, which the SRAM pin probe does not read"
+  }
+  set local_x [expr {double($x - [$box xMin]) / $dbu}]
+  set master [[$inst getMaster] getName]
+  set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+  set answer [exec $::env(PYTHON_EXE) [file join $::flow_scripts .. .. scripts sram_pin_probe.py] \
+    $sram/gds/$master.gds $sram/lef/$master.lef $master $local_x $local_y]
+  foreach name [lrange $answer 2 end] {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The cell under each marker, and its input pin nearest to the marker (for an SRAM, the pin
+# behind the marked gate)
 set report [open $flow_dir/reports/antenna_eco.txt a]
 puts $report "# $stage: [llength $markers] gates marked"
 set points {}
@@ -63,16 +91,24 @@ foreach marker $markers {
     continue
   }
   set best ""
-  foreach iterm [$found getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    lassign [macro_diode_point $iterm] px py
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $iterm $px $py]
+  if {[[$found getMaster] isBlock]} {
+    set iterm [sram_pin_behind $found $x $y]
+    if {$iterm ne ""} {
+      lassign [macro_diode_point $iterm] px py
+      set best [list 0 $iterm $px $py]
+    }
+  } else {
+    foreach iterm [$found getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      lassign [macro_diode_point $iterm] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $iterm $px $py]
+      }
     }
   }
   if {$best eq ""} {
-    puts $report "$where\t[$found getName]: no input pin\tleft"
+    puts $report "$where\t[$found getName]: no input pin found behind the gate\tleft"
     continue
   }
   lassign $best - iterm px py
