@@ -9,15 +9,85 @@ east edge, clk_core, rst_n and the test controls enter on the north edge, and
 the scan chain ends are on the south edge. The supply is taken from TopMetal2
 straps across the whole core.
 
-This guide describes release 1.2.2: release 1.2's function with the repairs
-of releases 1.2.1 and 1.2.2, implemented again from synthesis to the filled
-GDS (run AI). The sections Release 1.2.2 and Release 1.2.1 below give what
-changed for you. Pins, pin order, outline, supply straps and the SDC of both
-modes are those of releases 1.0 to 1.2.1. Where a later section gives a
-figure of an earlier layout (run G for release 1.0, run K for release 1.1,
-run W for release 1.2, run AG for release 1.2.1), it says so; the sign-off
-figures of release 1.2.2 are in the section below and in the README's
-targets table.
+This guide describes release 1.2.3: release 1.2.2's function, RTL, pins and
+constraints, implemented again from synthesis to the filled GDS (run AK)
+with antenna diodes at the SRAM pins and an antenna repair from a stricter
+copy of the kit's antenna deck. The sections Release 1.2.3, Release 1.2.2
+and Release 1.2.1 below give what changed for you. Pins, pin order,
+outline, supply straps and the SDC of both modes are those of releases 1.0
+to 1.2.2. Where a later section gives a figure of an earlier layout (run G
+for release 1.0, run K for release 1.1, run W for release 1.2, run AG for
+release 1.2.1, run AI for release 1.2.2), it says so; the sign-off figures
+of release 1.2.3 are in the section below and in the README's targets
+table.
+
+Release 1.2.3
+-------------
+
+Release 1.2.3 has the ports, registers, formats, function and ID
+(0x4E505001) of release 1.2.2; software needs no change and cannot tell the
+two apart. Only the layout changes:
+
+* Each of the 3,062 SRAM inputs has an sg13g2_antennanp on its net within
+  40 um of the pin, and so does each standard-cell input that an SRAM
+  output drives. The antenna repair stage adds a diode beside each gate
+  that the strict antenna deck still marks.
+* The sign-off command runs that strict deck on the GDS, with the SRAMs'
+  own layout, and it marks nothing on run AK (below). The kit's deck judges
+  a gate against the with-diode ratio wherever its net holds any diffusion;
+  the strict one counts a driver or diode only from the metal that joins
+  it. Run AJ, release 1.2.2's flow built again, had four gates over the
+  limit of 200 by the strict deck (203.0 to 220.9), three of them inside
+  the microcode and connection SRAMs. Release 1.2.2's own GDS (run AI) was
+  not kept, and the strict deck was not run on it.
+
+.. list-table:: Release 1.2.2 (run AI) and release 1.2.3 (run AK)
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2.2
+     - Release 1.2.3
+   * - standard-cell power at full load, typical corner
+     - 3.453 mW
+     - 3.461 mW
+   * - standard-cell power at idle, links up, no traffic
+     - 0.687 mW
+     - 0.676 mW
+   * - idle to full-load ratio (limit 0.20)
+     - 0.1989
+     - 0.1955
+   * - power on sign-off's workload, SRAMs included
+     - 4.227 mW
+     - 4.251 mW
+   * - cell area, with the spares
+     - 922,746 um2
+     - 939,540 um2, 3,643 antenna diodes among the cells
+   * - setup, slow corner: s_axil_phase; between registers
+     - +0.333 ns; +0.437 ns
+     - +0.240 ns; +0.693 ns
+   * - hold, fast corner, ``func`` and ``shift``
+     - +0.0229 ns
+     - +0.0269 ns
+   * - clk_core skew over all of its sinks, insertion
+     - 0.490 ns, 2.604 ns
+     - 0.369 ns, 2.535 ns
+   * - receive clock skew, worst port
+     - 0.339 ns
+     - 0.351 ns
+   * - clk_cfg latest arrival
+     - 2.584 ns
+     - 2.641 ns
+   * - strict antenna deck on the GDS
+     - not run on run AI (run AJ, the same flow: 4 gates over 200)
+     - no marker
+
+The hand-off views of release 1.2.3 are written by ``make views`` from run
+AK's database (250 s). Their port figures in ``func``, worst of the two
+corners, setup / hold: MII inputs +17.557 / +8.730 ns; AXI4-Stream inputs
++1.520 / +0.065 ns, outputs +3.080 / +0.123 ns; AXI4-Lite inputs
++8.234 / +0.027 ns, outputs +0.240 / +0.169 ns. ``make stop-restart``
+passed on run AK's netlist in 45,079 traffic cycles with no frame lost, and
+``runs/spare_cells.tsv`` lists run AK's spares.
 
 Release 1.2.2
 -------------
@@ -102,7 +172,7 @@ corners, as setup / hold:
 
 ``make stop-restart`` passed on the RTL and on run AI's netlist in
 45,079 traffic cycles with no frame lost. ``runs/spare_cells.tsv``
-lists run AI's spares.
+listed run AI's spares at release 1.2.2; it now lists run AK's.
 
 Release 1.2.1
 -------------
@@ -1061,8 +1131,9 @@ into an empty OpenROAD database with the kit's technology LEF and fails if a
 signal input has no gate area or a signal output no diffusion area;
 ``make views-selftest`` shows that it fails on the abstract with its antenna
 lines removed. The block's own nets are repaired for antennas in the flow's
-repair after routing; the values above serve the top's check of the wires
-that it adds. No diode is placed at the
+repair after routing and, from release 1.2.3, checked and repaired in the
+GDS with the SRAMs' own layout by the strict deck (section Release 1.2.3);
+the values above serve the top's check of the wires that it adds. No diode is placed at the
 block's inputs: a top wire long enough to break the ratio against a port
 buffer's gate needs a diode at the top, beside the pin.
 

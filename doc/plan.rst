@@ -1332,6 +1332,74 @@ with these changes to the flow:
   link. The register toggles at every clk_core edge, and the link's hold
   cell then runs only in shift.
 
+Release 1.2.3
+-------------
+
+Release 1.2.3 is release 1.2.2's RTL, outline, pins and constraints,
+implemented again from synthesis to the filled GDS with antenna diodes at
+the SRAM pins and an antenna repair from a stricter copy of the kit's
+antenna deck. Nothing changes at the ports, and the ID stays 0x4E505001.
+
+The kit's SRAM abstracts give each signal pin a gate or diffusion area and
+the macro's own metal, all on Metal2, the pin's layer, and check_antennas
+judges the routed wires with those. It does not see where inside the macro
+a gate or a driver joins the pin, and a driver or diode protects a gate only
+from the metal that joins them. In the GDS a net across an SRAM's edge can
+then break the technology LEF's cumulative ratio of 200 while check_antennas
+passes: behind an input the SRAM's own wire takes up to 41% of the limit,
+and a gate that an SRAM output drives can carry the whole route above the
+layer that joins the driver. The kit's KLayout antenna deck passes most of
+these, since it judges a gate against the with-diode ratio (20,000) wherever
+its net holds any diffusion, however high up the diffusion joins.
+
+The flow changes are three. The first two place diodes at the SRAM pins
+(``flow/scripts/macro_diodes.tcl``):
+
+* Before global placement, an sg13g2_antennanp goes on the free sites
+  nearest to each of the 3,062 SRAM inputs but the 18 clock pins, on the
+  pin's net, FIRM so that no later legalization moves it. The enable,
+  address, data, mask, delay and BIST inputs all get one, tied or not.
+* At global route, once the trees are built and the repairs have placed
+  their cells, each SRAM clock pin and each standard-cell input that an
+  SRAM output drives gets one the same way, as does any SRAM input whose
+  net the repairs changed. The tree builder's latency balancing stops with
+  a segmentation fault on a clock net that holds a diode, and the A_CLK
+  nets of run AJ's tree stage run 150 to 220 um from their receive-clock
+  delay buffers, so the clock pins keep theirs. The repair after routing,
+  the hold stage and the setup stage do the same for any such pin that
+  their edits leave without one, and hold those diodes in place while they
+  legalize their own cells. A diode serves one pin and must lie within
+  40 um of it (Manhattan, pin to pin); the global route and final stages
+  stop on a pin without one (``reports/sram_diodes.txt``).
+
+The third repairs what the strict deck below still marks
+(``flow/scripts/antenna_eco.tcl``, stage ``5_6_antenna_eco``).
+check_antennas takes a driver's diffusion as protecting its whole net, so a
+gate whose own stretch of wire reaches its driver only through a higher
+layer passes it: in run AJ's GDS, a buf_2 input in the port 0 ring had
+210 um2 of Metal2 per um2 of gate that reached its driver only through
+Metal4 (220.9 against 200). The stage streams the routed database, runs the
+strict deck on it, and puts a diode on the free sites beside each marked
+gate's pin, then routes those nets again. For a gate inside an SRAM it takes
+the SRAM input whose net holds that gate in the SRAM's own layout
+(``scripts/sram_pin_probe.py``): run AJ's two microcode SRAM markers lie
+behind A_ADDR[3] and A_ADDR[4], about 20 um from the pins nearest to them.
+A pin that already has a diode within 5 um (an SRAM pin, within 40 um) gets
+no second one. The stage ends once the deck marks nothing, once a round adds
+no diode, or after three repairs (``reports/antenna_eco.txt``).
+
+The sign-off command runs a stricter copy of the kit's antenna deck on the
+final GDS as one of its own decks (``[decks] own``; items
+``own/antenna_strict/RULE``), so that each marker fails its drc check.
+``scripts/strict_antenna_deck.py`` writes the copy from the kit's deck when
+``make signoff`` starts: every gate is judged against the without-diode
+ratios, and a layer's metal or vias count only where the gate's net, as
+built up to that layer, holds no diffusion of over 0.16 um2. ``make
+antenna-gds-selftest`` (in CI) runs the copy on a small layout of its own
+and passes only if it marks a gate with 80 um of Metal1 and a gate whose
+diode only Metal2 joins, which the kit's deck passes, and not a gate with
+60 um or one whose diode joins on Metal1.
+
 Release 1.3 function change
 ---------------------------
 

@@ -18,8 +18,9 @@ run I, in ``eco_release.rst``; their cell counts are those of the patched
 synthesis, and the stage that they reached is the ECO's. Runs L to Z, the
 release 1.2 builds, are described in ``release_1_2.rst``, runs AE to AG,
 the release 1.2.1 builds, in ``release_1_2_1.rst``, and runs AH and AI, the
-release 1.2.2 builds, in ``release_1_2_2.rst``; their cell area is the final
-one, with the spares.
+release 1.2.2 builds, in ``release_1_2_2.rst``, and runs AJ and AK, release
+1.2.2's flow built again and the release 1.2.3 build, in
+``release_1_2_3.rst``; their cell area is the final one, with the spares.
 
 .. list-table::
    :header-rows: 1
@@ -379,6 +380,31 @@ one, with the spares.
      - main decks clean, extra rules left out
      - 31,943
      - 922,746
+     - 2518.08 x 1670.76
+
+   * - 170539e (run AJ, release 1.2.2's flow built again; ``make gds``)
+     - GDS; the sign-off command's ``drc`` alone, with the strict antenna
+       deck: four gates over the limit of 200 (203.0 to 220.9)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - main decks clean; strict antenna deck 4 gates
+     - not counted
+     - 922,746
+     - 2518.08 x 1670.76
+   * - 8efc80e (run AK, release 1.2.3; begun at 4501e94, taken on at
+       1f328a3, 12b0bc4, efe3c67 and 8efc80e)
+     - GDS, full sign-off run: SIGNOFF PASS with ``--record`` and
+       ``--release``, the strict antenna deck included; own checks (see
+       ``release_1_2_3.rst``)
+     - +0.240 (+0.693 between registers)
+     - 0
+     - +0.0269 in func
+     - 0
+     - main decks clean, strict antenna deck clean, extra rules left out
+     - 31,943
+     - 939,540
      - 2518.08 x 1670.76
 
 Every run held utilization at the start of placement to 52.0%, and clk_cfg

@@ -9,11 +9,13 @@ descriptor on another. Configuration and counters are on AXI4-Lite. The block
 is implemented flat, as one level `naos_ppe`, on IHP SG13G2, with about
 32,000 cells and ten SRAM macros.
 
-This is release 1.2.2: release 1.2's function with the repairs of releases
-1.2.1 and 1.2.2 in the RTL, implemented again from synthesis to the filled
-GDS with release 1.2's outline, pins and constraints (Naos-PPE plan,
-sections Release 1.2.1 and Release 1.2.2; Naos-PPE integration, sections
-Release 1.2.2 and Release 1.2.1). Against release 1.2.1:
+This is release 1.2.3: release 1.2.2's RTL, outline, pins and constraints,
+implemented again from synthesis to the filled GDS with antenna diodes at the
+SRAM pins and an antenna repair from a stricter copy of the kit's antenna
+deck (Naos-PPE plan, section Release 1.2.3; Naos-PPE integration, section
+Release 1.2.3). Nothing changes at the ports. Release 1.2.2's function
+stays, with its repairs against release 1.2.1 (plan, sections Release 1.2.1
+and Release 1.2.2):
 
 - after a receive clock stop of 200 ns or more, every frame whose rx_dv is
   first high at the seventh rx_clkN edge after the restart or later is
@@ -29,28 +31,47 @@ frame, no register access waits for a stream, both checksums read as bad
 when the IPv4 header runs past the stored bytes, and desc_build's
 payload-offset assertion holds across a reset.
 
-The flow changes are four: the global route stage takes out chains of four
-or more rebuffer cells that its setup repair leaves and repairs again
-without new buffers; the hand-built clk_slow and free-running trees join a
-group of fewer than eight sinks to the nearest larger group in place of
-giving it a chain and delay cells of its own; a stage after the hold repair
-repairs setup on the routed database at the slow corner, with the extracted
-capacitance scaled as in sign-off's slow view; and that stage gates
-s_axil_phase's scan link with scan_en, so that its hold cell runs only in
-shift.
+Release 1.2.2's flow changes stay: the global route stage takes out chains
+of four or more rebuffer cells that its setup repair leaves; the hand-built
+clk_slow and free-running trees join a group of fewer than eight sinks to
+the nearest larger group; a stage after the hold repair repairs setup on
+the routed database at the slow corner; and that stage gates s_axil_phase's
+scan link with scan_en. Release 1.2.3 adds two, both against antenna faults
+that check_antennas does not see, since it takes a driver's or diode's
+diffusion as protecting the whole net and sees neither the SRAMs' own metal
+nor where their gates and drivers join the pins:
 
-Run AI, the release 1.2.2 build, is `make signoff NUM_CORES=7
-SIGNOFF_ARGS=--record` from an empty build folder in a fresh clone at
-a0545d3, taken on from its hold repair's database at dda1067 after its
-first sign-off run found one path 0.293 ns short and an idle ratio of
-0.2002 (`runs/release_1_2_2.rst`, section Run AI). It passed the sign-off command (**SIGNOFF PASS**) with `--record` (29
-checks) and again with the release bars (`--release`, 30 checks, the record
-check included), and every one of the project's own checks passed on it,
-with `make views` and `make stop-restart`; `make signoff` exited with status
-0. Its idle to full-load ratio is 0.1989, under the specification's limit of
-0.20; the project's aim of 0.195 is missed by 0.0039. Run AH,
-the first 1.2.2 build, passed the sign-off command and failed the idle
-ratio (0.2011); its record stays in `runs/release_1_2_2.rst`.
+- an sg13g2_antennanp beside each of the 3,062 SRAM inputs (the 3,044 other
+  than the clock pins before global placement, the 18 clock pins after the
+  trees) and beside each gate that an SRAM output drives, one diode a pin
+  within 40 um of it, kept with its pin through the repairs
+  (`flow/scripts/macro_diodes.tcl`);
+- a stage after the setup repair that streams the routed database, runs a
+  stricter copy of the kit's antenna deck on it, which counts a driver or
+  diode only from the metal that joins it, and puts a diode beside each
+  gate that the deck marks, for up to three rounds
+  (`flow/scripts/antenna_eco.tcl`).
+
+The sign-off command runs the same strict deck on the final GDS as one of
+its own decks (`[decks] own` in `signoff/naos_ppe.toml`), so that each
+marker fails its `drc` check; `scripts/strict_antenna_deck.py` writes the
+deck from the kit's when `make signoff` starts.
+
+Run AK, the release 1.2.3 build, is `make signoff NUM_CORES=7
+SIGNOFF_ARGS=--record` from an empty build folder in a fresh clone, begun at
+4501e94 and taken on at 1f328a3, 12b0bc4, efe3c67 and 8efc80e as the diode
+placement was mended; its antenna repair stage and everything after it ran
+at 8efc80e (`runs/release_1_2_3.rst`, section Run AK). It passed the
+sign-off command (**SIGNOFF PASS**) with `--record` (29 checks) and again
+with the release bars (`--release`, 30 checks), the strict antenna deck
+included in both, and every one of the project's own checks that had
+passed on it, with `make views` and `make stop-restart`; `make signoff`
+exited with status 0. Its idle to
+full-load ratio is 0.1955, under the specification's limit of 0.20; the
+project's aim of 0.195 is missed by 0.0005. Run AJ, release 1.2.2's flow
+built again at 170539e, has four gates over the antenna limit in the strict
+deck (203.0 to 220.9); run AI's own GDS was not kept and was not judged by
+it.
 
 | Release | Commit | Command, from an empty build folder | Layout | Record |
 |---|---|---|---|---|
@@ -59,11 +80,13 @@ ratio (0.2011); its record stays in `runs/release_1_2_2.rst`.
 | 1.2 | 6900be8 | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` | run Z, in one chain from an empty build folder; the same layout as run W | `runs/release_1_2.rst` |
 | 1.2.1 | f0ef0bd | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record`, then `signoff run signoff/naos_ppe.toml --release --out build/signoff/release` | run AG (begun at c734f2c, taken on from its routed database at f0ef0bd) | `runs/release_1_2_1.rst` |
 | 1.2.2 | dda1067 | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record`, then `signoff run signoff/naos_ppe.toml --release --out build/signoff/release` | run AI (begun at a0545d3, taken on from its hold repair database at dda1067) | `runs/release_1_2_2.rst` |
+| 1.2.3 | 8efc80e | `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record`, then `signoff run signoff/naos_ppe.toml --release --out build/signoff/release` | run AK (begun at 4501e94, taken on up to 8efc80e) | `runs/release_1_2_3.rst` |
 
-![Routed layout of run AI with the spare cells marked](runs/layout_1_2_2.png)
+![Routed layout of run AK with the spare cells marked](runs/layout_1_2_3.png)
 
-Routed layout of run AI. Standard cells are coloured by unit, fill is not
-drawn, and the SRAMs are light grey. The white squares are the 29 clusters
+Routed layout of run AK. Standard cells are coloured by unit, fill is not
+drawn, and the SRAMs are light grey; the grey rows along the SRAMs' pin
+edges are the antenna diodes. The white squares are the 29 clusters
 of spare cells: 411 spares and their ties.
 
 | Colour | Unit | Colour | Unit |
@@ -78,46 +101,47 @@ of spare cells: 411 spares and their ties.
 
 ## Targets
 
-Every row is measured on run AI. "Sign-off" is the `signoff` command's run
-on it with `signoff/naos_ppe.toml`, "own check" one of the project's scripts
-that `make signoff` runs after it, and "views" the timing read-back of `make
-views`. Release 1.2's figures, on run W, are in `runs/release_1_2.rst`, and
-runs W, AE and AG are set side by side in `runs/release_1_2_1.rst`; runs AG, AH and AI in
-`runs/release_1_2_2.rst`.
+Every row is measured on run AK, the release 1.2.3 build, but where a cell
+names run AI (release 1.2.2, the same RTL, bench and constraints), whose
+figure was not read again on run AK. "Sign-off" is the `signoff` command's
+run on it with `signoff/naos_ppe.toml`, "own check" one of the project's
+scripts that `make signoff` runs after it, and "views" the timing read-back
+of `make views`. Runs AG, AH and AI are set side by side in
+`runs/release_1_2_2.rst`, and runs AJ and AK in `runs/release_1_2_3.rst`.
 
-| Target | Limit | Run AI | Source |
+| Target | Limit | Run AK | Source |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 115 MHz, 8.695 ns | setup met: +0.437 ns between registers; s_axil_phase +0.333 ns, no delay cell in its data path | sign-off, own check `hold-cells` |
+| Core clock, slow corner (1.08 V, 125 C) | 115 MHz, 8.695 ns | setup met: +0.693 ns between registers (connection SRAM A_DOUT[60] into conn_host_rdata); s_axil_phase +0.240 ns | sign-off, own check `hold-cells` |
 | Clock uncertainty | setup 3% of each period, hold 50 ps | 0.261, 0.522 and 1.2 ns setup, 0.05 ns hold, in both modes' SDC | sign-off `sdc` |
-| Hold | 0 (the project keeps +10 ps) | +0.0229 ns in `func` and in `shift` (s_axil_wdata[10] into axil_slave); MII inputs in `shift` +0.034 ns; fast corner | sign-off, views |
-| MII inputs | 20 ns max, 10 ns min after rx_clk | worst slack +17.478 ns setup, +8.526 ns hold in `func` | views |
-| Host streams | 3.9 ns input, 4.3 ns output delay | inputs +1.171 / +0.167 ns, outputs +3.054 / +0.091 ns (setup / hold) | views |
-| AXI4-Lite | 7.0 ns each way | inputs +8.152 / +0.023 ns, outputs +0.333 / +0.184 ns (setup / hold) | views |
-| Recovery and removal | met at every reset pin, both corners | recovery +3.559 ns, removal +0.164 ns, worst of three corners | sign-off |
-| Skew per domain | 0.6 ns (the project aims at 0.55 ns for clk_core) | 0.490 ns clk_core over all of its sinks, gated and free-running, with s_axil_phase's register clocked 0.2 ns ahead of the other free-running registers; 0.339 ns at most on the MII trees; 0.081 ns clk_cfg | own check |
-| Insertion delay | 3.0 ns clk_core through the root gate, 2.7 ns elsewhere | 2.604 ns; 2.584 ns at most elsewhere (clk_cfg) | own check |
-| Clock edges, typical corner | 150 ps | 136 ps (a spare flop's clock pin) | sign-off |
-| Idle to full-load standard-cell power | 0.20 (the project aims at 0.195) | **0.1989**: idle 0.687 mW, full load 3.453 mW, on the final netlist with its extraction, typical corner, SRAMs left out; the aim is missed by 0.0039 | own check |
-| Hold cells into clk_cfg with over 0.6 ns of fast slack | none (the project's aim) | none; 23 of the 843 hold cells go into clk_cfg | own check `hold-cells` |
+| Hold | 0 (the project keeps +10 ps) | +0.0269 ns in `func` and in `shift` (s_axil_araddr[5] into axil_slave), fast corner | sign-off, views |
+| MII inputs | 20 ns max, 10 ns min after rx_clk | worst slack +17.557 ns setup, +8.730 ns hold in `func` | views |
+| Host streams | 3.9 ns input, 4.3 ns output delay | inputs +1.520 / +0.065 ns, outputs +3.080 / +0.123 ns (setup / hold) | views |
+| AXI4-Lite | 7.0 ns each way | inputs +8.234 / +0.027 ns, outputs +0.240 / +0.169 ns (setup / hold) | views |
+| Recovery and removal | met at every reset pin, both corners | recovery +3.296 ns, removal +0.081 ns, worst of three corners | sign-off |
+| Skew per domain | 0.6 ns (the project aims at 0.55 ns for clk_core) | 0.369 ns clk_core over all of its sinks, gated and free-running; 0.351 ns at most on the MII trees; 0.114 ns clk_cfg | own check |
+| Insertion delay | 3.0 ns clk_core through the root gate, 2.7 ns elsewhere | 2.535 ns clk_core; 2.641 ns at most elsewhere (clk_cfg) | own check |
+| Clock edges, typical corner | 150 ps | 112 ps | sign-off |
+| Idle to full-load standard-cell power | 0.20 (the project aims at 0.195) | **0.1955**: idle 0.676 mW, full load 3.461 mW, on the final netlist with its extraction, typical corner, SRAMs left out; the aim is missed by 0.0005 | own check |
+| Hold cells into clk_cfg with over 0.6 ns of fast slack | none (the project's aim) | none; 22 hold cells go into clk_cfg | own check `hold-cells` |
 | Outline | rectangle, 1.5:1, die area at most 4,340,000 um2 | 2538.24 x 1693.44 um, 1.499:1, 4,298,357 um2, as in 1.0 to 1.2.1 | sign-off `goals`, own check |
 | Starting utilization | 52% | 52.13%, before the spares (the check allows 52 +/- 0.5%) | own check |
 | Pin sides | MII west in port order, streams and AXI4-Lite east, clock and reset north | as required, from release 1.2's pin script on the same outline; scan chain ends south | own check |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing above | sign-off `routing` |
 | Grid layers | Metal5, TopMetal1, TopMetal2 | Metal5 stripes over the rails and across the SRAMs, TopMetal1 straps, TopMetal2 straps as the supply pins | flow, sign-off `grid` |
-| Static IR drop | 3% per rail | 0.037% | sign-off `ir` |
-| Branch selection | one cycle | next program counter registered every cycle; loop slack +2.139 ns to the microcode address, +2.317 ns back to the PC | views |
+| Static IR drop | 3% per rail | 0.032% | sign-off `ir` |
+| Branch selection | one cycle | next program counter registered every cycle; loop slack +2.305 ns to the microcode address, +2.632 ns back to the PC | views |
 | Frame overhead | N + 4 cycles | 4 | sign-off `goals` |
 | Verdict latency | N + 8 cycles | 6 | sign-off `goals` |
-| Stop/restart test | under 50,000 core cycles, no loss | 45,079 traffic cycles on the RTL and on run AI's netlist, no frame lost | `make stop-restart` |
-| Cells | about 32,000 | 31,943 logic cells (34,003 synthesized, 45,331 placed with trees, repair, ties, taps and 411 spares) | sign-off `size`, views |
-| Cell area | below run K's 964,299 um2 without the spares (the project's aim) | 922,746 um2 with the spares | sign-off `placement` |
-| Full-load power | at least 10% below run K's 4.263 mW (the project's aim) | 3.453 mW, 19.0% below; 4.227 mW on sign-off's workload with the SRAMs (run K 5.301 mW) | own check, sign-off `power` |
-| DRC | no marker | the kit's main decks clean; extra rule sets not run; density not checked on the block, which carries no metal fill (section Status) | sign-off `drc` |
-| LVS | match | clean, 515,886 instances and 45,949 nets compared | sign-off `lvs` |
+| Stop/restart test | under 50,000 core cycles, no loss | 45,079 traffic cycles on the RTL and on run AK's netlist, no frame lost | `make stop-restart` |
+| Cells | about 32,000 | 31,943 logic cells (34,003 synthesized, 48,687 placed with trees, repair, ties, 3,643 antenna diodes and 411 spares) | sign-off `size`, views |
+| Cell area | below run K's 964,299 um2 without the spares (the project's aim) | 939,540 um2 with the spares (run AI 922,746 um2; the 3,643 diodes take about 19,800 um2) | sign-off `placement` |
+| Full-load power | at least 10% below run K's 4.263 mW (the project's aim) | 3.461 mW, 18.8% below; 4.251 mW on sign-off's workload with the SRAMs (run K 5.301 mW) | own check, sign-off `power` |
+| DRC | no marker | the kit's main decks clean, and the strict antenna deck (the sign-off command's own deck, with the SRAMs' layout) marks nothing; extra rule sets not run; density not checked on the block, which carries no metal fill (section Status) | sign-off `drc` |
+| LVS | match | clean (run AK; run AI compared 515,886 instances and 45,949 nets) | sign-off `lvs` |
 | Scan | 16 chains, shift at 25 MHz | all 16 chains (8,168 flops with 34 spares, the four rx chains 372 each, longest 597) shift their pattern in exactly their length on the final database, at 40 ns | own check |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.3% branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants` |
-| Equivalence to the RTL | every register, output and macro input | 8,135 register next states, 145 outputs and 3,062 SRAM inputs proved against the synthesized netlist; 8,094 of 8,097 register next states proved against the RTL, the other 3 equal in 64 random runs of 20,000 cycles | sign-off `equiv`, `rtl` |
+| Coverage | 90% of lines and branches | passed on run AK; run AI's figures 99.8% lines, 99.3% branches, the same RTL and bench | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | passed on run AK; run AI's figures 27 of 30, 20 of 20, the same RTL and bench | sign-off `mutants` |
+| Equivalence to the RTL | every register, output and macro input | passed on run AK, 3 of 27,486 compare points on 20,000 random cycles (desc_build's desc_slot[0..2][22]); run AI's counts 8,135 register next states, 145 outputs, 3,062 SRAM inputs | sign-off `equiv`, `rtl` |
 | Spare cells | about 1% of the logic cells | 377 gates and 34 scan flops in 29 clusters, listed in `runs/spare_cells.tsv` | own check, `make spare-list` |
 | Repeatability | the same content from two builds at one thread count | runs AE and AF (the 1.2.1 flow before the idle and outline changes) the same at every stage as DEF and in every report, and the same final netlist, SPEF and GDS; the tree repair's mirroring now runs in a session of its own. Run AH's tree, tree repair and global route stages, built twice at two commits whose change did not reach them, gave the same slack figures in every report (not compared as bytes) | `scripts/compare_builds.sh`, stage logs |
 
@@ -164,6 +188,15 @@ Open or thin, each written down in the records:
   no verdict after 5 h 13 min.
 - The global router's database differs as bytes between two builds of one
   commit, while its DEF and every later stage are the same.
+- The antenna repair stage runs the strict deck on the whole GDS once a
+  round, about 22 minutes each even on 7 threads, and a round that adds
+  diodes routes their nets again, so it took 56 minutes on run AK. For a
+  gate inside an SRAM it trusts the SRAM's own layout to name the pin
+  behind it; that lookup was run on run AJ's markers alone, since run AK's
+  markers were all outside the SRAMs.
+- Run AK's record holds stages built at four commits (section Run AK of
+  `runs/release_1_2_3.rst`); no build of release 1.2.3 has yet run in one
+  chain from an empty build folder.
 
 The runs that decided something are recorded under `runs/`, with
 `runs/runs.rst` as the index.
@@ -183,7 +216,7 @@ The runs that decided something are recorded under `runs/`, with
   change and of the release 1.2 plan, and the test or run that covers each
   finding.
 - `runs/`: the records of the runs that decided something,
-  `runs/spare_cells.tsv` (every spare cell of run AI, written by
+  `runs/spare_cells.tsv` (every spare cell of run AK, written by
   `make spare-list`), and `runs/signoff.csv`, which the sign-off command
   writes.
 
@@ -204,36 +237,37 @@ four-state check and its bad-input test, the event-ordered check of receive
 clock stops and its bad-input test, the stop/restart check's bad-input
 test, the sign-off command's function checks (lock, design, bench,
 coverage, mutants), the refusal run's bad-input tests, the flow through
-detailed placement, the early sign-off run on the placed database, and the
+detailed placement, the early sign-off run on the placed database, the
 floorplan check, the placement checks and the hold-cell check with their
-bad-input tests. `make place` runs the flow through detailed placement
-alone. Its last run, on commit 1949138 in a fresh clone with an empty HOME
-and only the system directories on the PATH, passed all 15 steps in about 14 minutes.
+bad-input tests, and the strict antenna deck's bad-input test on a small
+layout of its own. `make place` runs the flow through detailed placement
+alone. Its last run, on commit 8efc80e in a fresh clone with an empty HOME
+and only the system directories on the PATH, passed all 16 steps in about 17 minutes.
 
 ## Building the release
 
     make signoff NUM_CORES=7 SIGNOFF_ARGS=--record
     signoff run signoff/naos_ppe.toml --release --out build/signoff/release
 
-`make signoff` builds release 1.2.2 from synthesis to the filled GDS, runs
-the sign-off command on it with `signoff/naos_ppe.toml`, then the project's
-own checks, the hand-off views (`make views`) and the stop/restart test
-(`make stop-restart`), one after another, and exits with the status of the
-checks. The second line applies the release bars. Run AI was built by these
-lines in a fresh clone, with the setup repair after routing and everything
-after it run at dda1067 (`runs/release_1_2_2.rst`); its `--record` run left
+`make signoff` builds release 1.2.3 from synthesis to the filled GDS, writes
+the strict antenna deck, runs the sign-off command on the GDS with
+`signoff/naos_ppe.toml`, then the project's own checks, the hand-off views
+(`make views`) and the stop/restart test (`make stop-restart`), one after
+another, and exits with the status of the checks. The second line applies
+the release bars. Run AK was built by these lines in a fresh clone, taken on
+at the commits that `runs/release_1_2_3.rst` gives; its `--record` run left
 `runs/signoff.csv`, `make spare-list` left `runs/spare_cells.tsv` and `make
-layout-spares` the layout picture. Times for run AI, 7 threads, on a
+layout-spares` the layout picture. Times for run AK, 7 threads, on a
 machine of 15 cores that ran other builds and checks beside it:
 
 | Part | Time |
 |---|---|
-| flow, synthesis to GDS | 1 h 12 min (4,339 s): synthesis 33 s, floorplan to detailed placement with spares and scan stitching 170 s, trees, their repair and mirroring 611 s, global route 665 s, detailed route 1,772 s, repair after routing with the antenna repair 278 s, hold stage 375 s, setup stage after routing 391 s, final database and GDS 44 s |
-| sign-off command (`--record`) | 14 min (811 s) |
-| own checks: floorplan, scan shift, four-state, event order, clock tree, hold cells, idle power, power breakdown, spare list | 10 min (614 s; idle power 266 s, power breakdown 100 s) |
-| `make views` | 229 s |
-| `make stop-restart` | 128 s |
-| sign-off command with `--release` | 14 min (849 s, 30 checks), beside the own checks, views and stop/restart |
+| flow, synthesis to GDS | placement stages 220 s (pass 2), trees 777 s, tree repair 145 s, global route 816 s, detailed route 2,655 s, repair after routing 519 s, hold stage 666 s, setup stage 569 s, antenna repair 3,371 s (two runs of the strict deck and one repair round), final database 71 s, GDS 18 s |
+| sign-off command (`--record`) | 44 min (2,642 s), most of it the `drc` check with the strict deck |
+| own checks: floorplan, scan shift, four-state, event order, clock tree, hold cells, idle power, power breakdown, spare list | 12 min (717 s; idle power 290 s, hold cells 114 s, scan shift 111 s) |
+| `make views` | 250 s |
+| `make stop-restart` | 158 s |
+| sign-off command with `--release` | about 44 min (30 checks), beside the `--record` run |
 
 `SIGNOFF_ARGS=--record` also writes each sign-off run's main figures to
 `runs/signoff.csv`, which the command's `record` check compares later runs
